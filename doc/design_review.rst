@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan.
+Each worked concrete cases through it and reported only faults that they could show.
+The plan was then fixed.
+The implementation specification changed the plan in a few places, and those changes were reviewed the same way, by a reviewer who had no part in them.
+The table keeps each finding, its fix and the test or run that covers it.
+Test names are runs of the top-level testbench (``+test=NAME``) or targets of the Makefile.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Issue order 0,1,2,0 in cycles 2 to 5: bank 0 writes its set in cycle 6 while its second lookup reads in cycle 6 on the single-port SRAM. At a gap of 2 the newer lookup also picks its victim from PLRU bits not yet updated.
+     - serious
+     - Never issue to a bank 1 or 3 cycles after its last issue. Forward set data and PLRU bits at a gap of 2.
+     - ``conflict`` (0,1,2,0 order); pipeline model
+   * - 2
+     - Entry E (victim V, empty list) gets its last BIRsp while request B to V matched E in TM. E is freed, B is linked into a free entry in WR and never replays.
+     - serious
+     - Free an entry only when no lookup that matched it is between TM and WR.
+     - ``conflict`` (last BIRsp delayed 0 to 6 cycles); pipeline model
+   * - 3
+     - Replays take no credit: with ``mc_req_ready`` low a list of four hits overflows a bank's result buffer. Replays take credit: every entry's head replay misses into a full set and needs a new entry, none is free, and nothing drains.
+     - serious
+     - Every issue is covered by credits. One entry and one result slot per bank are kept for replays, with one replay in flight at a time.
+     - ``stall``; message model with 2 entries
+   * - 4
+     - h1 holds V Shared, h0 asks for V exclusive, E1(V) is allocated and V stays in its way. Misses move the PLRU to V, V is evicted and E2(V) is allocated. The CAM holds V twice.
+     - serious
+     - State Pending marks a line in its set with an entry. Victims skip Pending ways. A miss into an all-Pending set waits.
+     - ``conflict`` (conflict then evictions into one set, all-Pending set); message model
+   * - 5
+     - h0's read of X is outstanding, h1's exclusive read sends BISnp to h0, h0 answers BIConflict. BIConflict matches E(X), is linked and never forwarded, so X deadlocks.
+     - serious
+     - BIConflict ignores tracker matches, changes no tag, and is forwarded in order behind the host's earlier requests to its bank.
+     - ``conflict``, ``errors``; message model
+   * - 6
+     - Root gates take enables only from issues, so the bank clocks are off during the tag clear and ``m2s_req_ready`` never rises. With egress stalled or a BIRsp awaited the gates close and nothing moves.
+     - serious
+     - Each enable is a registered OR of all work behind its gate, reset and clear included. Port registers, the credit counter and the register synchronizers are on the ungated trunk.
+     - every run (reset and clear), ``stall``, ``idle``; four-state simulation
+   * - 7
+     - h1 holds A Exclusive and one tag bit flips. The compare misses, the BISnp goes to the wrong address, and h0 reads stale data while h1 still holds A.
+     - serious
+     - SECDED over the whole set.
+     - ``ecc``
+   * - 8
+     - Credits restart at zero while the host has already granted them, so the first BISnp waits forever. A BIRsp for a BISnp from before the reset clears a bit in a new entry with the same number.
+     - serious
+     - A core reset is a device reset of the coherence state. Credits are granted again after reset. The BI tag carries a generation count, and stale BIRsp are dropped and counted.
+     - ``core_reset``
+   * - 9
+     - The core side raises ``ack`` and is reset one edge later. The port can acknowledge with cleared data, or perform the access twice.
+     - moderate
+     - Reset only the handshake flops, and drop the request level once the acknowledge is captured. The interface note states the outcome on each side of the reset.
+     - ``core_reset``, ``reset_min``
+   * - 10
+     - A request with address bits [51:40] set is looked up with bits [39:6] and changes that line's state.
+     - moderate
+     - Such requests pass their bank with no effect on tags, PLRU or tracker.
+     - ``errors``
+   * - 11
+     - The ECO moves the pins to the south edge and keeps the tree. The route of about 240 um from the output registers to pins spread over the east half, and port registers that stray from their mean arrival, eat the 590 ps budget.
+     - moderate
+     - Port registers of each interface on one balanced branch. The ECO budgets and pins are timed as a what-if on the base after clock-tree synthesis.
+     - ECO what-if run (open)
+   * - 12
+     - A bank is about 83 um tall, and two SRAMs with halos need about 88 um.
+     - moderate
+     - One row of four SRAMs along the outer edge as two mirrored pairs with a pin alley.
+     - ``tag_bank`` floorplan
+   * - 13
+     - With most requests evicting and a 35-cycle entry lifetime, 32 entries give about 0.8 request per cycle, and the workload never measures it.
+     - moderate
+     - The specification derives the bound. A second workload with a footprint larger than the filter measures it.
+     - ``evict``
+
+Changes made in the specification
+---------------------------------
+
+These changes to the plan were made while the specification was written.
+Each was reviewed as described above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - A single ECC error is corrected in TC and the lookup goes on with the corrected set, which it writes back. It is not issued again.
+     - Re-issue needs the bank queue to keep issued requests and a squash of younger lookups to the same bank. The correction fits in TC.
+     - ``ecc``
+   * - A miss into an all-Pending set takes a tracker entry for its own address with no snoop and waits at the head of its list until a release in that set.
+     - The wait needs no retry path in the bank or the queues, and later requests to the same line queue behind it in order.
+     - ``conflict``; message model
+   * - An entry whose list was used ends with a release lookup that turns its Pending line into the state it stands for.
+     - A replay cannot know whether it is the last, because a new request can link behind it two cycles later.
+     - ``conflict``; pipeline model
+   * - The tracker takes the lookup from the top's issue register, not from the four banks.
+     - One register drives both, so the CAM compare starts from a local flop in TM.
+     - every run
+   * - Replay list next pointers are flops. The register files hold only the requests.
+     - Appending at the tail would otherwise need a second write port.
+     - ``conflict``, ``stall``
+   * - Only BISnpInv is sent, and a Pending line's state follows from its host count.
+     - The tag has no room for a Pending flag beside the state. A Pending line with one host is taken as Exclusive, which can only add a snoop.
+     - ``conflict``

@@ -1,0 +1,380 @@
+Snoop filter specification
+==========================
+
+The snoop filter (``snoop_filter``) is the back-invalidate snoop filter of a CXL 3 shared-memory expander.
+Up to four hosts share the expander's memory, and the filter records which of them may hold each line.
+It issues BISnpInv to the holders before a request that conflicts with them reaches the DDR5 controllers.
+The ports, message formats, request classes, decisions, orders and registers are in the Snoop filter interface note, which this document does not repeat.
+Here we give the implementation: partitions, pipeline, credits, clocks, resets, floorplan and the sizes behind them.
+
+The design is built in ASAP7 at 850 MHz (1176 ps) with a top level and two hardened partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``snoop_filter``
+     - top
+     - Input registers, bank steering and queues, issue scheduler, egress, register block, BISnp credits, root clock gates, reset synchronizers
+   * - ``tag_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 256 sets x 8 ways in four ``fakeram_256x64``, SECDED, PLRU in flops, the lookup pipeline
+   * - ``conflict_tracker``
+     - ``u_tracker``
+     - ``TRACKER_ENTRIES`` CAM entries, BIRsp collection, replay lists in two ``fakeregfile_128x64``, BISnp queue
+
+Pipeline
+--------
+
+Cycle numbers count from the cycle in which ``m2s_req`` is accepted (cycle 0 ends with the accepting edge).
+Each row names the register loaded at the end of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Where
+     - Work
+   * - 0
+     - IN
+     - top, west edge
+     - ``m2s_req`` into the input register
+   * - 1
+     - ST
+     - top
+     - Class and bank hash, write the bank queue
+   * - 2
+     - IS
+     - top
+     - Scheduler picks one bank head or the replay, loads the issue register
+   * - 3
+     - RD
+     - bank, tracker
+     - Bank: set address to the SRAMs and PLRU read. Tracker: lookup into its TM register
+   * - 4
+     - TC / TM
+     - bank, tracker
+     - Bank: SECDED check and correction, forwarding. Tracker: CAM match, verdict register
+   * - 5
+     - DE
+     - bank
+     - Tag compare, victim, class decision with the tracker's verdict, new set
+   * - 6
+     - WR
+     - bank, tracker, top
+     - SRAM write, PLRU update, result to the top's per-bank result buffer, tracker allocation and link
+   * - 7
+     - EG
+     - top, east edge
+     - Round-robin pick among bank result buffers into the output register
+
+The output register drives ``mc_req`` in cycle 8, so a hit leaves 8 cycles after it was accepted.
+This is 2 cycles inside the 10-cycle limit.
+
+Banks never stall.
+The scheduler issues a lookup only when the lookup can complete, so each bank pipeline has fixed timing and no stall signal crosses a partition boundary.
+
+Issue rules
+~~~~~~~~~~~
+
+In each cycle the scheduler issues at most one lookup.
+A bank that was issued a lookup one or three cycles earlier is not issued again, because its single-port SRAMs read at issue + 1 and write at issue + 4.
+A lookup issued two cycles after one to the same set takes that lookup's new set and PLRU bits in TC instead of the SRAM data (forwarding).
+A replay or release from the tracker goes ahead of new requests when it can issue in that cycle; otherwise a new request may issue.
+Among bank queues, the head that has waited longest goes first.
+A Pass or Error request needs only its result slot, and may be issued ahead of older requests of its bank queue that wait for a tracker entry or replay slot.
+This keeps BIConflict moving when the tracker is full of entries whose hosts hold their BIRsp until their BIConflict is acknowledged.
+
+Each issue must be covered by three credits, counted from the latest values the partitions report and less the lookups still between issue and WR:
+
+* a free slot in its bank's result buffer (4 per bank, one kept for replays),
+* a free tracker entry (one kept for replays),
+* a free replay slot (new requests only, since a replay never takes a new slot).
+
+At most one replay or release is in flight at a time, so the kept entry and the kept result slot are always enough for it.
+Some list can then always drain, and a tracker or egress stall never deadlocks.
+
+Tracker sizing and throughput
+-----------------------------
+
+With no snoops the tracker is not involved, and the scheduler issues one lookup per cycle when banks take turns.
+Each bank can take a lookup every second cycle, so four banks give twice the rate one input can bring.
+
+With most requests evicting a line held by a host, each victim holds an entry from its WR until its last BIRsp has been taken and the entry is freed.
+That lifetime is the host's answer time H plus about 10 cycles (BISnp queue and output register, BIRsp input register, free).
+Four entries are covered for lookups in flight and one is kept for replays, so by Little's law the sustained rate is ``(entries - 5) / (H + 10)``.
+At 48 entries and H = 25 to 30 that is above one request per cycle, so the input bounds it.
+At H = 40 it is about 0.86, and at 32 entries and H = 30 about 0.68.
+The bound assumes BISnps leave back to back across entries, which the BISnp queue does while credits last.
+The eviction workload of the testbench measures it.
+
+Replays and releases go one at a time, about 8 cycles each from offer to WR, so requests that needed a snoop complete at about one per 16 cycles across the filter.
+
+Partition ports
+---------------
+
+Both partitions share ``core_clk`` (from a root clock gate of the top), ``core_rst_n`` (synchronous, from the top's reset synchronizer) and ``scan_en``.
+Their scan ports (``scan_in``, ``scan_out``) are in the RTL with ``scan_out`` tied low until scan stitching.
+
+tag_bank
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Cycle
+     - Function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     -
+     - Scan chains
+   * - ``lookup_valid``
+     - in
+     - 1
+     - RD
+     - Lookup for this bank, from the top's issue register
+   * - ``lookup_kind``
+     - in
+     - 2
+     - RD
+     - 0 new request, 1 replay, 2 release
+   * - ``lookup_request``
+     - in
+     - 96
+     - RD
+     - The request (for a release, only the address is meaningful)
+   * - ``track_match``
+     - in
+     - 1
+     - DE
+     - The tracker has an entry for the address: the lookup is linked
+   * - ``track_grant``
+     - in
+     - 1
+     - DE
+     - The release is granted
+   * - ``ecc_inject``
+     - in
+     - 1
+     - any
+     - Flip bits at the next set write
+   * - ``ecc_inject_double``, ``ecc_inject_first``, ``ecc_inject_second``
+     - in
+     - 1, 8, 8
+     - any
+     - Which code-word bits to flip
+   * - ``ecc_injected``
+     - out
+     - 1
+     - WR
+     - The injection was applied in this write
+   * - ``clear_done``
+     - out
+     - 1
+     -
+     - The tag clear after reset has finished
+   * - ``result_valid``
+     - out
+     - 1
+     - WR
+     - A lookup is in WR
+   * - ``result_forward``, ``result_request``
+     - out
+     - 1, 96
+     - WR
+     - Forward this request on ``mc_req`` (poison applied)
+   * - ``result_hit``, ``result_miss``, ``result_blocked``, ``result_error``
+     - out
+     - 1 each
+     - WR
+     - Counter events
+   * - ``result_ecc_corrected``, ``result_ecc_uncorrectable``
+     - out
+     - 1 each
+     - WR
+     - Counter events
+   * - ``result_arm``, ``result_setwait``, ``result_hosts``
+     - out
+     - 1, 1, 4
+     - WR
+     - Allocate (new request) or re-arm (replay) the entry of the lookup's own address, with these snoop targets or waiting on the set
+   * - ``result_victim``, ``result_victim_address``, ``result_victim_hosts``
+     - out
+     - 1, 32, 4
+     - WR
+     - Allocate an entry for the victim, address bits ``A[33:2]``, with these targets
+
+The bank does not know its own index.
+The tracker rebuilds the victim's ``A[1:0]`` from the bank number of the lookup and the hash.
+
+conflict_tracker
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Cycle
+     - Function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - Scan chains
+   * - ``host_present``
+     - in
+     - 4
+     - any
+     - CONTROL[3:0]
+   * - ``lookup_valid``, ``lookup_kind``, ``lookup_entry``, ``lookup_bank``, ``lookup_request``
+     - in
+     - 1, 2, 6, 2, 96
+     - RD
+     - The issue register, as seen by the banks, with the entry of a replay or release and the bank number
+   * - ``track_match``, ``track_grant``
+     - out
+     - 1, 1
+     - DE
+     - Verdict, registered at the end of TM
+   * - ``result_valid``, ``result_arm``, ``result_setwait``, ``result_hosts``, ``result_victim``, ``result_victim_address``, ``result_victim_hosts``, ``result_ecc_uncorrectable``
+     - in
+     - 1, 1, 1, 4, 1, 32, 4, 1
+     - WR
+     - The result of the bank in WR (at most one), ORed by the top
+   * - ``replay_valid``, ``replay_kind``, ``replay_entry``, ``replay_request``
+     - out
+     - 1, 2, 6, 96
+     -
+     - Next replay (kind 1) or release (kind 2), from registers
+   * - ``replay_ready``
+     - in
+     - 1
+     -
+     - The top has taken the replay, from a register of the top
+   * - ``bisnp_valid``, ``bisnp_data``
+     - out
+     - 1, 64
+     -
+     - Next BISnp, from registers
+   * - ``bisnp_ready``
+     - in
+     - 1
+     -
+     - The top sends the BISnp this cycle (a credit is held), from a register of the top
+   * - ``birsp_valid``, ``birsp_data``
+     - in
+     - 1, 24
+     -
+     - BIRsp from the top's input register, one per cycle at most, always taken
+   * - ``birsp_unexpected``
+     - out
+     - 1
+     -
+     - Pulse for each dropped BIRsp
+   * - ``free_entries``, ``free_slots``
+     - out
+     - 6, 8
+     -
+     - Registered counts, updated at the end of WR
+   * - ``busy``
+     - out
+     - 1
+     -
+     - Registered: any entry valid, BISnp queued, replay pending or lookup in the pipeline
+
+Tag bank
+--------
+
+One set is 8 ways of 30 bits (tag [23:0], state [25:24], presence [29:26]) and 9 SECDED check bits, 249 bits in all.
+SRAM ``k`` (0 to 3) holds ways ``2k`` and ``2k + 1`` in bits [29:0] and [59:30].
+Check bits 0 to 3 are in bits [63:60] of SRAM 0, check bits 4 to 7 in bits [63:60] of SRAM 1, and check bit 8 in bit 60 of SRAM 2.
+The other spare bits are written zero.
+The four SRAMs share address and enables, so one read returns the whole set and a write rewrites it.
+
+* RD: the set index ``lookup_request[9:2]`` goes to the SRAM address. The PLRU bits of the set are read from flops.
+* TC: the SRAM data is checked and corrected. When the lookup in WR is two ahead, in the same set, and writes the set, its new set and PLRU bits are taken instead. A forwarded set is clean. A lookup ahead that does not write (a double error, or no change) is not forwarded from, so the SRAM data still shows its error.
+* DE: tag compare on the corrected set, state decision with ``track_match``, victim choice, new set, new PLRU bits.
+* WR: check bits for the new set, SRAM write when the set changed or was corrected, PLRU flop update, results out.
+
+After ``core_rst_n`` the bank writes zero (all ways Invalid, check bits zero) to sets 0 to 255, one per cycle, then raises ``clear_done``.
+
+Conflict tracker
+----------------
+
+Each entry holds a valid bit, the 34-bit line address (the CAM), bank number, hosts still to answer, generation (6 bits), list head and tail, a flag for a list that was ever used, a flag for waiting on a full set, and a flag for a replay in flight.
+Next pointers of the replay lists and a bit map of free slots are flops.
+The two ``fakeregfile_128x64`` store the 96-bit requests, one slot per 128-bit row.
+
+TM
+~~
+
+The lookup address is compared with every valid entry, and with the allocation that WR writes in the same cycle, so that back-to-back requests to one line see each other.
+An entry being freed in this cycle does not match.
+A match is reported only for a new request that is not Pass or Error (the tracker decodes the class as the bank does).
+A release is granted when its entry's list is empty, no host is awaited, and no lookup that matched the entry is in DE or WR (a lookup in WR links in this very cycle, so it counts).
+
+WR
+~~
+
+* A new request that matched is linked at the tail of the matched entry's list.
+* ``result_arm`` on a new request allocates an entry for the lookup's own address (hosts ``result_hosts & host_present``, or waiting on the set when ``result_setwait``) and links the request as its head.
+* ``result_arm`` on a replay re-arms its entry, which keeps the replay at the head. Without it the replay is done and leaves the list.
+* ``result_victim`` allocates an entry for the victim address with hosts ``result_victim_hosts & host_present``.
+* A granted release frees its entry. Every entry waiting on a full set in the same bank and set may then replay.
+
+Entries are allocated from the lowest free number.
+An entry is freed without a release when no host is awaited, its list was never used, and no lookup that matched it is in TM, DE or WR.
+
+BISnp and BIRsp
+~~~~~~~~~~~~~~~
+
+Each allocation or re-arm that awaits hosts puts its entry number on a queue.
+The head entry sends one BISnpInv per awaited host, lowest host first, one per cycle with ``bisnp_ready``, and then leaves the queue.
+A BIRsp is checked against the entry named by its tag as the interface note states.
+
+Replays
+~~~~~~~
+
+An entry may replay when no host is awaited and it is not waiting on a full set.
+The tracker picks such entries in round-robin order, reads the head slot, and offers it as a replay, or offers a release when the list is empty and was used.
+Only one replay or release is in flight, from the offer until its WR.
+
+Top level
+---------
+
+* Input register and a one-entry skid register at the west edge, so that ``m2s_req_ready`` comes straight from a flop.
+* Steering: class decode, bank hash, four bank queues of depth 4.
+* Scheduler: issue rules and credits above, replay holding register, issue register (one-hot bank valid, shared request bus to the four banks and the tracker).
+* Egress: four result buffers of depth 4, round-robin arbiter, output register at the east edge. ``mc_req_ready`` reaches only the output register's load enable and the buffer pop.
+* BIRsp input register at the west edge, BISnp output register and credit counter (8 bits).
+* Register block: the reg_clk half (handshake, holding registers, read data register) and the core half (request synchronizer, access, registers and counters).
+* Root clock gates and their enable registers.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters on the west edge and runs along the west channel to the root at the die centre.
+Root clock gates (ICG cells, test enable on ``scan_en``) feed each bank, the tracker and the top's own logic.
+Each enable is a register next to its gate, loaded with the OR of all work behind the gate:
+
+* bank ``b``: reset or clear, a lookup to ``b`` issued in this cycle or the three before;
+* tracker: reset or clear, a lookup issued in this cycle or the three before, ``busy``, ``m2s_birsp_valid`` at the port or in the input register;
+* top: reset or clear, ``m2s_req_valid`` at the port, anything in the input, skid, queues, issue pipeline, result buffers or output register, a replay offered, a register access under way, tracker ``busy``, or a BIRsp at the port or in the input register (the top counts BISnp and unexpected BIRsp).
+
+The port registers of the west and east edges, the credit counter, the enable registers and the synchronizers of the register port stay on the ungated clock, so that the first input can open the gates.
+Synthesis adds clock gates for every enabled register group (PLRU per set, CAM per entry, pipeline registers).
+
+``reg_clk`` enters on the north edge and clocks only the register port's handshake half.
+
+Resets assert asynchronously and leave through two-flop synchronizers.
+All other flops use synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset.
+In test mode (``test_mode`` high) the synchronizers are bypassed, so the resets come straight from the pins.
