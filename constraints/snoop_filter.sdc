@@ -1,0 +1,85 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# CORE_CLK
+set core_period [dict get {func 1176 shift 10000} $mode]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# REG_CLK
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 35 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Hold the scan enable and the reset bypass in the shift mode only, so that the flow times and repairs the shift paths too.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# M2S requests
+set_input_delay {*}$core_outside -max 470 [get_ports {m2s_req_valid m2s_req_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {m2s_req_valid m2s_req_data[*]}]
+set_output_delay {*}$core_outside -max 470 [get_ports m2s_req_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports m2s_req_ready]
+
+# BIRsp and BISnp
+set_input_delay {*}$core_outside -max 530 [get_ports {m2s_birsp_valid m2s_birsp_data[*] s2m_bisnp_credit}]
+set_input_delay {*}$core_outside -min 0 [get_ports {m2s_birsp_valid m2s_birsp_data[*] s2m_bisnp_credit}]
+set_output_delay {*}$core_outside -max 530 [get_ports {m2s_birsp_ready s2m_bisnp_valid s2m_bisnp_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {m2s_birsp_ready s2m_bisnp_valid s2m_bisnp_data[*]}]
+
+# Memory controller requests
+set_input_delay {*}$core_outside -max 470 [get_ports mc_req_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports mc_req_ready]
+set_output_delay {*}$core_outside -max 470 [get_ports {mc_req_valid mc_req_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {mc_req_valid mc_req_data[*]}]
+
+# Register port
+set_input_delay {*}$reg_outside -max 4000 [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set_output_delay {*}$reg_outside -max 4000 [get_ports {csr_ack csr_rdata[*] csr_error}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {csr_ack csr_rdata[*] csr_error}]
+
+# Scan and test
+set_input_delay {*}$core_outside -max 470 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# RESETS
+# Both resets assert asynchronously and leave through synchronizers, so only their spread is bounded.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# No hold check on the asynchronous resets, for the same reason.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# CLOCK CROSSINGS
+# The register handshake crosses between the asynchronous clocks through synchronizers, so each crossing is bounded to 1 ns.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Same bound in the other direction.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# Hold is meaningless between asynchronous clocks.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Same in the other direction.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# CLOCK GATING
+set_clock_gating_check -setup 0 -hold 0

@@ -1,0 +1,92 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(PROJECT_DIR)/build
+FLOW_LEVELS := tag_bank conflict_tracker
+FLOW_THREADS := 4
+
+# Large flops have no scan twin, and the platform's list is replaced whole on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# RTL FILES
+# The package comes first, then the level's list from designs/LEVEL.json, else every module and package in rtl/.
+# RTL_LEVEL on the command line replaces the list.
+flow_rtl = $(if $(RTL_$(1)),$(RTL_$(1)),$(strip $(PROJECT_DIR)/rtl/snoop_filter_pkg.sv $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/snoop_filter_pkg.sv,\
+  $(if $(wildcard $(PROJECT_DIR)/designs/$(1).json),\
+    $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/$(1).json),\
+    $(patsubst $(PROJECT_DIR)/%,%,$(sort $(shell grep -l -E "^(module|package)" $(PROJECT_DIR)/rtl/*.sv))))))))
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+  VERILOG_FILES="$(call flow_rtl,$(1))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# STAGE STAMPS
+# A stage reruns when the hash of its inputs, its settings and the stamp of the stage before it changes.
+flow_hash = cat $(2) | sha256sum | cut -c1-64; echo '$(3)' | sha256sum | cut -c1-64
+
+define flow_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)
+	@{ $(call flow_hash,$(1),$(3),$(5)); } > $(FLOW_BUILD)/$(1)/$(2).want
+	@if cmp -s $(FLOW_BUILD)/$(1)/$(2).want $(FLOW_BUILD)/$(1)/$(2).stamp; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_BUILD)/$(1)/$(2).stamp && $(4) && mv $(FLOW_BUILD)/$(1)/$(2).want $(FLOW_BUILD)/$(1)/$(2).stamp; \
+	fi
+endef
+
+flow_settings = $(FLOW_THREADS) $(FLOW_DONT_USE) $(call flow_rtl,$(1))
+flow_synth_inputs = $(call flow_rtl,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/$(1)/config.mk
+flow_floorplan_inputs = $(FLOW_BUILD)/$(1)/synth.stamp $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
+flow_place_inputs = $(FLOW_BUILD)/$(1)/floorplan.stamp $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/connect_supplies.tcl $(FLOW_DIR)/place_repair.tcl
+
+# LEVEL TARGETS
+define flow_level
+.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+
+synth-$(1):
+	$$(call flow_stage,$(1),synth,$$(call flow_synth_inputs,$(1)),\
+	  $$(call flow_orfs,$(1)) clean_synth synth && cp $$(call flow_results,$(1))/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v,\
+	  $$(call flow_settings,$(1)))
+
+floorplan-$(1): synth-$(1)
+	$$(call flow_stage,$(1),floorplan,$$(call flow_floorplan_inputs,$(1)),\
+	  $$(call flow_orfs,$(1)) do-floorplan && cp $$(call flow_results,$(1))/2_floorplan.odb $(FLOW_BUILD)/$(1)/floorplan.odb,\
+	  $$(call flow_settings,$(1)))
+
+place-$(1): floorplan-$(1)
+	$$(call flow_stage,$(1),place,$$(call flow_place_inputs,$(1)),\
+	  $$(call flow_orfs,$(1)) do-place && cp $$(call flow_results,$(1))/3_place.odb $(FLOW_BUILD)/$(1)/placed.odb,\
+	  $$(call flow_settings,$(1)))
+	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+	  PLACE_REPORTS=$(FLOW_BUILD)/$(1)/place > $(FLOW_BUILD)/$(1)/place_report.log 2>&1
+	@mkdir -p $(PROJECT_DIR)/runs/images
+	cp $(FLOW_BUILD)/$(1)/place/placed.png $(PROJECT_DIR)/runs/images/$(1)_place.png
+	@cat $(FLOW_BUILD)/$(1)/place/summary.txt
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# CI THROUGH GLOBAL PLACEMENT
+# CI_SDC and CI_DAMAGE let a test case feed a bad constraint file or edit the placed database.
+CI_SDC ?= $(PROJECT_DIR)/constraints/tag_bank.sdc
+CI_DAMAGE ?=
+
+.PHONY: ci-place-tag_bank ci-check-tag_bank
+ci-place-tag_bank: floorplan-tag_bank
+	$(call flow_stage,tag_bank,global_place,$(FLOW_BUILD)/tag_bank/floorplan.stamp $(FLOW_DIR)/tag_bank/config.mk $(FLOW_DIR)/connect_supplies.tcl,\
+	  $(call flow_orfs,tag_bank) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  && cp $(call flow_results,tag_bank)/3_3_place_gp.odb $(FLOW_BUILD)/tag_bank/global_place.odb,\
+	  $(call flow_settings,tag_bank))
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk ci-check-tag_bank
+
+ci-check-tag_bank:
+	$(call flow_orfs,tag_bank) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_ODB=$(FLOW_BUILD)/tag_bank/global_place.odb CHECK_SDC=$(CI_SDC) CHECK_DAMAGE=$(CI_DAMAGE) \
+	  > $(FLOW_BUILD)/tag_bank/ci_checks.log 2>&1 || true
+	@grep -E 'CI FAIL|CI PLACE|^Error' $(FLOW_BUILD)/tag_bank/ci_checks.log || true
+	@! grep -E 'STA-03(49|51|54|61|63|66)\]' $(FLOW_BUILD)/tag_bank/ci_checks.log $(FLOW_BUILD)/tag_bank/logs/asap7/tag_bank/base/2_*.log $(FLOW_BUILD)/tag_bank/logs/asap7/tag_bank/base/3_[123]_*.log
+	@grep -q '^CI PLACE PASS' $(FLOW_BUILD)/tag_bank/ci_checks.log

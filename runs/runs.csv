@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
+tag_bank_place_1,tag_bank,3_place,50.3,0.0,1.7,0.0997,,4932,14872,,first placement of the RTL; no setup repair at placement; utilization 49.7%
+ci_tag_bank_1,tag_bank,3_3_place_gp,,,,,,,,,CI checks failed: SRAM row 36 nm above the core and 1832 buffer supply pins unconnected
+ci_tag_bank_2,tag_bank,3_3_place_gp,,,,,,,,,CI checks pass after rounding the SRAM row down and reconnecting supplies
+conflict_tracker_place_1,conflict_tracker,3_place,-100.1,-2450.7,-10.9,0.1000,,4775,28011,,no setup repair at placement; CAM match with the WR bypass is the worst path
+conflict_tracker_place_2,conflict_tracker,3_place,-2.7,-6.6,-10.9,0.1000,,4776,28014,,setup repair after detailed placement
+tag_bank_place_2,tag_bank,3_place,50.1,0.0,1.7,0.0997,,4931,14853,,setup repair after detailed placement; nothing to repair
+early_tag_bank_1,tag_bank,3_place,,,,,,,,,early sign-off: clock port lacked a driving cell and the partition config has no port budgets; sdc 12/20 then 20/20
+early_conflict_tracker_1,conflict_tracker,3_place,,,,,,,,,early sign-off with a scratch port entry: PARTIAL with sdc 20/20
