@@ -117,3 +117,81 @@ Each was reviewed as described above.
    * - Only BISnpInv is sent, and a Pending line's state follows from its host count.
      - The tag has no room for a Pending flag beside the state. A Pending line with one host is taken as Exclusive, which can only add a snoop.
      - ``conflict``
+
+Findings on the specification
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - h0 has reads of 47 lines outstanding and h1's exclusive reads of the same lines take 47 entries, each snooping h0. h0 answers each BISnp with BIConflict and holds its BIRsp until the acknowledge. With one entry left, which is kept for replays, each BIConflict waits in its bank queue for an entry credit it never needs.
+     - serious
+     - A Pass or Error request at the head of its bank queue needs only its result slot. Still open: a BIConflict behind a new request that waits for tracker credits, in its bank queue or at the input, still waits.
+     - ``stall`` (open: the port-level case is not tested)
+   * - 15
+     - A set-wait replay of Y inserts Y Exclusive into a set whose other seven ways are Pending. A miss two cycles later evicts Y, the only way not Pending, and allocates a second entry for Y while the first still lives. A request to Y can then pass the victim's snoop.
+     - serious
+     - Every replay that leaves its line in the set writes it Pending, including a replay that inserts it. A release that misses changes nothing.
+     - ``conflict`` (all-Pending set)
+   * - 16
+     - Request N matches entry E in TM and links in WR two cycles later. E's release, two cycles behind N, is checked in TM while N is in WR. If the lookup in WR is not counted, E is freed with N on its list and N is lost.
+     - moderate
+     - The release grant counts lookups that matched the entry in DE and WR. The free without release also counts the one in TM.
+     - ``conflict`` (last BIRsp delayed 0 to 6 cycles)
+   * - 17
+     - A lookup two cycles behind one that found a double error takes that lookup's unchanged set as clean, inserts a line without a snoop, and writes fresh check bits over the corrupt set.
+     - moderate
+     - Forward only from a lookup that writes its set. Otherwise the SRAM data, which still shows the error, is used.
+     - ``ecc``
+   * - 18
+     - A Pending line whose hosts were all snooped is read by its replay. One reading makes it a miss and inserts the line a second time.
+     - moderate
+     - A Pending line always hits.
+     - ``conflict``
+   * - 19
+     - The top's gate enable left out tracker work. On an idle filter, a BIRsp that is dropped or a BISnp that is sent is not counted, and a BISnp ready register behind the gate would never send.
+     - moderate
+     - The top's enable includes tracker ``busy`` and a BIRsp at the port or in the input register. The BISnp ready register is on the ungated trunk.
+     - ``birsp``, ``idle``
+   * - 20
+     - The host-present bit of a host is cleared while its BISnp is queued. One reading skips the BISnp and the entry waits forever for its BIRsp.
+     - moderate
+     - The mask applies when an entry is allocated or re-armed. A BISnp already owed is still sent and awaited.
+     - ``registers``
+   * - 21
+     - A core reset shorter than one ``reg_clk`` period falls during a register read.
+     - moderate
+     - The read returns either the value before the reset or the value after it. The core's read data register is not reset.
+     - ``core_reset``, ``reset_min``
+   * - 22
+     - With only BISnpInv and a Pending line with one host taken as Exclusive, two readers of one line snoop each other after the first conflict.
+     - moderate
+     - Accepted: each snoop is safe, and the cost falls only on lines that have had a conflict. Recorded as a performance limit.
+     - ``conflict``
+   * - 23
+     - Replays offered lowest entry first can hold off other entries while the first keeps re-arming.
+     - minor
+     - Replays are offered in round-robin order of entries.
+     - ``conflict``
+   * - 24
+     - Generations restart at zero after a core reset, so a late BIRsp from before the reset is taken by the entry's first new allocation if it names the same host.
+     - minor
+     - Accepted and stated in the interface note. The generation is a flop that the reset must clear for the four-state simulation.
+     - ``core_reset``
+   * - 25
+     - A request whose ready flop is high when ``core_rst_n`` falls mid-cycle is counted as accepted by the sender and dropped by the core.
+     - minor
+     - The ready outputs pass through one AND with the synchronized reset, which asserts without a clock edge.
+     - ``core_reset``
+   * - 26
+     - An ECC injection armed during the tag clear and a lookup two cycles behind an injected write.
+     - minor
+     - Injection applies only to lookup writes. A lookup two cycles behind takes the forwarded set, which has no flip, so the flip is lost if that lookup writes. Stated in the interface note.
+     - ``ecc``

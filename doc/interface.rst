@@ -383,7 +383,7 @@ Cases where requests meet on one address or resource
    * - A request to the victim of an earlier miss, before the victim's snoops are answered
      - Linked into the victim's entry, replays after the answers and misses.
    * - All tracker entries or replay slots in use
-     - ``m2s_req_ready`` stays high while the bank queues have room. New requests wait in their bank queue until an entry and a slot are free. One entry is kept for replays. A Pass or Error request needs neither, and is issued ahead of older requests of its bank queue that wait for them.
+     - ``m2s_req_ready`` stays high while the bank queues have room. New requests wait in their bank queue until an entry and a slot are free. One entry is kept for replays. A Pass or Error request at the head of its bank queue needs neither. One behind a request that waits for them waits too, so the hosts must not hold every BIRsp for BIConflict acknowledges while the tracker is full (an open limit).
    * - No BISnp credits
      - BISnp messages wait in the tracker. Requests that need them wait in their lists. Others go on.
    * - ``mc_req_ready`` low
@@ -418,8 +418,10 @@ Credits are counted from the first cycle in which ``m2s_req_ready`` is high, so 
 The credit count saturates at 255.
 The register port keeps running through a core reset:
 
-* an access acknowledged before the core reset returns the data it read,
-* an access not yet acknowledged is performed once the core leaves reset (a write may then take effect twice, which leaves the same value).
+* an access that the core performed before the reset began is acknowledged with the data it read, even when ``csr_ack`` rises after the reset has begun, because the acknowledge crosses a two-flop synchronizer (up to three ``reg_clk`` cycles); a write so performed is then cleared by the reset like every register,
+* an access that the core had not performed when the reset began is performed once the core leaves reset (a write may then take effect twice, which leaves the same value).
+
+So a read cut by a core reset returns either the value before the reset or the value after it, and a write cut by it leaves either the written value or the reset value.
 
 ``reg_rst_n`` resets only the register port's handshake.
 ``csr_ack`` stays low during it, and the core keeps running.
@@ -513,7 +515,9 @@ EVICTIONS counts every victim that takes an entry, even when none of its hosts i
 A lookup writes its set when the new set differs from the one it read, or when it corrected an error.
 ECC injection: while ECC_INJECT.armed is set, the next write of a set in the chosen bank flips the first bit, and the second bit too when [3] is set, of the 249-bit stored code word (0 to 239 are the eight ways, way ``w`` at ``30w`` to ``30w + 29`` as tag [23:0], state [25:24], presence [29:26]; 240 to 248 are check bits).
 Armed then clears.
+The tag clear after reset is not such a write.
+The flip reaches only the SRAM, so a lookup two cycles behind in the same set takes the set without it, and if that lookup writes the set the flip is gone.
 Bit numbers must be below 249, and the two must differ.
 A later lookup of that set corrects a single flipped bit, counts it, writes the set back corrected, and goes on as normal.
-It reports a double flip as uncorrectable, counts it, leaves the set, tags, PLRU and tracker unchanged, and forwards the request with poison set (a linked request is linked as usual, a replay is forwarded with poison and leaves its list, and a release frees its entry without touching the set).
+It reports a double flip as uncorrectable, counts it, leaves the set, tags, PLRU and tracker unchanged, and forwards the request with poison set (a linked request is linked as usual, a replay is forwarded with poison and leaves its list, and a granted release frees its entry without touching the set).
 The state codes are Invalid ``2'b00``, Shared ``2'b01``, Exclusive ``2'b10`` and Pending ``2'b11``.

@@ -85,8 +85,9 @@ A bank that was issued a lookup one or three cycles earlier is not issued again,
 A lookup issued two cycles after one to the same set takes that lookup's new set and PLRU bits in TC instead of the SRAM data (forwarding).
 A replay or release from the tracker goes ahead of new requests when it can issue in that cycle; otherwise a new request may issue.
 Among bank queues, the head that has waited longest goes first.
-A Pass or Error request needs only its result slot, and may be issued ahead of older requests of its bank queue that wait for a tracker entry or replay slot.
+A Pass or Error request at the head of its bank queue needs only its result slot.
 This keeps BIConflict moving when the tracker is full of entries whose hosts hold their BIRsp until their BIConflict is acknowledged.
+A BIConflict behind a new request that waits for a tracker entry in the same bank queue, or behind such a request at the input, still waits (an open limit, listed in the design review).
 
 Each issue must be covered by three credits, counted from the latest values the partitions report and less the lookups still between issue and WR:
 
@@ -318,7 +319,7 @@ TM
 ~~
 
 The lookup address is compared with every valid entry, and with the allocation that WR writes in the same cycle, so that back-to-back requests to one line see each other.
-An entry being freed in this cycle does not match.
+An entry being freed by a release in this cycle does not match. An entry whose last host answers gives way to a lookup in TM that matches it, and is not freed in that cycle.
 A match is reported only for a new request that is not Pass or Error (the tracker decodes the class as the bank does).
 A release is granted when its entry's list is empty, no host is awaited, and no lookup that matched the entry is in DE or WR (a lookup in WR links in this very cycle, so it counts).
 

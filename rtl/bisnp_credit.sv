@@ -14,6 +14,7 @@ module bisnp_credit (
 
   logic       send;
   logic       returned;
+  logic       held;
   logic [7:0] credits_next;
 
   // CREDIT COUNTER
@@ -21,8 +22,10 @@ module bisnp_credit (
   // once m2s_req_ready has risen.
   assign send = bisnp_valid && bisnp_ready;
   assign returned = s2m_bisnp_credit && clear_finished;
-  assign credits_next = credits + 8'(returned) - 8'(send);
+  assign held = returned && !send && credits == 8'hFF;
+  assign credits_next = held ? credits : credits + 8'(returned) - 8'(send);
 
+  // A credit beyond 255 is dropped, so the count saturates instead of wrapping.
   always_ff @(posedge clk)
     if (!rst_n)
       credits <= 8'd0;

@@ -122,8 +122,18 @@ module issue_scheduler
   logic [3:0] head_older [4];   // [i][j]: head of queue i has waited longer than head of queue j
   logic [3:0] renew;
 
+  // A Pass or Error head never takes an entry or a slot, so it waits only for its result slot.
+  // This keeps BIConflict moving while the tracker is full of entries whose hosts hold their BIRsp.
+  logic [3:0] head_passes;
+  logic [3:0] tracker_open;
+
+  always_comb
+    for (int bank = 0; bank < BANKS; bank++)
+      head_passes[bank] = request_class(queue_head[bank]) inside {CLASS_PASS, CLASS_ERROR};
+
+  assign tracker_open = head_passes | {4{entries_new && slots_new}};
   assign replay_issue = holding_valid && bank_open[holding_bank] && results_replay[holding_bank] && entries_replay;
-  assign candidates = queue_valid & bank_open & results_new & {4{entries_new && slots_new && !replay_issue}};
+  assign candidates = queue_valid & bank_open & results_new & tracker_open & {4{!replay_issue}};
 
   always_comb
     for (int bank = 0; bank < BANKS; bank++)
