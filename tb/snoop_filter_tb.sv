@@ -1,0 +1,2033 @@
+`timescale 1ns/1ps
+
+module snoop_filter_tb;
+
+  import snoop_filter_model_pkg::*;
+
+  // REQUEST KINDS
+  localparam int READ_EXCLUSIVE = 0;
+  localparam int READ_SHARED = 1;
+  localparam int READ_DATA = 2;
+  localparam int INVALIDATE = 3;
+  localparam int READ_UNCACHED = 4;
+  localparam int CLEAN_EVICT = 5;
+  localparam int CONFLICT = 6;
+  localparam int SPECULATIVE_READ = 7;
+  localparam int INVALIDATE_NT = 8;
+
+  // GENERATORS
+  localparam int GENERATOR_OFF = 0;
+  localparam int GENERATOR_WORKLOAD = 1;
+  localparam int GENERATOR_EVICT = 2;
+  localparam int GENERATOR_MIXED = 3;
+
+  // MC_REQ READY PATTERNS
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic reg_clk;
+  logic core_rst_n;
+  logic reg_rst_n;
+  real core_period_ns;
+  bit core_clock_on;
+  bit reg_clock_on;
+
+  // DUT PORTS
+  logic m2s_req_valid;
+  logic [95:0] m2s_req_data;
+  logic m2s_req_ready;
+  logic m2s_birsp_valid;
+  logic [23:0] m2s_birsp_data;
+  logic m2s_birsp_ready;
+  logic s2m_bisnp_valid;
+  logic [63:0] s2m_bisnp_data;
+  logic s2m_bisnp_credit;
+  logic mc_req_valid;
+  logic [95:0] mc_req_data;
+  logic mc_req_ready;
+  logic csr_req;
+  logic csr_write;
+  logic [7:0] csr_addr;
+  logic [31:0] csr_wdata;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic csr_error;
+  logic [7:0] scan_out;
+
+  snoop_filter dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .m2s_req_valid(m2s_req_valid),
+    .m2s_req_data(m2s_req_data),
+    .m2s_req_ready(m2s_req_ready),
+    .m2s_birsp_valid(m2s_birsp_valid),
+    .m2s_birsp_data(m2s_birsp_data),
+    .m2s_birsp_ready(m2s_birsp_ready),
+    .s2m_bisnp_valid(s2m_bisnp_valid),
+    .s2m_bisnp_data(s2m_bisnp_data),
+    .s2m_bisnp_credit(s2m_bisnp_credit),
+    .mc_req_valid(mc_req_valid),
+    .mc_req_data(mc_req_data),
+    .mc_req_ready(mc_req_ready),
+    .csr_req(csr_req),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_ack(csr_ack),
+    .csr_rdata(csr_rdata),
+    .csr_error(csr_error),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  snoop_filter_model model;
+  string test_name;
+  longint cycle;
+  longint watchdog_limit;
+  bit [63:0] random_state;
+  int registers_checked;
+  int core_resets;
+  int reg_resets;
+
+  typedef struct {
+    bit [95:0] data;
+    longint not_before;
+    bit ignore_guard;
+  } request_item_t;
+
+  typedef struct {
+    bit [23:0] data;
+    longint due;
+    bit ignore_guard;
+    bit [33:0] line;
+  } response_item_t;
+
+  request_item_t request_queue[$];
+  response_item_t responses[$];
+  response_item_t held_responses[$];
+  longint credit_due[$];
+
+  // Host, credit and egress knobs
+  int answer_minimum;
+  int answer_maximum;
+  bit [3:0] hold_answers;
+  bit [3:0] answer_enable;
+  bit answer_guard;
+  bit credit_return;
+  int ready_pattern;
+  int ready_percent;
+
+  // Reset and port tracking
+  bit checks_on;
+  int reset_edges;
+  longint released_cycle;
+  bit core_running;
+  bit credit_driven;
+  int credits_expected;
+  int clear_cycles;
+  longint accepted;
+  longint delivered;
+  bit previous_mc_stall;
+  logic [95:0] previous_mc_data;
+  bit ready_fell;
+  longint ready_rise_cycle;
+  bit [63:0] last_bisnp;
+  real core_reset_time;
+  real ack_rise_time;
+  int reg_reset_edges;
+
+  // Generator
+  int generator;
+  longint generated;
+  longint generator_limit;
+  int generator_bank;
+  int evict_index;
+  int mixed_sets;
+  int mixed_tags;
+
+  string access_timing;
+
+  // Latency probe
+  bit [95:0] probe_data;
+  bit probe_armed;
+  longint probe_accept_cycle;
+  int probe_latency;
+
+  // RANDOM NUMBERS
+  function automatic bit [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  // REQUEST BUILDERS
+  function automatic bit [95:0] request_of(bit [45:0] line, int host, int kind);
+    bit [1:0] meta_field;
+    bit [1:0] meta_value;
+    bit [31:0] payload;
+    payload = random_word();
+    meta_field = payload[24:23];
+    meta_value = payload[26:25];
+    case (kind)
+      READ_EXCLUSIVE: return make_request(line, OP_MEM_RD, host, 2'b00, 2'b10, payload);
+      READ_SHARED: return make_request(line, OP_MEM_RD, host, 2'b00, 2'b11, payload);
+      READ_DATA: return make_request(line, OP_MEM_RD_DATA, host, meta_field, meta_value, payload);
+      INVALIDATE: return make_request(line, OP_MEM_INV, host, meta_field, meta_value, payload);
+      READ_UNCACHED: begin
+        if (meta_field == 2'b00 && meta_value[1])
+          meta_field = 2'b01;
+        return make_request(line, OP_MEM_RD, host, meta_field, meta_value, payload);
+      end
+      CLEAN_EVICT: return make_request(line, OP_MEM_CLN_EVCT, host, meta_field, meta_value, payload);
+      SPECULATIVE_READ: return make_request(line, OP_MEM_SPEC_RD, host, meta_field, meta_value, payload);
+      INVALIDATE_NT: return make_request(line, OP_MEM_INV_NT, host, meta_field, meta_value, payload);
+      default: return make_request(line, OP_BI_CONFLICT, host, meta_field, meta_value, payload);
+    endcase
+  endfunction
+
+  function automatic bit [33:0] line_at(int bank, int set, bit [23:0] tag);
+    return line_address(bank, set, tag);
+  endfunction
+
+  function automatic int random_kind();
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 22) return READ_EXCLUSIVE;
+    if (pick < 36) return READ_SHARED;
+    if (pick < 50) return READ_DATA;
+    if (pick < 57) return INVALIDATE;
+    if (pick < 61) return INVALIDATE_NT;
+    if (pick < 72) return READ_UNCACHED;
+    if (pick < 80) return SPECULATIVE_READ;
+    if (pick < 95) return CLEAN_EVICT;
+    return CONFLICT;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    core_clk = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (core_clock_on)
+        core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #2.3;
+    forever begin
+      #5.0;
+      if (reg_clock_on)
+        reg_clk = ~reg_clk;
+    end
+  end
+
+  always @(posedge csr_ack)
+    ack_rise_time = $realtime;
+
+  // PORT AGENTS
+  function automatic bit generate_request(output bit [95:0] data);
+    bit [33:0] line;
+    int host;
+    int tag;
+    case (generator)
+      GENERATOR_WORKLOAD: begin
+        host = random_range(0, 3);
+        tag = 24'h100 + 2 * host + random_range(0, 1);
+        line = line_at(generator_bank, random_range(0, 63), tag);
+        data = request_of({12'b0, line}, host, random_kind() == CONFLICT ? READ_DATA : random_kind());
+        generator_bank = (generator_bank + 1) % 4;
+        return 1;
+      end
+      GENERATOR_EVICT: begin
+        int round;
+        int slot;
+        round = evict_index / 128;
+        slot = evict_index % 128;
+        tag = 24'h200 + (round % 16);
+        host = tag % 4;
+        line = line_at(slot % 4, slot / 4, tag);
+        data = request_of({12'b0, line}, host, (round % 3 == 1) ? READ_DATA : READ_EXCLUSIVE);
+        if (!model.may_present(data))
+          return 0;
+        evict_index++;
+        return 1;
+      end
+      GENERATOR_MIXED: begin
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          host = random_range(0, 3);
+          line = line_at(random_range(0, 3), 40 + random_range(0, mixed_sets - 1), 24'h400 + random_range(0, mixed_tags - 1));
+          data = request_of({12'b0, line}, host, random_kind());
+          if (model.may_present(data))
+            return 1;
+        end
+        return 0;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void drive_request();
+    bit [95:0] data;
+    if (request_queue.size() > 0) begin
+      if (request_queue[0].not_before <= cycle
+          && (request_queue[0].ignore_guard || model.may_present(request_queue[0].data))) begin
+        m2s_req_valid <= 1'b1;
+        m2s_req_data <= request_queue[0].data;
+        model.note_presented(request_queue[0].data);
+        void'(request_queue.pop_front());
+        return;
+      end
+    end else if (generator != GENERATOR_OFF && generated < generator_limit) begin
+      if (generate_request(data)) begin
+        m2s_req_valid <= 1'b1;
+        m2s_req_data <= data;
+        model.note_presented(data);
+        generated++;
+        return;
+      end
+    end
+    m2s_req_valid <= 1'b0;
+  endfunction
+
+  function automatic void drive_response();
+    int chosen;
+    chosen = -1;
+    foreach (responses[index])
+      if (responses[index].due <= cycle && (chosen < 0 || responses[index].due < responses[chosen].due))
+        if (responses[index].ignore_guard || !answer_guard || model.may_answer(responses[index].data))
+          chosen = index;
+    if (chosen < 0) begin
+      m2s_birsp_valid <= 1'b0;
+      return;
+    end
+    m2s_birsp_valid <= 1'b1;
+    m2s_birsp_data <= responses[chosen].data;
+    responses.delete(chosen);
+  endfunction
+
+  function automatic void host_answer(bit [63:0] snoop);
+    response_item_t item;
+    int host;
+    host = int'(snoop[63:62]);
+    if (!answer_enable[host])
+      return;
+    item.data = make_birsp(OP_BIRSP_I, snoop[55:50], snoop[61:56], host, '0);
+    item.due = cycle + random_range(answer_minimum, answer_maximum);
+    item.ignore_guard = 0;
+    item.line = snoop[33:0];
+    if (hold_answers[host])
+      held_responses.push_back(item);
+    else
+      responses.push_back(item);
+  endfunction
+
+  // All port traffic is sampled and driven here, so the model sees one order per edge.
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    model.now = cycle;
+    if (cycle > watchdog_limit) begin
+      $display("BENCH FAIL cycle %0d: watchdog in test %s (%s)", cycle, test_name, model.pending_summary());
+      $finish;
+    end
+
+    if (!core_rst_n) begin
+      reset_edges++;
+      if (reset_edges >= 2)
+        checks_on = 1;
+      if (checks_on && reset_edges >= 2) begin
+        if (m2s_req_ready || m2s_birsp_ready || mc_req_valid || s2m_bisnp_valid)
+          model.fail($sformatf("core in reset: ready %b/%b valid %b/%b", m2s_req_ready, m2s_birsp_ready,
+                               mc_req_valid, s2m_bisnp_valid));
+      end
+      m2s_req_valid <= 1'b0;
+      m2s_birsp_valid <= 1'b0;
+      s2m_bisnp_credit <= 1'b0;
+      credit_driven = 0;
+      mc_req_ready <= 1'b0;
+      previous_mc_stall <= 1'b0;
+    end else begin
+
+      // RESET AND CLEAR
+      if (!core_running && checks_on) begin
+        if (m2s_req_ready) begin
+          core_running = 1;
+          ready_rise_cycle = cycle;
+          clear_cycles = int'(cycle - released_cycle);
+          model.clear_done = 1;
+          if (clear_cycles < 256)
+            model.fail($sformatf("m2s_req_ready rose %0d cycles after reset", clear_cycles));
+        end else if (mc_req_valid || s2m_bisnp_valid) begin
+          model.fail("output valid during the tag clear");
+        end
+        if (m2s_birsp_ready && cycle - released_cycle < 256)
+          model.fail($sformatf("m2s_birsp_ready rose %0d cycles after reset", cycle - released_cycle));
+        if (cycle - released_cycle > 400 && !m2s_req_ready)
+          model.fail("tag clear did not finish");
+      end
+      if (core_running && !m2s_birsp_ready)
+        model.fail("m2s_birsp_ready low after the tag clear");
+      if (checks_on && scan_out !== 8'h00)
+        model.fail($sformatf("scan_out %h in functional mode", scan_out));
+
+      // MC_REQ
+      if (checks_on && previous_mc_stall && (!mc_req_valid || mc_req_data != previous_mc_data))
+        model.fail($sformatf("mc_req dropped or changed while stalled: %h then %b/%h", previous_mc_data,
+                             mc_req_valid, mc_req_data));
+      if (checks_on && mc_req_valid && mc_req_ready) begin
+        if (!core_running)
+          model.fail("mc_req taken before the tag clear finished");
+        model.observe_output(mc_req_data);
+        delivered++;
+        if (probe_armed && mc_req_data == probe_data) begin
+          probe_latency = int'(cycle - probe_accept_cycle);
+          probe_armed = 0;
+        end
+      end
+      previous_mc_stall <= checks_on && mc_req_valid && !mc_req_ready;
+      previous_mc_data <= mc_req_data;
+
+      // BISNP
+      if (checks_on && s2m_bisnp_valid) begin
+        if (credits_expected <= 0)
+          model.fail($sformatf("BISnp %h sent without a credit", s2m_bisnp_data));
+        else
+          credits_expected--;
+        model.observe_bisnp(s2m_bisnp_data);
+        last_bisnp = s2m_bisnp_data;
+        host_answer(s2m_bisnp_data);
+        if (credit_return)
+          credit_due.push_back(cycle + random_range(2, 6));
+      end
+
+      // BIRSP
+      if (checks_on && m2s_birsp_valid && m2s_birsp_ready)
+        model.observe_birsp(m2s_birsp_data);
+      if (!m2s_birsp_valid || m2s_birsp_ready)
+        drive_response();
+
+      // M2S_REQ
+      if (checks_on && m2s_req_valid && m2s_req_ready) begin
+        model.accept(m2s_req_data);
+        accepted++;
+        if (probe_armed && m2s_req_data == probe_data)
+          probe_accept_cycle = cycle;
+      end
+      if (m2s_req_valid && !m2s_req_ready && core_running)
+        ready_fell = 1;
+      if (!m2s_req_valid || m2s_req_ready)
+        drive_request();
+
+      // CREDITS
+      if (credit_driven && core_running && credits_expected < 255)
+        credits_expected++;
+      credit_driven = 0;
+      if (credit_due.size() > 0 && credit_due[0] <= cycle) begin
+        void'(credit_due.pop_front());
+        s2m_bisnp_credit <= 1'b1;
+        credit_driven = 1;
+      end else begin
+        s2m_bisnp_credit <= 1'b0;
+      end
+      model.credits_held = credits_expected;
+
+      // EGRESS READY
+      case (ready_pattern)
+        READY_HIGH: mc_req_ready <= 1'b1;
+        READY_LOW: mc_req_ready <= 1'b0;
+        default: mc_req_ready <= (random_range(0, 99) < ready_percent);
+      endcase
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+      if (reg_reset_edges >= 2 && csr_ack)
+        model.fail("csr_ack high during reg_rst_n");
+    end else begin
+      reg_reset_edges = 0;
+    end
+  end
+
+  // CYCLE HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void send(bit [95:0] data, longint not_before = 0, bit ignore_guard = 0);
+    request_item_t item;
+    item.data = data;
+    item.not_before = not_before;
+    item.ignore_guard = ignore_guard;
+    request_queue.push_back(item);
+  endfunction
+
+  function automatic void send_line(bit [33:0] line, int host, int kind);
+    send(request_of({12'b0, line}, host, kind));
+  endfunction
+
+  function automatic void answer(bit [23:0] data, longint due = 0);
+    response_item_t item;
+    item.data = data;
+    item.due = due;
+    item.ignore_guard = 1;
+    item.line = '0;
+    responses.push_back(item);
+  endfunction
+
+  function automatic void grant_credits(int count);
+    for (int index = 0; index < count; index++)
+      credit_due.push_back(cycle + 1 + index);
+  endfunction
+
+  function automatic void release_answers(int host, bit now_due = 0);
+    response_item_t kept[$];
+    foreach (held_responses[index]) begin
+      if (int'(held_responses[index].data[17:16]) == host) begin
+        response_item_t item;
+        item = held_responses[index];
+        item.due = now_due ? cycle : cycle + random_range(answer_minimum, answer_maximum);
+        responses.push_back(item);
+      end else begin
+        kept.push_back(held_responses[index]);
+      end
+    end
+    held_responses = kept;
+  endfunction
+
+  function automatic void release_line_answers(bit [33:0] line);
+    response_item_t kept[$];
+    foreach (held_responses[index]) begin
+      if (held_responses[index].line == line) begin
+        response_item_t item;
+        item = held_responses[index];
+        item.due = cycle + random_range(answer_minimum, answer_maximum);
+        responses.push_back(item);
+      end else begin
+        kept.push_back(held_responses[index]);
+      end
+    end
+    held_responses = kept;
+  endfunction
+
+  function automatic bit agents_quiet();
+    return request_queue.size() == 0 && !m2s_req_valid && responses.size() == 0 && !m2s_birsp_valid
+           && credit_due.size() == 0 && (generator == GENERATOR_OFF || generated >= generator_limit);
+  endfunction
+
+  // Waits until every expected output has left and the tracker is empty in the model.
+  task automatic settle(int limit = 20000);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 40) begin
+      @(posedge core_clk);
+      if (model.idle() && agents_quiet() && held_responses.size() == 0)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        model.fail($sformatf("no quiet state after %0d cycles: %s, %0d requests queued, %0d answers due",
+                             limit, model.pending_summary(), request_queue.size(), responses.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until the agents have sent everything they hold and the pipeline has had time to drain.
+  task automatic drain(int extra = 60, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!agents_quiet()) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail("agents did not drain");
+        return;
+      end
+    end
+    wait_cycles(extra);
+  endtask
+
+  task automatic run_generator(int kind, longint count);
+    generator = kind;
+    generated = 0;
+    generator_limit = count;
+    while (generated < generator_limit)
+      @(posedge core_clk);
+    generator = GENERATOR_OFF;
+  endtask
+
+  // REGISTER PORT
+  task automatic csr_access(input bit write, input bit [7:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error, output bit done);
+    int waited;
+    done = 0;
+    read_data = '0;
+    error = 0;
+    @(posedge reg_clk);
+    if (!reg_rst_n)
+      return;
+    csr_req <= 1'b1;
+    csr_write <= write;
+    csr_addr <= address;
+    csr_wdata <= data;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        csr_req <= 1'b0;
+        return;
+      end
+      if (csr_ack === 1'b1)
+        break;
+      waited++;
+      if (waited > 400) begin
+        model.fail($sformatf("no csr_ack for address %h", address));
+        csr_req <= 1'b0;
+        return;
+      end
+    end
+    read_data = csr_rdata;
+    error = csr_error;
+
+    // The requester may keep csr_req high for a while, and csr_ack must wait for it.
+    repeat (random_range(0, 2)) begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        csr_req <= 1'b0;
+        return;
+      end
+      if (csr_ack !== 1'b1 || csr_rdata !== read_data || csr_error !== error)
+        model.fail($sformatf("csr_ack, csr_rdata or csr_error changed before csr_req fell (address %h)", address));
+    end
+    csr_req <= 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n)
+        return;
+      if (csr_ack === 1'b0)
+        break;
+      if (csr_rdata !== read_data || csr_error !== error)
+        model.fail($sformatf("csr_rdata or csr_error changed while csr_ack is high (address %h)", address));
+      waited++;
+      if (waited > 400) begin
+        model.fail($sformatf("csr_ack stays high for address %h", address));
+        return;
+      end
+    end
+    done = 1;
+    registers_checked++;
+  endtask
+
+  task automatic csr_read(input bit [7:0] address, output bit [31:0] read_data, output bit error);
+    bit done;
+    csr_access(0, address, '0, read_data, error, done);
+  endtask
+
+  task automatic csr_write_checked(input bit [7:0] address, input bit [31:0] data);
+    bit [31:0] read_data;
+    bit error;
+    bit done;
+    bit expected_error;
+    csr_access(1, address, data, read_data, error, done);
+    expected_error = model.write_register(address, data);
+    if (done && error != expected_error)
+      model.fail($sformatf("write of %h to %h: csr_error %b, expected %b", data, address, error, expected_error));
+  endtask
+
+  task automatic csr_expect(input bit [7:0] address, input bit [31:0] expected, input bit [31:0] mask = '1,
+                            input bit expected_error = 0);
+    bit [31:0] read_data;
+    bit error;
+    csr_read(address, read_data, error);
+    if (error != expected_error || (read_data & mask) != (expected & mask))
+      model.fail($sformatf("register %h reads %h error %b, expected %h error %b", address, read_data, error,
+                           expected & mask, expected_error));
+  endtask
+
+  task automatic check_register(input bit [7:0] address);
+    bit [31:0] expected;
+    bit expected_error;
+    expected = model.register_value(address, expected_error);
+    csr_expect(address, expected, '1, expected_error);
+  endtask
+
+  // Counters are read at a quiet point and compared with the model.
+  task automatic check_counters(bit occupancy_exact = 0);
+    bit [31:0] read_data;
+    bit error;
+    bit [7:0] counters[$];
+    counters = '{REG_REQUESTS, REG_HITS, REG_MISSES, REG_EVICTIONS, REG_BISNP, REG_ECC_CORRECTED,
+                 REG_ECC_UNCORRECTABLE, REG_BIRSP_UNEXPECTED, REG_REQUEST_ERRORS};
+    foreach (counters[index])
+      check_register(counters[index]);
+    csr_read(REG_BLOCKED, read_data, error);
+    if (error || int'(read_data) < int'(model.blocked) - model.blocked_slack
+        || int'(read_data) > int'(model.blocked) + model.blocked_slack)
+      model.fail($sformatf("BLOCKED reads %0d, expected %0d (race allowance %0d)", read_data, model.blocked,
+                           model.blocked_slack));
+    check_register(REG_CONTROL);
+    check_register(REG_STATUS);
+    check_register(REG_CONFIG);
+    csr_read(REG_OCCUPANCY, read_data, error);
+    if (error || read_data[5:0] != 6'(model.entries.size()) || read_data[23:16] != 8'(model.slots_in_use)
+        || read_data[13:8] > 6'(TRACKER_ENTRIES) || read_data[13:8] < read_data[5:0]
+        || (occupancy_exact && read_data[13:8] != 6'(model.entries_high)))
+      model.fail($sformatf("OCCUPANCY reads %h: %0d entries, %0d slots, high %0d; model %0d, %0d, %0d", read_data,
+                           read_data[5:0], read_data[23:16], read_data[13:8], model.entries.size(),
+                           model.slots_in_use, model.entries_high));
+  endtask
+
+  // RESETS
+  function automatic void flush_agents();
+    request_queue.delete();
+    responses.delete();
+    held_responses.delete();
+    credit_due.delete();
+    generator = GENERATOR_OFF;
+    probe_armed = 0;
+  endfunction
+
+  task automatic assert_core_reset();
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    reset_edges = 0;
+    core_running = 0;
+    credits_expected = 0;
+    flush_agents();
+    model.reset();
+    core_resets++;
+  endtask
+
+  // Leaves reset after exactly the given number of core_clk periods.
+  task automatic release_core_reset(int periods);
+    #(core_period_ns * periods - ($realtime - core_reset_time));
+    core_rst_n = 1'b1;
+    released_cycle = cycle;
+  endtask
+
+  task automatic wait_core_ready(int limit = 1000);
+    longint start;
+    start = cycle;
+    while (!core_running) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail("m2s_req_ready never rose after reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic open_credits(int count);
+    wait_cycles(2);
+    grant_credits(count);
+  endtask
+
+  task automatic assert_reg_reset();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_resets++;
+  endtask
+
+  task automatic release_reg_reset(int periods);
+    repeat (periods) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // RUN FRAME
+  task automatic finish_run();
+    settle();
+    check_counters();
+    $display("SUMMARY test=%s requests=%0d outputs=%0d bisnp=%0d birsp=%0d registers=%0d core_resets=%0d reg_resets=%0d clear=%0d cycles=%0d",
+             test_name, accepted, model.outputs_checked, model.bisnp_checked, model.birsp_checked, registers_checked,
+             core_resets, reg_resets, clear_cycles, cycle);
+    if (model.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", model.failures);
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+    model = new();
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    model.trace = $test$plusargs("trace");
+    random_state = 64'h9E3779B97F4A7C15 ^ 64'(seed);
+    core_period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clock_on = 1;
+    reg_clock_on = 1;
+    cycle = 0;
+    watchdog_limit = 400000;
+    registers_checked = 0;
+    core_resets = 0;
+    reg_resets = 0;
+    request_queue.delete();
+    responses.delete();
+    held_responses.delete();
+    credit_due.delete();
+    answer_minimum = 20;
+    answer_maximum = 40;
+    hold_answers = '0;
+    answer_enable = 4'hF;
+    answer_guard = 1;
+    credit_return = 1;
+    ready_pattern = READY_HIGH;
+    ready_percent = 100;
+    checks_on = 0;
+    reset_edges = 0;
+    released_cycle = 0;
+    core_running = 0;
+    credit_driven = 0;
+    credits_expected = 0;
+    clear_cycles = 0;
+    accepted = 0;
+    delivered = 0;
+    previous_mc_stall = 0;
+    previous_mc_data = '0;
+    ready_fell = 0;
+    ready_rise_cycle = 0;
+    last_bisnp = '0;
+    core_reset_time = 0.0;
+    ack_rise_time = -1.0;
+    reg_reset_edges = 0;
+    generator = GENERATOR_OFF;
+    generated = 0;
+    generator_limit = 0;
+    generator_bank = 0;
+    evict_index = 0;
+    mixed_sets = 2;
+    mixed_tags = 12;
+    probe_data = '0;
+    probe_armed = 0;
+    probe_accept_cycle = 0;
+    probe_latency = -1;
+    m2s_req_valid = 1'b0;
+    m2s_req_data = '0;
+    m2s_birsp_valid = 1'b0;
+    m2s_birsp_data = '0;
+    s2m_bisnp_credit = 1'b0;
+    mc_req_ready = 1'b0;
+    csr_req = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+
+    // Power-on reset of both domains
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_reset_time = 0.0;
+    #(core_period_ns * 8 + 40.0);
+    reg_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released_cycle = cycle;
+    wait_core_ready();
+    if (test_name != "birsp" && test_name != "stall")
+      open_credits(32);
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "evict": test_evict();
+      "conflict": test_conflict();
+      "ecc": test_ecc();
+      "stall": test_stall();
+      "birsp": test_birsp();
+      "errors": test_errors();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reset_min": test_reset_min();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // SHARED STEPS
+  task automatic wait_until_held(int count, int limit = 2000);
+    longint start;
+    start = cycle;
+    while (held_responses.size() < count) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("only %0d of %0d BISnp answers held", held_responses.size(), count));
+        return;
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic fill_lines(int bank, int set, int first_tag, int count, int host, int kind);
+    for (int index = 0; index < count; index++)
+      send_line(line_at(bank, set, first_tag + index), host, kind);
+    settle();
+  endtask
+
+  // Sends a hit to an idle filter and returns the edges from acceptance to the mc_req transfer.
+  task automatic probe_hit(int bank, output int latency);
+    bit [33:0] line;
+    int host;
+    latency = -1;
+    host = -1;
+    for (int set = 0; set < SETS && host < 0; set++)
+      for (int way = 0; way < WAYS && host < 0; way++)
+        if ((model.ways[bank][set][way].state == STATE_EXCLUSIVE || model.ways[bank][set][way].state == STATE_SHARED)
+            && model.ways[bank][set][way].presence != 0) begin
+          line = line_address(bank, set, model.ways[bank][set][way].tag);
+          for (int candidate = 3; candidate >= 0; candidate--)
+            if (model.ways[bank][set][way].presence[candidate])
+              host = candidate;
+        end
+    if (host < 0) begin
+      model.fail($sformatf("no resident line in bank %0d for the latency probe", bank));
+      return;
+    end
+    probe_data = request_of({12'b0, line}, host, READ_DATA);
+    probe_latency = -1;
+    probe_armed = 1;
+    send(probe_data);
+    settle();
+    latency = probe_latency;
+  endtask
+
+  // The first allocation after a core reset takes entry 0 with generation 1.
+  task automatic check_first_allocation();
+    bit [33:0] line;
+    int seen;
+    longint start;
+    line = line_at(core_resets % 4, 200 + core_resets % 50, 24'h1F00 + 24'(core_resets));
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    seen = model.bisnp_checked;
+    start = cycle;
+    send_line(line, 0, READ_EXCLUSIVE);
+    while (model.bisnp_checked == seen && cycle - start < 200)
+      @(posedge core_clk);
+    if (model.bisnp_checked == seen || last_bisnp[55:50] != 6'd0 || last_bisnp[61:56] != 6'd1)
+      model.fail($sformatf("first BISnp after core reset is %h, expected entry 0 and generation 1", last_bisnp));
+    settle();
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint window_cycle;
+    longint window_accepted;
+    int rate;
+    int latency;
+    int worst;
+    generator = GENERATOR_WORKLOAD;
+    generated = 0;
+    generator_limit = 64'd1 << 40;
+    while (accepted < 600)
+      @(posedge core_clk);
+    window_cycle = cycle;
+    window_accepted = accepted;
+    wait_cycles(2000);
+    rate = int'((accepted - window_accepted) * 1000 / (cycle - window_cycle));
+    generator = GENERATOR_OFF;
+    settle();
+    $display("FIGURE req_per_kcycle %0d", rate);
+    worst = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      probe_hit(bank, latency);
+      if (latency != 8)
+        model.fail($sformatf("isolated hit in bank %0d took %0d cycles, interface note gives 8", bank, latency));
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+  endtask
+
+  // IDLE
+  task automatic test_idle();
+    wait_cycles(3000);
+    if (delivered != 0 || model.bisnp_checked != 0)
+      model.fail("output while idle");
+  endtask
+
+  // EVICT
+  task automatic test_evict();
+    longint window_cycle;
+    longint window_accepted;
+    bit [31:0] window_evictions;
+    bit [31:0] occupancy;
+    bit error;
+    int rate;
+    evict_index = 0;
+    generator = GENERATOR_EVICT;
+    generated = 0;
+    generator_limit = 36 * 128;
+    while (accepted < 10 * 128)
+      @(posedge core_clk);
+    window_cycle = cycle;
+    window_accepted = accepted;
+    window_evictions = model.evictions;
+    while (accepted < 28 * 128)
+      @(posedge core_clk);
+    rate = int'((accepted - window_accepted) * 1000 / (cycle - window_cycle));
+    window_evictions = model.evictions - window_evictions;
+
+    // Slow answers after the window fill the tracker
+    answer_minimum = 45;
+    answer_maximum = 60;
+    while (generated < generator_limit)
+      @(posedge core_clk);
+    generator = GENERATOR_OFF;
+    settle();
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    $display("FIGURE evict_req_per_kcycle %0d", rate);
+    $display("NOTE tracker high-water mark %0d entries", occupancy[13:8]);
+    $display("NOTE evictions %0d of %0d requests in the window", window_evictions, 28 * 128 - window_accepted);
+    if (window_evictions * 2 < 32'(28 * 128 - window_accepted))
+      model.fail("fewer than half of the measured requests evicted a line");
+  endtask
+
+  // CONFLICT
+  task automatic conflict_classes();
+    bit [33:0] line;
+
+    // Exclusive after shared
+    line = line_at(0, 1, 24'h500);
+    send_line(line, 1, READ_DATA);
+    send_line(line, 2, READ_SHARED);
+    settle();
+    send_line(line, 0, READ_EXCLUSIVE);
+    settle();
+    send_line(line, 3, INVALIDATE);
+    settle();
+
+    // Shared after exclusive
+    line = line_at(1, 1, 24'h501);
+    send_line(line, 0, READ_EXCLUSIVE);
+    settle();
+    send_line(line, 3, READ_DATA);
+    settle();
+    send_line(line, 2, READ_SHARED);
+    settle();
+
+    // Uncached read of an exclusive line
+    line = line_at(2, 1, 24'h502);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    send_line(line, 2, READ_UNCACHED);
+    settle();
+    send_line(line, 1, READ_DATA);
+    settle();
+
+    // Speculative read and non-temporal invalidate
+    line = line_at(3, 2, 24'h505);
+    send_line(line, 0, READ_EXCLUSIVE);
+    settle();
+    send_line(line, 1, SPECULATIVE_READ);
+    settle();
+    send_line(line, 2, READ_DATA);
+    send_line(line, 3, READ_DATA);
+    settle();
+    send_line(line, 1, INVALIDATE_NT);
+    settle();
+    send_line(line, 1, SPECULATIVE_READ);
+    settle();
+
+    // Evict
+    line = line_at(3, 1, 24'h503);
+    send_line(line, 0, READ_DATA);
+    send_line(line, 1, READ_DATA);
+    settle();
+    send_line(line, 0, CLEAN_EVICT);
+    send_line(line, 2, CLEAN_EVICT);
+    send_line(line, 1, CLEAN_EVICT);
+    send_line(line, 3, CLEAN_EVICT);
+    settle();
+    send_line(line, 3, READ_EXCLUSIVE);
+    settle();
+
+    // Back to back on one line
+    line = line_at(0, 2, 24'h504);
+    send_line(line, 0, READ_EXCLUSIVE);
+    send_line(line, 1, READ_SHARED);
+    send_line(line, 2, READ_EXCLUSIVE);
+    send_line(line, 3, READ_UNCACHED);
+    send_line(line, 0, READ_DATA);
+    send_line(line, 1, CLEAN_EVICT);
+    send_line(line, 2, INVALIDATE);
+    settle();
+  endtask
+
+  // Requests to one bank follow each other at the given bank orders into full or nearly full sets.
+  task automatic conflict_issue_orders();
+    int orders[5][$];
+    orders[0] = '{0, 1, 2, 0};
+    orders[1] = '{0, 1, 0};
+    orders[2] = '{0, 0};
+    orders[3] = '{0, 1, 2, 3, 0};
+    orders[4] = '{0, 1, 2, 0};
+    for (int order = 0; order < 5; order++) begin
+      int set;
+      int tag;
+      set = 3 + order;
+      fill_lines(0, set, 24'h600, order == 0 ? 7 : 8, 1, READ_EXCLUSIVE);
+      tag = 24'h640;
+      for (int index = 0; index < orders[order].size(); index++) begin
+        send_line(line_at(orders[order][index], set, tag), 2 + index % 2, READ_EXCLUSIVE);
+        tag++;
+      end
+      settle();
+      for (int index = 0; index < 8; index++)
+        send_line(line_at(0, set, 24'h600 + index), 1, READ_UNCACHED);
+      tag = 24'h640;
+      for (int index = 0; index < orders[order].size(); index++) begin
+        send_line(line_at(orders[order][index], set, tag), 2 + index % 2, READ_UNCACHED);
+        tag++;
+      end
+      settle();
+    end
+  endtask
+
+  // The last BIRsp of a victim entry lands 0 to 6 cycles after a request to the victim.
+  task automatic conflict_birsp_race();
+    for (int delay = 0; delay <= 6; delay++) begin
+      int set;
+      int victim_way;
+      bit [33:0] victim;
+      response_item_t last;
+      longint start;
+      set = 10 + delay;
+      fill_lines(1, set, 24'h700, 8, 1, READ_EXCLUSIVE);
+      victim_way = model.plru_victim(1, set);
+      victim = line_at(1, set, model.ways[1][set][victim_way].tag);
+      hold_answers[1] = 1;
+      send_line(line_at(1, set, 24'h708), 0, READ_EXCLUSIVE);
+      wait_until_held(1);
+      last = held_responses[0];
+      held_responses.delete();
+      hold_answers[1] = 0;
+      start = cycle + 4;
+      send(request_of({12'b0, victim}, 2, READ_EXCLUSIVE), start, 1);
+      answer(last.data, start + delay);
+      model.blocked_slack++;
+      settle();
+    end
+  endtask
+
+  // A pending line stays in its set while misses evict every other way.
+  task automatic conflict_pending_victims();
+    bit [33:0] line;
+    line = line_at(2, 20, 24'h800);
+    send_line(line, 1, READ_DATA);
+    fill_lines(2, 20, 24'h801, 7, 2, READ_EXCLUSIVE);
+    hold_answers[1] = 1;
+    send_line(line, 0, READ_EXCLUSIVE);
+    wait_until_held(1);
+    for (int index = 0; index < 10; index++)
+      send_line(line_at(2, 20, 24'h810 + index), 3, READ_EXCLUSIVE);
+    while (model.outstanding_outputs != 1 || model.entries.size() != 1)
+      @(posedge core_clk);
+    hold_answers[1] = 0;
+    release_answers(1);
+    settle();
+  endtask
+
+  // All eight ways pending, then a miss waits on the set.
+  task automatic conflict_set_wait();
+    bit [33:0] waiting;
+    fill_lines(3, 30, 24'h900, 8, 1, READ_EXCLUSIVE);
+    hold_answers[1] = 1;
+    for (int index = 0; index < 8; index++)
+      send_line(line_at(3, 30, 24'h900 + index), 0, READ_EXCLUSIVE);
+    wait_until_held(8);
+    waiting = line_at(3, 30, 24'h910);
+    send_line(waiting, 2, READ_EXCLUSIVE);
+    send_line(waiting, 3, READ_SHARED);
+    wait_cycles(100);
+    if (model.outstanding_for({12'b0, waiting}) != 2)
+      model.fail("request into an all-pending set did not wait");
+    csr_expect(REG_OCCUPANCY, {8'd10, 2'b0, 6'd0, 2'b0, 6'd9}, 32'h00FF003F);
+    hold_answers[1] = 0;
+    release_answers(1);
+    settle();
+  endtask
+
+  // A host answers a BISnp with BIConflict while its own request waits behind that snoop.
+  task automatic conflict_biconflict();
+    bit [33:0] line;
+    line = line_at(0, 50, 24'hA00);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    hold_answers[1] = 1;
+    send_line(line, 0, READ_SHARED);
+    wait_until_held(1);
+    send_line(line, 1, READ_EXCLUSIVE);
+    wait_cycles(30);
+    send_line(line, 1, CONFLICT);
+    wait_cycles(60);
+    if (model.outstanding_for({12'b0, line}) != 2)
+      model.fail("BIConflict did not pass the blocked requests to its line");
+    hold_answers[1] = 0;
+    release_answers(1);
+    settle();
+  endtask
+
+  // Pending ways steer the victim walk to the other half, pair or way.
+  task automatic conflict_pending_halves();
+    int pending[4][$];
+    int touched[4][$];
+    pending[0] = '{0, 1, 2, 3};
+    touched[0] = '{4, 5, 6, 7};
+    pending[1] = '{4, 5, 6, 7};
+    touched[1] = '{0, 1, 2, 3};
+    pending[2] = '{0, 1};
+    touched[2] = '{2, 3, 4, 5, 6, 7};
+    pending[3] = '{2};
+    touched[3] = '{3, 0, 1, 4, 5, 6, 7};
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int shape = 0; shape < 4; shape++) begin
+        int set;
+        set = 100 + 4 * bank + shape;
+        fill_lines(bank, set, 24'hC40, 8, 1, READ_EXCLUSIVE);
+        hold_answers[1] = 1;
+        foreach (pending[shape][index])
+          send_line(line_at(bank, set, 24'hC40 + 24'(pending[shape][index])), 0, READ_EXCLUSIVE);
+        wait_until_held(pending[shape].size());
+        foreach (touched[shape][index])
+          send_line(line_at(bank, set, 24'hC40 + 24'(touched[shape][index])), 1, READ_UNCACHED);
+        send_line(line_at(bank, set, 24'hC50), 2, READ_EXCLUSIVE);
+        wait_until_held(pending[shape].size() + 1);
+        hold_answers[1] = 0;
+        release_answers(1);
+        settle();
+      end
+  endtask
+
+  // Misses wait on four full sets at once, and a release in one set wakes only its own waiter.
+  task automatic conflict_set_waits(int round, int fillers);
+    bit [33:0] waiting[4];
+    for (int index = 0; index < fillers; index++)
+      send_line(line_at(index % 4, 130 + index, 24'hD00 + 24'(round)), 1, READ_EXCLUSIVE);
+    for (int bank = 0; bank < BANKS; bank++)
+      fill_lines(bank, 140 + 4 * round + bank, 24'hD10, 8, 1, READ_EXCLUSIVE);
+    settle();
+    hold_answers[1] = 1;
+    for (int index = 0; index < fillers; index++)
+      send_line(line_at(index % 4, 130 + index, 24'hD00 + 24'(round)), 0, READ_EXCLUSIVE);
+    wait_until_held(fillers);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < 8; way++)
+        send_line(line_at(bank, 140 + 4 * round + bank, 24'hD10 + 24'(way)), 0, READ_EXCLUSIVE);
+      wait_until_held(fillers + 8 * (bank + 1));
+      waiting[bank] = line_at(bank, 140 + 4 * round + bank, 24'hD20);
+      send_line(waiting[bank], 2, READ_EXCLUSIVE);
+      wait_cycles(30);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < 8; way++)
+        release_line_answers(line_at(bank, 140 + 4 * round + bank, 24'hD10 + 24'(way)));
+      while (model.outstanding_for({12'b0, waiting[bank]}) != 0)
+        @(posedge core_clk);
+      wait_cycles(100);
+    end
+    hold_answers[1] = 0;
+    release_answers(1);
+    settle();
+  endtask
+
+  task automatic test_conflict();
+    $display("NOTE classes from cycle %0d", cycle);
+    conflict_classes();
+    $display("NOTE issue_orders from cycle %0d", cycle);
+    conflict_issue_orders();
+    $display("NOTE birsp_race from cycle %0d", cycle);
+    conflict_birsp_race();
+    $display("NOTE pending_victims from cycle %0d", cycle);
+    conflict_pending_victims();
+    $display("NOTE set_wait from cycle %0d", cycle);
+    conflict_set_wait();
+    $display("NOTE biconflict from cycle %0d", cycle);
+    conflict_biconflict();
+    $display("NOTE pending_halves from cycle %0d", cycle);
+    conflict_pending_halves();
+    $display("NOTE set_waits from cycle %0d", cycle);
+    conflict_set_waits(0, 0);
+    conflict_set_waits(1, 2);
+    conflict_set_waits(2, 4);
+    $display("NOTE random traffic from cycle %0d", cycle);
+    mixed_sets = 2;
+    mixed_tags = 12;
+    run_generator(GENERATOR_MIXED, 1500);
+    settle();
+  endtask
+
+  // ECC
+  function automatic bit [31:0] inject_word(int bank, bit double, int first, int second);
+    return {12'b0, 8'(second), 8'(first), double, 2'(bank), 1'b1};
+  endfunction
+
+  task automatic test_ecc();
+    int first_bits[4];
+    first_bits = '{5, 244, 27, 24};
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int set;
+      bit [31:0] word;
+      set = 60 + bank;
+
+      // Single error in a resident line, then corrected
+      send_line(line_at(bank, set, 24'hB00), 1, READ_EXCLUSIVE);
+      settle();
+      word = inject_word(bank, 0, first_bits[bank], 0);
+      csr_write_checked(REG_ECC_INJECT, word);
+      send_line(line_at(bank, set, 24'hB01), 1, READ_EXCLUSIVE);
+      settle();
+      check_register(REG_ECC_INJECT);
+      send_line(line_at(bank, set, 24'hB00), 0, READ_EXCLUSIVE);
+      settle();
+      send_line(line_at(bank, set, 24'hB01), 2, READ_DATA);
+      settle();
+      check_register(REG_ECC_CORRECTED);
+
+      // Double error poisons every later lookup of the set
+      word = inject_word(bank, 1, 33, 246 - bank);
+      csr_write_checked(REG_ECC_INJECT, word);
+      send_line(line_at(bank, set, 24'hB02), 3, READ_EXCLUSIVE);
+      settle();
+      check_register(REG_ECC_INJECT);
+      send_line(line_at(bank, set, 24'hB02), 3, READ_DATA);
+      send_line(line_at(bank, set, 24'hB01), 0, READ_EXCLUSIVE);
+      send_line(line_at(bank, set, 24'hB00), 1, CLEAN_EVICT);
+      settle();
+      check_register(REG_ECC_UNCORRECTABLE);
+    end
+
+    // Single error at every code word bit of a full set. Each lookup of the writer line corrects
+    // the previous flip and stores the next one, and any wrong correction shows in the final reads.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int set;
+      bit writer_shared;
+      set = 64 + bank;
+      fill_lines(bank, set, 24'hB20, 8, 1, READ_EXCLUSIVE);
+      writer_shared = 0;
+      for (int position = 0; position < 249; position++) begin
+        csr_write_checked(REG_ECC_INJECT, inject_word(bank, 0, position, 0));
+        send_line(line_at(bank, set, 24'hB27), 1, writer_shared ? READ_EXCLUSIVE : READ_DATA);
+        writer_shared = !writer_shared;
+        while (model.outstanding_outputs != 0 || request_queue.size() != 0)
+          @(posedge core_clk);
+        wait_cycles(4);
+      end
+      for (int way = 0; way < 8; way++)
+        send_line(line_at(bank, set, 24'hB20 + 24'(way)), 1, READ_UNCACHED);
+      for (int way = 0; way < 8; way++)
+        send_line(line_at(bank, set, 24'hB20 + 24'(way)), 0, READ_EXCLUSIVE);
+      settle();
+      check_register(REG_ECC_CORRECTED);
+    end
+
+    // Armed injection waits for a write in its own bank
+    csr_write_checked(REG_ECC_INJECT, inject_word(1, 0, 7, 0));
+    send_line(line_at(0, 70, 24'hB10), 0, READ_EXCLUSIVE);
+    send_line(line_at(2, 70, 24'hB10), 1, READ_EXCLUSIVE);
+    send_line(line_at(3, 70, 24'hB10), 2, READ_DATA);
+    send_line(line_at(1, 70, 24'hB10), 3, READ_UNCACHED);
+    settle();
+    check_register(REG_ECC_INJECT);
+    send_line(line_at(1, 71, 24'hB11), 0, READ_EXCLUSIVE);
+    settle();
+    check_register(REG_ECC_INJECT);
+    send_line(line_at(1, 71, 24'hB11), 0, READ_DATA);
+    settle();
+    send_line(line_at(1, 71, 24'hB11), 1, READ_DATA);
+    settle();
+    check_register(REG_ECC_CORRECTED);
+
+    // A lookup two cycles behind in the same set takes the set without the flip
+    for (int writes = 0; writes < 2; writes++) begin
+      int set;
+      set = 90 + writes;
+      fill_lines(0, set, 24'hB30, 2, 1, READ_EXCLUSIVE);
+      csr_write_checked(REG_ECC_INJECT, inject_word(0, 0, 9, 0));
+      model.forwarded[0][set] = 2;
+      send_line(line_at(0, set, 24'hB30), 1, READ_DATA);
+      send_line(line_at(1, set, 24'hB3F), 2, READ_EXCLUSIVE);
+      send_line(line_at(0, set, 24'hB31), 1, writes == 0 ? READ_DATA : READ_UNCACHED);
+      settle();
+      send_line(line_at(0, set, 24'hB30), 3, READ_UNCACHED);
+      settle();
+      check_register(REG_ECC_CORRECTED);
+    end
+
+    // The tag clear after a core reset does not take an armed injection
+    assert_core_reset();
+    release_core_reset(6);
+    csr_write_checked(REG_ECC_INJECT, inject_word(2, 0, 40, 0));
+    wait_core_ready();
+    check_register(REG_ECC_INJECT);
+    open_credits(32);
+    send_line(line_at(2, 60, 24'hB40), 1, READ_EXCLUSIVE);
+    settle();
+    send_line(line_at(2, 60, 24'hB41), 1, READ_EXCLUSIVE);
+    settle();
+    send_line(line_at(2, 60, 24'hB40), 0, READ_EXCLUSIVE);
+    settle();
+    check_register(REG_ECC_INJECT);
+    check_register(REG_ECC_CORRECTED);
+  endtask
+
+  // STALL
+  task automatic test_stall();
+    bit [33:0] lines[$];
+    open_credits(0);
+
+    // Egress stall with the tracker idle
+    ready_pattern = READY_LOW;
+    ready_fell = 0;
+    for (int index = 0; index < 80; index++) begin
+      int line;
+      line = index % 40;
+      send_line(line_at(line % 4, 80 + line / 4, 24'hC00), line % 4,
+                index < 40 ? READ_EXCLUSIVE : (index % 2 ? READ_DATA : READ_UNCACHED));
+    end
+    wait_cycles(400);
+    if (!ready_fell)
+      model.fail("m2s_req_ready stayed high with mc_req_ready low");
+    if (!mc_req_valid)
+      model.fail("mc_req_valid low with results waiting");
+    ready_pattern = READY_HIGH;
+    settle();
+
+    // Tracker full, no BISnp credits and egress stalled
+    for (int index = 0; index < 60; index++) begin
+      lines.push_back(line_at(index % 4, 120 + index / 4, 24'hD00));
+      send_line(lines[index], 1, READ_EXCLUSIVE);
+    end
+    for (int index = 0; index < 24; index++)
+      send_line(line_at(index % 4, 150 + index / 4, 24'hD80), 2, READ_EXCLUSIVE);
+    settle();
+    for (int index = 0; index < 20; index++)
+      send_line(lines[index], 0, READ_EXCLUSIVE);
+    wait_cycles(40);
+    for (int index = 0; index < 10; index++)
+      send_line(lines[index], 2, READ_SHARED);
+    for (int index = 0; index < 5; index++)
+      send_line(lines[index], 3, READ_EXCLUSIVE);
+    wait_cycles(80);
+    ready_pattern = READY_LOW;
+    ready_fell = 0;
+    for (int index = 20; index < 60; index++)
+      send_line(lines[index], 0, READ_EXCLUSIVE);
+    for (int index = 0; index < 24; index++)
+      send_line(line_at(index % 4, 150 + index / 4, 24'hD80), 2, READ_DATA);
+    wait_cycles(600);
+    if (!ready_fell)
+      model.fail("m2s_req_ready stayed high with the tracker full");
+    csr_expect(REG_OCCUPANCY, {8'd0, 8'd62, 2'b0, 6'd47, 2'b0, 6'd47});
+    csr_expect(REG_STATUS, 32'h0000_0001);
+
+    // Recovery
+    grant_credits(16);
+    wait_cycles(300);
+    ready_pattern = READY_HIGH;
+    settle(40000);
+
+    // Mixed traffic with the egress ready half of the time
+    ready_pattern = READY_RANDOM;
+    ready_percent = 50;
+    mixed_sets = 4;
+    mixed_tags = 12;
+    run_generator(GENERATOR_MIXED, 600);
+    ready_pattern = READY_HIGH;
+    settle();
+  endtask
+
+  // BIRSP
+  task automatic test_birsp();
+    bit [33:0] line;
+    bit [5:0] entry;
+    bit [5:0] generation;
+    int seen;
+    open_credits(0);
+    answer_enable = 4'h0;
+    credit_return = 0;
+
+    // Free entry
+    answer(make_birsp(OP_BIRSP_I, 6'd5, 6'd1, 0, '0));
+    wait_cycles(20);
+
+    // Host not yet sent its BISnp
+    line = line_at(0, 70, 24'hE00);
+    send_line(line, 2, READ_DATA);
+    send_line(line, 3, READ_DATA);
+    settle();
+    send_line(line, 0, READ_EXCLUSIVE);
+    wait_cycles(30);
+    answer(make_birsp(OP_BIRSP_I, 6'd0, 6'd1, 2, '0));
+    wait_cycles(20);
+    grant_credits(1);
+    while (model.bisnp_checked < 1)
+      @(posedge core_clk);
+    entry = last_bisnp[55:50];
+    generation = last_bisnp[61:56];
+    if (last_bisnp[63:62] != 2'd2 || entry != 6'd0 || generation != 6'd1)
+      model.fail($sformatf("first BISnp after reset is %h, expected host 2, entry 0, generation 1", last_bisnp));
+    wait_cycles(10);
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 3, '0));
+    wait_cycles(10);
+
+    // Wrong generation, opcode, host and entry
+    answer(make_birsp(OP_BIRSP_I, entry, generation + 6'd1, 2, '0));
+    wait_cycles(10);
+    answer(make_birsp(4'h1, entry, generation, 2, '0));
+    wait_cycles(10);
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 1, '0));
+    wait_cycles(10);
+    answer(make_birsp(OP_BIRSP_I, entry + 6'd1, generation, 2, '0));
+    wait_cycles(10);
+    check_register(REG_BIRSP_UNEXPECTED);
+
+    // Answered twice
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 2, '0));
+    wait_cycles(10);
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 2, '0));
+    wait_cycles(10);
+    grant_credits(1);
+    while (model.bisnp_checked < 2)
+      @(posedge core_clk);
+    wait_cycles(10);
+    answer(make_birsp(OP_BIRSP_I, last_bisnp[55:50], last_bisnp[61:56], 3, 6'h3F));
+    settle();
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 3, '0));
+    wait_cycles(20);
+    check_register(REG_BIRSP_UNEXPECTED);
+
+    // Old generation after a re-arm
+    line = line_at(1, 70, 24'hE01);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    send_line(line, 2, READ_SHARED);
+    send_line(line, 3, READ_EXCLUSIVE);
+    grant_credits(1);
+    while (model.bisnp_checked < 3)
+      @(posedge core_clk);
+    entry = last_bisnp[55:50];
+    generation = last_bisnp[61:56];
+    wait_cycles(10);
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 1, '0));
+    wait_cycles(40);
+    grant_credits(1);
+    while (model.bisnp_checked < 4)
+      @(posedge core_clk);
+    if (last_bisnp[55:50] != entry || last_bisnp[61:56] != generation + 6'd1)
+      model.fail($sformatf("re-arm BISnp %h does not advance the generation of entry %0d", last_bisnp, entry));
+    wait_cycles(10);
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 2, '0));
+    wait_cycles(10);
+    answer(make_birsp(OP_BIRSP_I, last_bisnp[55:50], last_bisnp[61:56], 2, '0));
+    settle();
+    check_register(REG_BIRSP_UNEXPECTED);
+
+    // A host marked absent while its BISnp is queued is still sent it and awaited
+    line = line_at(2, 70, 24'hE02);
+    send_line(line, 2, READ_DATA);
+    send_line(line, 3, READ_DATA);
+    settle();
+    seen = model.bisnp_checked;
+    send_line(line, 0, READ_EXCLUSIVE);
+    wait_cycles(30);
+    csr_write_checked(REG_CONTROL, 32'h0000_0007);
+    grant_credits(2);
+    while (model.bisnp_checked < seen + 2)
+      @(posedge core_clk);
+    entry = last_bisnp[55:50];
+    generation = last_bisnp[61:56];
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 3, '0));
+    wait_cycles(60);
+    if (model.outstanding_for({12'b0, line}) != 1)
+      model.fail("request left before the host marked absent answered");
+    answer(make_birsp(OP_BIRSP_I, entry, generation, 2, '0));
+    settle();
+    csr_write_checked(REG_CONTROL, 32'h0000_000F);
+  endtask
+
+  // ERRORS
+  task automatic test_errors();
+    bit [33:0] line;
+    bit [33:0] other;
+    bit [95:0] data;
+    bit [3:0] reserved_opcodes[$];
+    line = line_at(0, 80, 24'hF00);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+
+    // Out of range and reserved opcodes
+    for (int bit_number = 34; bit_number < 46; bit_number++) begin
+      bit [45:0] address;
+      address = {12'b0, line};
+      address[bit_number] = 1'b1;
+      send(request_of(address, bit_number % 4, bit_number % 7));
+    end
+    reserved_opcodes = '{4'h3, 4'h5, 4'h6, 4'h7, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
+    foreach (reserved_opcodes[index])
+      send(make_request({12'b0, line}, reserved_opcodes[index], index % 4, 2'(index), 2'(index + 1), random_word()));
+    settle();
+    send_line(line, 1, READ_DATA);
+    settle();
+
+    // Poisoned requests keep their poison
+    other = line_at(1, 80, 24'hF01);
+    data = request_of({12'b0, other}, 2, READ_DATA);
+    data[75] = 1'b1;
+    send(data);
+    settle();
+    data = request_of({12'b0, other}, 3, READ_EXCLUSIVE);
+    data[75] = 1'b1;
+    send(data);
+    settle();
+
+    // BIConflict passes with its poison as received
+    send_line(line, 0, CONFLICT);
+    data = request_of({12'b0, line}, 2, CONFLICT);
+    data[75] = 1'b1;
+    send(data);
+    send(request_of({12'b0, line} | (46'd1 << 40), 3, CONFLICT));
+    settle();
+    send_line(line, 2, READ_DATA);
+    settle();
+
+    // Pass and error requests overtake blocked requests to their line
+    hold_answers = 4'b0110;
+    send_line(line, 0, READ_EXCLUSIVE);
+    wait_until_held(2);
+    send(make_request({12'b0, line}, 4'h7, 3, 2'b00, 2'b00, random_word()));
+    send_line(line, 1, CONFLICT);
+    send(request_of({12'b0, line} | (46'd1 << 34), 0, READ_EXCLUSIVE));
+    wait_cycles(60);
+    if (model.outstanding_for({12'b0, line}) != 1)
+      model.fail("pass or error request waited behind a blocked request");
+    hold_answers = '0;
+    release_answers(1);
+    release_answers(2);
+    settle();
+
+    // Pass and error requests to the lines of most tracker entries
+    for (int index = 0; index < 46; index++)
+      send_line(line_at(index % 4, 160 + index / 4, 24'hF10), 1, READ_EXCLUSIVE);
+    settle();
+    hold_answers = 4'b0010;
+    for (int index = 0; index < 46; index++)
+      send_line(line_at(index % 4, 160 + index / 4, 24'hF10), 0, READ_EXCLUSIVE);
+    wait_until_held(46);
+    for (int index = 0; index < 46; index++) begin
+      send_line(line_at(index % 4, 160 + index / 4, 24'hF10), 1, CONFLICT);
+      send(make_request({12'b0, line_at(index % 4, 160 + index / 4, 24'hF10)}, 4'hB, 2, 2'b00, 2'b00,
+                        random_word()));
+    end
+    for (int waited = 0; waited < 600 && model.outstanding_outputs > 46; waited++)
+      @(posedge core_clk);
+    for (int index = 0; index < 46; index++)
+      if (model.outstanding_for({12'b0, line_at(index % 4, 160 + index / 4, 24'hF10)}) != 1)
+        model.fail($sformatf("pass or error request to tracked line %0d did not leave", index));
+    hold_answers = '0;
+    release_answers(1);
+    settle();
+
+    // Pass and error requests go ahead of requests that wait for a tracker entry
+    for (int index = 0; index < 47; index++)
+      send_line(line_at(index % 4, 170 + index / 4, 24'hF20), 1, READ_EXCLUSIVE);
+    settle();
+    hold_answers = 4'b0010;
+    for (int index = 0; index < 47; index++)
+      send_line(line_at(index % 4, 170 + index / 4, 24'hF20), 0, READ_EXCLUSIVE);
+    wait_until_held(47);
+    for (int bank = 0; bank < BANKS; bank++)
+      send_line(line_at(bank, 190, 24'hF30), 2, READ_DATA);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      send_line(line_at(bank, 170, 24'hF20), 1, CONFLICT);
+      send_line(line_at(bank, 171, 24'hF20), 1, CONFLICT);
+      send(make_request({12'b0, line_at(bank, 191, 24'hF30)}, 4'hC, 3, 2'b00, 2'b00, random_word()));
+    end
+    wait_cycles(150);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (model.outstanding_for({12'b0, line_at(bank, 190, 24'hF30)}) != 1)
+        model.fail($sformatf("request in bank %0d did not wait for a tracker entry", bank));
+      if (model.outstanding_for({12'b0, line_at(bank, 170, 24'hF20)}) != 1
+          || model.outstanding_for({12'b0, line_at(bank, 171, 24'hF20)}) != 1
+          || model.outstanding_for({12'b0, line_at(bank, 191, 24'hF30)}) != 0)
+        model.fail($sformatf("pass or error request in bank %0d waited with the tracker full", bank));
+    end
+    hold_answers = '0;
+    release_answers(1);
+    settle();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    bit [7:0] mapped[$];
+    bit [7:0] unmapped[$];
+    bit [7:0] read_only[$];
+    bit [33:0] line;
+    mapped = '{REG_CONTROL, REG_STATUS, REG_OCCUPANCY, REG_ECC_INJECT, REG_CONFIG, REG_REQUESTS, REG_HITS,
+               REG_MISSES, REG_EVICTIONS, REG_BISNP, REG_BLOCKED, REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE,
+               REG_BIRSP_UNEXPECTED, REG_REQUEST_ERRORS};
+    unmapped = '{8'h14, 8'h18, 8'h1C, 8'h48, 8'h4C, 8'h50, 8'h80, 8'hC0, 8'hFC,
+                 8'h01, 8'h02, 8'h03, 8'h05, 8'h0E, 8'h21, 8'h43, 8'h47};
+    read_only = '{REG_STATUS, REG_OCCUPANCY, REG_CONFIG, REG_REQUESTS, REG_HITS, REG_MISSES, REG_EVICTIONS,
+                  REG_BISNP, REG_BLOCKED, REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE, REG_BIRSP_UNEXPECTED,
+                  REG_REQUEST_ERRORS};
+
+    // Reset values and the address map
+    foreach (mapped[index])
+      check_register(mapped[index]);
+    csr_expect(REG_CONFIG, 32'h0000_8030);
+    foreach (unmapped[index]) begin
+      check_register(unmapped[index]);
+      csr_write_checked(unmapped[index], 32'h0000_0000);
+    end
+    check_register(REG_CONTROL);
+    foreach (read_only[index]) begin
+      csr_write_checked(read_only[index], 32'hFFFF_FFFF);
+      check_register(read_only[index]);
+    end
+
+    // Read-write fields
+    csr_write_checked(REG_CONTROL, 32'hFFFF_FFF5);
+    check_register(REG_CONTROL);
+    csr_write_checked(REG_ECC_INJECT, 32'hFFFF_FFFE);
+    check_register(REG_ECC_INJECT);
+    csr_write_checked(REG_ECC_INJECT, 32'h0000_0000);
+    csr_write_checked(REG_CONTROL, 32'h0000_000F);
+
+    // Absent hosts get no BISnp and count as answered
+    line = line_at(2, 90, 24'h1000);
+    send_line(line, 1, READ_DATA);
+    send_line(line, 2, READ_DATA);
+    settle();
+    csr_write_checked(REG_CONTROL, 32'h0000_000B);
+    send_line(line, 0, READ_EXCLUSIVE);
+    settle();
+    line = line_at(3, 90, 24'h1001);
+    send_line(line, 2, READ_EXCLUSIVE);
+    settle();
+    send_line(line, 0, READ_EXCLUSIVE);
+    settle();
+    csr_write_checked(REG_CONTROL, 32'h0000_000F);
+
+    // A host removed while its snoop is outstanding is still awaited
+    line = line_at(0, 91, 24'h1002);
+    send_line(line, 2, READ_DATA);
+    send_line(line, 3, READ_DATA);
+    settle();
+    hold_answers = 4'b1100;
+    send_line(line, 0, READ_EXCLUSIVE);
+    wait_until_held(2);
+    csr_write_checked(REG_CONTROL, 32'h0000_000B);
+    release_answers(3, 1);
+    wait_cycles(150);
+    if (model.outstanding_for({12'b0, line}) != 1)
+      model.fail("request left before the removed host answered");
+    hold_answers = '0;
+    release_answers(2, 1);
+    settle();
+    line = line_at(1, 91, 24'h1003);
+    send_line(line, 0, READ_DATA);
+    send_line(line, 2, READ_DATA);
+    settle();
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    csr_write_checked(REG_CONTROL, 32'h0000_000F);
+
+    // Occupancy and its high-water mark
+    for (int index = 0; index < 5; index++)
+      send_line(line_at(index % 4, 95 + index, 24'h1100), 1, READ_EXCLUSIVE);
+    settle();
+    hold_answers = 4'b0010;
+    for (int index = 0; index < 5; index++)
+      send_line(line_at(index % 4, 95 + index, 24'h1100), 0, READ_EXCLUSIVE);
+    send_line(line_at(0, 95, 24'h1100), 2, READ_DATA);
+    send_line(line_at(1, 96, 24'h1100), 2, READ_DATA);
+    wait_until_held(5);
+    wait_cycles(40);
+    csr_expect(REG_OCCUPANCY, {8'd0, 8'd7, 2'b0, 6'd5, 2'b0, 6'd5});
+    hold_answers = '0;
+    release_answers(1);
+    settle();
+    csr_expect(REG_OCCUPANCY, {8'd0, 8'd0, 2'b0, 6'd5, 2'b0, 6'd0});
+    check_counters(1);
+
+    // The credit count saturates
+    grant_credits(260);
+    drain();
+    csr_expect(REG_STATUS, 32'h0000_FF01);
+  endtask
+
+  // CORE RESET
+  // Core reset asserted a given number of core cycles into a register access.
+  task automatic access_under_core_reset(bit write, int offset, bit [31:0] value, output bit acknowledged,
+                                         output bit [31:0] read_data);
+    bit error;
+    bit done;
+    real start;
+    acknowledged = 0;
+    fork
+      csr_access(write, REG_CONTROL, value, read_data, error, done);
+      begin
+        wait (csr_req === 1'b1);
+        start = $realtime;
+        repeat (offset) @(negedge core_clk);
+        assert_core_reset();
+        release_core_reset(5);
+      end
+    join
+    acknowledged = ack_rise_time > start && ack_rise_time < core_reset_time;
+    access_timing = $sformatf("csr_req at %0.1f ns, core_rst_n low at %0.1f ns, csr_ack at %0.1f ns", start,
+                              core_reset_time, ack_rise_time);
+    if (!done)
+      model.fail($sformatf("register access with core reset at offset %0d did not finish", offset));
+    wait_core_ready();
+    wait_cycles(4);
+  endtask
+
+  task automatic test_core_reset();
+    bit [95:0] first;
+    response_item_t late;
+    bit acknowledged;
+    bit [31:0] read_data;
+    bit error;
+
+    // Mid-traffic reset with a BIRsp still owed for a BISnp sent before it
+    mixed_sets = 4;
+    mixed_tags = 12;
+    generator = GENERATOR_MIXED;
+    generated = 0;
+    generator_limit = 100000;
+    while (model.bisnp_checked < 10 || responses.size() == 0)
+      @(posedge core_clk);
+    late = responses[0];
+    assert_core_reset();
+    release_core_reset(6);
+    wait_cycles(10);
+    grant_credits(5);
+    for (int offset = 200; offset <= 320; offset++)
+      credit_due.push_back(released_cycle + offset);
+    answer(late.data);
+    csr_read(REG_STATUS, read_data, error);
+    if (!core_running && (error || read_data != 32'h0))
+      model.fail($sformatf("STATUS reads %h during the tag clear", read_data));
+    first = request_of({12'b0, line_at(2, 44, 24'h401)}, 0, READ_EXCLUSIVE);
+    probe_data = first;
+    probe_armed = 1;
+    probe_latency = -1;
+    send(first, 0, 1);
+    wait_core_ready();
+    wait_cycles(2);
+    if (probe_accept_cycle != ready_rise_cycle)
+      model.fail($sformatf("request held through the clear was accepted at cycle %0d, ready rose at %0d",
+                           probe_accept_cycle, ready_rise_cycle));
+    open_credits(8);
+    settle();
+    check_register(REG_STATUS);
+    check_first_allocation();
+    check_counters();
+    run_generator(GENERATOR_MIXED, 300);
+    settle();
+    check_counters();
+
+    // Core reset in each cycle of a register write, then of a read
+    for (int offset = 0; offset <= 90; offset++) begin
+      access_under_core_reset(1, offset, 32'h6, acknowledged, read_data);
+      if (!acknowledged)
+        void'(model.write_register(REG_CONTROL, 32'h6));
+      csr_read(REG_CONTROL, read_data, error);
+      if (read_data != {28'b0, model.host_present})
+        model.fail($sformatf("CONTROL reads %h after a write cut by core reset at offset %0d, expected %h (%s)",
+                             read_data, offset, model.host_present, access_timing));
+      csr_write_checked(REG_CONTROL, 32'h9);
+      access_under_core_reset(0, offset, 32'h0, acknowledged, read_data);
+      if (read_data != (acknowledged ? 32'h9 : 32'hF))
+        model.fail($sformatf("read cut by core reset at offset %0d returns %h, expected %h (%s)", offset,
+                             read_data, acknowledged ? 32'h9 : 32'hF, access_timing));
+      check_register(REG_CONTROL);
+    end
+    open_credits(8);
+    run_generator(GENERATOR_MIXED, 200);
+  endtask
+
+  // REG RESET
+  task automatic test_reg_reset();
+    longint delivered_before;
+    bit [31:0] read_data;
+    bit error;
+    generator = GENERATOR_WORKLOAD;
+    generated = 0;
+    generator_limit = 64'd1 << 40;
+    wait_cycles(300);
+
+    // Reset alone in mid-traffic
+    delivered_before = delivered;
+    assert_reg_reset();
+    release_reg_reset(6);
+    if (delivered == delivered_before)
+      model.fail("mc_req stopped during reg_rst_n");
+    csr_expect(REG_CONFIG, 32'h0000_8030);
+
+    // Reset in each cycle of an access
+    for (int offset = 0; offset < 15; offset++) begin
+      bit [31:0] value;
+      bit [31:0] previous;
+      bit done;
+      value = {12'b0, 8'(offset), 8'(3 * offset), 1'b0, 2'(offset), 1'b0};
+      previous = {12'b0, model.ecc_inject};
+      fork
+        csr_access(offset % 3 != 2, offset % 3 == 2 ? REG_CONFIG : REG_ECC_INJECT, value, read_data, error, done);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (offset) @(negedge reg_clk);
+          assert_reg_reset();
+          release_reg_reset(4);
+        end
+      join
+      csr_expect(REG_CONFIG, 32'h0000_8030);
+      csr_read(REG_ECC_INJECT, read_data, error);
+      if (error || (read_data != previous && (offset % 3 == 2 || read_data != value)))
+        model.fail($sformatf("ECC_INJECT reads %h after a write cut by reg_rst_n at offset %0d (%h or %h)",
+                             read_data, offset, previous, value));
+      model.ecc_inject = read_data[19:0];
+    end
+    generator = GENERATOR_OFF;
+    settle();
+  endtask
+
+  // MINIMUM RESETS
+  task automatic short_traffic(int count);
+    open_credits(16);
+    if (model.allocations == 0)
+      check_first_allocation();
+    mixed_sets = 4;
+    mixed_tags = 12;
+    run_generator(GENERATOR_MIXED, count);
+    settle();
+    csr_expect(REG_CONFIG, 32'h0000_8030);
+    check_register(REG_REQUESTS);
+    check_register(REG_BISNP);
+  endtask
+
+  task automatic random_start(int count);
+    mixed_sets = 4;
+    mixed_tags = 12;
+    generator = GENERATOR_MIXED;
+    generated = 0;
+    generator_limit = 64'd1 << 40;
+    wait_cycles(count);
+  endtask
+
+  task automatic test_reset_min();
+    bit [31:0] read_data;
+    bit error;
+    bit done;
+
+    // Core reset alone
+    random_start(500);
+    assert_core_reset();
+    release_core_reset(4);
+    wait_core_ready();
+    short_traffic(150);
+    check_counters();
+
+    // Reg reset alone
+    random_start(300);
+    assert_reg_reset();
+    release_reg_reset(4);
+    csr_expect(REG_CONFIG, 32'h0000_8030);
+    generator = GENERATOR_OFF;
+    settle();
+
+    // Both together
+    random_start(400);
+    fork
+      begin
+        assert_core_reset();
+        release_core_reset(4);
+      end
+      begin
+        assert_reg_reset();
+        release_reg_reset(4);
+      end
+    join
+    wait_core_ready();
+    short_traffic(100);
+    check_counters();
+
+    // Both in each reg_clk cycle of an access
+    for (int offset = 0; offset < 12; offset++) begin
+      random_start(150);
+      fork
+        csr_access(offset % 2, offset % 2 ? REG_ECC_INJECT : REG_CONTROL, 32'h0000_0ABC, read_data, error, done);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (offset) @(negedge reg_clk);
+          fork
+            begin
+              assert_core_reset();
+              release_core_reset(4);
+            end
+            begin
+              assert_reg_reset();
+              release_reg_reset(4);
+            end
+          join
+        end
+      join
+      wait_core_ready();
+      csr_read(REG_ECC_INJECT, read_data, error);
+      if (error || (read_data != 32'h0 && read_data != 32'h0000_0ABC))
+        model.fail($sformatf("ECC_INJECT reads %h after both resets at offset %0d", read_data, offset));
+      model.ecc_inject = read_data[19:0];
+      if (read_data != 0)
+        csr_write_checked(REG_ECC_INJECT, 32'h0);
+      short_traffic(24);
+    end
+
+    // Core reset with reg_clk stopped
+    settle();
+    reg_clock_on = 0;
+    assert_core_reset();
+    release_core_reset(4);
+    wait_core_ready();
+    open_credits(16);
+    check_first_allocation();
+    mixed_sets = 4;
+    run_generator(GENERATOR_MIXED, 60);
+    settle();
+    reg_clock_on = 1;
+    csr_expect(REG_CONFIG, 32'h0000_8030);
+
+    // Reg reset with core_clk stopped
+    core_clock_on = 0;
+    assert_reg_reset();
+    release_reg_reset(4);
+    core_clock_on = 1;
+    csr_expect(REG_CONFIG, 32'h0000_8030);
+    short_traffic(40);
+  endtask
+
+endmodule
