@@ -1,0 +1,149 @@
+# Usage: openroad -exit -no_init scripts/check_floorplan.tcl with LEVEL, ODB and CONFIG in the environment.
+# DAMAGE may name a Tcl file that edits the database first, to show that a check fails.
+
+set level $::env(LEVEL)
+read_db $::env(ODB)
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
+    source $::env(DAMAGE)
+}
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set failures 0
+set checks 0
+
+proc verdict {ok text} {
+    global failures checks
+    incr checks
+    if {$ok} {
+        puts "ok   $text"
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global micron
+    return [expr {$value / $micron}]
+}
+
+# TARGETS
+# Utilization is the specification's (cells, taps and macros over the core), held within 4 points at placement.
+set targets {
+    tag_bank         {utilization 52 top_layer M6 pin_edge east macro fakeram_256x64 macros 4}
+    conflict_tracker {utilization 50 top_layer M6 pin_edge north macro fakeregfile_128x64 macros 2}
+}
+set target [dict get $targets $level]
+
+# ROUTING LAYERS
+set config [read [open $::env(CONFIG)]]
+regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer
+verdict [expr {$top_layer eq [dict get $target top_layer]}] "top routing layer $top_layer (limit [dict get $target top_layer])"
+
+# UTILIZATION
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+        continue
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] eq [dict get $target macro]} {
+        lappend macros $inst
+    }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+set goal [dict get $target utilization]
+verdict [expr {abs($utilization - $goal) <= 4.0}] [format "utilization %.1f%% (target %d%%)" $utilization $goal]
+
+# MACROS
+verdict [expr {[llength $macros] == [dict get $target macros]}] "[llength $macros] [dict get $target macro] (expected [dict get $target macros])"
+set boxes {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient] [$inst getName]]
+    verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] is fixed"
+}
+set boxes [lsort -real -index 0 $boxes]
+set orients [lmap box $boxes {lindex $box 4}]
+
+if {$level eq "tag_bank"} {
+    # One row along the outer (north) edge, as two mirrored pairs whose pin edges face an alley.
+    set core_top [um [$core yMax]]
+    set flush 1
+    foreach box $boxes {
+        if {abs([lindex $box 3] - $core_top) > 0.1} {
+            set flush 0
+        }
+    }
+    verdict $flush "SRAMs flush with the north core edge"
+    verdict [expr {$orients eq {MY R0 MY R0}}] "SRAM orientations $orients (expected MY R0 MY R0)"
+    foreach {left right} {0 1 2 3} {
+        set alley [expr {[lindex $boxes $right 0] - [lindex $boxes $left 2]}]
+        verdict [expr {$alley >= 6.0 && $alley <= 12.0}] [format "pin alley %.2f um between %s and %s (6 to 12 um)" $alley [lindex $boxes $left 5] [lindex $boxes $right 5]]
+    }
+}
+
+if {$level eq "conflict_tracker"} {
+    # Side by side on the south edge, back to back, pins facing the logic on both sides.
+    set core_bottom [um [$core yMin]]
+    set flush 1
+    foreach box $boxes {
+        if {abs([lindex $box 1] - $core_bottom) > 0.1} {
+            set flush 0
+        }
+    }
+    verdict $flush "register files flush with the south core edge"
+    verdict [expr {$orients eq {R0 MY}}] "register file orientations $orients (expected R0 MY)"
+    set gap [expr {[lindex $boxes 1 0] - [lindex $boxes 0 2]}]
+    verdict [expr {abs($gap) < 0.1}] [format "register files back to back (gap %.2f um)" $gap]
+}
+
+# KEEP-OUTS
+# No standard cell may sit on a macro. Global placement is not legalized yet, so there this is not judged.
+set legal [expr {![info exists ::env(GLOBAL)] || $::env(GLOBAL) eq ""}]
+set overlaps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set cell [$inst getBBox]
+    foreach macro $macros {
+        set box [$macro getBBox]
+        if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+            incr overlaps
+        }
+    }
+}
+if {$legal} {
+    verdict [expr {$overlaps == 0}] "$overlaps cells on a macro"
+} else {
+    puts "note cells on macros not judged at global placement ($overlaps overlap)"
+}
+
+# PIN SIDES
+set edge [dict get $target pin_edge]
+set astray {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set on_edge [dict get [list \
+        east [expr {[$box xMax] == [$die xMax]}] \
+        north [expr {[$box yMax] == [$die yMax]}]] $edge]
+    if {!$on_edge} {
+        lappend astray [$bterm getName]
+    }
+}
+verdict [expr {[llength $astray] == 0}] "signal pins off the $edge edge: [llength $astray] [lrange $astray 0 4]"
+
+puts "floorplan $level: $checks checks, $failures failed"
+if {$failures > 0} {
+    exit 1
+}
