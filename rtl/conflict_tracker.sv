@@ -183,10 +183,8 @@ module conflict_tracker
     end
 
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
-      de_match <= '0;
-    else if (tm_valid || de_valid)
-      de_match <= match;
+    if (!core_rst_n || tm_valid || de_valid)
+      de_match <= core_rst_n ? match : '0;
 
   // WR STAGE
   always_ff @(posedge core_clk)
@@ -209,10 +207,8 @@ module conflict_tracker
     end
 
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
-      wr_match <= '0;
-    else if (de_valid || wr_valid)
-      wr_match <= de_match;
+    if (!core_rst_n || de_valid || wr_valid)
+      wr_match <= core_rst_n ? de_match : '0;
 
   // WR ACTIONS
   // A lookup with an uncorrectable set changes no entry, whatever else the bank reports.

@@ -66,11 +66,10 @@ module tracker_entry
     if (allocate)
       key <= allocate_key;
 
+  // The reset is part of the enable, so that synthesis puts the generation behind a clock gate.
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
-      generation <= '0;
-    else if (arm)
-      generation <= generation + 1'b1;
+    if (!core_rst_n || arm)
+      generation <= core_rst_n ? generation + 1'b1 : '0;
 
   // HOSTS
   always_ff @(posedge core_clk)

@@ -21,25 +21,36 @@ module tracker_lists
   output logic [7:0]           free_slots
 );
 
-  logic [REPLAY_SLOTS-1:0]                slot_free;
+  logic [REPLAY_SLOTS-1:0]                slot_spare;      // free slots other than slot
   logic [REPLAY_SLOTS-1:0]                slot_current;
   logic [REPLAY_SLOTS-1:0]                slot_given;
-  logic [REPLAY_SLOTS-1:0]                second_first;
+  logic [REPLAY_SLOTS-1:0]                spare_first;
   logic [SLOT_BITS-1:0]                   second;
+  logic [REPLAY_SLOTS-1:0]                spare_next;
   logic [REPLAY_SLOTS-1:0][SLOT_BITS-1:0] next_slot;
 
-  // FREE SLOT MAP
+  // SPARE SLOT MAP
+  // The map leaves out the slot for the next take, so the pick of the slot after it reads flops alone.
+  // A given slot below the next one takes its place, and the next one returns to the map.
   always_comb
     for (int index = 0; index < REPLAY_SLOTS; index++) begin
       slot_current[index] = slot == SLOT_BITS'(index);
-      slot_given[index] = give && give_slot == SLOT_BITS'(index);
+      slot_given[index] = give_slot == SLOT_BITS'(index);
     end
 
+  always_comb
+    if (take)
+      spare_next = slot_spare & ~spare_first;
+    else if (free_slots == '0)
+      spare_next = slot_spare;
+    else if (give_slot < slot)
+      spare_next = slot_spare | slot_current;
+    else
+      spare_next = slot_spare | slot_given;
+
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
-      slot_free <= '1;
-    else if (take || give)
-      slot_free <= (slot_free & ~(take ? slot_current : '0)) | slot_given;
+    if (!core_rst_n || take || give)
+      slot_spare <= core_rst_n ? spare_next : ~REPLAY_SLOTS'(1);
 
   always_ff @(posedge core_clk)
     if (!core_rst_n)
@@ -48,19 +59,18 @@ module tracker_lists
       free_slots <= take ? free_slots - 1'b1 : free_slots + 1'b1;
 
   // NEXT FREE SLOT
-  // The slot for the next take is kept in a register, so the register file write address comes from a
-  // flop. After a take it moves to the lowest other free slot, and a given slot below it replaces it.
+  // The slot for the next take is kept in a register, so the register file write address comes from a flop.
   tracker_lowest #(
     .WIDTH (REPLAY_SLOTS)
   ) u_slot_pick (
-    .request (slot_free & ~slot_current),
-    .grant   (second_first)
+    .request (slot_spare),
+    .grant   (spare_first)
   );
 
   always_comb begin
     second = '0;
     for (int index = 0; index < REPLAY_SLOTS; index++)
-      if (second_first[index])
+      if (spare_first[index])
         second = second | SLOT_BITS'(index);
   end
 
@@ -94,7 +104,8 @@ module tracker_lists
   // ASSERTIONS
   always_ff @(posedge core_clk)
     if (core_rst_n) begin
-      assert (free_slots == '0 || slot_free[slot]);
+      assert (!slot_spare[slot]);
+      assert (!give || !slot_spare[give_slot]);
       assert (!(take && give));
     end
 

@@ -29,9 +29,11 @@ module tracker_replay
   logic                           reading;
   logic                           flight;
   logic                           start;
+  logic [TRACKER_ENTRIES-1:0]     above_pick;
   logic [TRACKER_ENTRIES-1:0]     after_last;      // entries above the last pick
-  logic [TRACKER_ENTRIES-1:0]     lowest_after;
-  logic [TRACKER_ENTRIES-1:0]     lowest_ready;
+  logic [2*TRACKER_ENTRIES-1:0]   turn_request;
+  logic [2*TRACKER_ENTRIES-1:0]   turn_grant;
+  logic [TRACKER_ENTRIES-1:0]     turn_first;
   logic [ENTRY_BITS-1:0]          chosen_entry;
   logic [SLOT_BITS-1:0]           chosen_head;
   logic                           chosen_occupied;
@@ -43,33 +45,33 @@ module tracker_replay
 
   // PICK
   // Entries take turns: the search starts above the last pick and wraps to the lowest ready entry.
+  // One pick serves both, over the ready entries above the last pick followed by all ready entries.
+  assign turn_request = {entry_ready, entry_ready & after_last};
+
+  tracker_lowest #(
+    .WIDTH (2 * TRACKER_ENTRIES)
+  ) u_turn_pick (
+    .request (turn_request),
+    .grant   (turn_grant)
+  );
+
+  assign turn_first = turn_grant[TRACKER_ENTRIES +: TRACKER_ENTRIES] | turn_grant[TRACKER_ENTRIES-1:0];
+
   // The pick is registered before its head is selected, so the register file pins are driven
   // through a short path from flops.
-  always_comb begin
-    after_last = replay_select << 1;
-    for (int span = 1; span < TRACKER_ENTRIES; span = span * 2)
-      after_last = after_last | (after_last << span);
-  end
+  always_ff @(posedge core_clk)
+    if (!core_rst_n || start)
+      replay_select <= core_rst_n ? turn_first : '0;
 
-  tracker_lowest #(
-    .WIDTH (TRACKER_ENTRIES)
-  ) u_after_pick (
-    .request (entry_ready & after_last),
-    .grant   (lowest_after)
-  );
-
-  tracker_lowest #(
-    .WIDTH (TRACKER_ENTRIES)
-  ) u_entry_pick (
-    .request (entry_ready),
-    .grant   (lowest_ready)
-  );
+  // The mask above the last pick is loaded in the cycle after the pick, which keeps it out of the pick
+  // path. No pick starts in that cycle.
+  always_comb
+    for (int index = 0; index < TRACKER_ENTRIES; index++)
+      above_pick[index] = (replay_select & ((TRACKER_ENTRIES'(1) << index) - 1'b1)) != '0;
 
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
-      replay_select <= '0;
-    else if (start)
-      replay_select <= lowest_after != '0 ? lowest_after : lowest_ready;
+    if (!core_rst_n || choosing)
+      after_last <= core_rst_n ? above_pick : '0;
 
   always_comb begin
     chosen_entry = '0;

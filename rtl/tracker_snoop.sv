@@ -41,6 +41,7 @@ module tracker_snoop
   logic                                       last;
   logic                                       pop;
   logic                                       transfer;
+  logic                                       head_refill;
 
   logic [ENTRY_BITS-1:0]                      snoop_entry;
   logic [GENERATION_BITS-1:0]                 snoop_generation;
@@ -77,8 +78,18 @@ module tracker_snoop
     else if (push != pop)
       queue_count <= push ? queue_count + 1'b1 : queue_count - 1'b1;
 
+  // HEAD ENTRY
+  // The head entry is kept in a register, so that the host pick reads it without the queue read mux.
+  // The entry behind it is loaded at a pop, and a push into an empty or emptying queue goes straight in.
+  assign head_refill = pop && queue_count != ENTRY_BITS'(1);
+
+  always_ff @(posedge core_clk)
+    if (head_refill)
+      head_entry <= queue[following(queue_read)];
+    else if (push && (queue_count == '0 || pop))
+      head_entry <= push_entry;
+
   // NEXT MESSAGE
-  assign head_entry = queue[queue_read];
   assign head_key = entry_key[head_entry];
   assign remaining = entry_unsent[head_entry] & ~loaded_hosts;
 

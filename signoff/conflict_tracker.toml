@@ -18,6 +18,10 @@ sdc = ["constraints/conflict_tracker.sdc"]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.v"]
 
+# The banks' SRAMs, for the top-level bench that tests the tracker where it stands
+[[macro]]
+name = "fakeram_256x64"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

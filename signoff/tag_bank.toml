@@ -17,6 +17,11 @@ sdc = ["constraints/tag_bank.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The tracker's register files, for the top-level bench that tests the bank where it stands
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
