@@ -1,5 +1,7 @@
 // BISnp credit counter and the west-edge BISnp output register.
-module bisnp_credit (
+module bisnp_credit
+  import snoop_filter_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear_finished,
@@ -45,8 +47,17 @@ module bisnp_credit (
     else
       s2m_bisnp_valid <= send;
 
+  // Address bits [51:40] and the opcode are constants, so they are driven here, not registered.
+  // The tracker's view has no arcs for those pins, and flops behind them would be untimed.
+  logic [63:50] sent_tag_host;
+  logic [33:0]  sent_address;
+
   always_ff @(posedge clk)
-    if (send)
-      s2m_bisnp_data <= bisnp_data;
+    if (send) begin
+      sent_tag_host <= bisnp_data[63:50];
+      sent_address <= bisnp_data[33:0];
+    end
+
+  assign s2m_bisnp_data = {sent_tag_host, OP_BISNP_INV, 12'd0, sent_address};
 
 endmodule

@@ -50,3 +50,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Scan, test, clock and reset ports, and every port in the shift mode, take the tightest interface budget.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[allow]]
+what = "constant_output"
+names = ["s2m_bisnp_data[34]", "s2m_bisnp_data[35]", "s2m_bisnp_data[36]", "s2m_bisnp_data[37]", "s2m_bisnp_data[38]", "s2m_bisnp_data[39]", "s2m_bisnp_data[40]", "s2m_bisnp_data[41]", "s2m_bisnp_data[42]", "s2m_bisnp_data[43]", "s2m_bisnp_data[44]", "s2m_bisnp_data[45]", "s2m_bisnp_data[46]", "s2m_bisnp_data[47]", "s2m_bisnp_data[48]", "s2m_bisnp_data[49]"]
+reason = "BISnp address bits [51:40] are zero because the filter covers [39:6], and the opcode is always BISnpInv"

@@ -21,6 +21,9 @@ module snoop_filter_tb;
   localparam int GENERATOR_EVICT = 2;
   localparam int GENERATOR_MIXED = 3;
 
+  // The ports open no earlier than two synchronizer edges, 256 set writes and the ready flop after reset.
+  localparam int CLEAR_MINIMUM = 259;
+
   // MC_REQ READY PATTERNS
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -111,6 +114,8 @@ module snoop_filter_tb;
   } response_item_t;
 
   request_item_t request_queue[$];
+  bit [95:0] deferred_requests[$];  // known to wait for a tracker entry, given to the model later
+  bit [95:0] deferred_accepts[$];
   response_item_t responses[$];
   response_item_t held_responses[$];
   longint credit_due[$];
@@ -135,6 +140,7 @@ module snoop_filter_tb;
   int clear_cycles;
   longint accepted;
   longint delivered;
+  longint left_at[bit [95:0]];      // cycle in which each request left on mc_req
   bit previous_mc_stall;
   logic [95:0] previous_mc_data;
   bit ready_fell;
@@ -336,6 +342,15 @@ module snoop_filter_tb;
       responses.push_back(item);
   endfunction
 
+  function automatic bit take_deferred(bit [95:0] data);
+    foreach (deferred_requests[index])
+      if (deferred_requests[index] == data) begin
+        deferred_requests.delete(index);
+        return 1;
+      end
+    return 0;
+  endfunction
+
   // All port traffic is sampled and driven here, so the model sees one order per edge.
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
@@ -369,12 +384,12 @@ module snoop_filter_tb;
           ready_rise_cycle = cycle;
           clear_cycles = int'(cycle - released_cycle);
           model.clear_done = 1;
-          if (clear_cycles < 256)
+          if (clear_cycles < CLEAR_MINIMUM)
             model.fail($sformatf("m2s_req_ready rose %0d cycles after reset", clear_cycles));
         end else if (mc_req_valid || s2m_bisnp_valid) begin
           model.fail("output valid during the tag clear");
         end
-        if (m2s_birsp_ready && cycle - released_cycle < 256)
+        if (m2s_birsp_ready && cycle - released_cycle < CLEAR_MINIMUM)
           model.fail($sformatf("m2s_birsp_ready rose %0d cycles after reset", cycle - released_cycle));
         if (cycle - released_cycle > 400 && !m2s_req_ready)
           model.fail("tag clear did not finish");
@@ -393,6 +408,7 @@ module snoop_filter_tb;
           model.fail("mc_req taken before the tag clear finished");
         model.observe_output(mc_req_data);
         delivered++;
+        left_at[mc_req_data] = cycle;
         if (probe_armed && mc_req_data == probe_data) begin
           probe_latency = int'(cycle - probe_accept_cycle);
           probe_armed = 0;
@@ -422,7 +438,10 @@ module snoop_filter_tb;
 
       // M2S_REQ
       if (checks_on && m2s_req_valid && m2s_req_ready) begin
-        model.accept(m2s_req_data);
+        if (take_deferred(m2s_req_data))
+          deferred_accepts.push_back(m2s_req_data);
+        else
+          model.accept(m2s_req_data);
         accepted++;
         if (probe_armed && m2s_req_data == probe_data)
           probe_accept_cycle = cycle;
@@ -701,6 +720,8 @@ module snoop_filter_tb;
     responses.delete();
     held_responses.delete();
     credit_due.delete();
+    deferred_requests.delete();
+    deferred_accepts.delete();
     generator = GENERATOR_OFF;
     probe_armed = 0;
   endfunction
@@ -885,6 +906,67 @@ module snoop_filter_tb;
     for (int index = 0; index < count; index++)
       send_line(line_at(bank, set, first_tag + index), host, kind);
     settle();
+  endtask
+
+  task automatic wait_for_output(bit [95:0] data, string what, int limit = 300);
+    longint start;
+    start = cycle;
+    while (!left_at.exists(data)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("%s did not leave on mc_req within %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Sends the held answer to the BISnp for a line as soon as that BISnp has been seen.
+  task automatic answer_held_now(bit [33:0] line, int limit = 300);
+    longint start;
+    int found;
+    start = cycle;
+    found = -1;
+    while (found < 0) begin
+      foreach (held_responses[index])
+        if (found < 0 && held_responses[index].line == line)
+          found = index;
+      if (found < 0) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          model.fail($sformatf("no BISnp for line %h to answer", line));
+          return;
+        end
+      end
+    end
+    answer(held_responses[found].data, cycle);
+    held_responses.delete(found);
+  endtask
+
+  // Waits for a quiet state in which the given entries and outputs are still outstanding.
+  task automatic wait_quiet(int entries, int outputs, int limit = 5000);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 40) begin
+      @(posedge core_clk);
+      if (model.entries.size() == entries && model.outstanding_outputs == outputs && request_queue.size() == 0
+          && !m2s_req_valid && responses.size() == 0 && !m2s_birsp_valid)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        model.fail($sformatf("no state with %0d entries and %0d outputs after %0d cycles: %s", entries, outputs,
+                             limit, model.pending_summary()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic hand_over_deferred();
+    foreach (deferred_accepts[index])
+      model.accept(deferred_accepts[index]);
+    deferred_accepts.delete();
   endtask
 
   // Sends a hit to an idle filter and returns the edges from acceptance to the mc_req transfer.
@@ -1254,7 +1336,221 @@ module snoop_filter_tb;
     settle();
   endtask
 
+  // A request whose TM meets the allocation of the request ahead of it in WR is linked
+  task automatic conflict_same_cycle_match();
+    bit [33:0] line;
+    line = line_at(0, 210, 24'h2);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    for (int gap = 1; gap <= 4; gap++) begin
+      longint start;
+      hold_answers[1] = 1;
+      start = cycle + 2;
+      send(request_of({12'b0, line}, 0, READ_EXCLUSIVE), start, 1);
+      send(request_of({12'b0, line}, 1, READ_EXCLUSIVE), start + gap, 1);
+      wait_until_held(1);
+      check_register(REG_BLOCKED);
+      hold_answers[1] = 0;
+      release_answers(1);
+      settle();
+    end
+  endtask
+
+  // A lookup two cycles behind a snooping hit in the same set takes its new set, so the hit line
+  // stays Pending and the later misses into the set never choose it as victim.
+  task automatic conflict_gap2_forwarding();
+    bit [33:0] line;
+    bit [33:0] other;
+    longint start;
+    line = line_at(0, 211, 24'h2);
+    other = line_at(0, 211, 24'h3);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    hold_answers[1] = 1;
+    start = cycle + 2;
+    send(request_of({12'b0, line}, 0, READ_EXCLUSIVE), start, 1);
+    send(request_of({12'b0, other}, 1, READ_EXCLUSIVE), start + 2, 1);
+    wait_until_held(1);
+    for (int index = 0; index < 7; index++)
+      send_line(line_at(0, 211, 24'h10 + 24'(index)), 3, READ_EXCLUSIVE);
+    send_line(line, 2, READ_SHARED);
+    wait_cycles(100);
+    if (model.outstanding_for({12'b0, line}) != 2)
+      model.fail("request to a Pending line left ahead of the request it waits behind");
+    hold_answers[1] = 0;
+    release_answers(1);
+    settle();
+  endtask
+
+  // Lookups to banks 0, 1, 2 and 0 on four consecutive edges, the last a BIConflict to the first
+  // line or a miss to another line of its set
+  task automatic conflict_issue_gap3();
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [33:0] line;
+      bit [33:0] neighbour;
+      longint start;
+      line = line_at(0, 212 - variant, 24'h3);
+      neighbour = line_at(0, 212 - variant, 24'h4);
+      start = cycle + 2;
+      send(request_of({12'b0, line}, 0, READ_DATA), start, 1);
+      send(request_of({12'b0, line_at(1, 212, 24'h1 + 24'(variant))}, 0, READ_DATA), start, 1);
+      send(request_of({12'b0, line_at(2, 212, 24'h1 + 24'(variant))}, 0, READ_DATA), start, 1);
+      if (variant == 0)
+        send(request_of({12'b0, line}, 0, CONFLICT), start, 1);
+      else
+        send(request_of({12'b0, neighbour}, 2, READ_DATA), start, 1);
+      settle();
+      send_line(line, 1, READ_EXCLUSIVE);
+      send_line(neighbour, 3, READ_EXCLUSIVE);
+      settle();
+    end
+  endtask
+
+  // A Pending line is never the victim, with the PLRU pointing at it or with the rest of its set Pending
+  task automatic conflict_pending_victim();
+    bit [33:0] line;
+    bit [95:0] first;
+    bit [95:0] waiting;
+    line = line_at(0, 213, 24'h2);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    fill_lines(0, 213, 24'h10, 7, 0, READ_EXCLUSIVE);
+    hold_answers[1] = 1;
+    send_line(line, 0, READ_UNCACHED);
+    wait_until_held(1);
+
+    // Touches of ways 1, 3 and 5 walk the PLRU back to way 0
+    send_line(line_at(0, 213, 24'h10), 0, READ_UNCACHED);
+    send_line(line_at(0, 213, 24'h12), 0, READ_UNCACHED);
+    send_line(line_at(0, 213, 24'h14), 0, READ_UNCACHED);
+    send_line(line_at(0, 213, 24'h1), 1, READ_EXCLUSIVE);
+    send_line(line, 2, READ_DATA);
+    wait_cycles(120);
+    if (model.outstanding_for({12'b0, line}) != 2 || model.outstanding_for({12'b0, line_at(0, 213, 24'h1)}) != 0)
+      model.fail("miss into a set with its PLRU on a Pending way did not take another way");
+    hold_answers[1] = 0;
+    release_answers(1);
+    settle();
+
+    // Seven Pending ways and the line itself Pending, so the miss waits on the set
+    line = line_at(0, 214, 24'h2);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    fill_lines(0, 214, 24'h10, 7, 2, READ_EXCLUSIVE);
+    hold_answers = 4'b0110;
+    for (int index = 0; index < 7; index++)
+      send_line(line_at(0, 214, 24'h10 + 24'(index)), 3, READ_EXCLUSIVE);
+    first = request_of({12'b0, line}, 0, READ_UNCACHED);
+    send(first);
+    wait_until_held(8);
+    waiting = request_of({12'b0, line_at(0, 214, 24'h1)}, 1, READ_EXCLUSIVE);
+    send(waiting);
+    wait_cycles(100);
+    if (model.outstanding_for({12'b0, line_at(0, 214, 24'h1)}) != 1 || model.outstanding_for({12'b0, line}) != 1)
+      model.fail("miss into an all-Pending set did not wait");
+    hold_answers[1] = 0;
+    release_answers(1);
+    wait_for_output(waiting, "miss waiting on an all-Pending set", 600);
+    if (!left_at.exists(first) || left_at[waiting] <= left_at[first])
+      model.fail("miss waiting on its set left before the release in that set");
+    hold_answers = '0;
+    release_answers(2);
+    settle();
+  endtask
+
+  // The last BIRsp of a victim entry lands in each cycle around the lookup of a request to the victim,
+  // which is accepted from 1 to 12 cycles after the miss that evicted it.
+  task automatic conflict_birsp_before_link();
+    for (int gap = 1; gap <= 12; gap++) begin
+      int set;
+      int victim_way;
+      bit [33:0] victim;
+      longint start;
+      set = 215 + gap;
+      fill_lines(0, set, 24'h20, 8, 1, READ_DATA);
+      victim_way = model.plru_victim(0, set);
+      victim = line_at(0, set, model.ways[0][set][victim_way].tag);
+      hold_answers[1] = 1;
+      start = cycle + 2;
+      send(request_of({12'b0, line_at(0, set, 24'h1)}, 1, READ_EXCLUSIVE), start, 1);
+      send(request_of({12'b0, victim}, 0, READ_EXCLUSIVE), start + gap, 1);
+      answer_held_now(victim);
+      hold_answers[1] = 0;
+      model.blocked_slack++;
+      settle();
+    end
+  endtask
+
+  // A replay inserts its line while its entry lives, then a miss to the set follows the BISnp of
+  // the victim that the replay evicted, at each offset. Six ways hold Pending lines awaiting host 2.
+  task automatic conflict_replay_insert();
+    int set;
+    set = 230;
+    fill_lines(0, set, 24'h30, 6, 2, READ_EXCLUSIVE);
+    hold_answers[2] = 1;
+    for (int index = 0; index < 6; index++)
+      send_line(line_at(0, set, 24'h30 + 24'(index)), 3, READ_EXCLUSIVE);
+    wait_until_held(6);
+    for (int offset = 0; offset < 12; offset++) begin
+      bit [33:0] evicting;
+      bit [33:0] inserted;
+      bit [33:0] other;
+      evicting = line_at(0, set, 24'h40 + 24'(3 * offset));
+      inserted = line_at(0, set, 24'h41 + 24'(3 * offset));
+      other = line_at(0, set, 24'h42 + 24'(3 * offset));
+
+      // Two free ways, the PLRU on the first
+      send_line(inserted, 1, READ_EXCLUSIVE);
+      send_line(other, 0, READ_EXCLUSIVE);
+      wait_quiet(6, 6);
+
+      // Victim entry with a linked request
+      hold_answers[0] = 1;
+      hold_answers[1] = 1;
+      send_line(evicting, 0, READ_EXCLUSIVE);
+      wait_until_held(7);
+      send_line(other, 1, READ_EXCLUSIVE);
+      wait_until_held(8);
+      send_line(inserted, 0, READ_EXCLUSIVE);
+      wait_cycles(40);
+      release_answers(0, 1);
+      wait_quiet(7, 7);
+
+      // The replay of the linked request inserts its line and evicts the other new line
+      release_answers(1, 1);
+      hold_answers[1] = 0;
+      answer_held_now(evicting);
+      send(request_of({12'b0, evicting}, 1, READ_EXCLUSIVE), cycle + offset, 1);
+      model.blocked_slack++;
+      hold_answers[0] = 0;
+      wait_quiet(6, 6);
+
+      // Clear the two ways for the next offset
+      for (int way = 0; way < WAYS; way++)
+        if (model.ways[0][set][way].state != STATE_PENDING && model.ways[0][set][way].state != STATE_INVALID)
+          for (int host = 0; host < HOSTS; host++)
+            if (model.ways[0][set][way].presence[host])
+              send_line(line_at(0, set, model.ways[0][set][way].tag), host, CLEAN_EVICT);
+      wait_quiet(6, 6);
+    end
+    hold_answers = '0;
+    release_answers(2);
+    settle();
+  endtask
+
   task automatic test_conflict();
+    $display("NOTE same_cycle_match from cycle %0d", cycle);
+    conflict_same_cycle_match();
+    $display("NOTE gap2_forwarding from cycle %0d", cycle);
+    conflict_gap2_forwarding();
+    $display("NOTE issue_gap3 from cycle %0d", cycle);
+    conflict_issue_gap3();
+    $display("NOTE pending_victim from cycle %0d", cycle);
+    conflict_pending_victim();
+    $display("NOTE birsp_before_link from cycle %0d", cycle);
+    conflict_birsp_before_link();
+    $display("NOTE replay_insert from cycle %0d", cycle);
+    conflict_replay_insert();
     $display("NOTE classes from cycle %0d", cycle);
     conflict_classes();
     $display("NOTE issue_orders from cycle %0d", cycle);
@@ -1395,6 +1691,72 @@ module snoop_filter_tb;
   endtask
 
   // STALL
+  // A replay needs the kept entry while a new request to its set waits for a second free entry.
+  // Seven ways of the set and 39 lines elsewhere hold Pending lines awaiting host 2, each with
+  // a second request linked behind the first.
+  task automatic stall_replay_credit();
+    int set;
+    bit [33:0] line;
+    bit [95:0] replayed;
+    bit [95:0] waiting;
+    bit [31:0] occupancy;
+    bit error;
+    longint start;
+    set = 240;
+    fill_lines(0, set, 24'h50, 7, 2, READ_EXCLUSIVE);
+    for (int index = 0; index < 39; index++)
+      send_line(line_at(index % 4, 241 + index / 4, 24'h50), 2, READ_EXCLUSIVE);
+    settle();
+    hold_answers[2] = 1;
+    for (int index = 0; index < 7; index++)
+      send_line(line_at(0, set, 24'h50 + 24'(index)), 3, READ_EXCLUSIVE);
+    for (int index = 0; index < 39; index++)
+      send_line(line_at(index % 4, 241 + index / 4, 24'h50), 3, READ_EXCLUSIVE);
+    wait_until_held(46);
+
+    // A linked request in each of the 46 entries
+    for (int index = 0; index < 7; index++)
+      send_line(line_at(0, set, 24'h50 + 24'(index)), 1, READ_SHARED);
+    for (int index = 0; index < 39; index++)
+      send_line(line_at(index % 4, 241 + index / 4, 24'h50), 1, READ_SHARED);
+    wait_quiet(46, 92);
+    check_register(REG_BLOCKED);
+
+    line = line_at(0, set, 24'h2);
+    hold_answers[0] = 1;
+    send_line(line, 0, READ_EXCLUSIVE);
+    replayed = request_of({12'b0, line}, 1, READ_EXCLUSIVE);
+    send(replayed);
+    wait_until_held(47);
+    waiting = request_of({12'b0, line_at(0, set, 24'h1)}, 0, READ_EXCLUSIVE);
+    deferred_requests.push_back(waiting);
+    send(waiting, 0, 1);
+    wait_cycles(100);
+    if (deferred_accepts.size() != 1)
+      model.fail("request was not accepted with room in its bank queue");
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[5:0] != 6'd47)
+      model.fail($sformatf("OCCUPANCY reads %h with one entry kept for replays, expected 47 entries", occupancy));
+
+    // The answer lets the replay and release through, and only then the new request
+    hold_answers[0] = 0;
+    release_answers(0, 1);
+    start = cycle;
+    while (model.entries.size() != 46 && cycle - start < 200)
+      @(posedge core_clk);
+    hand_over_deferred();
+    wait_for_output(waiting, "request that waited for a tracker entry", 600);
+    if (!left_at.exists(replayed) || left_at[waiting] <= left_at[replayed])
+      model.fail("new request took the entry kept for replays");
+    wait_quiet(46, 92);
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[5:0] != 6'd46)
+      model.fail($sformatf("OCCUPANCY reads %h after the replay, expected the 46 held entries", occupancy));
+    hold_answers = '0;
+    release_answers(2);
+    settle();
+  endtask
+
   task automatic test_stall();
     bit [33:0] lines[$];
     open_credits(0);
@@ -1458,6 +1820,8 @@ module snoop_filter_tb;
     run_generator(GENERATOR_MIXED, 600);
     ready_pattern = READY_HIGH;
     settle();
+
+    stall_replay_credit();
   endtask
 
   // BIRSP
@@ -1570,11 +1934,77 @@ module snoop_filter_tb;
   endtask
 
   // ERRORS
+  // BIConflict from a host whose own MemClnEvct waits behind the BISnp to it
+  task automatic errors_biconflict_linked();
+    bit [33:0] line;
+    bit [95:0] conflict;
+    line = line_at(0, 5, 24'h2);
+    send_line(line, 1, READ_EXCLUSIVE);
+    settle();
+    hold_answers[1] = 1;
+    send_line(line, 0, READ_UNCACHED);
+    wait_until_held(1);
+    send_line(line, 1, CLEAN_EVICT);
+    conflict = request_of({12'b0, line}, 1, CONFLICT);
+    send(conflict);
+    wait_for_output(conflict, "BIConflict behind its own BISnp");
+    if (model.outstanding_for({12'b0, line}) != 2)
+      model.fail("requests behind the BISnp left before its answer");
+    hold_answers[1] = 0;
+    release_answers(1);
+    settle();
+  endtask
+
+  // The awaited host sends BIConflict while only the kept tracker entry is free, and answers
+  // its BISnp only after the BIConflict has left.
+  task automatic errors_biconflict_credit();
+    bit [33:0] line;
+    bit [95:0] conflict;
+    bit [31:0] occupancy;
+    bit error;
+    longint start;
+    line = line_at(0, 5, 24'h2);
+    for (int index = 0; index < 46; index++)
+      send_line(line_at(index % 4, 200 + index / 4, 24'hF40), 3, READ_EXCLUSIVE);
+    send_line(line, 0, READ_EXCLUSIVE);
+    settle();
+    hold_answers = 4'b1001;
+    for (int index = 0; index < 45; index++)
+      send_line(line_at(index % 4, 200 + index / 4, 24'hF40), 2, READ_EXCLUSIVE);
+    wait_until_held(45);
+    send_line(line, 1, READ_EXCLUSIVE);
+    wait_until_held(46);
+    send_line(line, 0, CLEAN_EVICT);
+    wait_cycles(30);
+    send_line(line_at(45 % 4, 200 + 45 / 4, 24'hF40), 2, READ_EXCLUSIVE);
+    wait_until_held(47);
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[5:0] != 6'd47)
+      model.fail($sformatf("OCCUPANCY reads %h before the BIConflict, expected 47 entries", occupancy));
+    conflict = request_of({12'b0, line}, 0, CONFLICT);
+    send(conflict);
+    wait_for_output(conflict, "BIConflict with the tracker full");
+    if (model.outstanding_for({12'b0, line}) != 2)
+      model.fail("requests behind the BISnp left before its answer");
+    hold_answers[0] = 0;
+    release_answers(0);
+    start = cycle;
+    while (model.outstanding_for({12'b0, line}) != 0 && cycle - start < 600)
+      @(posedge core_clk);
+    if (model.outstanding_for({12'b0, line}) != 0)
+      model.fail("replays behind the BIConflict did not drain with the tracker full");
+    hold_answers = '0;
+    release_answers(3);
+    settle();
+  endtask
+
   task automatic test_errors();
     bit [33:0] line;
     bit [33:0] other;
     bit [95:0] data;
     bit [3:0] reserved_opcodes[$];
+    bit [95:0] waiting_heads[BANKS];
+    bit [95:0] waiting_passes[BANKS];
     line = line_at(0, 80, 24'hF00);
     send_line(line, 1, READ_EXCLUSIVE);
     settle();
@@ -1651,7 +2081,7 @@ module snoop_filter_tb;
     release_answers(1);
     settle();
 
-    // Pass and error requests go ahead of requests that wait for a tracker entry
+    // Pass and error requests at the head of a bank queue leave while the tracker is full
     for (int index = 0; index < 47; index++)
       send_line(line_at(index % 4, 170 + index / 4, 24'hF20), 1, READ_EXCLUSIVE);
     settle();
@@ -1659,25 +2089,48 @@ module snoop_filter_tb;
     for (int index = 0; index < 47; index++)
       send_line(line_at(index % 4, 170 + index / 4, 24'hF20), 0, READ_EXCLUSIVE);
     wait_until_held(47);
-    for (int bank = 0; bank < BANKS; bank++)
-      send_line(line_at(bank, 190, 24'hF30), 2, READ_DATA);
     for (int bank = 0; bank < BANKS; bank++) begin
       send_line(line_at(bank, 170, 24'hF20), 1, CONFLICT);
       send_line(line_at(bank, 171, 24'hF20), 1, CONFLICT);
       send(make_request({12'b0, line_at(bank, 191, 24'hF30)}, 4'hC, 3, 2'b00, 2'b00, random_word()));
     end
-    wait_cycles(150);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      if (model.outstanding_for({12'b0, line_at(bank, 190, 24'hF30)}) != 1)
-        model.fail($sformatf("request in bank %0d did not wait for a tracker entry", bank));
+    wait_cycles(100);
+    for (int bank = 0; bank < BANKS; bank++)
       if (model.outstanding_for({12'b0, line_at(bank, 170, 24'hF20)}) != 1
           || model.outstanding_for({12'b0, line_at(bank, 171, 24'hF20)}) != 1
           || model.outstanding_for({12'b0, line_at(bank, 191, 24'hF30)}) != 0)
-        model.fail($sformatf("pass or error request in bank %0d waited with the tracker full", bank));
+        model.fail($sformatf("pass or error request at the head of bank queue %0d waited with the tracker full", bank));
+
+    // Behind a request that waits for an entry they wait too, and leave after it
+    for (int bank = 0; bank < BANKS; bank++) begin
+      waiting_heads[bank] = request_of({12'b0, line_at(bank, 190, 24'hF30)}, 2, READ_DATA);
+      send(waiting_heads[bank]);
     end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      waiting_passes[bank] = request_of({12'b0, line_at(bank, 172, 24'hF20)}, 1, CONFLICT);
+      send(request_of({12'b0, line_at(bank, 190, 24'hF30)}, 2, CONFLICT));
+    end
+    for (int bank = 0; bank < BANKS; bank++)
+      send(make_request({12'b0, line_at(bank, 190, 24'hF30)}, 4'hD, 0, 2'b00, 2'b00, random_word()));
+    for (int bank = 0; bank < BANKS; bank++)
+      send(waiting_passes[bank]);
+    wait_cycles(150);
+    if (request_queue.size() != 0 || m2s_req_valid)
+      model.fail("m2s_req_ready fell with room in the bank queues");
+    for (int bank = 0; bank < BANKS; bank++)
+      if (model.outstanding_for({12'b0, line_at(bank, 190, 24'hF30)}) != 3
+          || model.outstanding_for({12'b0, line_at(bank, 172, 24'hF20)}) != 2)
+        model.fail($sformatf("request behind a waiting head in bank queue %0d left with the tracker full", bank));
     hold_answers = '0;
     release_answers(1);
     settle();
+    for (int bank = 0; bank < BANKS; bank++)
+      if (!left_at.exists(waiting_passes[bank]) || !left_at.exists(waiting_heads[bank])
+          || left_at[waiting_passes[bank]] <= left_at[waiting_heads[bank]])
+        model.fail($sformatf("BIConflict in bank queue %0d left ahead of the request it waited behind", bank));
+
+    errors_biconflict_linked();
+    errors_biconflict_credit();
   endtask
 
   // REGISTERS
@@ -1813,6 +2266,7 @@ module snoop_filter_tb;
     bit acknowledged;
     bit [31:0] read_data;
     bit error;
+    int cut_kinds[4];
 
     // Mid-traffic reset with a BIRsp still owed for a BISnp sent before it
     mixed_sets = 4;
@@ -1852,22 +2306,31 @@ module snoop_filter_tb;
     settle();
     check_counters();
 
-    // Core reset in each cycle of a register write, then of a read
+    // Core reset in each cycle of a register write, then of a read. An access whose csr_ack rises
+    // after the reset began may have been performed on either side of it, so both outcomes pass.
+    cut_kinds = '{0, 0, 0, 0};
     for (int offset = 0; offset <= 90; offset++) begin
       access_under_core_reset(1, offset, 32'h6, acknowledged, read_data);
-      if (!acknowledged)
-        void'(model.write_register(REG_CONTROL, 32'h6));
       csr_read(REG_CONTROL, read_data, error);
-      if (read_data != {28'b0, model.host_present})
-        model.fail($sformatf("CONTROL reads %h after a write cut by core reset at offset %0d, expected %h (%s)",
-                             read_data, offset, model.host_present, access_timing));
+      if (acknowledged ? read_data != 32'hF : read_data != 32'h6 && read_data != 32'hF)
+        model.fail($sformatf("CONTROL reads %h after a write cut by core reset at offset %0d, expected %s (%s)",
+                             read_data, offset, acknowledged ? "f" : "6 or f", access_timing));
+      if (!acknowledged)
+        cut_kinds[read_data == 32'h6 ? 0 : 1]++;
+      model.host_present = read_data[3:0];
       csr_write_checked(REG_CONTROL, 32'h9);
       access_under_core_reset(0, offset, 32'h0, acknowledged, read_data);
-      if (read_data != (acknowledged ? 32'h9 : 32'hF))
-        model.fail($sformatf("read cut by core reset at offset %0d returns %h, expected %h (%s)", offset,
-                             read_data, acknowledged ? 32'h9 : 32'hF, access_timing));
+      if (acknowledged ? read_data != 32'h9 : read_data != 32'h9 && read_data != 32'hF)
+        model.fail($sformatf("read cut by core reset at offset %0d returns %h, expected %s (%s)", offset,
+                             read_data, acknowledged ? "9" : "9 or f", access_timing));
+      if (!acknowledged)
+        cut_kinds[read_data == 32'h9 ? 2 : 3]++;
       check_register(REG_CONTROL);
     end
+    $display("NOTE cut writes %0d kept and %0d cleared, cut reads %0d before and %0d after the reset",
+             cut_kinds[0], cut_kinds[1], cut_kinds[2], cut_kinds[3]);
+    if (cut_kinds[0] == 0 || cut_kinds[1] == 0 || cut_kinds[2] == 0 || cut_kinds[3] == 0)
+      model.fail("core resets did not cut register accesses on both sides of the access");
     open_credits(8);
     run_generator(GENERATOR_MIXED, 200);
   endtask
