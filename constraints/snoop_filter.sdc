@@ -14,11 +14,12 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# Hold the scan enable and the reset bypass in the shift mode only, so that the flow times and repairs the shift paths too.
+# Hold the scan enable in the shift mode only, so that the flow times and repairs the shift paths too.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
-    set_case_analysis 1 [get_ports test_mode]
 }
+# The reset bypass is static in either mode. Left free, it joins each reset pin to the outputs gated by the reset.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,9 +1,9 @@
 Snoop filter implementation
 ===========================
 
-The two hardened partitions, ``tag_bank`` and ``conflict_tracker``, are built from the RTL to placement with OpenROAD-flow-scripts on ASAP7 at 850 MHz (1176 ps).
+The two hardened partitions, ``tag_bank`` and ``conflict_tracker``, and the top level ``snoop_filter`` are built from the RTL to placement with OpenROAD-flow-scripts on ASAP7 at 850 MHz (1176 ps).
 Each level has its own constraint file in ``constraints/``, an ORFS configuration in ``flow/LEVEL/config.mk`` and a few Tcl hooks in ``flow/``.
-The top level (``snoop_filter``) has its constraints written and will follow once both partitions have abstracts.
+The top is placed with the partitions as hardened macros (see Top level below).
 Figures below that involve the SRAMs rest on their typical-only timing views and are estimates.
 
 Synthesis
@@ -16,7 +16,7 @@ Flop names are kept (``splitnets``, then ``rename -wire`` on the flop cells), so
 ``DFFHQx4`` is excluded, because it has no scan twin.
 Cells come from the RVT and LVT libraries, with RVT first, so flops, tie cells and clock buffers are RVT.
 
-.. list-table:: First synthesis of the RTL
+.. list-table:: Synthesis of the RTL
    :header-rows: 1
 
    * - Level
@@ -34,16 +34,17 @@ Cells come from the RVT and LVT libraries, with RVT first, so flops, tie cells a
      - 1,866
      - 13%
    * - ``conflict_tracker``
-     - 25,572
-     - 5,084
-     - 422
-     - 86.1%
-     - 3,678
+     - 26,271
+     - 5,194
+     - 476
+     - 96.1%
+     - 3,717
      - 15%
 
 Yosys gates only flops whose enable also governs their reset.
 A flop with a synchronous reset that overrides its enable stays on the free clock.
-In the tracker these are mainly the 288 generation bits, the 127 free-slot bits and the per-entry flags.
+The tracker's larger registers with a reset (the generations, the spare slot map, the replay pick and its turn mask, and the match vectors of DE and WR) therefore take the reset as part of their enable.
+What stays on the free clock there is mainly single flops with an enable of their own, such as the valid, occupied and set-wait flags of each entry.
 
 Floorplan
 ---------
@@ -124,12 +125,12 @@ Scan flops add 0.073 um2 to each flop, and placement with its buffers added anot
      - 108.05 x 92.34
      - 9,762
      - 562
-     - 4,214
-     - 48.9%
+     - 4,170
+     - 48.5%
      - 50%
 
 The bank is left 2 points under its target, since the tree, hold buffers and timing repair still come.
-The tracker needs about 9,800 um2 of core rather than the 7,100 um2 first estimated, because it has 25,600 cells rather than 23,000.
+The tracker needs about 9,800 um2 of core rather than the 7,100 um2 first estimated, because it has 26,300 cells rather than 23,000.
 At 108 um wide it still fits between the banks, and it leaves about 86 um of height above it for the top logic in a 178 um die.
 
 Power grid
@@ -183,8 +184,11 @@ Constraints are in picoseconds and femtofarads.
    * - Clock uncertainty
      - 35 ps setup, 8 ps hold
      - 35 ps setup, 8 ps hold
-   * - ``scan_en`` (and ``test_mode`` at the top)
+   * - ``scan_en``
      - free, with an input delay
+     - held at 1
+   * - ``test_mode`` (top)
+     - held at 0
      - held at 1
    * - Derates on cells and nets
      - 0.95 early, 1.05 late
@@ -277,6 +281,7 @@ ORFS buffers the ports and repairs slew and capacitance after global placement.
 Setup is then repaired once after detailed placement (``flow/place_repair.tcl``), because the stock flow repairs setup only after the clock tree.
 New cells are connected to the supplies after each step that adds them.
 Placement is judged at the slow corner with ideal clocks, against a WNS of -59 ps.
+The tracker places at +29.6 ps WNS with no setup repair to do, and its worst endpoints are outputs driven from flops.
 
 Build
 -----
@@ -296,3 +301,250 @@ It fails when:
 
 ``CI_SDC`` and ``CI_DAMAGE`` (a Tcl script run on the database first) feed it a bad input.
 The cases in ``tests/cases/ci_*`` give one bad input for each kind of failure.
+
+Top level
+---------
+
+The top (``snoop_filter``) is placed with the partitions as hardened macros.
+Its own logic holds the port registers, bank queues, scheduler, result buffers, register block, credit counter, root clock gates and reset synchronizers.
+It routes signals on M2 to M7 and carries the supplies on M8 and M9.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+``abstracts-LEVEL`` writes ``build/LEVEL/views/LEVEL.lef`` and ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` and ``LEVEL_typical.lib`` from ``build/LEVEL/placed.odb`` with ``flow/snoop_filter/views.tcl``.
+Each Liberty file is written in an openroad session of its own with one corner loaded (SS, FF or TT cells, with the SRAM views), because a session with several corners gives every view the slow clock to output.
+The partition's SDC is read with its driving cell kept off the clock port, so that the cell is not counted into every arc.
+The LEF abstract is written in the slow session, with every occupied layer blocked over the whole block.
+
+The views come from placed databases with ideal clocks and placement parasitics, so they are placement-stage estimates.
+They hold no clock tree latency, and they are to be written again from the routed partitions.
+With ideal clocks the clock port's driving cell does not change the arcs yet (the slow bank view was identical with and without it).
+For scale, ``result_valid`` of the bank at 5.76 fF switches 197 ps after the clock at the slow corner, 129 ps at the typical corner and 90 ps at the fast corner.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis reads the whole file list of ``design.json`` and keeps ``tag_bank`` and ``conflict_tracker`` as black boxes (``SYNTH_BLACKBOXES``), so only their ports are taken from the RTL.
+The memories inside them are resolved by their platform Liberty files, which is all the library that synthesis needs beyond the cells.
+The front end puts the tracker's local parameters on its instance, which the netlist readers of OpenROAD and OpenSTA reject, so ``flow/snoop_filter/blackboxes.tcl`` removes them.
+The netlist therefore needs no partition views and can be written before the partitions are placed, as CI does.
+The views enter at the floorplan, where the netlist is linked against their LEF, so ``floorplan-snoop_filter`` depends on both abstracts.
+
+.. list-table:: First synthesis of the top
+   :header-rows: 1
+
+   * - Cells
+     - Flops
+     - Inferred clock gates
+     - Flops behind an inferred gate
+     - Cell area (um2, partitions aside)
+   * - 14,105
+     - 4,240
+     - 52
+     - 96.1%
+     - 2,099
+
+The cell count includes the 6 root clock gates and 841 buffers from ABC, which the floorplan step removes (``REMOVE_ABC_BUFFERS``).
+Of the remaining flops, 131 are clocked straight from a root gate and 34 from a free clock.
+
+Floorplan
+~~~~~~~~~
+
+The die size follows from the macros and the channels.
+Across the die there are two bank columns (122.04 um each) and a centre column as wide as the tracker (108.05 um) plus two gaps of about 8.1 um, which gives a core of 368.33 um (6,821 sites).
+Up the die there are two banks (83.16 um each) and the channel between them (11.88 um), which gives a core of 178.2 um (660 rows).
+With the inset of 0.54 um on every side the die is 369.414 x 179.28 um, a ratio of 2.06.
+
+The tracker is 9.2 um taller than a bank, so it reaches into the height of the channels.
+The two gaps beside it open both channels into the centre column, and they keep the east channel open down to the south edge.
+They also carry the pins of ``u_bank1`` and ``u_bank3``, which face the tracker's sides, north to the top logic.
+A gap of 8.1 um has about 520 vertical tracks on M3, M5 and M7 for the 275 signals of a bank.
+
+The top's own cells do not set the size.
+They take 2,558 um2 after placement, which is 17% of the 15,064 um2 that the macros leave in the core.
+The region north of the tracker alone (124.25 x 85.8 um) would hold them at 24%.
+
+.. list-table:: Macro placement (lower-left corner, um)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x
+     - y
+     - Pin corner
+   * - ``u_bank0``
+     - R0
+     - 0.540
+     - 95.568
+     - south-east
+   * - ``u_bank1``
+     - MX
+     - 0.540
+     - 0.576
+     - north-east
+   * - ``u_bank2``
+     - MY
+     - 246.834
+     - 95.568
+     - south-west
+   * - ``u_bank3``
+     - R180
+     - 246.834
+     - 0.576
+     - north-west
+   * - ``u_tracker``
+     - R0
+     - 130.704
+     - 0.576
+     - north edge, centred
+
+The bank pins lie on the east edge near the south-east corner in R0, so each copy is turned until that corner touches the centre column next to a channel.
+``place_macro`` puts the block's origin on the 48 nm pin grid, so the edges are rounded towards the inside of the core.
+The channels are therefore 11.832 um high, between y = 83.736 and 95.568 um.
+The gaps beside the tracker are 8.124 um (west) and 8.076 um (east).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer and pitch
+     - Span (um)
+   * - West
+     - ``m2s_req_*``, ``m2s_birsp_*``, ``s2m_bisnp_*``, ``core_clk``, ``core_rst_n`` (192)
+     - M4 at 0.096 and M6 at 0.128, merged by height
+     - y = 84.40 to 94.86
+   * - East
+     - ``mc_req_*`` (98)
+     - M4 at 0.096
+     - y = 84.97 to 94.28
+   * - North
+     - ``csr_*``, ``reg_clk``, ``reg_rst_n``, ``scan_*``, ``test_mode`` (96)
+     - M5 at 0.096
+     - x = 180.11 to 189.23
+
+``flow/snoop_filter/pins.tcl`` holds the order as lists, grouped by interface.
+On the west edge the groups run from north to south in this order:
+
+#. ``m2s_req_valid``, ``m2s_req_ready``, ``m2s_req_data[0]`` to ``[95]``
+#. ``core_clk``, ``core_rst_n``
+#. ``m2s_birsp_valid``, ``m2s_birsp_ready``, ``m2s_birsp_data[0]`` to ``[23]``
+#. ``s2m_bisnp_credit``, ``s2m_bisnp_valid``, ``s2m_bisnp_data[0]`` to ``[63]``
+
+The request bus is the widest group, and it is placed on the north side because its queues are in the top logic north of the channel's mouth.
+The clock and reset come next, in the middle of the channel, which is also the die's horizontal centre line (``core_clk`` at y = 89.49 um), so the clock runs straight east to the root gates.
+BIRsp and BISnp are on the south side, towards the tracker that takes the BIRsp and sends the BISnp.
+The east edge holds ``mc_req_valid``, ``mc_req_ready`` and then the data bits from north to south.
+The north edge runs from west to east through ``scan_in[3:0]`` (the west banks), the register port clock and reset, the register inputs and outputs, ``test_mode``, ``scan_en`` and ``scan_out``, and ``scan_in[7:4]`` (the east banks).
+
+Power grid
+~~~~~~~~~~
+
+``flow/snoop_filter/pdn.tcl`` builds a core grid for the top's cells and a macro grid for the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps over the top's rows
+     - 0.12
+     - 5.4
+   * - M8
+     - horizontal mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical mesh and the die's supply pins
+     - 1.6
+     - 21.6
+
+The M5 straps reach M8 through stacked vias, and each partition's M6 supply pins reach the M9 straps that cross them.
+The via arrays that pass V6 are given a cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um, because the default arrays break the deck's cut spacing there.
+``check_power_grid`` finds all shapes of VDD and VSS connected, and no supply pin is open.
+M8 and M9 have no resistance in the platform's RC file, which stops the flow's own IR analysis (PSM-0021), so they need a ``set_layer_rc`` before the final report.
+
+Port registers and clock root
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/snoop_filter/regions.tcl`` runs before global placement and finds the cells by connectivity.
+The port registers are the registers that a port's input reaches first, or that drive a port's output, less the root gates' enable registers and the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Cells
+     - Area (um, from the core edge)
+   * - West ports
+     - 295 registers (input and skid registers, BIRsp input register, BISnp output register, ready flops, credit counter)
+     - 40 wide, channel rows
+   * - East ports
+     - 97 registers (``mc_req`` output register)
+     - 20 wide, channel rows
+   * - Clock root
+     - 6 enable registers
+     - 16 x 1.08, above the root gates
+
+``mc_req_ready`` also reaches the result buffers' read pointers, so the east fence takes only the registers that drive the ``mc_req`` outputs.
+The six root gates are found as the gate wrappers on the port net of ``core_clk``.
+They stand fixed in one row at the die centre, in the first row above the tracker (y = 93.96 um), as the Snoop filter specification (Clocks and resets) places them.
+
+The fences steer global placement only.
+The legalizer keeps every cell that is not in a group out of a fence, and the port and repair buffers join no group, so the fences are removed before detailed placement.
+The fenced cells then stay where global placement put them, with the input and skid registers 19 to 41 um from the west edge and the output register 4 to 21 um from the east edge.
+
+Constraints
+~~~~~~~~~~~
+
+``test_mode`` is held at 0 in the functional mode and at 1 in the shift mode.
+Left free, it carried each reset pin through the synchronizer bypass to the outputs that the reset gates, where ``set_max_delay`` of 1 ns less the output budget left a negative requirement (``csr_ack`` required at -3000 ps).
+``scan_en`` stays free in the functional mode, as in the partitions.
+
+Placement
+~~~~~~~~~
+
+Placement runs as for the partitions, with both corners loaded and the setup repair after detailed placement, and is judged at the slow corner with ideal clocks against a WNS of -59 ps.
+
+.. list-table:: Placement of the top
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - WNS, slow
+     - +2.6 ps
+   * - TNS, slow
+     - 0
+   * - Hold WNS, fast, ideal clocks
+     - +2.4 ps
+   * - Cells (taps included)
+     - 17,533
+   * - Cell area
+     - 2,558 um2
+   * - Global placement overflow
+     - 0.099
+   * - Routability inflation in global placement
+     - 61.7%
+
+Setup repair after detailed placement started from -106.6 ps on 610 endpoints.
+The worst paths run from ``scan_en`` (470 ps budget) to the scan enables of the port and queue registers, through a buffer tree for about 4,300 flops.
+The worst register path (+34.7 ps) starts at the input register in the west channel, passes the bank hash and the full test of the chosen queue in the top logic, and ends at the skid flop back in the channel.
+The placer inflated the cells by 62% for routability, so congestion at the channel mouths and beside the tracker is to be checked at global routing.
+
+Build
+~~~~~
+
+``abstracts-LEVEL``, ``synth-snoop_filter``, ``floorplan-snoop_filter`` and ``place-snoop_filter`` use the same stage stamps as the partitions, with 4 threads.
+The views depend on the partition's ``place.stamp``, its SDC and the view script, and the top's floorplan depends on both partitions' ``abstracts.stamp``.
+``abstracts-LEVEL`` does not place a partition, and it stops when the partition has no ``place.stamp``.

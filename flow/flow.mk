@@ -38,10 +38,12 @@ define flow_stage
 endef
 
 flow_settings = $(FLOW_THREADS) $(FLOW_DONT_USE) $(call flow_rtl,$(1))
-flow_synth_inputs = $(call flow_rtl,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/$(1)/config.mk
+flow_synth_inputs = $(call flow_rtl,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/$(1)/config.mk \
+  $(flow_synth_needs_$(1))
 flow_floorplan_inputs = $(FLOW_BUILD)/$(1)/synth.stamp $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
-  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl
-flow_place_inputs = $(FLOW_BUILD)/$(1)/floorplan.stamp $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/connect_supplies.tcl $(FLOW_DIR)/place_repair.tcl
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl $(flow_floorplan_needs_$(1))
+flow_place_inputs = $(FLOW_BUILD)/$(1)/floorplan.stamp $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/connect_supplies.tcl $(FLOW_DIR)/place_repair.tcl \
+  $(flow_place_needs_$(1))
 
 # LEVEL TARGETS
 define flow_level
@@ -49,12 +51,12 @@ define flow_level
 
 synth-$(1):
 	$$(call flow_stage,$(1),synth,$$(call flow_synth_inputs,$(1)),\
-	  $$(call flow_orfs,$(1)) clean_synth synth && cp $$(call flow_results,$(1))/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v,\
+	  $$(call flow_orfs,$(1)) $$(or $$(flow_synth_steps_$(1)),clean_synth synth) && cp $$(call flow_results,$(1))/1_2_yosys.v $(FLOW_BUILD)/$(1)/synth.v,\
 	  $$(call flow_settings,$(1)))
 
 floorplan-$(1): synth-$(1)
 	$$(call flow_stage,$(1),floorplan,$$(call flow_floorplan_inputs,$(1)),\
-	  $$(call flow_orfs,$(1)) do-floorplan && cp $$(call flow_results,$(1))/2_floorplan.odb $(FLOW_BUILD)/$(1)/floorplan.odb,\
+	  $$(call flow_orfs,$(1)) $$(or $$(flow_floorplan_steps_$(1)),do-floorplan) && cp $$(call flow_results,$(1))/2_floorplan.odb $(FLOW_BUILD)/$(1)/floorplan.odb,\
 	  $$(call flow_settings,$(1)))
 
 place-$(1): floorplan-$(1)
@@ -69,6 +71,45 @@ place-$(1): floorplan-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# PARTITION VIEWS
+# LEF and Liberty of a placed partition for the top, one openroad session a corner.
+# ORFS run pipes through tee, so each view is removed first and must exist afterwards.
+flow_views = $(FLOW_BUILD)/$(1)/views
+
+flow_view = rm -f $(call flow_views,$(1))/$(1)_$(2).lib \
+  && $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/snoop_filter/views.tcl RUN_LOG_NAME_STEM=views_$(2) \
+  VIEW_CORNER=$(2) VIEW_ODB=$(FLOW_BUILD)/$(1)/placed.odb VIEW_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+  VIEW_DIR=$(call flow_views,$(1)) > $(FLOW_BUILD)/$(1)/views_$(2).log 2>&1 \
+  && test -s $(call flow_views,$(1))/$(1)_$(2).lib
+
+define flow_abstracts
+.PHONY: abstracts-$(1)
+abstracts-$(1): $(FLOW_BUILD)/$(1)/place.stamp
+	$$(call flow_stage,$(1),abstracts,$(FLOW_BUILD)/$(1)/place.stamp $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/snoop_filter/views.tcl,\
+	  rm -f $$(call flow_views,$(1))/$(1).lef && $$(call flow_view,$(1),slow) && test -s $$(call flow_views,$(1))/$(1).lef \
+	  && $$(call flow_view,$(1),fast) && $$(call flow_view,$(1),typical),\
+	  $$(call flow_settings,$(1)))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_abstracts,$(level))))
+
+$(FLOW_BUILD)/%/place.stamp:
+	$(error $* has not been placed: run place-$* first)
+
+# TOP LEVEL
+# Synthesis reads the partitions' RTL for their ports only and writes the netlist without the views, so it runs
+# before the partitions are placed. The views enter at the floorplan, where the netlist meets their LEF.
+FLOW_TOP := snoop_filter
+RTL_$(FLOW_TOP) ?= $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(PROJECT_DIR))
+flow_synth_steps_$(FLOW_TOP) = FLOW_STAGE=synth clean_synth do-yosys-canonicalize do-yosys
+flow_synth_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/blackboxes.tcl
+flow_floorplan_steps_$(FLOW_TOP) = do-1_synth do-floorplan
+flow_floorplan_needs_$(FLOW_TOP) = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstracts.stamp)
+flow_place_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/regions.tcl $(FLOW_DIR)/$(FLOW_TOP)/release_fences.tcl
+
+$(eval $(call flow_level,$(FLOW_TOP)))
+floorplan-$(FLOW_TOP): $(addprefix abstracts-,$(FLOW_LEVELS))
 
 # CI THROUGH GLOBAL PLACEMENT
 # CI_SDC and CI_DAMAGE let a test case feed a bad constraint file or edit the placed database.

@@ -7,3 +7,5 @@ conflict_tracker_place_2,conflict_tracker,3_place,-2.7,-6.6,-10.9,0.1000,,4776,2
 tag_bank_place_2,tag_bank,3_place,50.1,0.0,1.7,0.0997,,4931,14853,,setup repair after detailed placement; nothing to repair
 early_tag_bank_1,tag_bank,3_place,,,,,,,,,early sign-off: clock port lacked a driving cell and the partition config has no port budgets; sdc 12/20 then 20/20
 early_conflict_tracker_1,conflict_tracker,3_place,,,,,,,,,early sign-off with a scratch port entry: PARTIAL with sdc 20/20
+snoop_filter_place_1,snoop_filter,3_place,2.6,0.0,2.4,0.0990,,53131,17533,,partitions as macros from placement-stage views; test_mode held in func; fences released before legalization; early sign-off fails constrained on 16 constant BISnp bits
+conflict_tracker_place_3,conflict_tracker,3_place,29.6,0.0,-10.0,0.0994,,4732,27842,,two-level picks; spare slot map; registered turn mask and BISnp head; resets inside enables; 96.1% of flops gated; no setup repair needed

@@ -1,0 +1,57 @@
+# DESIGN
+export DESIGN_NAME = snoop_filter
+export DESIGN_NICKNAME = snoop_filter
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/snoop_filter.sdc
+export ASAP7_USE_VT = RVT LVT
+
+# PARTITION VIEWS
+# Placement-stage views written by abstracts-LEVEL.
+# Synthesis takes only the partitions' ports from their RTL and needs only the views of the memories inside them.
+export SYNTH_BLACKBOXES = tag_bank conflict_tracker
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/snoop_filter/blackboxes.tcl
+PARTITION_VIEWS = $(PROJECT_DIR)/build/tag_bank/views/tag_bank $(PROJECT_DIR)/build/conflict_tracker/views/conflict_tracker
+ifeq ($(FLOW_STAGE),synth)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+else
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+endif
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(PARTITION_VIEWS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS))
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_MIN_FLOPS = 2
+
+# FLOORPLAN
+export DIE_AREA = 0 0 369.414 179.28
+export CORE_AREA = 0.54 0.54 368.874 178.74
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/snoop_filter/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/snoop_filter/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_DIR)/flow/snoop_filter/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 20
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/snoop_filter/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/release_fences.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1

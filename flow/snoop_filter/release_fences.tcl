@@ -1,0 +1,13 @@
+# SUPPLIES OF NEW CELLS
+global_connect
+
+# FENCES
+# The fences steer global placement only. Port and repair buffers join no group, and the legalizer keeps them out of
+# a fence, so the groups and regions are removed before detailed placement and the fenced cells stay where they are.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
