@@ -5,27 +5,29 @@ It sits between the CXL.mem transaction layer and the DDR5 memory controllers, r
 It holds 4 tag banks of 256 sets x 8 ways (16 `fakeram_256x64`), and a conflict tracker of 48 entries with 128 replay slots (2 `fakeregfile_128x64`).
 It is implemented in ASAP7 at 850 MHz as a top level with two hardened partitions, `tag_bank` (placed four times) and `conflict_tracker` (placed once).
 
-![tag_bank after placement](runs/images/tag_bank_place.png)
+![snoop_filter after placement, partitions as macros](runs/images/snoop_filter_place.png)
 
 ## Status
 
 The design is **not signed off**.
-The RTL, testbench, constraints and the partitions' flow through placement exist.
+The RTL, testbench, protocol models, constraints and the flow through placement exist at every level.
 Routing, GDS, scan chains, clock trees and the whole sign-off run are still open.
-Figures below come from commit `FIGURES_COMMIT` and the runs named beside them (records in `runs/`).
+Figures below come from commit `f299e4c` and the runs named beside them (records and the run table in `runs/`). Placement figures use ideal clocks and typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests accepted per 1000 cycles (sustained workload) | at least 995 | RESULT_RPK | `signoff --only bench`, `+test=workload` |
-| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | RESULT_LAT | `+test=workload` |
-| Requests per 1000 cycles, eviction workload | recorded | RESULT_EVICT | `+test=evict` |
-| `tag_bank` WNS after placement, slow corner | at least -59 ps | +50.1 ps | `runs/tag_bank_place_2.rst` |
-| `conflict_tracker` WNS after placement, slow corner | at least -59 ps | -2.7 ps | `runs/conflict_tracker_place_2.rst` |
-| `snoop_filter` WNS after placement, slow corner | at least -59 ps | RESULT_TOP_WNS | RESULT_TOP_RUN |
-| Bank utilization | 52% | 49.7% (placed) | `runs/tag_bank_place_2.rst` |
-| Tracker utilization | 50% | 48.9% (placed) | `runs/conflict_tracker_place_2.rst` |
-| Flops behind clock gates | at least 90% | bank 97.0%, tracker 86.1% (synthesis) | `doc/implementation.rst` |
-| SLVT share of cells | at most 35% | 0% (no SLVT cells used) | synthesis |
+| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000 | `signoff --only bench`, `+test=workload` |
+| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 8 cycles | `+test=workload` |
+| Requests per 1000 cycles, eviction workload | recorded | 1000 (hosts answer in 20 to 40 cycles) | `+test=evict` |
+| `tag_bank` WNS after placement, slow corner | at least -59 ps | +35.8 ps | `tag_bank_place_3` in `runs/runs.csv` |
+| `conflict_tracker` WNS after placement, slow corner | at least -59 ps | +29.6 ps | `runs/conflict_tracker_place_3.rst` |
+| `snoop_filter` WNS after placement, slow corner | at least -59 ps | +6.8 ps | `runs/snoop_filter_place_2.rst` |
+| Bank utilization | 52% | 49.6% (placed) | `tag_bank_place_3` |
+| Tracker utilization | 50% | 48.5% (placed) | `runs/conflict_tracker_place_3.rst` |
+| Flops behind clock gates | at least 90% | bank 97.0%, tracker 96.1%, top 96.1% of flops behind inferred gates, plus the root gates (synthesis) | `doc/implementation.rst` |
+| SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | flow settings |
+| Plain channels between partitions | at most 12 um | 11.8 um | `runs/snoop_filter_place_1.rst` |
+| Die aspect | about 2:1 | 369.4 x 179.3 um (2.06:1) | `runs/snoop_filter_place_1.rst` |
 | Idle standard-cell power | at most 15% of full load | not measured | open |
 | Static IR drop | top 2%, partitions 1% | not measured | open |
 
@@ -62,6 +64,11 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table, RTL of every unit, the testbench against it, partition placement at 850 MHz within 5% of the period.
+Closed: specification, interface note, review table, protocol models, RTL of every unit, the testbench against it (12 runs pass at every level), every level placed at 850 MHz with positive slack at the slow corner, early sign-off at every level.
 
-Open: top-level placement timing, the tracker's share of gated flops, mutants and coverage in CI, scan chains, clock trees, routing, GDS, every layout and timing sign-off check, idle power, IR drop, the ECO.
+Open:
+
+- `TRACKER_ENTRIES` is still 48. The placed cell count (104,364 with 18 SRAMs) points at 56 entries to come nearest 113,000; see `runs/sizing.rst`.
+- Mutants and coverage do not run in CI yet.
+- A BIConflict behind a request that waits for a tracker entry in its bank queue, or at the input, still waits (Design review, finding 14). The message model shows the fix that would close it.
+- Scan chains, clock trees, routing, GDS, partition views from routed blocks, every layout and timing sign-off check, idle power, IR drop, the own sign-off scripts, the ECO what-if and the ECO.
