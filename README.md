@@ -40,7 +40,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at every level, places `tag_bank` through global placement with the flow's own checks, runs `signoff run --early` on every level, and holds the placed bank and the flow settings to the floorplan targets.
+It runs `signoff run --only lock,design,bench,mutants` at every level (partition mutant misses stand in `signoff/pending`), places `tag_bank` through global placement with the flow's own checks, runs `signoff run --early` on every level, and holds the placed bank and the flow settings to the floorplan targets.
 
 Other targets:
 
@@ -69,6 +69,6 @@ Closed: specification, interface note, review table, protocol models, RTL of eve
 Open:
 
 - `TRACKER_ENTRIES` is still 48. The placed cell count (104,364 with 18 SRAMs) points at 56 entries to come nearest 113,000; see `runs/sizing.rst`.
-- Mutants and coverage do not run in CI yet.
+- Mutants run in CI at every level. The top passes (28 of 30, 18 of 20 control). The partitions miss: `tag_bank` control 12 of 20, `conflict_tracker` 22 of 30, listed in `signoff/pending`; their survivors need tests that reach every set's PLRU and high-numbered tracker entries. Coverage passes at the top (100% of lines, 99.7% of branches) but is not yet in CI.
 - A BIConflict behind a request that waits for a tracker entry in its bank queue, or at the input, still waits (Design review, finding 14). The message model shows the fix that would close it.
 - Scan chains, clock trees, routing, GDS, partition views from routed blocks, every layout and timing sign-off check, idle power, IR drop, the own sign-off scripts, the ECO what-if and the ECO.
