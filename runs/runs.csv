@@ -12,3 +12,4 @@ conflict_tracker_place_3,conflict_tracker,3_place,29.6,0.0,-10.0,0.0994,,4732,27
 tag_bank_place_3,tag_bank,3_place,35.8,0.0,1.8,,,4927,14827,b29dafe,resynthesized after the opcode table gained MemSpecRd and MemInvNT; worst endpoints are result_* outputs against the 250 ps launch budget
 snoop_filter_place_2,snoop_filter,3_place,6.8,0.0,8.3,,,53110,17214,b29dafe,constant BISnp bits driven in the top; early sign-off passes constrained 19/19 and sdc 23/23
 ci_dry_1,all,3_3_place_gp,,,,,,,,f299e4c,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 9 min 32 s
+ci_dry_2,all,3_3_place_gp,,,,,,,,5e2ac6c,.ci/run on a fresh clone with an empty HOME with mutants at every level: 10 passed, 0 failed in 17 min 51 s; partition mutant misses open in signoff/pending
