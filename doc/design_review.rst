@@ -131,10 +131,10 @@ Findings on the specification
      - Fix
      - Covered by
    * - 14
-     - h0 has reads of 47 lines outstanding and h1's exclusive reads of the same lines take 47 entries, each snooping h0. h0 answers each BISnp with BIConflict and holds its BIRsp until the acknowledge. With one entry left, which is kept for replays, each BIConflict waits in its bank queue for an entry credit it never needs.
+     - h0 has reads of 55 lines outstanding and h1's exclusive reads of the same lines take 55 entries, each snooping h0. h0 answers each BISnp with BIConflict and holds its BIRsp until the acknowledge. With one entry left, which is kept for replays, each BIConflict waits in its bank queue for an entry credit it never needs.
      - serious
-     - A Pass or Error request at the head of its bank queue needs only its result slot. Still open: a BIConflict behind a new request that waits for tracker credits, in its bank queue or at the input, still waits.
-     - ``stall`` (open: the port-level case is not tested)
+     - Fixed at the bank queue: Pass and Error requests have a pass queue in each bank and need only their result slot (finding 27). Still open at the input register: a new request whose bank queue is full holds every later request on ``m2s_req``, so a BIConflict behind more than four new requests to one bank still waits while the tracker is full.
+     - ``stall`` (open: the input-register case is not tested)
    * - 15
      - A set-wait replay of Y inserts Y Exclusive into a set whose other seven ways are Pending. A miss two cycles later evicts Y, the only way not Pending, and allocates a second entry for Y while the first still lives. A request to Y can then pass the victim's snoop.
      - serious
@@ -148,7 +148,7 @@ Findings on the specification
    * - 17
      - A lookup two cycles behind one that found a double error takes that lookup's unchanged set as clean, inserts a line without a snoop, and writes fresh check bits over the corrupt set.
      - moderate
-     - Forward only from a lookup that writes its set. Otherwise the SRAM data, which still shows the error, is used.
+     - Never forward from a lookup that found a double error. The SRAM data, which still shows the error, is used instead.
      - ``ecc``
    * - 18
      - A Pending line whose hosts were all snooped is read by its replay. One reading makes it a miss and inserts the line a second time.
@@ -183,7 +183,7 @@ Findings on the specification
    * - 24
      - Generations restart at zero after a core reset, so a late BIRsp from before the reset is taken by the entry's first new allocation if it names the same host.
      - minor
-     - Accepted and stated in the interface note. The generation is a flop that the reset must clear for the four-state simulation.
+     - Fixed (finding 28). The top drops and counts every BIRsp taken before the first credit after a core reset, and the transaction layer must deliver or discard every BIRsp from before the reset before it returns that credit. The generation still restarts at zero, because the reset must clear it for the four-state simulation.
      - ``core_reset``
    * - 25
      - A request whose ready flop is high when ``core_rst_n`` falls mid-cycle is counted as accepted by the sender and dropped by the core.
@@ -194,4 +194,51 @@ Findings on the specification
      - An ECC injection armed during the tag clear and a lookup two cycles behind an injected write.
      - minor
      - Injection applies only to lookup writes. A lookup two cycles behind takes the forwarded set, which has no flip, so the flip is lost if that lookup writes. Stated in the interface note.
+     - ``ecc``
+
+Findings from a second review of the plan
+-----------------------------------------
+
+A second review of the plan raised six cases.
+Two of them needed a change in the top level.
+The other four were traced through the RTL of the tag bank, the tracker and the scheduler, and hold as built. The specification now states their rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - h0 and h1 share a page and ask for every line exclusive. h0's requests take 55 entries, each snooping h1. h1 answers with BIConflict and holds its BIRsp until the acknowledge, and its BIConflicts arrive behind its own new requests. A BIConflict behind a new request that waits for an entry credit in the same bank queue never issues, so the filter hangs.
+     - serious
+     - Each bank has a pass queue of two entries for Pass and Error requests. Its head issues when its bank may be issued and it has a result slot, without tracker credits, and goes past new requests that are not yet issued. When both heads of a bank may issue, the older one by arrival goes. Replays keep their priority. The input-register case stays open (finding 14).
+     - ``stall``
+   * - 28
+     - A BIRsp for a BISnp sent before a core reset arrives after the reset and is taken by a new allocation of the same entry, generation and host.
+     - moderate
+     - The top drops and counts every BIRsp taken before the first credit after a core reset. The interface note requires the transaction layer to deliver or discard every such BIRsp before it returns that credit.
+     - ``core_reset``
+   * - 29
+     - Entry E for X has the list R0, R1. R0 replays and writes X. If X left Pending it could be chosen as a victim while R1 still waits, and a second entry for X would be allocated.
+     - serious
+     - None needed. Every replay leaves its line Pending, whether it hits or inserts the line, and only the release turns the line into the state it stands for.
+     - ``conflict``
+   * - 30
+     - All 128 replay slots are in use and every list is ready. A replay that needed a new slot could never issue.
+     - serious
+     - None needed. A replay keeps its own slot until its WR, and keeps it after WR when it re-arms. The scheduler checks no slot credit for it.
+     - ``stall``
+   * - 31
+     - A miss into a set whose eight ways are all Pending has no victim to take.
+     - moderate
+     - None needed. It takes an entry for its own address with no snoop and waits at the head of its list until a release in that set.
+     - ``conflict``
+   * - 32
+     - A set with a double error is rewritten or forwarded to the next lookup, which then sees it clean and inserts or decides on corrupt tags.
+     - serious
+     - None needed. The set is neither written nor forwarded, so every later lookup of the set finds the error again until core reset clears the set. New requests and replays are forwarded with poison set, and a linked request is when it replays.
      - ``ecc``

@@ -146,7 +146,7 @@ S2M BISnp (``s2m_bisnp_data``):
    * - [49:46]
      - Opcode, always BISnpInv (``4'h2``)
    * - [61:50]
-     - BI tag: [55:50] entry number, [61:56] generation
+     - BI tag: [55:50] entry number (0 to 55), [61:56] generation
    * - [63:62]
      - Destination host
 
@@ -221,7 +221,7 @@ A request whose address bits [45:34] are not all zero is out of range, whatever 
      - Error
 
 Error-class and out-of-range requests are counted as request errors and forwarded with the poison bit set.
-They change no tag, PLRU bit or tracker entry, and are never blocked.
+They change no tag, PLRU bit or tracker entry, are never blocked, and never wait for a tracker entry or replay slot.
 Pass requests (BIConflict) behave the same way but keep their poison bit as received and are not counted as errors.
 A request that arrives with poison set is handled by its class and keeps the bit.
 
@@ -323,7 +323,8 @@ A release that misses changes nothing in the set.
 Tracker entries and replay
 --------------------------
 
-The tracker holds ``TRACKER_ENTRIES`` entries (48 in this design), one per line address, and 128 replay slots shared by their lists.
+The tracker holds ``TRACKER_ENTRIES`` entries (56 in this design), one per line address, and 128 replay slots shared by their lists.
+One entry is kept for replays, so new requests can hold at most 55.
 An entry lives from its allocation until its snoops are answered and its list has been drained.
 While it lives, every lookup of its address that is not Pass or Error is linked into its list, so later requests to the line wait behind earlier ones.
 
@@ -331,7 +332,9 @@ A BIRsp is accepted when its opcode is BIRspI, its entry is allocated, its gener
 It then clears that host.
 Any other BIRsp is dropped and counted as unexpected.
 The generation of an entry advances by one at every allocation and every re-arm.
-After a core reset every generation is zero and the first allocation uses one, so a BIRsp for a BISnp sent before the reset is dropped unless the entry it names has since reached the same generation and awaits the same host.
+After a core reset every generation is zero and the first allocation uses one.
+A BIRsp for a BISnp sent before the reset is dropped when it arrives before the first credit (see Resets).
+One that arrived later would be taken if the entry it names had since reached the same generation and awaited the same host, which the integration requirement under Resets rules out.
 
 When every awaited host has answered, the entry replays its list in order, one request at a time.
 Each replay is looked up again as a new request would be, but it is not linked into its own entry.
@@ -348,9 +351,16 @@ Ordering
 The filter keeps these orders at ``mc_req``:
 
 * Two requests with the same line address leave in the order they were accepted, unless the later one is Pass or Error.
-  A Pass or Error request is never blocked, so it can leave ahead of blocked requests to its line.
-  It still leaves after every earlier request to its line that was not blocked.
+* A Pass or Error request is never blocked and never waits for a tracker entry or replay slot.
+  It can leave ahead of an earlier request to its line that was linked into a replay list, or that was still waiting for a tracker entry or replay slot when the Pass or Error request was looked up.
+  The second case happens only while at least 50 of the 56 entries, or at least 123 of the 128 replay slots, are in use.
+  It leaves after every other earlier request to its line.
+* Pass and Error requests to one bank leave in the order they were accepted.
+* A request that is not Pass or Error never leaves ahead of an earlier Pass or Error request to its bank.
 * Requests to different lines may leave in any order.
+
+A Pass or Error request changes no tag, PLRU bit or entry, so the state of every line, the BISnp messages and the counters are the same as if it had left in order.
+Only its place on ``mc_req`` differs.
 
 A BISnp goes out after the decision that needs it.
 BISnp messages for one allocation leave in increasing host number, and allocations are served in the order they were made.
@@ -379,19 +389,21 @@ Cases where requests meet on one address or resource
    * - A BIRsp naming an entry that is free, or the wrong generation or host
      - Dropped and counted as unexpected.
    * - BIConflict from a host to a line with an entry
-     - Forwarded in order with the host's earlier requests to its bank, not linked.
+     - Forwarded, not linked. It needs no tracker credit, so it can leave ahead of the host's earlier requests to its bank that still wait for an entry or a replay slot, and leaves after the others. No line changes state.
    * - A request to the victim of an earlier miss, before the victim's snoops are answered
      - Linked into the victim's entry, replays after the answers and misses.
    * - All tracker entries or replay slots in use
-     - ``m2s_req_ready`` stays high while the bank queues have room. New requests wait in their bank queue until an entry and a slot are free. One entry is kept for replays. A Pass or Error request at the head of its bank queue needs neither. One behind a request that waits for them waits too, so the hosts must not hold every BIRsp for BIConflict acknowledges while the tracker is full (an open limit).
+     - ``m2s_req_ready`` stays high while the queues have room. New requests wait in their bank queue until an entry and a slot are free. One entry is kept for replays. Pass and Error requests need neither and leave past the waiting requests of their bank. A new request whose bank queue is full stays in the input register and holds every request behind it on ``m2s_req``. So a BIConflict advances as long as the requests ahead of it fit in the input and skid registers and in their bank queues, which hold four requests per bank. The hosts must not hold a BIRsp for a BIConflict acknowledge while more than four new requests to one bank are ahead of that BIConflict and the tracker is full (an open limit).
    * - No BISnp credits
      - BISnp messages wait in the tracker. Requests that need them wait in their lists. Others go on.
    * - ``mc_req_ready`` low
-     - Each bank has four result slots and one of them is kept for replays. Issue to a bank stops when its slots are spoken for, then its queue fills, then ``m2s_req_ready`` falls.
+     - Each bank has four result slots and one of them is kept for replays. Issue to a bank stops when its slots are spoken for, then its queues fill, then ``m2s_req_ready`` falls.
    * - Host bit cleared in the control register while its snoop is queued or outstanding
      - The BISnp is still sent and its BIRsp still awaited. Later allocations skip that host.
    * - ECC injection armed and no write to that bank
      - The injection stays armed.
+   * - BIRsp after a core reset, before the first credit or at the same edge
+     - Dropped and counted as unexpected.
 
 Latency and throughput
 ----------------------
@@ -416,6 +428,13 @@ While the core is in reset or clearing, ``m2s_req_ready``, ``m2s_birsp_ready``, 
 The filter then holds no BISnp credits.
 Credits are counted from the first cycle in which ``m2s_req_ready`` is high, so the hosts grant them again from then on.
 The credit count saturates at 255.
+
+No BISnp can be outstanding before the first credit after ``core_rst_n``.
+So every BIRsp that the filter takes before the edge at which it takes that credit, or at the same edge, answers a BISnp sent before the reset.
+It is dropped and counted in BIRSP_UNEXPECTED.
+Integration requirement: the transaction layer must deliver or discard every BIRsp for a BISnp sent before a core reset before it returns the first credit after that reset.
+A BIRsp that arrives later can be taken by a new allocation, because generations restart at zero.
+
 The register port keeps running through a core reset:
 
 * an access that the core performed before the reset began is acknowledged with the data it read, even when ``csr_ack`` rises after the reset has begun, because the acknowledge crosses a two-flop synchronizer (up to three ``reg_clk`` cycles); a write so performed is then cleared by the reset like every register,
@@ -465,7 +484,7 @@ An address that is not listed or not a multiple of 4, and a write to a read-only
    * - ``0x10``
      - CONFIG
      - RO
-     - [7:0] ``TRACKER_ENTRIES``, [15:8] replay slots (128).
+     - [7:0] ``TRACKER_ENTRIES`` (56), [15:8] replay slots (128).
    * - ``0x20``
      - REQUESTS
      - RO
@@ -501,7 +520,7 @@ An address that is not listed or not a multiple of 4, and a write to a read-only
    * - ``0x40``
      - BIRSP_UNEXPECTED
      - RO
-     - BIRsp dropped.
+     - BIRsp dropped, including those taken before the first credit after a core reset.
    * - ``0x44``
      - REQUEST_ERRORS
      - RO

@@ -17,7 +17,7 @@ The design is built in ASAP7 at 850 MHz (1176 ps) with a top level and two harde
      - Contents
    * - ``snoop_filter``
      - top
-     - Input registers, bank steering and queues, issue scheduler, egress, register block, BISnp credits, root clock gates, reset synchronizers
+     - Input registers, steering, bank queues and pass queues, issue scheduler, egress, register block, BISnp credits, root clock gates, reset synchronizers
    * - ``tag_bank``
      - ``u_bank0`` to ``u_bank3``
      - 256 sets x 8 ways in four ``fakeram_256x64``, SECDED, PLRU in flops, the lookup pipeline
@@ -45,11 +45,11 @@ Each row names the register loaded at the end of the cycle.
    * - 1
      - ST
      - top
-     - Class and bank hash, write the bank queue
+     - Class and bank hash, write the bank queue or the pass queue
    * - 2
      - IS
      - top
-     - Scheduler picks one bank head or the replay, loads the issue register
+     - Scheduler picks one queue head or the replay, loads the issue register
    * - 3
      - RD
      - bank, tracker
@@ -84,19 +84,55 @@ In each cycle the scheduler issues at most one lookup.
 A bank that was issued a lookup one or three cycles earlier is not issued again, because its single-port SRAMs read at issue + 1 and write at issue + 4.
 A lookup issued two cycles after one to the same set takes that lookup's new set and PLRU bits in TC instead of the SRAM data (forwarding).
 A replay or release from the tracker goes ahead of new requests when it can issue in that cycle; otherwise a new request may issue.
-Among bank queues, the head that has waited longest goes first.
-A Pass or Error request at the head of its bank queue needs only its result slot.
-This keeps BIConflict moving when the tracker is full of entries whose hosts hold their BIRsp until their BIConflict is acknowledged.
-A BIConflict behind a new request that waits for a tracker entry in the same bank queue, or behind such a request at the input, still waits (an open limit, listed in the design review).
 
-Each issue must be covered by three credits, counted from the latest values the partitions report and less the lookups still between issue and WR:
+Each bank has two queues.
+The bank queue (4 entries) holds new requests of the classes Exclusive, Shared, Uncached read and Evict.
+The pass queue (2 entries) holds requests of class Pass or Error, which are BIConflict, reserved opcodes and out-of-range addresses.
+Steering writes each request into one of the two by its class.
 
-* a free slot in its bank's result buffer (4 per bank, one kept for replays),
-* a free tracker entry (one kept for replays),
+* A bank-queue head may issue when its bank may be issued, it has a result slot, and the tracker credits below cover it.
+* A pass-queue head may issue when its bank may be issued and it has a result slot. It never takes a tracker entry or a replay slot, so it needs no tracker credit.
+* When both heads of a bank may issue, the one that arrived first goes. A Pass or Error request therefore goes past new requests of its bank only while they wait for tracker credits.
+* Among banks, the bank whose head has waited longest goes first. A bank gets a new head when it issues, or when a request is written into its two empty queues.
+
+To tell which head arrived first, each pass-queue entry carries the number of bank-queue writes to its bank before it (3 bits, counted modulo 8), and the scheduler counts bank-queue pops per bank.
+The pass head is the older one when the two counts are equal.
+At most four bank-queue requests can be ahead of a pass entry, so the count does not alias.
+
+This gives the following orders within a bank:
+
+* Pass and Error requests leave in the order they arrived, because the pass queue, the bank pipeline and the result buffer are all in order.
+* A Pass or Error request leaves after every lookup issued to its bank before it.
+* A new request never goes past an earlier Pass or Error request.
+
+A BIConflict thus keeps moving when the tracker is full of entries whose hosts hold their BIRsp until their BIConflict is acknowledged.
+
+Steering takes requests from the input register in arrival order, with the skid register behind it.
+A new request whose bank queue is full stays in the input register and holds every later request, BIConflict included.
+So a BIConflict reaches its pass queue as long as the requests ahead of it on ``m2s_req`` fit in the input and skid registers and in their bank queues.
+While the tracker has no entry credit for new requests, a bank queue is full after four new requests to that bank, and a fifth one stops the input until an entry is freed.
+If that entry can be freed only after a BIConflict behind the fifth request is acknowledged, the filter hangs.
+This is an open limit, listed in the design review (finding 14).
+
+Each issue of a bank-queue head or a replay must be covered by credits, counted from the latest values the partitions report and less the lookups still between issue and WR:
+
+* a free slot in its bank's result buffer (4 per bank, one kept for replays), which a pass-queue head needs too,
+* a free tracker entry (one of the 56 kept for replays, so new requests can use 55),
 * a free replay slot (new requests only, since a replay never takes a new slot).
 
 At most one replay or release is in flight at a time, so the kept entry and the kept result slot are always enough for it.
 Some list can then always drain, and a tracker or egress stall never deadlocks.
+
+Pass queue depth
+~~~~~~~~~~~~~~~~
+
+A pass head waits only for its bank and a result slot.
+With ``mc_req_ready`` high it waits at most for one replay, for the heads of the three other banks and for the one-or-three-cycle rule of its bank, which is a few cycles.
+Pass and Error requests are rare in normal traffic, because a BIConflict answers a BISnp and an Error request is a fault.
+Two entries hold the head that waits and one request arriving behind it, so the input keeps moving through a short burst of Pass requests to one bank.
+A full pass queue stops the input like a full bank queue, but it always empties by itself once the result buffer drains, so it cannot cause the hang described above.
+Each entry holds the 96-bit request and the 3-bit order count.
+Two entries cost 792 flops over the four banks, and four entries would cost 1,584 for bursts that only faults produce, so we use two.
 
 Tracker sizing and throughput
 -----------------------------
@@ -107,8 +143,9 @@ Each bank can take a lookup every second cycle, so four banks give twice the rat
 With most requests evicting a line held by a host, each victim holds an entry from its WR until its last BIRsp has been taken and the entry is freed.
 That lifetime is the host's answer time H plus about 10 cycles (BISnp queue and output register, BIRsp input register, free).
 Four entries are covered for lookups in flight and one is kept for replays, so by Little's law the sustained rate is ``(entries - 5) / (H + 10)``.
-At 48 entries and H = 25 to 30 that is above one request per cycle, so the input bounds it.
-At H = 40 it is about 0.86, and at 32 entries and H = 30 about 0.68.
+At 56 entries that is ``51 / (H + 10)``, which is at least one request per cycle for H up to 41.
+In the measured window of the eviction workload the hosts answer in 20 to 40 cycles, so the input bounds the rate there.
+At H = 50 the bound is 0.85, and at 32 entries and H = 30 it would be about 0.68.
 The bound assumes BISnps leave back to back across entries, which the BISnp queue does while credits last.
 The eviction workload of the testbench measures it.
 
@@ -302,11 +339,23 @@ The other spare bits are written zero.
 The four SRAMs share address and enables, so one read returns the whole set and a write rewrites it.
 
 * RD: the set index ``lookup_request[9:2]`` goes to the SRAM address. The PLRU bits of the set are read from flops.
-* TC: the SRAM data is checked and corrected. When the lookup in WR is two ahead, in the same set, and writes the set, its new set and PLRU bits are taken instead. A forwarded set is clean. A lookup ahead that does not write (a double error, or no change) is not forwarded from, so the SRAM data still shows its error.
+* TC: the SRAM data is checked and corrected. When the lookup in WR is two ahead, in the same set, and did not find a double error, its new set and PLRU bits are taken instead. A forwarded set is clean. A lookup ahead that left the set unchanged is forwarded from too, which gives the same set as the SRAM.
 * DE: tag compare on the corrected set, state decision with ``track_match``, victim choice, new set, new PLRU bits.
 * WR: check bits for the new set, SRAM write when the set changed or was corrected, PLRU flop update, results out.
 
 After ``core_rst_n`` the bank writes zero (all ways Invalid, check bits zero) to sets 0 to 255, one per cycle, then raises ``clear_done``.
+
+A set with a double error is never written and never forwarded to the lookup behind it.
+Every later lookup of that set, for any line in it, reads the error again from the SRAM, until the tag clear after the next core reset.
+Such a lookup changes no way or PLRU bit, allocates or re-arms no entry, and raises ``result_ecc_uncorrectable``:
+
+* a new request or a replay is forwarded with poison set (a replay then leaves its list),
+* a new request that matches an entry is linked as usual, and is forwarded with poison set when it replays,
+* a granted release frees its entry.
+
+A miss that must insert into a set whose eight ways are all Pending raises ``result_arm`` and ``result_setwait`` with no hosts and no victim.
+The tracker allocates an entry for the lookup's own address, sends no BISnp, and makes the request the head of its list.
+A replay in the same case re-arms its own entry to wait on the set.
 
 Conflict tracker
 ----------------
@@ -332,6 +381,11 @@ WR
 * ``result_victim`` allocates an entry for the victim address with hosts ``result_victim_hosts & host_present``.
 * A granted release frees its entry. Every entry waiting on a full set in the same bank and set may then replay.
 
+A replay of an entry's list leaves the entry's line Pending.
+A replay that hits the line keeps it Pending whatever its class, and one that inserts the line writes it Pending.
+Only the release turns the line into the state it stands for.
+So the line stays Pending while any request of its list is still to replay, and it cannot be chosen as a victim.
+
 Entries are allocated from the lowest free number.
 An entry is freed without a release when no host is awaited, its list was never used, and no lookup that matched it is in TM, DE or WR.
 
@@ -342,6 +396,11 @@ Each allocation or re-arm that awaits hosts puts its entry number on a queue.
 The head entry sends one BISnpInv per awaited host, lowest host first, one per cycle with ``bisnp_ready``, and then leaves the queue.
 A BIRsp is checked against the entry named by its tag as the interface note states.
 
+The top holds a flag that the first credit after core reset sets.
+While it is clear, a BIRsp in the top's input register is not passed to the tracker and is counted as unexpected.
+No BISnp can have been sent before that credit, so the tracker would drop such a BIRsp as well.
+The flag makes the drop independent of the tracker's sent bits.
+
 Replays
 ~~~~~~~
 
@@ -349,14 +408,19 @@ An entry may replay when no host is awaited and it is not waiting on a full set.
 The tracker picks such entries in round-robin order, reads the head slot, and offers it as a replay, or offers a release when the list is empty and was used.
 Only one replay or release is in flight, from the offer until its WR.
 
+A replay never takes a new replay slot.
+Its request stays in its own slot from the offer until its WR, and stays there after WR when the replay re-arms the entry for a new snoop or a wait on a full set.
+A replay is linked into no list, and the scheduler checks only the kept entry (for a victim) and the kept result slot for it.
+So with all 128 slots in use and every list ready, the lists still drain.
+
 Top level
 ---------
 
 * Input register and a one-entry skid register at the west edge, so that ``m2s_req_ready`` comes straight from a flop.
-* Steering: class decode, bank hash, four bank queues of depth 4.
-* Scheduler: issue rules and credits above, replay holding register, issue register (one-hot bank valid, shared request bus to the four banks and the tracker).
+* Steering: class decode, bank hash, four bank queues of depth 4, four pass queues of depth 2, and a count of bank-queue writes per bank for the pass entries.
+* Scheduler: issue rules and credits above, count of bank-queue pops per bank, replay holding register, issue register (one-hot bank valid, shared request bus to the four banks and the tracker).
 * Egress: four result buffers of depth 4, round-robin arbiter, output register at the east edge. ``mc_req_ready`` reaches only the output register's load enable and the buffer pop.
-* BIRsp input register at the west edge, BISnp output register and credit counter (8 bits).
+* BIRsp input register at the west edge, BISnp output register, credit counter (8 bits) and the first-credit flag.
 * Register block: the reg_clk half (handshake, holding registers, read data register) and the core half (request synchronizer, access, registers and counters).
 * Root clock gates and their enable registers.
 
@@ -369,9 +433,9 @@ Each enable is a register next to its gate, loaded with the OR of all work behin
 
 * bank ``b``: reset or clear, a lookup to ``b`` issued in this cycle or the three before;
 * tracker: reset or clear, a lookup issued in this cycle or the three before, ``busy``, ``m2s_birsp_valid`` at the port or in the input register;
-* top: reset or clear, ``m2s_req_valid`` at the port, anything in the input, skid, queues, issue pipeline, result buffers or output register, a replay offered, a register access under way, tracker ``busy``, or a BIRsp at the port or in the input register (the top counts BISnp and unexpected BIRsp).
+* top: reset or clear, ``m2s_req_valid`` at the port, anything in the input, skid, bank or pass queues, issue pipeline, result buffers or output register, a replay offered, a register access under way, tracker ``busy``, or a BIRsp at the port or in the input register (the top counts BISnp and unexpected BIRsp).
 
-The port registers of the west and east edges, the credit counter, the enable registers and the synchronizers of the register port stay on the ungated clock, so that the first input can open the gates.
+The port registers of the west and east edges, the credit counter and first-credit flag, the enable registers and the synchronizers of the register port stay on the ungated clock, so that the first input can open the gates.
 Synthesis adds clock gates for every enabled register group (PLRU per set, CAM per entry, pipeline registers).
 
 ``reg_clk`` enters on the north edge and clocks only the register port's handshake half.

@@ -7,8 +7,9 @@ package snoop_filter_model_pkg;
   localparam int SETS = 256;
   localparam int WAYS = 8;
   localparam int HOSTS = 4;
-  localparam int TRACKER_ENTRIES = 48;
-  localparam int REPLAY_SLOTS = 128;
+  localparam int TRACKER_ENTRIES = snoop_filter_pkg::TRACKER_ENTRIES;
+  localparam int USABLE_ENTRIES = TRACKER_ENTRIES - 1;   // one entry is kept for replays
+  localparam int REPLAY_SLOTS = snoop_filter_pkg::REPLAY_SLOTS;
 
   // STATE CODES
   localparam bit [1:0] STATE_INVALID = 2'b00;
@@ -48,6 +49,15 @@ package snoop_filter_model_pkg;
   localparam int GUARD_BEFORE = 40;
   localparam int GUARD_AFTER = 30;
   localparam int REPLAY_CYCLES = 12;
+
+  // A new request waits for tracker credits only when the tracker is within this margin of full,
+  // and the hold covers the entries the filter still keeps after the model has released them.
+  localparam int TIGHT_MARGIN = 8;
+  localparam int TIGHT_HOLD = 200;
+
+  // With tracker credits to spare and mc_req_ready high, a new request is issued within this many
+  // cycles of its acceptance (full bank queues, replays and the other banks ahead of it).
+  localparam int ISSUE_BOUND = 40;
 
   typedef enum int {
     CLASS_EXCLUSIVE,
@@ -151,6 +161,8 @@ package snoop_filter_model_pkg;
     bit blocked;            // it was linked or waited in a list
     bit pass_or_error;
     bit replayed;
+    int bank;
+    longint accepted_at;
   endclass
 
   class line_outputs;
@@ -194,6 +206,10 @@ package snoop_filter_model_pkg;
     tracker_entry by_number[TRACKER_ENTRIES];
     line_outputs outputs[bit [45:0]];
     int outstanding_outputs;
+    expected_output bank_passes[BANKS][$];   // Pass and Error requests not yet out, in arrival order
+    expected_output bank_news[BANKS][$];     // other requests not yet out, in arrival order
+    longint tight_until;                     // tracker credits may have held new requests back until here
+    longint stalled_at;                      // last cycle with mc_req_ready low
 
     // REGISTERS AND COUNTERS
     bit [3:0] host_present;
@@ -212,6 +228,7 @@ package snoop_filter_model_pkg;
     int slots_in_use;
     int entries_high;
     int credits_held;
+    bit credit_seen;        // a credit has been counted since the core reset
     bit clear_done;
 
     // BI TAG BOOKKEEPING
@@ -284,6 +301,12 @@ package snoop_filter_model_pkg;
       end
       outputs.delete();
       outstanding_outputs = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_passes[bank].delete();
+        bank_news[bank].delete();
+      end
+      tight_until = -1;
+      stalled_at = -1;
       host_present = 4'hF;
       ecc_inject = '0;
       requests = '0;
@@ -300,6 +323,7 @@ package snoop_filter_model_pkg;
       slots_in_use = 0;
       entries_high = 0;
       credits_held = 0;
+      credit_seen = 0;
       clear_done = 0;
       hidden_allocations = 0;
       allocations = 0;
@@ -695,6 +719,8 @@ package snoop_filter_model_pkg;
       note($sformatf("accept %h line %h bank %0d set %0d", data, data[33:0], bank_of(data[33:0]), set_of(data[33:0])));
       record = new();
       record.data = data;
+      record.bank = bank_of(data[33:0]);
+      record.accepted_at = now;
       if (!outputs.exists(data[45:0]))
         outputs[data[45:0]] = new();
       outputs[data[45:0]].items.push_back(record);
@@ -706,17 +732,15 @@ package snoop_filter_model_pkg;
       line = data[33:0];
       set_touch[set_key(bank_of(line), set_of(line))] = now;
       line_touch[line] = now;
-      if (request.request_class == CLASS_ERROR) begin
-        request_errors++;
+      if (request.request_class == CLASS_ERROR || request.request_class == CLASS_PASS) begin
+        if (request.request_class == CLASS_ERROR)
+          request_errors++;
         record.pass_or_error = 1;
-        forward(request, 1);
+        bank_passes[record.bank].push_back(record);
+        forward(request, request.request_class == CLASS_ERROR);
         return;
       end
-      if (request.request_class == CLASS_PASS) begin
-        record.pass_or_error = 1;
-        forward(request, 0);
-        return;
-      end
+      bank_news[record.bank].push_back(record);
       entry = entries.exists(line) ? entries[line] : null;
       check = read_set(bank_of(line), set_of(line));
       if (check == 2) begin
@@ -741,6 +765,51 @@ package snoop_filter_model_pkg;
       end
     endfunction
 
+    function int position_of(expected_output items[$], expected_output item);
+      foreach (items[index])
+        if (items[index] == item)
+          return index;
+      fail($sformatf("model lost the record of %h", item.data));
+      return 0;
+    endfunction
+
+    // A Pass or Error request leaves after the earlier ones of its bank, and after every lookup issued
+    // to its bank ahead of it. It may go past an earlier new request of its bank that was not yet
+    // issued. The model takes a request as issued once it has been accepted ISSUE_BOUND cycles
+    // before the Pass or Error request, with the tracker never short of an entry or a replay slot
+    // and mc_req_ready never low since. Blocked requests are passed at will.
+    function void check_pass_order(expected_output record);
+      if (bank_passes[record.bank][0] != record)
+        fail($sformatf("mc_req %h left ahead of earlier Pass or Error request %h of bank %0d", record.data,
+                       bank_passes[record.bank][0].data, record.bank));
+      bank_passes[record.bank].delete(position_of(bank_passes[record.bank], record));
+      foreach (bank_news[record.bank][index]) begin
+        expected_output earlier;
+        earlier = bank_news[record.bank][index];
+        if (earlier.accepted_at + ISSUE_BOUND <= record.accepted_at && !earlier.blocked
+            && tight_until < earlier.accepted_at && stalled_at < earlier.accepted_at) begin
+          fail($sformatf("mc_req %h left ahead of request %h of bank %0d, which was issued before it", record.data,
+                         earlier.data, record.bank));
+          break;
+        end
+      end
+    endfunction
+
+    function void tick(bit egress_ready);
+      longint horizon;
+      if (!egress_ready)
+        stalled_at = now;
+      if (entries.size() >= TRACKER_ENTRIES - TIGHT_MARGIN || slots_in_use >= REPLAY_SLOTS - TIGHT_MARGIN) begin
+        horizon = (replay_free_at > now ? replay_free_at : now) + TIGHT_HOLD;
+        if (horizon > tight_until)
+          tight_until = horizon;
+      end
+    endfunction
+
+    function void note_credit();
+      credit_seen = 1;
+    endfunction
+
     function void observe_output(bit [95:0] data);
       line_outputs queue;
       int found;
@@ -761,10 +830,15 @@ package snoop_filter_model_pkg;
         return;
       end
       for (int index = 0; index < found; index++)
-        if (!queue.items[found].pass_or_error || !queue.items[index].blocked) begin
+        if (!queue.items[found].pass_or_error || queue.items[index].pass_or_error) begin
           fail($sformatf("mc_req %h left ahead of earlier request %h to its line", data, queue.items[index].data));
           break;
         end
+      if (queue.items[found].pass_or_error)
+        check_pass_order(queue.items[found]);
+      else
+        bank_news[queue.items[found].bank].delete(position_of(bank_news[queue.items[found].bank],
+                                                              queue.items[found]));
       if (queue.items[found].replayed) begin
         int key;
         key = set_key(bank_of(data[33:0]), set_of(data[33:0]));
@@ -860,7 +934,7 @@ package snoop_filter_model_pkg;
     function void observe_birsp(bit [23:0] data);
       tracker_entry entry;
       birsp_checked++;
-      entry = birsp_target(data);
+      entry = credit_seen ? birsp_target(data) : null;
       note($sformatf("birsp %h %s", data, entry == null ? "dropped" : "taken"));
       if (entry == null) begin
         birsp_unexpected++;

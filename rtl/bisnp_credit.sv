@@ -1,4 +1,4 @@
-// BISnp credit counter and the west-edge BISnp output register.
+// BISnp credit counter, the west-edge BISnp output register and the first-credit flag.
 module bisnp_credit
   import snoop_filter_pkg::*;
 (
@@ -11,7 +11,8 @@ module bisnp_credit
   output logic        bisnp_ready,
   output logic        s2m_bisnp_valid,
   output logic [63:0] s2m_bisnp_data,
-  output logic [7:0]  credits
+  output logic [7:0]  credits,
+  output logic        credits_granted   // a credit has been returned since core reset
 );
 
   logic       send;
@@ -33,6 +34,14 @@ module bisnp_credit
       credits <= 8'd0;
     else if (returned != send)
       credits <= credits_next;
+
+  // No BISnp can be outstanding before the first credit, so a BIRsp taken until then belongs to a
+  // BISnp sent before the core reset and is dropped.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      credits_granted <= 1'b0;
+    else if (returned)
+      credits_granted <= 1'b1;
 
   always_ff @(posedge clk)
     if (!rst_n)

@@ -1,4 +1,4 @@
-// Issue scheduler: replay holding register, credit checks and the issue register.
+// Issue scheduler: replay holding register, credit checks, queue pick and the issue register.
 module issue_scheduler
   import snoop_filter_pkg::*;
 (
@@ -9,6 +9,12 @@ module issue_scheduler
   input  logic [3:0][95:0]      queue_head,
   input  logic [3:0]            queue_push,
   output logic [3:0]            queue_pop,
+
+  input  logic [3:0]            pass_valid,
+  input  logic [3:0][95:0]      pass_head,
+  input  logic [3:0][2:0]       pass_order,            // bank queue writes before the pass head
+  input  logic [3:0]            pass_push,
+  output logic [3:0]            pass_pop,
 
   input  logic                  replay_valid,
   input  logic [1:0]            replay_kind,
@@ -117,32 +123,55 @@ module issue_scheduler
       results_replay[bank] = result_count[bank] + 3'(issued_two[bank]) + 3'(issued_four[bank]) <= 3'(RESULT_DEPTH - 1);
     end
 
+  // BANK PICK
+  // A bank queue head needs tracker credits. A pass queue head needs only the bank and its result
+  // slot, so it goes past new requests of its bank that wait for an entry or a replay slot. When both
+  // heads can issue, the one that arrived first goes.
+  logic [3:0]      queue_ready;
+  logic [3:0]      pass_ready;
+  logic [3:0]      pass_first;
+  logic [3:0][2:0] bank_pops;
+
+  always_ff @(posedge clk)
+    for (int bank = 0; bank < BANKS; bank++)
+      if (!rst_n)
+        bank_pops[bank] <= 3'd0;
+      else if (queue_pop[bank])
+        bank_pops[bank] <= bank_pops[bank] + 3'd1;
+
+  assign replay_issue = holding_valid && bank_open[holding_bank] && results_replay[holding_bank] && entries_replay;
+  assign queue_ready = queue_valid & bank_open & results_new & {4{entries_new && slots_new && !replay_issue}};
+  assign pass_ready = pass_valid & bank_open & results_new & {4{!replay_issue}};
+
+  always_comb
+    for (int bank = 0; bank < BANKS; bank++)
+      pass_first[bank] = pass_ready[bank] && (!queue_ready[bank] || pass_order[bank] == bank_pops[bank]);
+
   // SELECTION
+  // The two queues of a bank take one turn among the banks. Among banks, the one whose waiting head
+  // has waited longest goes first.
   logic [3:0] candidates;
-  logic [3:0] head_older [4];   // [i][j]: head of queue i has waited longer than head of queue j
+  logic [3:0] bank_pick;
+  logic [3:0] bank_valid;
+  logic [3:0] bank_push;
+  logic [3:0] head_older [4];   // [i][j]: the head of bank i has waited longer than the head of bank j
   logic [3:0] renew;
 
-  // A Pass or Error head never takes an entry or a slot, so it waits only for its result slot.
-  // This keeps BIConflict moving while the tracker is full of entries whose hosts hold their BIRsp.
-  logic [3:0] head_passes;
-  logic [3:0] tracker_open;
+  assign candidates = queue_ready | pass_ready;
 
   always_comb
     for (int bank = 0; bank < BANKS; bank++)
-      head_passes[bank] = request_class(queue_head[bank]) inside {CLASS_PASS, CLASS_ERROR};
+      bank_pick[bank] = candidates[bank] && !(|(candidates & ~head_older[bank] & ~(4'b0001 << bank)));
 
-  assign tracker_open = head_passes | {4{entries_new && slots_new}};
-  assign replay_issue = holding_valid && bank_open[holding_bank] && results_replay[holding_bank] && entries_replay;
-  assign candidates = queue_valid & bank_open & results_new & tracker_open & {4{!replay_issue}};
-
-  always_comb
-    for (int bank = 0; bank < BANKS; bank++)
-      queue_pop[bank] = candidates[bank] && !(|(candidates & ~head_older[bank] & ~(4'b0001 << bank)));
+  assign queue_pop = bank_pick & ~pass_first;
+  assign pass_pop = bank_pick & pass_first;
 
   // HEAD AGES
-  // A queue gets a new head when it pops or when an empty queue is written. A popped queue's next
-  // entry arrived before any request written in the same cycle, so it counts as older.
-  assign renew = queue_pop | (queue_push & ~queue_valid);
+  // A bank gets a new head when it issues or when a request is written into its empty queues. An
+  // issued bank's next head arrived before any request written in the same cycle, so it counts as older.
+  assign bank_valid = queue_valid | pass_valid;
+  assign bank_push = queue_push | pass_push;
+  assign renew = bank_pick | (bank_push & ~bank_valid);
 
   for (genvar first = 0; first < BANKS; first++) begin : g_age_row
     for (genvar second = 0; second < BANKS; second++) begin : g_age_column
@@ -151,7 +180,7 @@ module issue_scheduler
 
         always_ff @(posedge clk)
           if (renew[first] || renew[second])
-            older <= renew[second] && (!renew[first] || queue_pop[first]);
+            older <= renew[second] && (!renew[first] || bank_pick[first]);
 
         assign head_older[first][second] = older;
         assign head_older[second][first] = !older;
@@ -164,12 +193,14 @@ module issue_scheduler
   // ISSUE REGISTER
   logic [95:0] issue_request;
 
-  assign issue = queue_pop | ({4{replay_issue}} & (4'b0001 << holding_bank));
+  assign issue = bank_pick | ({4{replay_issue}} & (4'b0001 << holding_bank));
 
   always_comb begin
     issue_request = replay_issue ? holding_request : 96'd0;
-    for (int bank = 0; bank < BANKS; bank++)
+    for (int bank = 0; bank < BANKS; bank++) begin
       issue_request = issue_request | ({96{queue_pop[bank]}} & queue_head[bank]);
+      issue_request = issue_request | ({96{pass_pop[bank]}} & pass_head[bank]);
+    end
   end
 
   always_ff @(posedge clk)
@@ -206,6 +237,10 @@ module issue_scheduler
     if (rst_n) begin
       assert (!(replay_issue && |replay_history));
       assert ((issue & (issue - 4'd1)) == 4'd0);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (!pass_valid[bank] || 3'(pass_order[bank] - bank_pops[bank]) <= 3'(QUEUE_DEPTH));
+        assert (!(queue_pop[bank] && pass_valid[bank] && pass_order[bank] == bank_pops[bank]));
+      end
     end
 
 endmodule

@@ -59,9 +59,14 @@ module register_port (
 
   // The core half holds its read data from its acknowledge until the next request.
   always_ff @(posedge reg_clk)
-    if (finish) begin
+    if (finish)
       csr_rdata <= read_data;
+
+  // The error flag is reset with the handshake, so that no control output is unknown before the first access.
+  always_ff @(posedge reg_clk)
+    if (!reg_rst_n)
+      csr_error <= 1'b0;
+    else if (finish)
       csr_error <= read_error;
-    end
 
 endmodule

@@ -1,38 +1,71 @@
 // West-edge input registers for M2S requests and BIRsp, with the request skid register.
 module request_ingress
   import snoop_filter_pkg::*;
-(
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic [3:0]      clear_done,
+#(
+  parameter int PASS_DEPTH = 2
+) (
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic [3:0]                               clear_done,
 
-  input  logic            m2s_req_valid,
-  input  logic [95:0]     m2s_req_data,
-  output logic            m2s_req_ready,
-  input  logic            m2s_birsp_valid,
-  input  logic [23:0]     m2s_birsp_data,
-  output logic            m2s_birsp_ready,
+  input  logic                                     m2s_req_valid,
+  input  logic [95:0]                              m2s_req_data,
+  output logic                                     m2s_req_ready,
+  input  logic                                     m2s_birsp_valid,
+  input  logic [23:0]                              m2s_birsp_data,
+  output logic                                     m2s_birsp_ready,
 
-  input  logic [3:0][2:0] queue_count,
-  output logic            request_valid,
-  output logic [95:0]     request,
-  output logic [3:0]      request_push,     // one-hot bank queue write
-  output logic            skid_valid,
-  output logic            birsp_valid,
-  output logic [23:0]     birsp_data,
-  output logic            clear_finished
+  input  logic [3:0][2:0]                          queue_count,
+  input  logic [3:0][$clog2(PASS_DEPTH+1)-1:0]     pass_count,
+  output logic                                     request_valid,
+  output logic [95:0]                              request,
+  output logic [3:0]                               request_push,     // one-hot bank queue write
+  output logic [3:0]                               pass_push,        // one-hot pass queue write
+  output logic [2:0]                               request_order,    // bank queue writes so far to the request's bank
+  output logic                                     skid_valid,
+  output logic                                     birsp_valid,
+  output logic [23:0]                              birsp_data,
+  output logic                                     clear_finished
 );
+
+  localparam int PASS_COUNT_BITS = $clog2(PASS_DEPTH + 1);
 
   logic [95:0] skid_request;
   logic        accept;
   logic [1:0]  request_bank;
+  logic        request_passes;
   logic        request_move;
   logic        input_free;
 
   // STEERING
+  // Pass and Error requests never wait for the tracker, so they go to a queue of their own and are
+  // not held behind new requests of their bank.
   assign request_bank = bank_of(request[ADDRESS_BITS-1:0]);
-  assign request_move = request_valid && queue_count[request_bank] != 3'(QUEUE_DEPTH);
-  assign request_push = {4{request_move}} & (4'b0001 << request_bank);
+  assign request_passes = request_class(request) inside {CLASS_PASS, CLASS_ERROR};
+
+  always_comb
+    if (request_passes)
+      request_move = request_valid && pass_count[request_bank] != PASS_COUNT_BITS'(PASS_DEPTH);
+    else
+      request_move = request_valid && queue_count[request_bank] != 3'(QUEUE_DEPTH);
+
+  assign request_push = {4{request_move && !request_passes}} & (4'b0001 << request_bank);
+  assign pass_push = {4{request_move && request_passes}} & (4'b0001 << request_bank);
+
+  // ARRIVAL ORDER
+  // Each pass queue entry keeps the count of bank queue writes to its bank before it. The scheduler
+  // compares it with its count of bank queue pops to tell which of the two heads arrived first. At
+  // most four requests of the bank queue can be ahead, so three bits do not alias.
+  logic [3:0][2:0] bank_writes;
+
+  always_ff @(posedge clk)
+    for (int bank = 0; bank < BANKS; bank++)
+      if (!rst_n)
+        bank_writes[bank] <= 3'd0;
+      else if (request_push[bank])
+        bank_writes[bank] <= bank_writes[bank] + 3'd1;
+
+  assign request_order = bank_writes[request_bank];
 
   // INPUT AND SKID REGISTERS
   assign accept = m2s_req_valid && m2s_req_ready;

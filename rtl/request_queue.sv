@@ -1,18 +1,24 @@
-// Four-entry request queue, used for the bank queues and the result buffers.
-module request_queue (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        push,
-  input  logic [95:0] push_request,
-  input  logic        pop,
-  output logic [95:0] head_request,
-  output logic [2:0]  count,
-  output logic        not_empty
+// Request queue, used for the bank queues, the pass queues and the result buffers.
+module request_queue #(
+  parameter int DEPTH = 4,   // a power of two
+  parameter int WIDTH = 96
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_request,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head_request,
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic                       not_empty
 );
 
-  logic [95:0] entries [4];
-  logic [1:0]  write_pointer;
-  logic [1:0]  read_pointer;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
 
   // STORAGE
   always_ff @(posedge clk)
@@ -24,28 +30,28 @@ module request_queue (
   // POINTERS AND COUNT
   always_ff @(posedge clk)
     if (!rst_n)
-      write_pointer <= 2'd0;
+      write_pointer <= '0;
     else if (push)
-      write_pointer <= write_pointer + 2'd1;
+      write_pointer <= write_pointer + 1'b1;
 
   always_ff @(posedge clk)
     if (!rst_n)
-      read_pointer <= 2'd0;
+      read_pointer <= '0;
     else if (pop)
-      read_pointer <= read_pointer + 2'd1;
+      read_pointer <= read_pointer + 1'b1;
 
   always_ff @(posedge clk)
     if (!rst_n)
-      count <= 3'd0;
+      count <= '0;
     else if (push != pop)
-      count <= push ? count + 3'd1 : count - 3'd1;
+      count <= push ? count + 1'b1 : count - 1'b1;
 
-  assign not_empty = count != 3'd0;
+  assign not_empty = count != '0;
 
   // ASSERTIONS
   always_ff @(posedge clk)
     if (rst_n) begin
-      assert (!(push && count == 3'd4 && !pop));
+      assert (!(push && count == COUNT_BITS'(DEPTH) && !pop));
       assert (!(pop && !not_empty));
     end
 

@@ -84,19 +84,26 @@ module snoop_filter
   );
 
   // INGRESS
-  logic [3:0]  clear_done;
-  logic [3:0][2:0] queue_count;
-  logic        request_valid;
-  logic [95:0] request;
-  logic [3:0]  request_push;
-  logic        skid_valid;
-  logic        birsp_valid;
-  logic [23:0] birsp_data;
-  logic        clear_finished;
-  logic        req_ready;
-  logic        birsp_ready;
+  localparam int PASS_DEPTH = 2;
 
-  request_ingress u_ingress (
+  logic [3:0]      clear_done;
+  logic [3:0][2:0] queue_count;
+  logic [3:0][1:0] pass_count;
+  logic            request_valid;
+  logic [95:0]     request;
+  logic [3:0]      request_push;
+  logic [3:0]      pass_push;
+  logic [2:0]      request_order;
+  logic            skid_valid;
+  logic            birsp_valid;
+  logic [23:0]     birsp_data;
+  logic            clear_finished;
+  logic            req_ready;
+  logic            birsp_ready;
+
+  request_ingress #(
+    .PASS_DEPTH (PASS_DEPTH)
+  ) u_ingress (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .clear_done      (clear_done),
@@ -107,9 +114,12 @@ module snoop_filter
     .m2s_birsp_data  (m2s_birsp_data),
     .m2s_birsp_ready (birsp_ready),
     .queue_count     (queue_count),
+    .pass_count      (pass_count),
     .request_valid   (request_valid),
     .request         (request),
     .request_push    (request_push),
+    .pass_push       (pass_push),
+    .request_order   (request_order),
     .skid_valid      (skid_valid),
     .birsp_valid     (birsp_valid),
     .birsp_data      (birsp_data),
@@ -131,6 +141,28 @@ module snoop_filter
       .head_request (queue_head[bank]),
       .count        (queue_count[bank]),
       .not_empty    (queue_valid[bank])
+    );
+  end
+
+  // PASS QUEUES
+  logic [3:0]       pass_valid;
+  logic [3:0][95:0] pass_head;
+  logic [3:0][2:0]  pass_order;
+  logic [3:0]       pass_pop;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_pass
+    request_queue #(
+      .DEPTH (PASS_DEPTH),
+      .WIDTH (99)
+    ) u_queue (
+      .clk          (top_clk),
+      .rst_n        (core_reset_n),
+      .push         (pass_push[bank]),
+      .push_request ({request_order, request}),
+      .pop          (pass_pop[bank]),
+      .head_request ({pass_order[bank], pass_head[bank]}),
+      .count        (pass_count[bank]),
+      .not_empty    (pass_valid[bank])
     );
   end
 
@@ -160,6 +192,11 @@ module snoop_filter
     .queue_head           (queue_head),
     .queue_push           (request_push),
     .queue_pop            (queue_pop),
+    .pass_valid           (pass_valid),
+    .pass_head            (pass_head),
+    .pass_order           (pass_order),
+    .pass_push            (pass_push),
+    .pass_pop             (pass_pop),
     .replay_valid         (replay_valid),
     .replay_kind          (replay_kind),
     .replay_entry         (replay_entry),
@@ -274,6 +311,7 @@ module snoop_filter
   logic        bisnp_ready;
   logic        bisnp_out_valid;
   logic [7:0]  credits;
+  logic        credits_granted;
 
   bisnp_credit u_bisnp (
     .clk              (core_clk),
@@ -285,8 +323,18 @@ module snoop_filter
     .bisnp_ready      (bisnp_ready),
     .s2m_bisnp_valid  (bisnp_out_valid),
     .s2m_bisnp_data   (s2m_bisnp_data),
-    .credits          (credits)
+    .credits          (credits),
+    .credits_granted  (credits_granted)
   );
+
+  // STALE BIRSP
+  // A BIRsp taken before the first credit is counted as unexpected here and never reaches the
+  // tracker. The tracker's own drops come only after that credit, so the two never coincide.
+  logic birsp_stale;
+  logic tracker_birsp_valid;
+
+  assign birsp_stale = birsp_valid && !credits_granted;
+  assign tracker_birsp_valid = birsp_valid && credits_granted;
 
   // PORT OUTPUTS
   // The reset synchronizers assert without a clock edge, so these outputs fall as soon as
@@ -341,6 +389,9 @@ module snoop_filter
   logic [7:0]       ecc_inject_first;
   logic [7:0]       ecc_inject_second;
   logic             birsp_unexpected;
+  logic             birsp_dropped;
+
+  assign birsp_dropped = birsp_unexpected || birsp_stale;
 
   register_block u_registers (
     .clk                      (top_clk),
@@ -356,7 +407,7 @@ module snoop_filter
     .credits                  (credits),
     .free_entries             (free_entries),
     .free_slots               (free_slots),
-    .request_accepted         (|request_push),
+    .request_accepted         (|{request_push, pass_push}),
     .lookup_hit               (wr_hit),
     .lookup_miss              (wr_miss),
     .lookup_victim            (wr_victim),
@@ -364,7 +415,7 @@ module snoop_filter
     .lookup_blocked           (wr_blocked),
     .lookup_ecc_corrected     (wr_ecc_corrected),
     .lookup_ecc_uncorrectable (wr_ecc_uncorrectable),
-    .birsp_unexpected         (birsp_unexpected),
+    .birsp_unexpected         (birsp_dropped),
     .lookup_error             (wr_error),
     .host_present             (host_present),
     .ecc_injected             (ecc_injected),
@@ -388,7 +439,7 @@ module snoop_filter
     .m2s_req_valid     (m2s_req_valid),
     .request_valid     (request_valid),
     .skid_valid        (skid_valid),
-    .queue_valid       (queue_valid),
+    .queue_valid       (queue_valid | pass_valid),
     .lookups_in_flight (lookups_in_flight),
     .result_valid      (buffer_valid),
     .mc_req_valid      (mc_valid),
@@ -571,12 +622,17 @@ module snoop_filter
     .bisnp_valid              (bisnp_valid),
     .bisnp_data               (bisnp_data),
     .bisnp_ready              (bisnp_ready),
-    .birsp_valid              (birsp_valid),
+    .birsp_valid              (tracker_birsp_valid),
     .birsp_data               (birsp_data),
     .birsp_unexpected         (birsp_unexpected),
     .free_entries             (free_entries),
     .free_slots               (free_slots),
     .busy                     (tracker_busy)
   );
+
+  // ASSERTIONS
+  always_ff @(posedge core_clk)
+    if (core_reset_n)
+      assert (!(birsp_stale && birsp_unexpected));
 
 endmodule

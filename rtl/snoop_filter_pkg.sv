@@ -2,7 +2,7 @@
 package snoop_filter_pkg;
 
   // SIZES
-  localparam int TRACKER_ENTRIES = 48;
+  localparam int TRACKER_ENTRIES = 56;
   localparam int ENTRY_BITS = 6;
   localparam int REPLAY_SLOTS = 128;
   localparam int SLOT_BITS = 7;

@@ -24,6 +24,8 @@ module snoop_filter_tb;
   // The ports open no earlier than two synchronizer edges, 256 set writes and the ready flop after reset.
   localparam int CLEAR_MINIMUM = 259;
 
+  localparam bit [31:0] CONFIG_VALUE = {16'b0, 8'(REPLAY_SLOTS), 8'(TRACKER_ENTRIES)};
+
   // MC_REQ READY PATTERNS
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -431,6 +433,9 @@ module snoop_filter_tb;
       end
 
       // BIRSP
+      // A credit seen at this edge counts before a BIRsp taken at the same edge.
+      if (credit_driven && core_running)
+        model.note_credit();
       if (checks_on && m2s_birsp_valid && m2s_birsp_ready)
         model.observe_birsp(m2s_birsp_data);
       if (!m2s_birsp_valid || m2s_birsp_ready)
@@ -463,6 +468,7 @@ module snoop_filter_tb;
         s2m_bisnp_credit <= 1'b0;
       end
       model.credits_held = credits_expected;
+      model.tick(mc_req_ready);
 
       // EGRESS READY
       case (ready_pattern)
@@ -942,6 +948,18 @@ module snoop_filter_tb;
     held_responses.delete(found);
   endtask
 
+  task automatic wait_bisnp(int seen, int limit = 300);
+    longint start;
+    start = cycle;
+    while (model.bisnp_checked == seen) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("no BISnp within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
   // Waits for a quiet state in which the given entries and outputs are still outstanding.
   task automatic wait_quiet(int entries, int outputs, int limit = 5000);
     int quiet;
@@ -1052,6 +1070,17 @@ module snoop_filter_tb;
   endtask
 
   // EVICT
+  function automatic int sweep_lead(int set);
+    int codes[8];
+    int code;
+    codes = '{1, 2, 1, 3, 2, 1, 3, 2};
+    code = 0;
+    for (int index = 0; index < 8; index++)
+      if (set[index])
+        code = code ^ codes[index];
+    return 2 * code;
+  endfunction
+
   task automatic test_evict();
     longint window_cycle;
     longint window_accepted;
@@ -1086,6 +1115,24 @@ module snoop_filter_tb;
     $display("NOTE evictions %0d of %0d requests in the window", window_evictions, 28 * 128 - window_accepted);
     if (window_evictions * 2 < 32'(28 * 128 - window_accepted))
       model.fail("fewer than half of the measured requests evicted a line");
+
+    // Misses with new tags into every set of every bank. The last sixteen in each set follow each other
+    // with no other touch, and at least eight of them evict, which walks the PLRU tree through all eight
+    // ways and reads each bit at both values. Before them each set takes a lead of misses, so that a
+    // PLRU write that lands in the wrong set shows. The lead is even and changes with every bit of the
+    // set index, so sets one index bit apart differ, and so does each set from the one visited before it,
+    // which has taken one miss more.
+    window_evictions = model.evictions;
+    answer_minimum = 4;
+    answer_maximum = 12;
+    for (int round = 0; round < 22; round++)
+      for (int set = 0; set < SETS; set++)
+        for (int bank = 0; bank < BANKS; bank++)
+          if (round >= 6 || round < sweep_lead(set))
+            send_line(line_at(bank, set, 24'h3000 + 24'(round)), (round + set + bank) % 4, READ_EXCLUSIVE);
+    settle(60000);
+    if (model.evictions - window_evictions < 32'(8 * BANKS * SETS))
+      model.fail($sformatf("the sweep evicted %0d lines, fewer than eight per set", model.evictions - window_evictions));
   endtask
 
   // CONFLICT
@@ -1304,31 +1351,74 @@ module snoop_filter_tb;
       end
   endtask
 
-  // Misses wait on four full sets at once, and a release in one set wakes only its own waiter.
-  task automatic conflict_set_waits(int round, int fillers);
-    bit [33:0] waiting[4];
-    for (int index = 0; index < fillers; index++)
-      send_line(line_at(index % 4, 130 + index, 24'hD00 + 24'(round)), 1, READ_EXCLUSIVE);
-    for (int bank = 0; bank < BANKS; bank++)
-      fill_lines(bank, 140 + 4 * round + bank, 24'hD10, 8, 1, READ_EXCLUSIVE);
-    settle();
-    hold_answers[1] = 1;
-    for (int index = 0; index < fillers; index++)
-      send_line(line_at(index % 4, 130 + index, 24'hD00 + 24'(round)), 0, READ_EXCLUSIVE);
-    wait_until_held(fillers);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int way = 0; way < 8; way++)
-        send_line(line_at(bank, 140 + 4 * round + bank, 24'hD10 + 24'(way)), 0, READ_EXCLUSIVE);
-      wait_until_held(fillers + 8 * (bank + 1));
-      waiting[bank] = line_at(bank, 140 + 4 * round + bank, 24'hD20);
-      send_line(waiting[bank], 2, READ_EXCLUSIVE);
-      wait_cycles(30);
+  // Misses wait on several all-Pending sets at once, and a release in one set wakes only its own
+  // waiter. Kept fillers hold the lowest entries through the round, and freed fillers hold entries
+  // that the waiters then take, so that over the rounds a waiter sits in every usable entry number.
+  task automatic conflict_set_waits(int round, int kept, int freed, int groups);
+    bit [33:0] fillers[$];
+    bit [33:0] waiting[6];
+    int banks[6];
+    int sets[6];
+    longint start;
+    for (int index = 0; index < kept + freed; index++)
+      fillers.push_back(line_at(index % 4, 60 + index, 24'hD00 + 24'(round)));
+    for (int group = 0; group < groups; group++) begin
+      int position;
+      position = 6 * round + group;
+      banks[group] = position % 4;
+      sets[group] = position < 54 ? 156 + position : 231 + position - 54;
+      waiting[group] = line_at(banks[group], sets[group], 24'hD20);
     end
-    for (int bank = 0; bank < BANKS; bank++) begin
+    foreach (fillers[index])
+      send_line(fillers[index], 1, READ_EXCLUSIVE);
+    for (int group = 0; group < groups; group++)
+      fill_lines(banks[group], sets[group], 24'hD10, 8, 1, READ_EXCLUSIVE);
+    settle();
+
+    // Fillers, then eight Pending ways in each set, each set followed by its waiter unless
+    // freed fillers make room for the waiters first
+    hold_answers[1] = 1;
+    foreach (fillers[index])
+      send_line(fillers[index], 0, READ_EXCLUSIVE);
+    wait_until_held(kept + freed);
+    for (int group = 0; group < groups; group++) begin
       for (int way = 0; way < 8; way++)
-        release_line_answers(line_at(bank, 140 + 4 * round + bank, 24'hD10 + 24'(way)));
-      while (model.outstanding_for({12'b0, waiting[bank]}) != 0)
+        send_line(line_at(banks[group], sets[group], 24'hD10 + 24'(way)), 0, READ_EXCLUSIVE);
+      wait_until_held(kept + freed + 8 * (group + 1));
+      if (freed == 0) begin
+        send_line(waiting[group], 2, READ_EXCLUSIVE);
+        send_line(waiting[group], 3, READ_SHARED);
+        wait_cycles(30);
+      end
+    end
+    if (freed > 0) begin
+      for (int index = kept; index < kept + freed; index++)
+        release_line_answers(fillers[index]);
+      start = cycle;
+      while (model.entries.size() != kept + 8 * groups && cycle - start < 2000)
         @(posedge core_clk);
+      wait_cycles(250);
+      for (int group = 0; group < groups; group++) begin
+        send_line(waiting[group], 2, READ_EXCLUSIVE);
+        send_line(waiting[group], 3, READ_SHARED);
+        wait_cycles(30);
+      end
+    end
+    wait_cycles(60);
+    for (int group = 0; group < groups; group++)
+      if (model.outstanding_for({12'b0, waiting[group]}) != 2)
+        model.fail($sformatf("requests into all-Pending set %0d of bank %0d did not wait", sets[group], banks[group]));
+
+    // One set at a time
+    for (int group = 0; group < groups; group++) begin
+      for (int way = 0; way < 8; way++)
+        release_line_answers(line_at(banks[group], sets[group], 24'hD10 + 24'(way)));
+      start = cycle;
+      while (model.outstanding_for({12'b0, waiting[group]}) != 0 && cycle - start < 3000)
+        @(posedge core_clk);
+      if (model.outstanding_for({12'b0, waiting[group]}) != 0)
+        model.fail($sformatf("requests waiting on set %0d of bank %0d did not leave after its releases", sets[group],
+                             banks[group]));
       wait_cycles(100);
     end
     hold_answers[1] = 0;
@@ -1538,6 +1628,123 @@ module snoop_filter_tb;
     settle();
   endtask
 
+  // Entry E of line X lists R0 from host 0 and R1 from host 1. R0 replays and writes X, and R1's replay
+  // snoops host 0, which holds its answer. Hits on ways 1, 2 and 4 then point the PLRU at X in way 0,
+  // and a miss into the set must take way 1, with no second entry for X.
+  task automatic conflict_replay_victim();
+    bit [33:0] line;
+    bit [33:0] miss_line;
+    bit [33:0] predicted;
+    bit [95:0] first;
+    bit [95:0] second;
+    bit [6:0] bits;
+    bit [31:0] occupancy;
+    bit error;
+    int victim_way;
+    int seen;
+    line = line_at(2, 71, 24'hA60);
+    send_line(line, 2, READ_EXCLUSIVE);
+    settle();
+    fill_lines(2, 71, 24'hA61, 7, 3, READ_EXCLUSIVE);
+
+    // R0 takes the entry, R1 is linked
+    hold_answers[2] = 1;
+    first = request_of({12'b0, line}, 0, READ_EXCLUSIVE);
+    send(first);
+    wait_until_held(1);
+    second = request_of({12'b0, line}, 1, READ_EXCLUSIVE);
+    send(second);
+    wait_cycles(40);
+
+    // R0 replays, R1 re-arms the entry towards host 0
+    hold_answers[0] = 1;
+    hold_answers[2] = 0;
+    release_answers(2);
+    wait_for_output(first, "first replay of the entry");
+    wait_until_held(1);
+    if (model.ways[2][71][0].tag != tag_of(line) || model.ways[2][71][0].state != STATE_PENDING)
+      model.fail($sformatf("line %h is not Pending in way 0 after its first replay (%s)", line, model.set_text(2, 71)));
+
+    // Hits that walk the PLRU to way 0
+    send_line(line_at(2, 71, 24'hA61), 3, READ_UNCACHED);
+    send_line(line_at(2, 71, 24'hA62), 3, READ_UNCACHED);
+    send_line(line_at(2, 71, 24'hA64), 3, READ_UNCACHED);
+    wait_quiet(1, 1);
+    bits = model.plru[2][71];
+    if (bits[0] || bits[1] || bits[3])
+      model.fail($sformatf("PLRU %b of bank 2 set 71 does not point at way 0", bits));
+    victim_way = model.plru_victim(2, 71);
+    predicted = line_at(2, 71, model.ways[2][71][victim_way].tag);
+    if (victim_way != 1)
+      model.fail($sformatf("model picks way %0d, expected way 1 next to the Pending way 0", victim_way));
+
+    // The miss evicts way 1, and X keeps its one entry
+    seen = model.bisnp_checked;
+    miss_line = line_at(2, 71, 24'hA70);
+    send_line(miss_line, 1, READ_EXCLUSIVE);
+    wait_bisnp(seen);
+    if (last_bisnp[33:0] != predicted)
+      model.fail($sformatf("miss into a set with its PLRU on a Pending way snooped %h, expected victim %h", last_bisnp,
+                           predicted));
+    $display("NOTE replay_victim PLRU %b on Pending way 0, the miss evicted %h from way %0d", bits, last_bisnp[33:0],
+             victim_way);
+    wait_quiet(1, 1);
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[5:0] != 6'd1)
+      model.fail($sformatf("OCCUPANCY reads %h after the miss, expected only the entry of %h", occupancy, line));
+
+    // R1 replays under the same entry
+    hold_answers = '0;
+    release_answers(0);
+    wait_for_output(second, "second replay of the entry", 600);
+    if (left_at[second] <= left_at[first])
+      model.fail("replays of one entry left out of order");
+    settle();
+  endtask
+
+  // All eight ways of a set Pending, a read of a ninth line waits on the set, and a BIConflict to
+  // one of the eight lines follows it. The BIConflict leaves, and the read leaves when a way clears,
+  // ahead of a later request to its line.
+  task automatic conflict_set_wait_pass();
+    bit [33:0] cleared;
+    bit [33:0] ninth;
+    bit [95:0] waiting;
+    bit [95:0] conflict;
+    bit [95:0] later;
+    fill_lines(2, 70, 24'hA40, 8, 1, READ_EXCLUSIVE);
+    hold_answers[1] = 1;
+    for (int way = 0; way < 8; way++)
+      send_line(line_at(2, 70, 24'hA40 + 24'(way)), 0, READ_EXCLUSIVE);
+    wait_until_held(8);
+    cleared = line_at(2, 70, 24'hA43);
+    ninth = line_at(2, 70, 24'hA50);
+    waiting = request_of({12'b0, ninth}, 2, READ_EXCLUSIVE);
+    conflict = request_of({12'b0, cleared}, 1, CONFLICT);
+    send(waiting);
+    send(conflict, 0, 1);
+    wait_for_output(conflict, "BIConflict behind a request waiting on its set");
+    if (model.outstanding_for({12'b0, ninth}) != 1)
+      model.fail("request into an all-Pending set did not wait");
+
+    later = request_of({12'b0, ninth}, 3, READ_SHARED);
+    send(later);
+    wait_cycles(80);
+    if (model.outstanding_for({12'b0, ninth}) != 2)
+      model.fail("later request passed the request waiting on its set");
+
+    // One way clears
+    release_line_answers(cleared);
+    wait_for_output(waiting, "request waiting on its set after a way cleared", 600);
+    wait_for_output(later, "later request to the waiting line", 600);
+    if (left_at[later] <= left_at[waiting] || left_at[waiting] <= left_at[conflict])
+      model.fail("BIConflict, waiting request and later request left out of order");
+    $display("NOTE set_wait_pass BIConflict left at cycle %0d, the waiting read at %0d and the later read at %0d",
+             left_at[conflict], left_at[waiting], left_at[later]);
+    hold_answers = '0;
+    release_answers(1);
+    settle();
+  endtask
+
   task automatic test_conflict();
     $display("NOTE same_cycle_match from cycle %0d", cycle);
     conflict_same_cycle_match();
@@ -1565,10 +1772,15 @@ module snoop_filter_tb;
     conflict_biconflict();
     $display("NOTE pending_halves from cycle %0d", cycle);
     conflict_pending_halves();
+    $display("NOTE replay_victim from cycle %0d", cycle);
+    conflict_replay_victim();
+    $display("NOTE set_wait_pass from cycle %0d", cycle);
+    conflict_set_wait_pass();
     $display("NOTE set_waits from cycle %0d", cycle);
-    conflict_set_waits(0, 0);
-    conflict_set_waits(1, 2);
-    conflict_set_waits(2, 4);
+    for (int kept = 0; kept <= 8; kept++)
+      conflict_set_waits(kept, kept, 0, kept <= 1 ? 6 : 5);
+    conflict_set_waits(9, 0, 8, 5);
+    conflict_set_waits(10, 5, 3, 5);
     $display("NOTE random traffic from cycle %0d", cycle);
     mixed_sets = 2;
     mixed_tags = 12;
@@ -1582,6 +1794,10 @@ module snoop_filter_tb;
   endfunction
 
   task automatic test_ecc();
+    bit [33:0] poisoned;
+    bit [33:0] neighbour;
+    bit [33:0] released;
+    int seen;
     int first_bits[4];
     first_bits = '{5, 244, 27, 24};
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -1673,6 +1889,50 @@ module snoop_filter_tb;
       check_register(REG_ECC_CORRECTED);
     end
 
+    // A double error in a set where host 0 holds a line Exclusive. Every later lookup of the set is
+    // forwarded poisoned and leaves the set as it is, so no host is granted the line without a BISnp.
+    poisoned = line_at(1, 80, 24'hB50);
+    neighbour = line_at(1, 80, 24'hB51);
+    send_line(poisoned, 0, READ_EXCLUSIVE);
+    settle();
+    csr_write_checked(REG_ECC_INJECT, inject_word(1, 1, 12, 200));
+    send_line(neighbour, 0, READ_EXCLUSIVE);
+    settle();
+    check_register(REG_ECC_INJECT);
+    seen = model.bisnp_checked;
+    send_line(poisoned, 1, READ_EXCLUSIVE);
+    settle();
+    check_register(REG_ECC_UNCORRECTABLE);
+    send_line(poisoned, 2, READ_EXCLUSIVE);
+    send_line(neighbour, 3, READ_DATA);
+    settle();
+    send_line(poisoned, 3, READ_SHARED);
+    settle();
+    check_register(REG_ECC_UNCORRECTABLE);
+    if (model.bisnp_checked != seen)
+      model.fail("a lookup of a set with a double error sent a BISnp");
+    $display("NOTE poisoned_set %0d uncorrectable lookups so far, no BISnp", model.ecc_uncorrectable);
+
+    // A double error stored while an entry waits. Its replay is forwarded poisoned and its release
+    // frees the entry without writing the set, so the set stays poisoned.
+    released = line_at(1, 81, 24'hB60);
+    send_line(released, 2, READ_EXCLUSIVE);
+    settle();
+    hold_answers[2] = 1;
+    send_line(released, 0, READ_EXCLUSIVE);
+    wait_until_held(1);
+    csr_write_checked(REG_ECC_INJECT, inject_word(1, 1, 70, 130));
+    send_line(line_at(1, 81, 24'hB61), 3, READ_EXCLUSIVE);
+    wait_quiet(1, 1);
+    check_register(REG_ECC_INJECT);
+    hold_answers[2] = 0;
+    release_answers(2);
+    settle();
+    send_line(line_at(1, 81, 24'hB61), 1, READ_DATA);
+    send_line(released, 3, READ_DATA);
+    settle();
+    check_register(REG_ECC_UNCORRECTABLE);
+
     // The tag clear after a core reset does not take an armed injection
     assert_core_reset();
     release_core_reset(6);
@@ -1688,12 +1948,19 @@ module snoop_filter_tb;
     settle();
     check_register(REG_ECC_INJECT);
     check_register(REG_ECC_CORRECTED);
+
+    // The reset cleared the poisoned set
+    send_line(poisoned, 1, READ_EXCLUSIVE);
+    send_line(neighbour, 2, READ_DATA);
+    settle();
+    check_register(REG_ECC_UNCORRECTABLE);
+    check_register(REG_MISSES);
   endtask
 
   // STALL
   // A replay needs the kept entry while a new request to its set waits for a second free entry.
-  // Seven ways of the set and 39 lines elsewhere hold Pending lines awaiting host 2, each with
-  // a second request linked behind the first.
+  // Seven ways of the set and the lines of all other usable entries but one elsewhere hold Pending
+  // lines awaiting host 2, each with a second request linked behind the first.
   task automatic stall_replay_credit();
     int set;
     bit [33:0] line;
@@ -1702,24 +1969,29 @@ module snoop_filter_tb;
     bit [31:0] occupancy;
     bit error;
     longint start;
+    int held;
+    held = USABLE_ENTRIES - 1;
     set = 240;
     fill_lines(0, set, 24'h50, 7, 2, READ_EXCLUSIVE);
-    for (int index = 0; index < 39; index++)
+    for (int index = 0; index < held - 7; index++)
       send_line(line_at(index % 4, 241 + index / 4, 24'h50), 2, READ_EXCLUSIVE);
     settle();
     hold_answers[2] = 1;
     for (int index = 0; index < 7; index++)
       send_line(line_at(0, set, 24'h50 + 24'(index)), 3, READ_EXCLUSIVE);
-    for (int index = 0; index < 39; index++)
+    for (int index = 0; index < held - 7; index++)
       send_line(line_at(index % 4, 241 + index / 4, 24'h50), 3, READ_EXCLUSIVE);
-    wait_until_held(46);
+    wait_until_held(held);
 
-    // A linked request in each of the 46 entries
+    // A linked request in each held entry
     for (int index = 0; index < 7; index++)
       send_line(line_at(0, set, 24'h50 + 24'(index)), 1, READ_SHARED);
-    for (int index = 0; index < 39; index++)
+    for (int index = 0; index < held - 7; index++)
       send_line(line_at(index % 4, 241 + index / 4, 24'h50), 1, READ_SHARED);
-    wait_quiet(46, 92);
+    wait_quiet(held, 2 * held);
+
+    // With two entries free only one lookup is in flight at a time, so the links trail the acceptances.
+    wait_cycles(300);
     check_register(REG_BLOCKED);
 
     line = line_at(0, set, 24'h2);
@@ -1727,7 +1999,7 @@ module snoop_filter_tb;
     send_line(line, 0, READ_EXCLUSIVE);
     replayed = request_of({12'b0, line}, 1, READ_EXCLUSIVE);
     send(replayed);
-    wait_until_held(47);
+    wait_until_held(held + 1);
     waiting = request_of({12'b0, line_at(0, set, 24'h1)}, 0, READ_EXCLUSIVE);
     deferred_requests.push_back(waiting);
     send(waiting, 0, 1);
@@ -1735,23 +2007,213 @@ module snoop_filter_tb;
     if (deferred_accepts.size() != 1)
       model.fail("request was not accepted with room in its bank queue");
     csr_read(REG_OCCUPANCY, occupancy, error);
-    if (error || occupancy[5:0] != 6'd47)
-      model.fail($sformatf("OCCUPANCY reads %h with one entry kept for replays, expected 47 entries", occupancy));
+    if (error || occupancy[5:0] != 6'(USABLE_ENTRIES))
+      model.fail($sformatf("OCCUPANCY reads %h with one entry kept for replays, expected %0d entries", occupancy,
+                           USABLE_ENTRIES));
 
     // The answer lets the replay and release through, and only then the new request
     hold_answers[0] = 0;
     release_answers(0, 1);
     start = cycle;
-    while (model.entries.size() != 46 && cycle - start < 200)
+    while (model.entries.size() != held && cycle - start < 200)
       @(posedge core_clk);
     hand_over_deferred();
     wait_for_output(waiting, "request that waited for a tracker entry", 600);
     if (!left_at.exists(replayed) || left_at[waiting] <= left_at[replayed])
       model.fail("new request took the entry kept for replays");
-    wait_quiet(46, 92);
+    wait_quiet(held, 2 * held);
     csr_read(REG_OCCUPANCY, occupancy, error);
-    if (error || occupancy[5:0] != 6'd46)
-      model.fail($sformatf("OCCUPANCY reads %h after the replay, expected the 46 held entries", occupancy));
+    if (error || occupancy[5:0] != 6'(held))
+      model.fail($sformatf("OCCUPANCY reads %h after the replay, expected the %0d held entries", occupancy, held));
+    hold_answers = '0;
+    release_answers(2);
+    settle();
+  endtask
+
+  // Host 0 takes every usable entry with exclusive reads of lines that host 1 holds. Host 1 has its
+  // own reads of sixteen of the lines in the bank queues, where they wait for an entry credit, and then
+  // sends BIConflict for every line. It answers each BISnp only once that line's BIConflict has left.
+  task automatic stall_pass_queue();
+    bit [33:0] lines[USABLE_ENTRIES];
+    bit [95:0] conflicts[USABLE_ENTRIES];
+    bit [95:0] queued[16];
+    bit gone[USABLE_ENTRIES];
+    bit [31:0] occupancy;
+    bit error;
+    int left;
+    longint start;
+    for (int index = 0; index < USABLE_ENTRIES; index++) begin
+      lines[index] = line_at(index % 4, 160 + index / 4, 24'hE40);
+      send_line(lines[index], 1, READ_EXCLUSIVE);
+    end
+    settle();
+
+    // Every usable entry waits for host 1
+    hold_answers[1] = 1;
+    for (int index = 0; index < USABLE_ENTRIES; index++)
+      send_line(lines[index], 0, READ_EXCLUSIVE);
+    wait_until_held(USABLE_ENTRIES);
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[5:0] != 6'(USABLE_ENTRIES))
+      model.fail($sformatf("OCCUPANCY reads %h with host 1 holding every answer, expected %0d entries", occupancy,
+                           USABLE_ENTRIES));
+
+    // Four requests of host 1 fill each bank queue. They are linked only once entries are free, so
+    // the model takes them then. A fifth request to a bank would wait in the input register and hold
+    // every BIConflict behind it, which the pass queues do not cover.
+    for (int index = 0; index < 16; index++) begin
+      queued[index] = request_of({12'b0, lines[index]}, 1, READ_EXCLUSIVE);
+      deferred_requests.push_back(queued[index]);
+      send(queued[index], 0, 1);
+    end
+    wait_cycles(60);
+    if (deferred_accepts.size() != 16)
+      model.fail($sformatf("%0d of host 1's 16 requests were taken with room in the bank queues",
+                           deferred_accepts.size()));
+
+    // BIConflicts, and each answer once its BIConflict is out
+    for (int index = 0; index < USABLE_ENTRIES; index++) begin
+      conflicts[index] = request_of({12'b0, lines[index]}, 1, CONFLICT);
+      gone[index] = 0;
+      send(conflicts[index], 0, 1);
+    end
+    left = 0;
+    start = cycle;
+    while (left < USABLE_ENTRIES) begin
+      @(posedge core_clk);
+      for (int index = 0; index < USABLE_ENTRIES; index++)
+        if (!gone[index] && left_at.exists(conflicts[index])) begin
+          gone[index] = 1;
+          left++;
+          if (index >= 16)
+            release_line_answers(lines[index]);
+        end
+      if (cycle - start > 3000) begin
+        model.fail($sformatf("%0d of %0d BIConflicts left with the tracker full and the bank queues behind entry credits",
+                             left, USABLE_ENTRIES));
+        break;
+      end
+    end
+    foreach (queued[index])
+      if (left_at.exists(queued[index]))
+        model.fail($sformatf("host 1 request %h left before its BISnp was answered", queued[index]));
+    $display("NOTE pass_queue %0d of %0d BIConflicts left by cycle %0d with %0d requests waiting for an entry", left,
+             USABLE_ENTRIES, cycle, deferred_accepts.size());
+
+    // Once the other lines are done, the queued requests link behind host 0's requests
+    hand_over_deferred();
+    start = cycle;
+    while (model.outstanding_outputs > 32 && cycle - start < 4000)
+      @(posedge core_clk);
+    wait_cycles(300);
+    check_register(REG_BLOCKED);
+    hold_answers[1] = 0;
+    release_answers(1);
+    settle(40000);
+    foreach (queued[index])
+      if (!left_at.exists(queued[index]) || left_at[queued[index]] <= left_at[conflicts[index]])
+        model.fail($sformatf("host 1 request %h did not leave after its line's BIConflict", queued[index]));
+  endtask
+
+  // Four hosts contend for eight lines with their answers held until the lists fill every replay
+  // slot, and more requests wait in the bank queues and at the input for a slot. Once the answers
+  // flow, every list drains, since a replay keeps its own slot. The waiting requests take each slot
+  // as it is given back, so the slot map turns over at full occupancy.
+  task automatic stall_replay_slots();
+    bit [33:0] lines[8];
+    bit [31:0] occupancy;
+    bit error;
+
+    // Half of the tags have their upper bits set, so that replays carry both values of every address bit.
+    for (int index = 0; index < 8; index++) begin
+      lines[index] = line_at(index % 4, 200 + index / 4, index % 2 ? 24'hFFFF80 - 24'(index) : 24'h000E80 + 24'(index));
+      send_line(lines[index], index % 4, READ_EXCLUSIVE);
+    end
+    settle();
+
+    // Sixteen requests per line, the first of each taking the entry and the rest linked
+    hold_answers = 4'hF;
+    for (int round = 1; round <= REPLAY_SLOTS / 8; round++)
+      for (int index = 0; index < 8; index++)
+        send(request_of({12'b0, lines[index]}, (index + round) % 4, READ_EXCLUSIVE));
+    wait_until_held(8);
+    wait_quiet(8, REPLAY_SLOTS);
+    wait_cycles(200);
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[5:0] != 6'd8 || occupancy[23:16] != 8'(REPLAY_SLOTS))
+      model.fail($sformatf("OCCUPANCY reads %h, expected 8 entries and all %0d slots", occupancy, REPLAY_SLOTS));
+
+    // Sixteen more rounds find no slot, so the bank queues and then the input fill
+    ready_fell = 0;
+    for (int round = 0; round < REPLAY_SLOTS / 8; round++)
+      for (int index = 0; index < 8; index++) begin
+        bit [95:0] data;
+        data = request_of({12'b0, lines[index]}, (index + round + 1) % 4, READ_EXCLUSIVE);
+        deferred_requests.push_back(data);
+        send(data, 0, 1);
+      end
+    wait_cycles(200);
+    $display("NOTE replay_slots %0d slots in use, %0d requests taken and %0d held at the input", occupancy[23:16],
+             deferred_accepts.size(), request_queue.size() + int'(m2s_req_valid));
+    if (!ready_fell)
+      model.fail("m2s_req_ready stayed high with every replay slot in use");
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[23:16] != 8'(REPLAY_SLOTS))
+      model.fail($sformatf("OCCUPANCY reads %h with requests waiting for a slot", occupancy));
+
+    // The requests already taken link at the tails of their lists, and the rest follow them
+    hand_over_deferred();
+    deferred_requests.delete();
+    hold_answers = '0;
+    for (int host = 0; host < HOSTS; host++)
+      release_answers(host);
+    settle(40000);
+    $display("NOTE replay_slots every list drained by cycle %0d", cycle);
+  endtask
+
+  // A replay that evicts a victim while every usable entry is in use takes the kept entry, which is
+  // the highest entry number. Host 3's victim in bank 1 set 90 has a request linked behind it, and
+  // its replay evicts another way of the full set.
+  task automatic stall_kept_entry();
+    bit [33:0] held[$];
+    bit [33:0] victim;
+    bit [95:0] relinked;
+    int victim_way;
+    int seen;
+    fill_lines(1, 90, 24'hE00, 8, 3, READ_EXCLUSIVE);
+    for (int index = 0; index < USABLE_ENTRIES - 1; index++) begin
+      held.push_back(line_at(index % 4, 100 + index / 4, 24'hE10));
+      send_line(held[index], 2, READ_EXCLUSIVE);
+    end
+    settle();
+
+    // Entries for host 2, the victim's entry for host 3 with a request linked, and one more entry for
+    // host 2, so that every usable entry is in use
+    hold_answers[2] = 1;
+    hold_answers[3] = 1;
+    for (int index = 0; index < USABLE_ENTRIES - 2; index++)
+      send_line(held[index], 0, READ_EXCLUSIVE);
+    wait_until_held(USABLE_ENTRIES - 2);
+    victim_way = model.plru_victim(1, 90);
+    victim = line_at(1, 90, model.ways[1][90][victim_way].tag);
+    send_line(line_at(1, 90, 24'hE08), 1, READ_EXCLUSIVE);
+    wait_until_held(USABLE_ENTRIES - 1);
+    relinked = request_of({12'b0, victim}, 0, READ_EXCLUSIVE);
+    send(relinked);
+    wait_cycles(40);
+    send_line(held[USABLE_ENTRIES - 2], 0, READ_EXCLUSIVE);
+    wait_until_held(USABLE_ENTRIES);
+    csr_expect(REG_OCCUPANCY, {8'd0, 8'(model.slots_in_use), 2'b0, 6'd0, 2'b0, 6'(USABLE_ENTRIES)}, 32'h00FF003F);
+
+    // The replay's victim takes the highest entry
+    hold_answers[3] = 0;
+    seen = model.bisnp_checked;
+    release_line_answers(victim);
+    wait_for_output(relinked, "replay behind a victim with the tracker full", 600);
+    wait_bisnp(seen);
+    if (model.bisnp_checked == seen || last_bisnp[55:50] != 6'(TRACKER_ENTRIES - 1))
+      model.fail($sformatf("victim of a replay with every usable entry in use sent %h, expected entry %0d",
+                           last_bisnp, TRACKER_ENTRIES - 1));
     hold_answers = '0;
     release_answers(2);
     settle();
@@ -1803,7 +2265,7 @@ module snoop_filter_tb;
     wait_cycles(600);
     if (!ready_fell)
       model.fail("m2s_req_ready stayed high with the tracker full");
-    csr_expect(REG_OCCUPANCY, {8'd0, 8'd62, 2'b0, 6'd47, 2'b0, 6'd47});
+    csr_expect(REG_OCCUPANCY, {8'd0, 8'(USABLE_ENTRIES + 15), 2'b0, 6'(USABLE_ENTRIES), 2'b0, 6'(USABLE_ENTRIES)});
     csr_expect(REG_STATUS, 32'h0000_0001);
 
     // Recovery
@@ -1822,6 +2284,12 @@ module snoop_filter_tb;
     settle();
 
     stall_replay_credit();
+    $display("NOTE kept_entry from cycle %0d", cycle);
+    stall_kept_entry();
+    $display("NOTE pass_queue from cycle %0d", cycle);
+    stall_pass_queue();
+    $display("NOTE replay_slots from cycle %0d", cycle);
+    stall_replay_slots();
   endtask
 
   // BIRSP
@@ -1963,24 +2431,27 @@ module snoop_filter_tb;
     bit [31:0] occupancy;
     bit error;
     longint start;
+    int others;
+    others = USABLE_ENTRIES - 1;
     line = line_at(0, 5, 24'h2);
-    for (int index = 0; index < 46; index++)
+    for (int index = 0; index < others; index++)
       send_line(line_at(index % 4, 200 + index / 4, 24'hF40), 3, READ_EXCLUSIVE);
     send_line(line, 0, READ_EXCLUSIVE);
     settle();
     hold_answers = 4'b1001;
-    for (int index = 0; index < 45; index++)
+    for (int index = 0; index < others - 1; index++)
       send_line(line_at(index % 4, 200 + index / 4, 24'hF40), 2, READ_EXCLUSIVE);
-    wait_until_held(45);
+    wait_until_held(others - 1);
     send_line(line, 1, READ_EXCLUSIVE);
-    wait_until_held(46);
+    wait_until_held(others);
     send_line(line, 0, CLEAN_EVICT);
     wait_cycles(30);
-    send_line(line_at(45 % 4, 200 + 45 / 4, 24'hF40), 2, READ_EXCLUSIVE);
-    wait_until_held(47);
+    send_line(line_at((others - 1) % 4, 200 + (others - 1) / 4, 24'hF40), 2, READ_EXCLUSIVE);
+    wait_until_held(USABLE_ENTRIES);
     csr_read(REG_OCCUPANCY, occupancy, error);
-    if (error || occupancy[5:0] != 6'd47)
-      model.fail($sformatf("OCCUPANCY reads %h before the BIConflict, expected 47 entries", occupancy));
+    if (error || occupancy[5:0] != 6'(USABLE_ENTRIES))
+      model.fail($sformatf("OCCUPANCY reads %h before the BIConflict, expected %0d entries", occupancy,
+                           USABLE_ENTRIES));
     conflict = request_of({12'b0, line}, 0, CONFLICT);
     send(conflict);
     wait_for_output(conflict, "BIConflict with the tracker full");
@@ -2044,6 +2515,29 @@ module snoop_filter_tb;
     send_line(line, 2, READ_DATA);
     settle();
 
+    // A Pass or Error request accepted one to three cycles behind a new request of its bank stays
+    // behind it, since that request is issued before the Pass or Error request reaches its queue
+    for (int gap = 1; gap <= 3; gap++) begin
+      bit [95:0] first;
+      bit [95:0] passing;
+      longint start;
+      first = request_of({12'b0, line}, 1, READ_DATA);
+      if (gap == 2)
+        passing = make_request({12'b0, line}, 4'hE, 2, 2'b00, 2'b00, random_word());
+      else
+        passing = request_of({12'b0, line_at(0, 81, 24'hF00)}, 3, CONFLICT);
+      start = cycle + 2;
+      send(first, start, 1);
+      send(passing, start + gap, 1);
+      settle();
+
+      // An Error request leaves with poison set
+      passing[75] = passing[75] || gap == 2;
+      if (!left_at.exists(first) || !left_at.exists(passing) || left_at[passing] <= left_at[first])
+        model.fail($sformatf("Pass or Error request %0d cycles behind an issued request of its bank left ahead of it",
+                             gap));
+    end
+
     // Pass and error requests overtake blocked requests to their line
     hold_answers = 4'b0110;
     send_line(line, 0, READ_EXCLUSIVE);
@@ -2060,21 +2554,21 @@ module snoop_filter_tb;
     settle();
 
     // Pass and error requests to the lines of most tracker entries
-    for (int index = 0; index < 46; index++)
+    for (int index = 0; index < USABLE_ENTRIES - 1; index++)
       send_line(line_at(index % 4, 160 + index / 4, 24'hF10), 1, READ_EXCLUSIVE);
     settle();
     hold_answers = 4'b0010;
-    for (int index = 0; index < 46; index++)
+    for (int index = 0; index < USABLE_ENTRIES - 1; index++)
       send_line(line_at(index % 4, 160 + index / 4, 24'hF10), 0, READ_EXCLUSIVE);
-    wait_until_held(46);
-    for (int index = 0; index < 46; index++) begin
+    wait_until_held(USABLE_ENTRIES - 1);
+    for (int index = 0; index < USABLE_ENTRIES - 1; index++) begin
       send_line(line_at(index % 4, 160 + index / 4, 24'hF10), 1, CONFLICT);
       send(make_request({12'b0, line_at(index % 4, 160 + index / 4, 24'hF10)}, 4'hB, 2, 2'b00, 2'b00,
                         random_word()));
     end
-    for (int waited = 0; waited < 600 && model.outstanding_outputs > 46; waited++)
+    for (int waited = 0; waited < 600 && model.outstanding_outputs > USABLE_ENTRIES - 1; waited++)
       @(posedge core_clk);
-    for (int index = 0; index < 46; index++)
+    for (int index = 0; index < USABLE_ENTRIES - 1; index++)
       if (model.outstanding_for({12'b0, line_at(index % 4, 160 + index / 4, 24'hF10)}) != 1)
         model.fail($sformatf("pass or error request to tracked line %0d did not leave", index));
     hold_answers = '0;
@@ -2082,13 +2576,13 @@ module snoop_filter_tb;
     settle();
 
     // Pass and error requests at the head of a bank queue leave while the tracker is full
-    for (int index = 0; index < 47; index++)
+    for (int index = 0; index < USABLE_ENTRIES; index++)
       send_line(line_at(index % 4, 170 + index / 4, 24'hF20), 1, READ_EXCLUSIVE);
     settle();
     hold_answers = 4'b0010;
-    for (int index = 0; index < 47; index++)
+    for (int index = 0; index < USABLE_ENTRIES; index++)
       send_line(line_at(index % 4, 170 + index / 4, 24'hF20), 0, READ_EXCLUSIVE);
-    wait_until_held(47);
+    wait_until_held(USABLE_ENTRIES);
     for (int bank = 0; bank < BANKS; bank++) begin
       send_line(line_at(bank, 170, 24'hF20), 1, CONFLICT);
       send_line(line_at(bank, 171, 24'hF20), 1, CONFLICT);
@@ -2101,7 +2595,7 @@ module snoop_filter_tb;
           || model.outstanding_for({12'b0, line_at(bank, 191, 24'hF30)}) != 0)
         model.fail($sformatf("pass or error request at the head of bank queue %0d waited with the tracker full", bank));
 
-    // Behind a request that waits for an entry they wait too, and leave after it
+    // Behind a request that waits for an entry they go ahead through the pass queue, in their own order
     for (int bank = 0; bank < BANKS; bank++) begin
       waiting_heads[bank] = request_of({12'b0, line_at(bank, 190, 24'hF30)}, 2, READ_DATA);
       send(waiting_heads[bank]);
@@ -2118,16 +2612,17 @@ module snoop_filter_tb;
     if (request_queue.size() != 0 || m2s_req_valid)
       model.fail("m2s_req_ready fell with room in the bank queues");
     for (int bank = 0; bank < BANKS; bank++)
-      if (model.outstanding_for({12'b0, line_at(bank, 190, 24'hF30)}) != 3
-          || model.outstanding_for({12'b0, line_at(bank, 172, 24'hF20)}) != 2)
-        model.fail($sformatf("request behind a waiting head in bank queue %0d left with the tracker full", bank));
+      if (model.outstanding_for({12'b0, line_at(bank, 190, 24'hF30)}) != 1
+          || model.outstanding_for({12'b0, line_at(bank, 172, 24'hF20)}) != 1)
+        model.fail($sformatf("Pass or Error request behind a waiting head of bank %0d did not leave with the tracker full",
+                             bank));
     hold_answers = '0;
     release_answers(1);
     settle();
     for (int bank = 0; bank < BANKS; bank++)
       if (!left_at.exists(waiting_passes[bank]) || !left_at.exists(waiting_heads[bank])
-          || left_at[waiting_passes[bank]] <= left_at[waiting_heads[bank]])
-        model.fail($sformatf("BIConflict in bank queue %0d left ahead of the request it waited behind", bank));
+          || left_at[waiting_passes[bank]] >= left_at[waiting_heads[bank]])
+        model.fail($sformatf("BIConflict of bank %0d did not leave ahead of the request that waited for an entry", bank));
 
     errors_biconflict_linked();
     errors_biconflict_credit();
@@ -2151,7 +2646,7 @@ module snoop_filter_tb;
     // Reset values and the address map
     foreach (mapped[index])
       check_register(mapped[index]);
-    csr_expect(REG_CONFIG, 32'h0000_8030);
+    csr_expect(REG_CONFIG, CONFIG_VALUE);
     foreach (unmapped[index]) begin
       check_register(unmapped[index]);
       csr_write_checked(unmapped[index], 32'h0000_0000);
@@ -2260,6 +2755,59 @@ module snoop_filter_tb;
     wait_cycles(4);
   endtask
 
+  // Entry 0 with generation 1 snoops host 2 before a core reset, and after it entry 0 is allocated
+  // again with generation 1 for host 2. The answer to the old BISnp comes before the first credit, so
+  // it is dropped and counted, and the new request waits for the answer to the new BISnp.
+  task automatic core_reset_stale_birsp();
+    bit [33:0] line;
+    bit [95:0] waiting;
+    bit [23:0] stale;
+    bit [31:0] occupancy;
+    bit error;
+    int seen;
+    line = line_at(3, 44, 24'h1E00);
+    send_line(line, 2, READ_EXCLUSIVE);
+    settle();
+    hold_answers[2] = 1;
+    send_line(line, 1, READ_EXCLUSIVE);
+    wait_until_held(1);
+    stale = held_responses[0].data;
+    if (stale[15:4] != {6'd1, 6'd0})
+      model.fail($sformatf("BISnp before the reset names entry %0d generation %0d, expected entry 0 generation 1",
+                           stale[9:4], stale[15:10]));
+    assert_core_reset();
+    hold_answers = '0;
+    release_core_reset(6);
+    wait_core_ready();
+
+    // The same entry, generation and host after the reset, with no credit yet
+    send_line(line, 2, READ_EXCLUSIVE);
+    settle();
+    waiting = request_of({12'b0, line}, 1, READ_EXCLUSIVE);
+    send(waiting);
+    wait_cycles(40);
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[5:0] != 6'd1)
+      model.fail($sformatf("OCCUPANCY reads %h, expected one entry waiting for host 2", occupancy));
+    answer(stale, cycle);
+    wait_cycles(40);
+    check_register(REG_BIRSP_UNEXPECTED);
+    if (left_at.exists(waiting))
+      model.fail("request was granted on an answer from before the core reset");
+
+    // After the first credit the BISnp goes out and its answer is taken
+    seen = model.bisnp_checked;
+    grant_credits(8);
+    wait_bisnp(seen);
+    if (last_bisnp[61:50] != stale[15:4] || last_bisnp[63:62] != 2'd2)
+      model.fail($sformatf("BISnp after the reset is %h, expected the BI tag and host of the stale answer", last_bisnp));
+    wait_for_output(waiting, "request answered after the first credit");
+    check_register(REG_BIRSP_UNEXPECTED);
+    settle();
+    $display("NOTE stale_birsp %h dropped before the first credit, the request left at cycle %0d after BISnp %h",
+             stale, left_at[waiting], last_bisnp);
+  endtask
+
   task automatic test_core_reset();
     bit [95:0] first;
     response_item_t late;
@@ -2267,6 +2815,8 @@ module snoop_filter_tb;
     bit [31:0] read_data;
     bit error;
     int cut_kinds[4];
+
+    core_reset_stale_birsp();
 
     // Mid-traffic reset with a BIRsp still owed for a BISnp sent before it
     mixed_sets = 4;
@@ -2351,7 +2901,7 @@ module snoop_filter_tb;
     release_reg_reset(6);
     if (delivered == delivered_before)
       model.fail("mc_req stopped during reg_rst_n");
-    csr_expect(REG_CONFIG, 32'h0000_8030);
+    csr_expect(REG_CONFIG, CONFIG_VALUE);
 
     // Reset in each cycle of an access
     for (int offset = 0; offset < 15; offset++) begin
@@ -2369,7 +2919,7 @@ module snoop_filter_tb;
           release_reg_reset(4);
         end
       join
-      csr_expect(REG_CONFIG, 32'h0000_8030);
+      csr_expect(REG_CONFIG, CONFIG_VALUE);
       csr_read(REG_ECC_INJECT, read_data, error);
       if (error || (read_data != previous && (offset % 3 == 2 || read_data != value)))
         model.fail($sformatf("ECC_INJECT reads %h after a write cut by reg_rst_n at offset %0d (%h or %h)",
@@ -2389,7 +2939,7 @@ module snoop_filter_tb;
     mixed_tags = 12;
     run_generator(GENERATOR_MIXED, count);
     settle();
-    csr_expect(REG_CONFIG, 32'h0000_8030);
+    csr_expect(REG_CONFIG, CONFIG_VALUE);
     check_register(REG_REQUESTS);
     check_register(REG_BISNP);
   endtask
@@ -2420,7 +2970,7 @@ module snoop_filter_tb;
     random_start(300);
     assert_reg_reset();
     release_reg_reset(4);
-    csr_expect(REG_CONFIG, 32'h0000_8030);
+    csr_expect(REG_CONFIG, CONFIG_VALUE);
     generator = GENERATOR_OFF;
     settle();
 
@@ -2482,14 +3032,14 @@ module snoop_filter_tb;
     run_generator(GENERATOR_MIXED, 60);
     settle();
     reg_clock_on = 1;
-    csr_expect(REG_CONFIG, 32'h0000_8030);
+    csr_expect(REG_CONFIG, CONFIG_VALUE);
 
     // Reg reset with core_clk stopped
     core_clock_on = 0;
     assert_reg_reset();
     release_reg_reset(4);
     core_clock_on = 1;
-    csr_expect(REG_CONFIG, 32'h0000_8030);
+    csr_expect(REG_CONFIG, CONFIG_VALUE);
     short_traffic(40);
   endtask
 
