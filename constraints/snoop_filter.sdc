@@ -30,10 +30,17 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
 
+# The ECO moves the M2S and memory-controller request budgets to 590 ps. The what-if run on the base sets
+# REQUEST_BUDGET_PS to time them before the ECO.
+set request_budget 470
+if {[info exists ::env(REQUEST_BUDGET_PS)]} {
+    set request_budget $::env(REQUEST_BUDGET_PS)
+}
+
 # M2S requests
-set_input_delay {*}$core_outside -max 470 [get_ports {m2s_req_valid m2s_req_data[*]}]
+set_input_delay {*}$core_outside -max $request_budget [get_ports {m2s_req_valid m2s_req_data[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {m2s_req_valid m2s_req_data[*]}]
-set_output_delay {*}$core_outside -max 470 [get_ports m2s_req_ready]
+set_output_delay {*}$core_outside -max $request_budget [get_ports m2s_req_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports m2s_req_ready]
 
 # BIRsp and BISnp
@@ -43,9 +50,9 @@ set_output_delay {*}$core_outside -max 530 [get_ports {m2s_birsp_ready s2m_bisnp
 set_output_delay {*}$core_outside -min 0 [get_ports {m2s_birsp_ready s2m_bisnp_valid s2m_bisnp_data[*]}]
 
 # Memory controller requests
-set_input_delay {*}$core_outside -max 470 [get_ports mc_req_ready]
+set_input_delay {*}$core_outside -max $request_budget [get_ports mc_req_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports mc_req_ready]
-set_output_delay {*}$core_outside -max 470 [get_ports {mc_req_valid mc_req_data[*]}]
+set_output_delay {*}$core_outside -max $request_budget [get_ports {mc_req_valid mc_req_data[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {mc_req_valid mc_req_data[*]}]
 
 # Register port
@@ -57,6 +64,11 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {csr_ack csr_rdata[*] csr_err
 # Scan and test
 set_input_delay {*}$core_outside -max 470 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
+# The scan enable also reaches the register port's reg_clk flops, which take it against reg_clk.
+set_input_delay {*}$reg_outside -max 470 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+# The reg_clk flops take the scan enable against reg_clk above, so its core_clk timing does not reach them.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
 set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -4,6 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(PROJECT_DIR)/build
 FLOW_LEVELS := tag_bank conflict_tracker
 FLOW_THREADS := 4
+# The tracker and the top route with eight threads beside a bank's four. Counts are fixed so runs repeat.
+FLOW_THREADS_conflict_tracker := 8
+FLOW_THREADS_snoop_filter := 8
+flow_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 
 # Large flops have no scan twin, and the platform's list is replaced whole on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -16,9 +20,10 @@ flow_rtl = $(if $(RTL_$(1)),$(RTL_$(1)),$(strip $(PROJECT_DIR)/rtl/snoop_filter_
     $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/$(1).json),\
     $(patsubst $(PROJECT_DIR)/%,%,$(sort $(shell grep -l -E "^(module|package)" $(PROJECT_DIR)/rtl/*.sv))))))))
 
+# Stages after placement read backend.mk, which includes config.mk, so their settings do not redo placement.
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk PROJECT_DIR=$(PROJECT_DIR) \
-  WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(1)/$(or $(2),config).mk PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base NUM_CORES=$(call flow_threads,$(1)) \
   VERILOG_FILES="$(call flow_rtl,$(1))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
@@ -37,17 +42,23 @@ define flow_stage
 	fi
 endef
 
-flow_settings = $(FLOW_THREADS) $(FLOW_DONT_USE) $(call flow_rtl,$(1))
+flow_settings = $(call flow_threads,$(1)) $(FLOW_DONT_USE) $(call flow_rtl,$(1))
 flow_synth_inputs = $(call flow_rtl,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/$(1)/config.mk \
   $(flow_synth_needs_$(1))
 flow_floorplan_inputs = $(FLOW_BUILD)/$(1)/synth.stamp $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl $(flow_floorplan_needs_$(1))
 flow_place_inputs = $(FLOW_BUILD)/$(1)/floorplan.stamp $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/connect_supplies.tcl $(FLOW_DIR)/place_repair.tcl \
+  $(FLOW_DIR)/scan_stitch.tcl \
   $(flow_place_needs_$(1))
+flow_cts_inputs = $(FLOW_BUILD)/$(1)/place.stamp $(FLOW_DIR)/$(1)/backend.mk $(FLOW_DIR)/cts_wires.tcl $(FLOW_DIR)/post_cts.tcl \
+  $(PROJECT_DIR)/constraints/$(1).sdc $(flow_cts_needs_$(1))
+flow_route_inputs = $(FLOW_BUILD)/$(1)/cts.stamp $(FLOW_DIR)/$(1)/backend.mk $(flow_route_needs_$(1))
+flow_repair_inputs = $(FLOW_BUILD)/$(1)/route.stamp $(FLOW_DIR)/$(1)/backend.mk $(FLOW_DIR)/route_repair.tcl
+flow_final_inputs = $(FLOW_BUILD)/$(1)/repair.stamp $(FLOW_DIR)/$(1)/backend.mk
 
 # LEVEL TARGETS
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) repair-$(1) final-$(1)
 
 synth-$(1):
 	$$(call flow_stage,$(1),synth,$$(call flow_synth_inputs,$(1)),\
@@ -66,27 +77,56 @@ place-$(1): floorplan-$(1)
 	$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=place_report \
 	  PLACE_REPORTS=$(FLOW_BUILD)/$(1)/place > $(FLOW_BUILD)/$(1)/place_report.log 2>&1
 	@mkdir -p $(PROJECT_DIR)/runs/images
-	cp $(FLOW_BUILD)/$(1)/place/placed.png $(PROJECT_DIR)/runs/images/$(1)_place.png
+	cp $(FLOW_BUILD)/$(1)/place/layout.png $(PROJECT_DIR)/runs/images/$(1)_place.png
 	@cat $(FLOW_BUILD)/$(1)/place/summary.txt
+
+cts-$(1): place-$(1)
+	$$(call flow_stage,$(1),cts,$$(call flow_cts_inputs,$(1)),\
+	  $$(call flow_orfs,$(1),backend) do-cts && cp $$(call flow_results,$(1))/4_cts.odb $(FLOW_BUILD)/$(1)/cts.odb,\
+	  $$(call flow_settings,$(1)))
+
+route-$(1): cts-$(1)
+	$$(call flow_stage,$(1),route,$$(call flow_route_inputs,$(1)),\
+	  $$(call flow_orfs,$(1),backend) do-5_1_grt do-5_2_route && cp $$(call flow_results,$(1))/5_2_route.odb $$(call flow_results,$(1))/5_2_route_drt.odb,\
+	  $$(call flow_settings,$(1)))
+
+# The repair reads the router's database (5_2_route_drt.odb) and writes 5_2_route.odb for the fill step.
+repair-$(1): route-$(1)
+	$$(call flow_stage,$(1),repair,$$(call flow_repair_inputs,$(1)),\
+	  $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
+	  && $$(call flow_orfs,$(1),backend) do-5_3_fillcell do-5_route do-5_route.sdc \
+	  && cp $$(call flow_results,$(1))/5_route.odb $(FLOW_BUILD)/$(1)/routed.odb,\
+	  $$(call flow_settings,$(1)))
+
+final-$(1): repair-$(1)
+	$$(call flow_stage,$(1),final,$$(call flow_final_inputs,$(1)),\
+	  $$(call flow_orfs,$(1),backend) do-finish do-gds && cp $$(call flow_results,$(1))/6_final.odb $(FLOW_BUILD)/$(1)/final.odb \
+	  && cp $$(call flow_results,$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final.gds,\
+	  $$(call flow_settings,$(1)))
+	$$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=final_report \
+	  REPORT_STAGE=6_final PLACE_REPORTS=$(FLOW_BUILD)/$(1)/final > $(FLOW_BUILD)/$(1)/final_report.log 2>&1
+	cp $(FLOW_BUILD)/$(1)/final/layout.png $(PROJECT_DIR)/runs/images/$(1)_final.png
+	@cat $(FLOW_BUILD)/$(1)/final/summary.txt
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # PARTITION VIEWS
-# LEF and Liberty of a placed partition for the top, one openroad session a corner.
+# LEF and Liberty of a routed partition for the top, one openroad session a corner.
 # ORFS run pipes through tee, so each view is removed first and must exist afterwards.
 flow_views = $(FLOW_BUILD)/$(1)/views
 
 flow_view = rm -f $(call flow_views,$(1))/$(1)_$(2).lib \
   && $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/snoop_filter/views.tcl RUN_LOG_NAME_STEM=views_$(2) \
-  VIEW_CORNER=$(2) VIEW_ODB=$(FLOW_BUILD)/$(1)/placed.odb VIEW_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+  VIEW_CORNER=$(2) VIEW_ODB=$(FLOW_BUILD)/$(1)/final.odb VIEW_SPEF=$(call flow_results,$(1))/6_final.spef \
+  VIEW_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
   VIEW_DIR=$(call flow_views,$(1)) > $(FLOW_BUILD)/$(1)/views_$(2).log 2>&1 \
   && test -s $(call flow_views,$(1))/$(1)_$(2).lib
 
 define flow_abstracts
 .PHONY: abstracts-$(1)
-abstracts-$(1): $(FLOW_BUILD)/$(1)/place.stamp
-	$$(call flow_stage,$(1),abstracts,$(FLOW_BUILD)/$(1)/place.stamp $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/snoop_filter/views.tcl,\
+abstracts-$(1): final-$(1)
+	$$(call flow_stage,$(1),abstracts,$(FLOW_BUILD)/$(1)/final.stamp $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/snoop_filter/views.tcl,\
 	  rm -f $$(call flow_views,$(1))/$(1).lef && $$(call flow_view,$(1),slow) && test -s $$(call flow_views,$(1))/$(1).lef \
 	  && $$(call flow_view,$(1),fast) && $$(call flow_view,$(1),typical),\
 	  $$(call flow_settings,$(1)))
@@ -94,8 +134,6 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_abstracts,$(level))))
 
-$(FLOW_BUILD)/%/place.stamp:
-	$(error $* has not been placed: run place-$* first)
 
 # TOP LEVEL
 # Synthesis reads the partitions' RTL for their ports only and writes the netlist without the views, so it runs
@@ -106,7 +144,9 @@ flow_synth_steps_$(FLOW_TOP) = FLOW_STAGE=synth clean_synth do-yosys-canonicaliz
 flow_synth_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/blackboxes.tcl
 flow_floorplan_steps_$(FLOW_TOP) = do-1_synth do-floorplan
 flow_floorplan_needs_$(FLOW_TOP) = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstracts.stamp)
-flow_place_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/regions.tcl $(FLOW_DIR)/$(FLOW_TOP)/release_fences.tcl
+flow_cts_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/post_cts.tcl
+flow_place_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/regions.tcl $(FLOW_DIR)/$(FLOW_TOP)/release_fences.tcl $(FLOW_DIR)/$(FLOW_TOP)/scan_enable_hold.tcl \
+  $(foreach level,$(FLOW_LEVELS),$(call flow_results,$(level))/scan_chains.txt)
 
 $(eval $(call flow_level,$(FLOW_TOP)))
 floorplan-$(FLOW_TOP): $(addprefix abstracts-,$(FLOW_LEVELS))

@@ -1,6 +1,15 @@
+# The same report serves placement (3_place) and the routed block (6_final, with its extracted parasitics).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage 3_place
+if {[info exists ::env(REPORT_STAGE)]} {
+    set stage $::env(REPORT_STAGE)
+}
+load_design $stage.odb $stage.sdc
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set out $::env(PLACE_REPORTS)
 file mkdir $out
@@ -44,8 +53,8 @@ close $summary
 puts [exec cat $out/summary.txt]
 
 # PICTURE
-write_def $out/placed.def
+write_def $out/layout.def
 set ::env(IMAGE_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-set ::env(IMAGE_DEF) $out/placed.def
-set ::env(IMAGE_PNG) $out/placed.png
+set ::env(IMAGE_DEF) $out/layout.def
+set ::env(IMAGE_PNG) $out/layout.png
 exec klayout -zz -r $::env(PROJECT_DIR)/flow/layout_image.py

@@ -143,6 +143,81 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $astray] == 0}] "signal pins off the $edge edge: [llength $astray] [lrange $astray 0 4]"
 
+# SCAN CHAINS
+# Each scan_in pin starts a chain that runs from SI to QN through buffers and inverters only and ends at its
+# scan_out pin. Every scan flop is in exactly one chain, and chain lengths differ by at most one flop.
+# The next chain element seen from a net: an SI pin or a scan_out port, searched through buffer and inverter trees.
+proc chain_next {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop $inst]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+            return [list port [$bterm getName]]
+        }
+    }
+    if {$depth >= 8} {
+        return [list none {}]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set found [chain_next [$output getNet] [expr {$depth + 1}]]
+                if {[lindex $found 0] ne "none"} {
+                    return $found
+                }
+            }
+        }
+    }
+    return [list none {}]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set lengths {}
+set chained 0
+set broken {}
+foreach bterm [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set steps 0
+    while {$net ne "NULL" && $steps < 100000} {
+        incr steps
+        lassign [chain_next $net] kind next
+        if {$kind eq "flop"} {
+            incr length
+            set net [[$next findITerm QN] getNet]
+        } else {
+            break
+        }
+    }
+    if {$kind ne "port" || ![string match scan_out* $next]} {
+        lappend broken [$bterm getName]
+    }
+    lappend lengths $length
+    incr chained $length
+}
+verdict [expr {[llength $lengths] > 0 && [llength $broken] == 0}] "scan chains from [llength $lengths] scan_in pins reach scan_out; broken: [llength $broken] $broken"
+verdict [expr {$chained == $scan_flops}] "scan flops in chains $chained of $scan_flops"
+if {[llength $lengths]} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    verdict [expr {$spread <= 1}] "scan chain lengths $lengths (spread $spread, limit 1)"
+}
+
 puts "floorplan $level: $checks checks, $failures failed"
 if {$failures > 0} {
     exit 1

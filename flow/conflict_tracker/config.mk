@@ -23,8 +23,8 @@ export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 2
 
 # FLOORPLAN
-export DIE_AREA = 0 0 108.054 92.34
-export CORE_AREA = 0.54 0.54 107.514 91.8
+export DIE_AREA = 0 0 108.054 103.95
+export CORE_AREA = 0.54 0.54 107.514 103.41
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/conflict_tracker/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/conflict_tracker/macros.tcl
@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl

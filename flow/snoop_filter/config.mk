@@ -27,7 +27,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_V
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
-export SYNTH_ARGS = -noabc
+# State registers keep their RTL encoding, so the final netlist compares register by register with the RTL.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export REMOVE_ABC_BUFFERS = 1
@@ -49,6 +50,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/snoop_filter/regions.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_PARTITION_MAPS = tag_bank $(PROJECT_DIR)/build/tag_bank/results/asap7/tag_bank/base/scan_chains.txt \
+  conflict_tracker $(PROJECT_DIR)/build/conflict_tracker/results/asap7/conflict_tracker/base/scan_chains.txt
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/scan_enable_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/release_fences.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl

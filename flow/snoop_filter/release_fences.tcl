@@ -11,3 +11,6 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# SCAN ENABLE
+unset_dont_touch [get_nets scan_en]

@@ -34,9 +34,20 @@ read_sdc $::env(VIEW_SDC)
 rename ::set_driving_cell {}
 rename ::view_set_driving_cell ::set_driving_cell
 
+# PARASITICS
+# Views come from the routed block with its extracted parasitics. An early view of a block with its clock tree
+# but no wires (VIEW_SPEF empty) takes placement estimates.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
+
+# The arcs carry the block's own tree, so that the top times its ports against the block's registers.
+set_propagated_clock [all_clocks]
 
 # VIEWS
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib

@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 20
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl

@@ -1,0 +1,13 @@
+include $(PROJECT_DIR)/flow/snoop_filter/config.mk
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_wires.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/snoop_filter/post_cts.tcl
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/snoop_filter.sdc
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING AND FINISH
+# The SRAM views have no layout, so the GDS merge must accept them empty.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tag_bank/final.gds $(PROJECT_DIR)/build/conflict_tracker/final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/snoop_filter/upper_layers.tcl

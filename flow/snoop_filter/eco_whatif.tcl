@@ -1,0 +1,53 @@
+# ECO WHAT-IF ON THE BASE
+# The memory-controller pins move to the south edge, east half, and the M2S and memory-controller request budgets
+# go to 590 ps (REQUEST_BUDGET_PS), timed on the database after the clock tree.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(WHATIF_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set out $::env(WHATIF_REPORTS)
+file mkdir $out
+
+# BASE FIGURES
+estimate_parasitics -placement
+set request_ports [get_ports {mc_req_valid mc_req_data[*] mc_req_ready m2s_req_valid m2s_req_data[*] m2s_req_ready}]
+report_checks -scenes slow -path_delay max -through $request_ports -group_path_count 5 -format end > $out/base_endpoints.rpt
+
+# SOUTH PINS
+# The east channel is open to the south edge through the gap between the tracker and u_bank3, so the pins are
+# centred under that gap, on every second M7 track.
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set tracker [[$block findInst u_tracker] getBBox]
+set bank [[$block findInst u_bank3] getBBox]
+set gap_middle [expr {([$tracker xMax] + [$bank xMin]) / 2.0 / $micron}]
+set south [expr {[[$block getDieArea] yMin] / $micron}]
+set names [lsort -dictionary [lmap port [get_ports {mc_req_valid mc_req_ready mc_req_data[*]}] {get_name $port}]]
+set pitch 0.128
+set x [expr {0.016 + round(($gap_middle - [llength $names] * $pitch / 2.0 - 0.016) / 0.064) * 0.064}]
+foreach name $names {
+    place_pin -pin_name $name -layer M7 -location [list $x $south] -pin_size {0.032 0.32} -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+}
+utl::info FLW 961 "Moved [llength $names] memory-controller pins to the south edge around x = [format %.2f $gap_middle] um."
+
+# BUFFERED ROUTES TO THE NEW PINS
+# The ECO may add buffers on these nets, so long wires are repaired before the paths are read.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
+# REPORTS
+report_checks -scenes slow -path_delay max -through $request_ports -group_path_count 5 -format end > $out/whatif_endpoints.rpt
+report_checks -scenes slow -path_delay max -through $request_ports -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/whatif_paths.rpt
+report_checks -scenes fast -path_delay min -through $request_ports -group_path_count 5 -format end > $out/whatif_hold.rpt
+set summary [open $out/summary.txt w]
+foreach {label pattern} {mc_req_out {mc_req_valid mc_req_data[*]} mc_req_ready_in mc_req_ready m2s_req_in {m2s_req_valid m2s_req_data[*]} m2s_req_ready_out m2s_req_ready} {
+    set ports [get_ports $pattern]
+    set path [lindex [find_timing_paths -through $ports -path_delay max -scenes slow] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    puts $summary "$label setup_slack_ps $slack"
+}
+close $summary

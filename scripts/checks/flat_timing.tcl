@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] levels.tcl]
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set mode [need_env flat_timing MODE]
+set corner [need_env flat_timing CORNER]
+set check "flat_timing $mode/$corner"
+set sdc [need_file $check [need_env flat_timing SDC]]
+set out [need_env flat_timing OUT]
+
+load_levels $check $corner [need_env flat_timing TOP] [need_env flat_timing TOP_OUT] [partition_folders $check] $out
+constrain $root $sdc $mode $corner
+
+# The partitions' own SDCs give their memories, which have a typical view only, twice the cells' derate.
+foreach memory {fakeram_256x64 fakeregfile_128x64} {
+    set cells [get_lib_cells -quiet */$memory]
+    if {$cells ne ""} {
+        set_timing_derate -early -cell_delay 0.90 $cells
+        set_timing_derate -late -cell_delay 1.10 $cells
+    }
+}
+
+# GATED FLOPS
+# Flops behind clock gates, 200 spread over the design, must have a timed input, to show that the gates pass
+# the clock.
+set gated {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver ne "" && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        lappend gated [get_cells -of_objects $pin]
+    }
+}
+if {[llength $gated] == 0} {
+    cannot $check "no flop behind a clock gate found"
+}
+set step [expr {max(1, [llength $gated] / 200)}]
+set sampled 0
+set untimed {}
+for {set index 0} {$index < [llength $gated]} {incr index $step} {
+    set cell [lindex $gated $index]
+    set inputs [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SI"]
+    if {$inputs eq ""} {
+        set inputs [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D"]
+    }
+    if {$inputs eq ""} {
+        continue
+    }
+    incr sampled
+    if {[llength [find_timing_paths -to $inputs -path_delay max]] == 0} {
+        lappend untimed [get_full_name $inputs]
+    }
+}
+verdict $check [expr {$sampled > 0 && [llength $untimed] == 0}] \
+    "[llength $untimed] of $sampled sampled flops behind clock gates have no timed input [lrange $untimed 0 2]"
+
+# SLACK
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 1 > $out/setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold.rpt
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+verdict $check [expr {$setup >= 0}] [format "worst setup slack %+.1f ps ($out/setup.rpt)" $setup]
+verdict $check [expr {$hold >= 0}] [format "worst hold slack %+.1f ps ($out/hold.rpt)" $hold]
+finish $check
