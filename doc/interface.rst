@@ -99,7 +99,7 @@ Valid/ready ports transfer on a rising edge where both are high; the sender hold
      - in, out
      - 8, 8
      - core
-     - Scan chains. ``scan_out`` is low in functional use.
+     - Scan chains. In functional use ``scan_out`` follows the last flop of each chain and has no meaning, but is never unknown after reset.
 
 Message formats
 ---------------

@@ -398,8 +398,9 @@ module snoop_filter_tb;
       end
       if (core_running && !m2s_birsp_ready)
         model.fail("m2s_birsp_ready low after the tag clear");
-      if (checks_on && scan_out !== 8'h00)
-        model.fail($sformatf("scan_out %h in functional mode", scan_out));
+      // With the chains stitched, scan_out follows the last flop of each chain, so only an unknown value is wrong.
+      if (checks_on && $isunknown(scan_out))
+        model.fail($sformatf("scan_out %h unknown in functional mode", scan_out));
 
       // MC_REQ
       if (checks_on && previous_mc_stall && (!mc_req_valid || mc_req_data != previous_mc_data))
