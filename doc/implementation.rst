@@ -122,16 +122,17 @@ Scan flops add 0.073 um2 to each flop, and placement with its buffers added anot
      - 49.7%
      - 52%
    * - ``conflict_tracker``
-     - 108.05 x 92.34
-     - 9,762
+     - 108.05 x 103.95
+     - 11,004
      - 562
-     - 4,170
-     - 48.5%
+     - 4,712
+     - 47.9%
      - 50%
 
 The bank is left 2 points under its target, since the tree, hold buffers and timing repair still come.
-The tracker needs about 9,800 um2 of core rather than the 7,100 um2 first estimated, because it has 26,300 cells rather than 23,000.
-At 108 um wide it still fits between the banks, and it leaves about 86 um of height above it for the top logic in a 178 um die.
+With 56 entries the tracker has about 31,600 cells at placement rather than the 23,000 first estimated, and needs 11,000 um2 of core.
+At 108 um wide it still fits between the banks, and it leaves about 75 um of height above it for the top logic in a 178 um die.
+After routing both partitions stand above their targets (bank 56.4%, tracker 59.3%), because hold repair on the scan chains and timing repair added 25 to 30% of cell area (runs ``tag_bank_route_1`` and ``conflict_tracker_route_1``).
 
 Power grid
 ----------
@@ -273,6 +274,56 @@ The platform maps flops to ``DFFHQN``, and ``scan_replace`` crashes on ASAP7.
 Until the chains are stitched, ``SI`` takes the flop's own ``D``, which keeps the function in either mode.
 The test enable of every clock gate that synthesis inferred is moved from its tie cell to ``scan_en``, so that all gates open in shift.
 
+Chains
+~~~~~~
+
+``flow/scan_stitch.tcl`` stitches the scan flops into chains at every level, as the hook after the first global placement (``POST_GLOBAL_PLACE_SKIP_IO_TCL``).
+The floorplan places every pin, so ORFS skips that placement and no cell has a location yet.
+The script therefore runs a global placement of its own and orders the chains by it, and the next step places the design again from the centre with the chains in the netlist.
+
+A partition has one chain for each ``scan_in`` bit:
+
+* The flops are cut into stripes across the edge of the scan pins, one stripe a chain, and the chain lengths differ by at most one flop.
+* Each stripe is walked as a serpentine with an even number of bands, so that its chain starts and ends on the pin edge.
+* ``scan_in[i]`` drives SI of the first flop and each QN drives SI of the next. The output net of the last flop takes the ``scan_out[i]`` port in place of the tie cell.
+
+At the top, ``scan_in[k]`` already runs through chain k mod 2 of bank k/2 and chain k of the tracker to ``scan_out[k]``.
+The script cuts the net between ``scan_in[k]`` and the bank and inserts a segment of the top's own flops.
+It reads the partition chain lengths from their chain maps (``SCAN_PARTITION_MAPS``) and sizes the segments so that the eight chains are equal within one flop.
+
+We keep one chain group per clock domain.
+The 66 ``reg_clk`` flops are too few for a chain of their own, and every top chain continues into the partitions on ``core_clk``.
+They form one segment at the head of the chain with the nearest ``scan_in`` pin (chain 7), joined to the ``core_clk`` part by the lockup latch ``scan_lockup_7`` (``DLLx1_ASAP7_75t_R``).
+The latch runs on the clock of the last ``reg_clk`` flop and is transparent while that clock is low, so it holds the flop's old value across the next ``core_clk`` edge and adds no shift cycle.
+
+The two flops of each synchronizer stay next to each other, first stage then second, so that the first stage drives only its second stage and no chain ends on a first stage.
+A first stage is found as a flop whose D comes from a flop of the other domain through buffers or inverters only, and which drives the D of exactly one flop of its own domain.
+This finds ``u_request_sync`` and ``u_register_port.u_ack_sync``.
+The flops of ``u_core_reset`` and ``u_reg_reset`` have asynchronous resets and no scan twin, so they stay out of the chains.
+
+The chain map (``SCAN_CHAIN_MAP``, by default ``scan_chains.txt`` in the results folder) has one line for each flop in shift order: chain, instance and clock port.
+At the top the partition flops carry their instance in front (``u_bank0/...``). The lockup latch is not listed.
+``scripts/check_floorplan.tcl`` traces every chain from its ``scan_in`` pin to its ``scan_out`` pin in the placed database, and fails on a broken chain, a scan flop outside the chains or lengths that differ by more than one (``tests/cases/floorplan_cut_chain.tcl`` cuts one link).
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift/scan_shift.py`` checks the gate netlist of a level, with the netlists of its partitions, against the chain map, and then shifts every chain in Icarus Verilog with ``scan_shift_tb.sv``::
+
+    scripts/scan_shift/scan_shift.py --netlist NETLIST --map MAP [--partition NETLIST ...] --work FOLDER
+
+The map check fails when a listed instance is not a scan flop, when the SI of a flop is not reached from the QN before it through buffers or the lockup latch, when a flop is not clocked from the port named in the map, when the last QN does not reach ``scan_out``, or when a scan flop is in no chain or in two.
+The testbench holds ``scan_en`` and ``test_mode`` high and drives every clock port from one 100 MHz clock.
+It shifts zeros for the longest chain plus 8 cycles, then 28 cycles of 1100101, then ones for as long as the zeros.
+From the cycle a chain is full, every ``scan_out`` bit is compared with the bit shifted in, inverted once for each flop, and an unknown counts as a mismatch.
+The script prints one PASS or FAIL line for each chain, and it exits non-zero on a mismatch, a missing or unreadable map or netlist, or a simulation that does not finish.
+``tests/cases/scan_cut_link.sed`` (SI of one bank flop tied low) and ``tests/cases/scan_map_swapped.sed`` (two map lines swapped) make it fail.
+
+The cell models are the platform's RVT models, with renamed copies for LVT made at run time.
+The SRAM models are the platform's ``fakeram_256x64`` and our ``fakeregfile_128x64``, both without their specify blocks, which Icarus cannot read.
+The simulation has no delays, so it shows connectivity and order but not shift timing, and hold on the chain links is left to shift-mode timing after the clock tree.
+In shift the bank SRAMs take their chip and write enables from the shifting flops, so they are written during shift.
+
 Placement
 ---------
 
@@ -283,13 +334,41 @@ New cells are connected to the supplies after each step that adds them.
 Placement is judged at the slow corner with ideal clocks, against a WNS of -59 ps.
 The tracker places at +29.6 ps WNS with no setup repair to do, and its worst endpoints are outputs driven from flops.
 
+Clock tree
+----------
+
+The tree is built by ``clock_tree_synthesis`` with the stock settings, after ``flow/cts_wires.tcl`` sets the clock wire estimate to M5 (19 ohm/um, against the platform's 51).
+``flow/post_cts.tcl`` then reads the constraints again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival of the built tree, and repairs setup and then hold with a margin of 20 ps at both corners.
+The scan chains' short QN to SI links need most of the hold buffers (2,950 in the bank, 1,237 in the tracker).
+
+Routing and finish
+------------------
+
+Global and detailed routing are the flow's, on M2 to M6 in the partitions.
+The bank's detailed routing took seven iterations (6,158, 907, 796, 13, 2, 2 and 0 violations) and 1 h 30 min with 4 threads, and the tracker's took eight (20,237, 4,577, 3,786, 232, 29, 10, 10 and 0) and 2 h 39 min with 8 threads.
+``flow/route_repair.tcl`` then measures the routed slack with extracted parasitics, before fill.
+It writes the database before it extracts, because extraction drops the router's patches (a database written after it gave 9,785 V1 enclosure markers and 1,564 M3 corner spacing markers at sign-off).
+It makes no change yet.
+Threshold swaps inside an incremental global route left the nets of the swapped cells open, and swaps without it stopped the resizer, so the last misses are open (see ``runs/tag_bank_route_1.rst``).
+The finish step adds fill, streams the GDS and writes a timing and area summary with the layout picture (``build/LEVEL/final``).
+
+Views
+-----
+
+Each partition's LEF and Liberty are written from the routed database and its SPEF, one corner a session (``abstracts-LEVEL``).
+The constraints are read without the clock port's driving cell, and the clock is propagated, so that every arc carries the block's own tree and ``min_clock_tree_path`` and ``max_clock_tree_path`` give the tree to the top's tree builder.
+A view written with an ideal clock gave the bank's clock-to-output at the fast corner as 68.5 ps, without its tree, and a scratch top then read hold misses of 173 ps on every bank output.
+A view from placement, before the tree, gave a clock tree path of 1,043 ps and misses of 1.9 ns at the top.
+
 Build
 -----
 
-``flow/flow.mk`` gives ``synth-LEVEL``, ``floorplan-LEVEL`` and ``place-LEVEL`` for both partitions, each with 4 threads.
+``flow/flow.mk`` gives ``synth-LEVEL``, ``floorplan-LEVEL``, ``place-LEVEL``, ``cts-LEVEL``, ``route-LEVEL``, ``repair-LEVEL``, ``final-LEVEL`` and ``abstracts-LEVEL``.
+The bank runs with 4 threads, and the tracker and the top with 8.
+Stages from the tree on read ``flow/LEVEL/backend.mk``, which includes ``config.mk``, so that their settings do not redo placement.
 A stage runs again only when the SHA-256 of its inputs, its settings or the stamp of the stage before it changes.
-The stamps are ``build/LEVEL/STAGE.stamp``, beside ``synth.v``, ``floorplan.odb`` and ``placed.odb``.
-``place-LEVEL`` also writes the timing and area reports to ``build/LEVEL/place`` and the layout picture to ``runs/images``.
+The stamps are ``build/LEVEL/STAGE.stamp``, beside ``synth.v``, ``floorplan.odb``, ``placed.odb``, ``cts.odb``, ``routed.odb``, ``final.odb`` and ``final.gds``.
+``place-LEVEL`` and ``final-LEVEL`` also write the timing and area reports to ``build/LEVEL/place`` and ``build/LEVEL/final`` and the layout picture to ``runs/images``.
 
 ``ci-place-tag_bank`` runs the bank through global placement and then ``flow/ci_checks.tcl`` on that database.
 It fails when:
@@ -356,7 +435,7 @@ Across the die there are two bank columns (122.04 um each) and a centre column a
 Up the die there are two banks (83.16 um each) and the channel between them (11.88 um), which gives a core of 178.2 um (660 rows).
 With the inset of 0.54 um on every side the die is 369.414 x 179.28 um, a ratio of 2.06.
 
-The tracker is 9.2 um taller than a bank, so it reaches into the height of the channels.
+The tracker is 20.8 um taller than a bank (103.95 um with 56 entries), so it reaches through the height of the channels and 8.9 um above them.
 The two gaps beside it open both channels into the centre column, and they keep the east channel open down to the south edge.
 They also carry the pins of ``u_bank1`` and ``u_bank3``, which face the tracker's sides, north to the top logic.
 A gap of 8.1 um has about 520 vertical tracks on M3, M5 and M7 for the 275 signals of a bank.

@@ -424,6 +424,19 @@ Top level
 * Register block: the reg_clk half (handshake, holding registers, read data register) and the core half (request synchronizer, access, registers and counters).
 * Root clock gates and their enable registers.
 
+Floorplan
+---------
+
+The die is a rectangle of 369.414 x 179.28 um (ratio 2.06), derived from the partitions and the channels between them:
+
+* Four banks of 122.04 x 83.16 um (52% utilization planned) stand in the corners, mirrored (``u_bank0`` R0 north-west, ``u_bank1`` MX south-west, ``u_bank2`` MY north-east, ``u_bank3`` R180 south-east), each with its signal pins near its corner at the die centre.
+* The tracker (108.054 x 103.95 um with 56 entries, 50% planned) stands on the south edge in the centre column, with gaps of about 8.1 um to the banks on either side, which keep the east channel open down to the south edge.
+* The top logic fills the centre column above the tracker. The root clock gates stand in the first row above the tracker.
+* The west and east channels between the bank pairs are 11.832 um high, within the 12 um limit, and hold the port registers of the west (transaction layer) and east (memory controller) interfaces next to their pins. The register and test ports are on the north edge.
+
+Across the die there are two bank columns, the tracker and two gaps (368.33 um of core), and up the die two banks and a channel (178.2 um of core), with a 0.54 um inset on every side.
+The outline is not yet fixed: after routing both partitions stand above their planned utilization (bank 56.4%, tracker 59.3%), so both grow before RTL freeze, and the die with them.
+
 Clocks and resets
 -----------------
 

@@ -13,3 +13,10 @@ tag_bank_place_3,tag_bank,3_place,35.8,0.0,1.8,,,4927,14827,b29dafe,resynthesize
 snoop_filter_place_2,snoop_filter,3_place,6.8,0.0,8.3,,,53110,17214,b29dafe,constant BISnp bits driven in the top; early sign-off passes constrained 19/19 and sdc 23/23
 ci_dry_1,all,3_3_place_gp,,,,,,,,f299e4c,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 9 min 32 s
 ci_dry_2,all,3_3_place_gp,,,,,,,,5e2ac6c,.ci/run on a fresh clone with an empty HOME with mutants at every level: 10 passed, 0 failed in 17 min 51 s; partition mutant misses open in signoff/pending
+conflict_tracker_place_4,conflict_tracker,3_place,2.5,0.0,,,,4700,31378,58e72d5,56 entries on the 48-entry die (108.054 x 92.34): utilization 53.9% against 50%
+conflict_tracker_place_5,conflict_tracker,3_place,4.4,0.0,0.8,,,4712,31640,0aeee2d,die 108.054 x 103.95 and scan chains: utilization 47.9%
+tag_bank_place_4,tag_bank,3_place,49.4,0.0,5.3,,,2122,14897,0aeee2d,scan chains stitched after the first global placement
+tag_bank_route_1,tag_bank,6_final,-7.1,-7.1,12.5,0,0,2747,17666,0aeee2d,whole sign-off FAIL: rtl (FSM recoding of de_class) slack (one output) electrical (8 slew pins); utilization 56.4%; DRT 7 iterations 1 h 30 min
+conflict_tracker_route_1,conflict_tracker,6_final,-82.8,,,0,,5969,38823,0aeee2d,whole sign-off: setup 260 endpoints (core_rst_n to wr_linked); 90 slew pins on scan_en; structure allow entries were missing and gatesim/power/ir failed on a bench check of scan_out (both mended and passed on a rerun; IR 0.43%); utilization 59.3%; DRT 8 iterations 2 h 39 min with 8 threads
+snoop_filter_cts_1,snoop_filter,4_cts,-438.1,,-3.7,,,,20378,0aeee2d,routed partition views; scan_en into the partitions misses in func; port inputs into clock gate enables miss after the tree
+snoop_filter_ecowhatif_1,snoop_filter,4_cts,-208.2,,,,,,,0aeee2d,590 ps budgets and south mc_req pins on the base after the tree: mc_req_ready -208.2 ps; base at 470 ps already -325.3 ps

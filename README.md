@@ -2,34 +2,38 @@
 
 Huia-SF (`snoop_filter`) is the back-invalidate snoop filter of a CXL 3 shared-memory expander.
 It sits between the CXL.mem transaction layer and the DDR5 memory controllers, records which of up to four hosts may hold each 64-byte line, and sends BISnpInv to the holders before a conflicting request reaches memory.
-It holds 4 tag banks of 256 sets x 8 ways (16 `fakeram_256x64`), and a conflict tracker of 48 entries with 128 replay slots (2 `fakeregfile_128x64`).
+It holds 4 tag banks of 256 sets x 8 ways (16 `fakeram_256x64`), and a conflict tracker of 56 entries with 128 replay slots (2 `fakeregfile_128x64`).
 It is implemented in ASAP7 at 850 MHz as a top level with two hardened partitions, `tag_bank` (placed four times) and `conflict_tracker` (placed once).
 
-![snoop_filter after placement, partitions as macros](runs/images/snoop_filter_place.png)
+![tag_bank after routing](runs/images/tag_bank_final.png)
 
 ## Status
 
 The design is **not signed off**.
-The RTL, testbench, protocol models, constraints and the flow through placement exist at every level.
-Routing, GDS, scan chains, clock trees and the whole sign-off run are still open.
-Figures below come from commit `f299e4c` and the runs named beside them (records and the run table in `runs/`). Placement figures use ideal clocks and typical-only SRAM views, so they are estimates.
+Both partitions are routed with GDS and have had one whole sign-off run each (`runs/signoff.csv`), with misses listed in `signoff/pending`.
+The top is built through its clock tree on the routed partition views, and is not routed.
+RTL freeze is not declared: the ECO what-if shows that the base needs RTL changes at its ports first (`runs/snoop_filter_cts_1.rst`).
+Figures come from commit `0aeee2d` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000 | `signoff --only bench`, `+test=workload` |
-| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 8 cycles | `+test=workload` |
-| Requests per 1000 cycles, eviction workload | recorded | 1000 (hosts answer in 20 to 40 cycles) | `+test=evict` |
-| `tag_bank` WNS after placement, slow corner | at least -59 ps | +35.8 ps | `tag_bank_place_3` in `runs/runs.csv` |
-| `conflict_tracker` WNS after placement, slow corner | at least -59 ps | +29.6 ps | `runs/conflict_tracker_place_3.rst` |
-| `snoop_filter` WNS after placement, slow corner | at least -59 ps | +6.8 ps | `runs/snoop_filter_place_2.rst` |
-| Bank utilization | 52% | 49.6% (placed) | `tag_bank_place_3` |
-| Tracker utilization | 50% | 48.5% (placed) | `runs/conflict_tracker_place_3.rst` |
-| Flops behind clock gates | at least 90% | bank 97.0%, tracker 96.1%, top 96.1% of flops behind inferred gates, plus the root gates (synthesis) | `doc/implementation.rst` |
-| SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | flow settings |
+| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000 | `tag_bank_route_1` (bench in sign-off) |
+| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 8 cycles | `tag_bank_route_1` |
+| Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_1` |
+| `tag_bank` setup slack, routed, slow corner | at least 0 | -7.1 ps (one output) | `runs/tag_bank_route_1.rst` |
+| `tag_bank` hold slack, routed, fast corner | at least 0 | +12.5 ps | `runs/tag_bank_route_1.rst` |
+| `conflict_tracker` setup slack, routed, slow corner | at least 0 | -82.8 ps (260 endpoints) | `conflict_tracker_route_1` in `runs/runs.csv` |
+| `snoop_filter` slack after the clock tree | at least 0 | -438 ps setup, -3.7 ps hold (estimate) | `runs/snoop_filter_cts_1.rst` |
+| ECO what-if, 590 ps and south pins, after the tree | at least 0 | -208 ps at `mc_req_ready` (estimate) | `runs/snoop_filter_cts_1.rst` |
+| Bank utilization | 52% | 49.7% placed, 56.4% routed | `tag_bank_route_1` |
+| Tracker utilization | 50% | 47.9% placed, 59.3% routed | `conflict_tracker_route_1` |
+| Flops behind clock gates | at least 90% | bank 97.0%, tracker 96.1%, top 99.1% (synthesis netlists) | `make check-gating` |
+| SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | `make check-slvt` |
 | Plain channels between partitions | at most 12 um | 11.8 um | `runs/snoop_filter_place_1.rst` |
 | Die aspect | about 2:1 | 369.4 x 179.3 um (2.06:1) | `runs/snoop_filter_place_1.rst` |
-| Idle standard-cell power | at most 15% of full load | not measured | open |
-| Static IR drop | top 2%, partitions 1% | not measured | open |
+| Static IR drop | partitions 1%, top 2% | bank 0.27%, tracker 0.43%; top not measured | `tag_bank_route_1`, `conflict_tracker_route_1` |
+| Idle standard-cell power | at most 15% of full load | not measured on a final netlist | open |
+| Scan chains | balanced, every flop | bank 2 x 1338, tracker 8 x 725/726, top 8 x 2695/2696; shift simulation passes after placement | `runs/scan_chains_1.rst` |
 
 ## Using the repository
 
@@ -40,16 +44,20 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at every level (partition mutant misses stand in `signoff/pending`), places `tag_bank` through global placement with the flow's own checks, runs `signoff run --early` on every level, and holds the placed bank and the flow settings to the floorplan targets.
+It runs `signoff run --only lock,design,bench,mutants` at every level, places `tag_bank` through global placement (with its scan chains) with the flow's own checks, runs `signoff run --early` on every level, and holds the placed bank and the flow settings to the floorplan and scan targets.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place-tag_bank`, `make place-conflict_tracker` | Synthesis, floorplan and placement of a partition under `build/` |
+| `make final-LEVEL` | Synthesis to GDS of `tag_bank` or `conflict_tracker` (stages `synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`) under `build/` |
+| `make abstracts-LEVEL` | LEF and Liberty of a routed partition, one session a corner |
+| `make cts-snoop_filter` | The top through its clock tree, on the partitions' views |
 | `make model` | Both Murphi protocol models (outside CI) |
 | `make bench`, `make mutants` | The testbench and mutant runs through `signoff` |
-| `make check-floorplan-LEVEL` | The floorplan check on a placed level |
+| `make check-floorplan-LEVEL` | The floorplan and scan chain check on a placed level |
+| `make checks` | The project's own checks (`scripts/checks.mk`): four-state simulation, floorplan, SLVT share, idle power and gating share, bench figures, IR share, flat timing |
+| `scripts/scan_shift/scan_shift.py` | The scan shift simulation of a level's netlist and chain map |
 
 `build/` is a link to a folder under `/var/cache` on the development machine and a plain folder elsewhere.
 Every result is rebuilt from the committed files.
@@ -64,11 +72,13 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table, protocol models, RTL of every unit, the testbench against it (12 runs pass at every level), every level placed at 850 MHz with positive slack at the slow corner, early sign-off at every level.
+Closed: specification, interface note, review table (32 findings), protocol models, RTL of every unit with 56 tracker entries and the pass queues, the testbench against it (12 runs pass at every level, mutants pass at every level), scan chains at every level with their shift simulation, both partitions routed to GDS with a whole sign-off run each.
 
 Open:
 
-- `TRACKER_ENTRIES` is still 48. The placed cell count (104,364 with 18 SRAMs) points at 56 entries to come nearest 113,000; see `runs/sizing.rst`.
-- Mutants run in CI at every level. The top passes (28 of 30, 18 of 20 control). The partitions miss: `tag_bank` control 12 of 20, `conflict_tracker` 22 of 30, listed in `signoff/pending`; their survivors need tests that reach every set's PLRU and high-numbered tracker entries. Coverage passes at the top (100% of lines, 99.7% of branches) but is not yet in CI.
-- A BIConflict behind a request that waits for a tracker entry in its bank queue, or at the input, still waits (Design review, finding 14). The message model shows the fix that would close it.
-- Scan chains, clock trees, routing, GDS, partition views from routed blocks, every layout and timing sign-off check, idle power, IR drop, the own sign-off scripts, the ECO what-if and the ECO.
+- `tag_bank` sign-off: one output 7.1 ps short, 8 slew pins up to 7% over, the comparison with the RTL (FSM recoding in synthesis), and utilization 56.4% after routing against 52%. See `runs/tag_bank_route_1.rst`.
+- `conflict_tracker` sign-off: setup misses up to 82.8 ps, 90 slew pins on the scan enable tree, and utilization 59.3% after routing against 50%.
+- The top is not routed and has had no whole sign-off run. Its port inputs reach clock gate enables before a register, which misses after the tree and fails the ECO what-if; the scan enable's functional timing into the partitions misses. RTL changes come before freeze.
+- Repair on routed wires is not in the flow yet (`flow/route_repair.tcl` measures only).
+- A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
+- The own checks for idle power, IR share and flat timing have not run on final data, and `make signoff` does not exist yet.
