@@ -74,7 +74,7 @@ Findings on the plan
      - The ECO moves the pins to the south edge and keeps the tree. The route of about 240 um from the output registers to pins spread over the east half, and port registers that stray from their mean arrival, eat the 590 ps budget.
      - moderate
      - Port registers of each interface on one balanced branch. The ECO budgets and pins are timed as a what-if on the base after clock-tree synthesis.
-     - ECO what-if run (open)
+     - ECO what-if run ``snoop_filter_ecowhatif_1`` after the tree: the base misses by 208 ps at ``mc_req_ready`` (open)
    * - 12
      - A bank is about 83 um tall, and two SRAMs with halos need about 88 um.
      - moderate
