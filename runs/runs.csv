@@ -20,3 +20,5 @@ tag_bank_route_1,tag_bank,6_final,-7.1,-7.1,12.5,0,0,2747,17666,0aeee2d,whole si
 conflict_tracker_route_1,conflict_tracker,6_final,-82.8,,,0,,5969,38823,0aeee2d,whole sign-off: setup 260 endpoints (core_rst_n to wr_linked); 90 slew pins on scan_en; structure allow entries were missing and gatesim/power/ir failed on a bench check of scan_out (both mended and passed on a rerun; IR 0.43%); utilization 59.3%; DRT 8 iterations 2 h 39 min with 8 threads
 snoop_filter_cts_1,snoop_filter,4_cts,-438.1,,-3.7,,,,20378,0aeee2d,routed partition views; scan_en into the partitions misses in func; port inputs into clock gate enables miss after the tree
 snoop_filter_ecowhatif_1,snoop_filter,4_cts,-208.2,,,,,,,0aeee2d,590 ps budgets and south mc_req pins on the base after the tree: mc_req_ready -208.2 ps; base at 470 ps already -325.3 ps
+ci_dry_3,all,3_3_place_gp,,,,,,,,0aeee2d,.ci/run on a fresh clone with an empty HOME with scan chains in the CI placement: 10 passed, 0 failed in 18 min 46 s
+ci_dry_4,all,3_3_place_gp,,,,,,,,6e55c99,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 18 min 49 s
