@@ -69,6 +69,15 @@ set_input_delay {*}$reg_outside -max 470 -add_delay [get_ports scan_en]
 set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
 # The reg_clk flops take the scan enable against reg_clk above, so its core_clk timing does not reach them.
 set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# Likewise the core_clk flops take it against core_clk, so its reg_clk copy does not reach them.
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# The tester changes the scan enable only between shift clock pulses (10 ns apart), and the functional
+# clock stops meanwhile. In func it is therefore given 8 core_clk periods (9.4 ns) to reach the partitions'
+# scan flops and clock gates. Hold keeps the single-cycle check.
+if {$mode eq "func"} {
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold 7 -from [get_ports scan_en]
+}
 set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

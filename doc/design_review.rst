@@ -242,3 +242,13 @@ The other four were traced through the RTL of the tag bank, the tracker and the 
      - serious
      - None needed. The set is neither written nor forwarded, so every later lookup of the set finds the error again until core reset clears the set. New requests and replays are forwarded with poison set, and a linked request is when it replays.
      - ``ecc``
+   * - 33
+     - After the tree the root gate enable registers and the egress clock gates see the clock 183 ps before the port registers, from which the port budgets count. ``m2s_req_valid`` fed the top's enable register and ``mc_req_ready`` the output register's gate enable, so both missed before any logic (-325 ps at 470 ps).
+     - serious
+     - No port input reaches a gate enable. The input and skid data registers load whenever they are free, and a request waits in the input register until the top's gate is open, which costs one cycle from idle (9 cycles for an isolated hit). BIRsp passes a port register that loads every cycle. Egress has two output slots that take a request only while one is free before the edge, so ``mc_req_ready`` reaches three flops.
+     - ``workload`` (hit latency 9 from idle); ECO what-if after the tree of the changed top
+   * - 34
+     - ``core_rst_n`` reaches the tracker with a 450 ps budget and fans out to every entry's valid flop and the list state (-82.8 ps in run ``conflict_tracker_route_1``).
+     - moderate
+     - The tracker registers its reset once at its edge, so it enters and leaves reset one cycle after the rest of the core. The banks' tag clear keeps every tracker input idle in that cycle.
+     - ``core_reset``, ``reset_min``; tracker sign-off after the change

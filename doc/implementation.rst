@@ -590,6 +590,10 @@ Constraints
 ``test_mode`` is held at 0 in the functional mode and at 1 in the shift mode.
 Left free, it carried each reset pin through the synchronizer bypass to the outputs that the reset gates, where ``set_max_delay`` of 1 ns less the output budget left a negative requirement (``csr_ack`` required at -3000 ps).
 ``scan_en`` stays free in the functional mode, as in the partitions.
+At the top it has 8 ``core_clk`` periods for setup in that mode (``set_multicycle_path``), and its hold check stays at one cycle.
+The tester changes it only between shift clock pulses, which are 10 ns apart, and the functional clock is stopped while it does, so 8 periods (9.4 ns) is the shorter of the two.
+With one period, the 470 ps budget, the top's buffer tree and each partition's own tree could not meet at ``u_bank1/scan_en`` (-438 ps after the tree in run ``snoop_filter_cts_1``).
+The interface note states the tester's side as a requirement.
 
 Placement
 ~~~~~~~~~

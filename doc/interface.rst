@@ -94,7 +94,7 @@ Valid/ready ports transfer on a rising edge where both are high; the sender hold
      - in
      - 1, 1
      - static in function
-     - Scan shift enable and test mode. Both are held low in functional use.
+     - Scan shift enable and test mode. Both are held low in functional use. ``scan_en`` may change only while ``core_clk`` is stopped, at least 10 ns after the last edge and before the next.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8, 8
@@ -408,8 +408,10 @@ Cases where requests meet on one address or resource
 Latency and throughput
 ----------------------
 
-A request that hits without needing a snoop, with all queues empty and ``mc_req_ready`` high, is accepted at rising edge ``k`` and is first presented on ``mc_req`` with valid high after edge ``k + 7``, so the memory controller takes it at edge ``k + 8``.
-This is 8 cycles, within the 10-cycle limit.
+A request that hits without needing a snoop, with all queues empty and ``mc_req_ready`` high, is accepted at rising edge ``k`` and is first presented on ``mc_req`` with valid high after edge ``k + 7``, so the memory controller takes it at edge ``k + 8``, when the filter had other work in the cycle before ``k``.
+When the filter was idle, its clock gates open one edge later and the request is taken at edge ``k + 9``.
+This is 9 cycles at most, within the 10-cycle limit.
+A BIRsp taken at edge ``k`` reaches the tracker at edge ``k + 2``.
 
 With ``mc_req_ready`` high, no snoops, and consecutive requests whose banks follow a repeating order of all four banks, the filter accepts one request every cycle.
 A bank takes at most one lookup every second cycle, so requests that keep hitting one bank pass at one every two cycles at best.

@@ -71,8 +71,8 @@ Each row names the register loaded at the end of the cycle.
      - top, east edge
      - Round-robin pick among bank result buffers into the output register
 
-The output register drives ``mc_req`` in cycle 8, so a hit leaves 8 cycles after it was accepted.
-This is 2 cycles inside the 10-cycle limit.
+The output slot drives ``mc_req`` in cycle 8, so a hit leaves 8 cycles after it was accepted while the top's clock is running.
+From idle, the request waits one cycle in the input register for the top's clock gate (see Top level), and leaves after 9 cycles, one inside the 10-cycle limit.
 
 Banks never stall.
 The scheduler issues a lookup only when the lookup can complete, so each bank pipeline has fixed timing and no stall signal crosses a partition boundary.
@@ -416,11 +416,12 @@ So with all 128 slots in use and every list ready, the lists still drain.
 Top level
 ---------
 
-* Input register and a one-entry skid register at the west edge, so that ``m2s_req_ready`` comes straight from a flop.
+* Input register and a one-entry skid register at the west edge, so that ``m2s_req_ready`` comes straight from a flop. ``m2s_req_valid`` reaches only the D pins of the valid, skid and ready flops. The data registers load whenever they are free, so no clock gate enable depends on a port input.
+* The input register hands its request to the queues only while the top's clock gate is open for the next edge. From idle, a request therefore waits one cycle in the input register while the gate opens.
 * Steering: class decode, bank hash, four bank queues of depth 4, four pass queues of depth 2, and a count of bank-queue writes per bank for the pass entries.
 * Scheduler: issue rules and credits above, count of bank-queue pops per bank, replay holding register, issue register (one-hot bank valid, shared request bus to the four banks and the tracker).
-* Egress: four result buffers of depth 4, round-robin arbiter, output register at the east edge. ``mc_req_ready`` reaches only the output register's load enable and the buffer pop.
-* BIRsp input register at the west edge, BISnp output register, credit counter (8 bits) and the first-credit flag.
+* Egress: four result buffers of depth 4, round-robin arbiter, two output slots at the east edge with a head pointer, so ``mc_req_data`` is a two-way multiplexer of the slots. A request leaves a result buffer only while a slot is free before the edge, so ``mc_req_ready`` reaches only the slot valid and head flops.
+* BIRsp port register at the west edge, which takes the port every cycle, and a second BIRsp register behind it, so that the tracker's clock gate has one edge to open. The first-credit flag is delayed to match for the stale BIRsp check. BISnp output register, credit counter (8 bits).
 * Register block: the reg_clk half (handshake, holding registers, read data register) and the core half (request synchronizer, access, registers and counters).
 * Root clock gates and their enable registers.
 
@@ -445,8 +446,10 @@ Root clock gates (ICG cells, test enable on ``scan_en``) feed each bank, the tra
 Each enable is a register next to its gate, loaded with the OR of all work behind the gate:
 
 * bank ``b``: reset or clear, a lookup to ``b`` issued in this cycle or the three before;
-* tracker: reset or clear, a lookup issued in this cycle or the three before, ``busy``, ``m2s_birsp_valid`` at the port or in the input register;
-* top: reset or clear, ``m2s_req_valid`` at the port, anything in the input, skid, bank or pass queues, issue pipeline, result buffers or output register, a replay offered, a register access under way, tracker ``busy``, or a BIRsp at the port or in the input register (the top counts BISnp and unexpected BIRsp).
+* tracker: reset or clear, a lookup issued in this cycle or the three before, ``busy``, a BIRsp in either BIRsp register;
+* top: reset or clear, anything in the input, skid, bank or pass queues, issue pipeline, result buffers or output slots, a replay offered, a register access under way, tracker ``busy``, or a BIRsp in either BIRsp register (the top counts BISnp and unexpected BIRsp).
+
+No port input reaches an enable register, because those registers sit at the die centre and see the clock several hundred ps before the port registers do.
 
 The port registers of the west and east edges, the credit counter and first-credit flag, the enable registers and the synchronizers of the register port stay on the ungated clock, so that the first input can open the gates.
 Synthesis adds clock gates for every enabled register group (PLRU per set, CAM per entry, pipeline registers).
@@ -455,4 +458,5 @@ Synthesis adds clock gates for every enabled register group (PLRU per set, CAM p
 
 Resets assert asynchronously and leave through two-flop synchronizers.
 All other flops use synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset.
+The tracker registers ``core_rst_n`` once more at its edge before it reaches its 56 entries, so it enters and leaves reset one cycle after the rest of the core. Nothing reaches the tracker in that cycle, since the banks start their tag clear first.
 In test mode (``test_mode`` high) the synchronizers are bypassed, so the resets come straight from the pins.

@@ -6,10 +6,9 @@ module clock_enables (
 
   input  logic [3:0] bank_active,
   input  logic       tracker_busy,
-  input  logic       m2s_birsp_valid,
+  input  logic       birsp_arrived,
   input  logic       birsp_valid,
 
-  input  logic       m2s_req_valid,
   input  logic       request_valid,
   input  logic       skid_valid,
   input  logic [3:0] queue_valid,
@@ -29,7 +28,7 @@ module clock_enables (
   logic birsp_pending;
 
   assign clearing = !(&clear_done);
-  assign birsp_pending = m2s_birsp_valid || birsp_valid;
+  assign birsp_pending = birsp_arrived || birsp_valid;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -39,7 +38,7 @@ module clock_enables (
     end else begin
       bank_enable <= ~clear_done | bank_active;
       tracker_enable <= clearing || |bank_active || tracker_busy || birsp_pending;
-      top_enable <= clearing || m2s_req_valid || request_valid || skid_valid || |queue_valid
+      top_enable <= clearing || request_valid || skid_valid || |queue_valid
                     || lookups_in_flight || |result_valid || mc_req_valid || replay_valid || holding_valid
                     || register_access || tracker_busy || birsp_pending;
     end

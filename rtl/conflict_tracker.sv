@@ -46,6 +46,14 @@ module conflict_tracker
   output logic                       busy
 );
 
+  // RESET REGISTER
+  // The reset comes from the top late in the cycle and reaches every entry, so it is registered once
+  // here. The tracker enters and leaves reset one cycle after the rest of the core.
+  logic rst_n;
+
+  always_ff @(posedge core_clk)
+    rst_n <= core_rst_n;
+
   // Each CAM key is A[33:2] above the bank number, which fixes A[1:0] and puts the set in bits [9:2].
   localparam int KEY_BITS = ADDRESS_BITS;
 
@@ -129,7 +137,7 @@ module conflict_tracker
 
   // TM STAGE
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
+    if (!rst_n)
       tm_valid <= 1'b0;
     else
       tm_valid <= lookup_valid;
@@ -160,7 +168,7 @@ module conflict_tracker
   // A release checks only WR for a matched lookup, since the bank issue rules keep any lookup of the same
   // line out of DE while the release is in TM.
   always_ff @(posedge core_clk)
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       track_match <= 1'b0;
       track_grant <= 1'b0;
     end
@@ -170,7 +178,7 @@ module conflict_tracker
     end
 
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
+    if (!rst_n)
       de_valid <= 1'b0;
     else
       de_valid <= tm_valid;
@@ -183,12 +191,12 @@ module conflict_tracker
     end
 
   always_ff @(posedge core_clk)
-    if (!core_rst_n || tm_valid || de_valid)
-      de_match <= core_rst_n ? match : '0;
+    if (!rst_n || tm_valid || de_valid)
+      de_match <= rst_n ? match : '0;
 
   // WR STAGE
   always_ff @(posedge core_clk)
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       wr_valid <= 1'b0;
       wr_linked <= 1'b0;
       wr_granted <= 1'b0;
@@ -207,8 +215,8 @@ module conflict_tracker
     end
 
   always_ff @(posedge core_clk)
-    if (!core_rst_n || de_valid || wr_valid)
-      wr_match <= core_rst_n ? de_match : '0;
+    if (!rst_n || de_valid || wr_valid)
+      wr_match <= rst_n ? de_match : '0;
 
   // WR ACTIONS
   // A lookup with an uncorrectable set changes no entry, whatever else the bank reports.
@@ -254,7 +262,7 @@ module conflict_tracker
   // The counter takes a quiet free one cycle late, which keeps the CAM out of its path and only
   // understates the free entries for that cycle.
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
+    if (!rst_n)
       quiet_freed <= 1'b0;
     else
       quiet_freed <= quiet_free != '0;
@@ -263,7 +271,7 @@ module conflict_tracker
   for (genvar index = 0; index < TRACKER_ENTRIES; index++) begin : entries
     tracker_entry u_entry (
       .core_clk            (core_clk),
-      .core_rst_n          (core_rst_n),
+      .core_rst_n          (rst_n),
       .lookup_key          (tm_key),
       .hit                 (entry_hit[index]),
       .allocate            (allocate && allocate_select[index]),
@@ -309,7 +317,7 @@ module conflict_tracker
 
   tracker_lists u_lists (
     .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (rst_n),
     .take         (wr_linked || allocate_new),
     .take_request (wr_request),
     .slot         (slot),
@@ -327,7 +335,7 @@ module conflict_tracker
   // SNOOPS
   tracker_snoop u_snoop (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (rst_n),
     .push                ((allocate || rearm) && arm_hosts != '0),
     .push_entry          (allocate ? allocate_entry : replay_entry),
     .entry_unsent        (entry_unsent),
@@ -350,7 +358,7 @@ module conflict_tracker
   // REPLAYS
   tracker_replay u_replay (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (rst_n),
     .entry_ready    (entry_ready),
     .entry_occupied (entry_occupied),
     .entry_head     (entry_head),
@@ -371,21 +379,21 @@ module conflict_tracker
 
   // COUNTERS
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
+    if (!rst_n)
       free_entries <= ENTRY_BITS'(TRACKER_ENTRIES);
     else if (allocate || wr_granted || quiet_freed)
       free_entries <= free_entries - ENTRY_BITS'(allocate) + ENTRY_BITS'(wr_granted) + ENTRY_BITS'(quiet_freed);
 
   // Queued snoops and offered replays always belong to a valid entry, so they need no term of their own.
   always_ff @(posedge core_clk)
-    if (!core_rst_n)
+    if (!rst_n)
       busy <= 1'b0;
     else
       busy <= entry_valid != '0 || tm_valid || de_valid || wr_valid;
 
   // ASSERTIONS
   always_ff @(posedge core_clk)
-    if (core_rst_n) begin
+    if (rst_n) begin
       assert (result_valid == wr_valid);
       assert (!(lookup_valid && lookup_kind != KIND_NEW) || lookup_entry == replay_entry);
       assert ((match & (match - 1'b1)) == '0);

@@ -7,6 +7,7 @@ module request_ingress
   input  logic                                     clk,
   input  logic                                     rst_n,
   input  logic [3:0]                               clear_done,
+  input  logic                                     top_running,      // top clock gate open at the next edge
 
   input  logic                                     m2s_req_valid,
   input  logic [95:0]                              m2s_req_data,
@@ -23,6 +24,7 @@ module request_ingress
   output logic [3:0]                               pass_push,        // one-hot pass queue write
   output logic [2:0]                               request_order,    // bank queue writes so far to the request's bank
   output logic                                     skid_valid,
+  output logic                                     birsp_arrived,
   output logic                                     birsp_valid,
   output logic [23:0]                              birsp_data,
   output logic                                     clear_finished
@@ -40,11 +42,15 @@ module request_ingress
   // STEERING
   // Pass and Error requests never wait for the tracker, so they go to a queue of their own and are
   // not held behind new requests of their bank.
+  // The queues sit behind the top clock gate, so a request waits in the input register until the
+  // gate is open at the next edge. Waking from idle costs one cycle.
   assign request_bank = bank_of(request[ADDRESS_BITS-1:0]);
   assign request_passes = request_class(request) inside {CLASS_PASS, CLASS_ERROR};
 
   always_comb
-    if (request_passes)
+    if (!top_running)
+      request_move = 1'b0;
+    else if (request_passes)
       request_move = request_valid && pass_count[request_bank] != PASS_COUNT_BITS'(PASS_DEPTH);
     else
       request_move = request_valid && queue_count[request_bank] != 3'(QUEUE_DEPTH);
@@ -68,6 +74,8 @@ module request_ingress
   assign request_order = bank_writes[request_bank];
 
   // INPUT AND SKID REGISTERS
+  // m2s_req_valid reaches only the D pins of valid flops. The data registers load whenever they are
+  // free, so their clock gate enables never wait for the port.
   assign accept = m2s_req_valid && m2s_req_ready;
   assign input_free = !request_valid || request_move;
 
@@ -78,17 +86,17 @@ module request_ingress
       request_valid <= skid_valid || accept;
 
   always_ff @(posedge clk)
-    if (input_free && (skid_valid || accept))
+    if (input_free)
       request <= skid_valid ? skid_request : m2s_req_data;
 
   always_ff @(posedge clk)
     if (!rst_n)
       skid_valid <= 1'b0;
-    else if (input_free || accept)
-      skid_valid <= !input_free;
+    else
+      skid_valid <= !input_free && (skid_valid || accept);
 
   always_ff @(posedge clk)
-    if (accept && !input_free)
+    if (!input_free && !skid_valid)
       skid_request <= m2s_req_data;
 
   // READY
@@ -105,18 +113,31 @@ module request_ingress
     else
       clear_finished <= &clear_done;
 
-  // BIRSP INPUT REGISTER
+  // BIRSP INPUT REGISTERS
+  // The port register takes the port every cycle, so m2s_birsp_valid reaches no clock gate enable.
+  // The second register gives the tracker clock gate one edge to open.
+  logic [23:0] birsp_port_data;
+
   assign m2s_birsp_ready = clear_finished;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      birsp_arrived <= 1'b0;
+    else
+      birsp_arrived <= m2s_birsp_valid && m2s_birsp_ready;
+
+  always_ff @(posedge clk)
+    birsp_port_data <= m2s_birsp_data;
 
   always_ff @(posedge clk)
     if (!rst_n)
       birsp_valid <= 1'b0;
     else
-      birsp_valid <= m2s_birsp_valid && m2s_birsp_ready;
+      birsp_valid <= birsp_arrived;
 
   always_ff @(posedge clk)
-    if (m2s_birsp_valid && m2s_birsp_ready)
-      birsp_data <= m2s_birsp_data;
+    if (birsp_arrived)
+      birsp_data <= birsp_port_data;
 
   // ASSERTIONS
   always_ff @(posedge clk)

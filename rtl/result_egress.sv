@@ -1,4 +1,4 @@
-// East-edge output register with the round-robin pick among the bank result buffers.
+// East-edge output slots with the round-robin pick among the bank result buffers.
 module result_egress (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,12 +10,17 @@ module result_egress (
   input  logic             mc_req_ready
 );
 
-  logic [1:0]  last;        // bank of the last request loaded
-  logic [3:0]  upper;
-  logic [3:0]  choice;
-  logic [3:0]  grant;
-  logic [95:0] grant_request;
-  logic        load;
+  logic [1:0]       last;         // bank of the last request taken
+  logic [3:0]       upper;
+  logic [3:0]       choice;
+  logic [3:0]       grant;
+  logic [95:0]      grant_request;
+  logic [1:0]       slot_valid;
+  logic [1:0][95:0] slot_request;
+  logic             head;         // slot that holds the older request
+  logic             fill;         // slot that the next request goes to
+  logic             take;
+  logic             transfer;
 
   // ROUND-ROBIN PICK
   assign upper = buffer_valid & (4'b1110 << last);
@@ -28,25 +33,39 @@ module result_egress (
       grant_request = grant_request | ({96{grant[bank]}} & buffer_head[bank]);
   end
 
-  // OUTPUT REGISTER
-  // mc_req_ready arrives late in the cycle, so it only reaches the load enable and the pops.
-  assign load = !mc_req_valid || mc_req_ready;
-  assign buffer_pop = grant & {4{load}};
+  // OUTPUT SLOTS
+  // Two slots hold the requests on their way out. A request is taken only while a slot is free before
+  // the edge, so mc_req_ready reaches only the slot valid and head flops and no clock gate enable.
+  assign take = |buffer_valid && !(&slot_valid);
+  assign fill = slot_valid[head] ? !head : head;
+  assign buffer_pop = grant & {4{take}};
+
+  assign mc_req_valid = |slot_valid;
+  assign mc_req_data = slot_request[head];
+  assign transfer = mc_req_valid && mc_req_ready;
+
+  always_ff @(posedge clk)
+    for (int slot = 0; slot < 2; slot++)
+      if (!rst_n)
+        slot_valid[slot] <= 1'b0;
+      else
+        slot_valid[slot] <= (slot_valid[slot] && !(transfer && head == slot)) || (take && fill == slot);
+
+  always_ff @(posedge clk)
+    for (int slot = 0; slot < 2; slot++)
+      if (take && fill == slot)
+        slot_request[slot] <= grant_request;
 
   always_ff @(posedge clk)
     if (!rst_n)
-      mc_req_valid <= 1'b0;
-    else if (load)
-      mc_req_valid <= |buffer_valid;
-
-  always_ff @(posedge clk)
-    if (load && |buffer_valid)
-      mc_req_data <= grant_request;
+      head <= 1'b0;
+    else
+      head <= head ^ transfer;
 
   always_ff @(posedge clk)
     if (!rst_n)
       last <= 2'd0;
-    else if (load && |buffer_valid)
+    else if (take)
       last <= {grant[2] || grant[3], grant[1] || grant[3]};
 
 endmodule

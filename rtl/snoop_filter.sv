@@ -95,6 +95,7 @@ module snoop_filter
   logic [3:0]      pass_push;
   logic [2:0]      request_order;
   logic            skid_valid;
+  logic            birsp_arrived;
   logic            birsp_valid;
   logic [23:0]     birsp_data;
   logic            clear_finished;
@@ -107,6 +108,7 @@ module snoop_filter
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .clear_done      (clear_done),
+    .top_running     (top_enable),
     .m2s_req_valid   (m2s_req_valid),
     .m2s_req_data    (m2s_req_data),
     .m2s_req_ready   (req_ready),
@@ -121,6 +123,7 @@ module snoop_filter
     .pass_push       (pass_push),
     .request_order   (request_order),
     .skid_valid      (skid_valid),
+    .birsp_arrived   (birsp_arrived),
     .birsp_valid     (birsp_valid),
     .birsp_data      (birsp_data),
     .clear_finished  (clear_finished)
@@ -330,11 +333,20 @@ module snoop_filter
   // STALE BIRSP
   // A BIRsp taken before the first credit is counted as unexpected here and never reaches the
   // tracker. The tracker's own drops come only after that credit, so the two never coincide.
+  // The BIRsp reaches this point one edge after the port took it, so it is judged by the flag as it
+  // stood at that edge.
   logic birsp_stale;
   logic tracker_birsp_valid;
+  logic birsp_granted;
 
-  assign birsp_stale = birsp_valid && !credits_granted;
-  assign tracker_birsp_valid = birsp_valid && credits_granted;
+  always_ff @(posedge core_clk)
+    if (!core_reset_n)
+      birsp_granted <= 1'b0;
+    else
+      birsp_granted <= credits_granted;
+
+  assign birsp_stale = birsp_valid && !birsp_granted;
+  assign tracker_birsp_valid = birsp_valid && birsp_granted;
 
   // PORT OUTPUTS
   // The reset synchronizers assert without a clock edge, so these outputs fall as soon as
@@ -434,9 +446,8 @@ module snoop_filter
     .clear_done        (clear_done),
     .bank_active       (bank_active),
     .tracker_busy      (tracker_busy),
-    .m2s_birsp_valid   (m2s_birsp_valid),
+    .birsp_arrived     (birsp_arrived),
     .birsp_valid       (birsp_valid),
-    .m2s_req_valid     (m2s_req_valid),
     .request_valid     (request_valid),
     .skid_valid        (skid_valid),
     .queue_valid       (queue_valid | pass_valid),

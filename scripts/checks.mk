@@ -42,7 +42,7 @@ check_run = mkdir -p $(CHECK_OUT) && { $(2); } > $(CHECK_OUT)/$(1).log 2>&1; sta
   echo "$(1): exit $$status, log $(CHECK_OUT)/$(1).log"; exit $$status
 
 .PHONY: checks check-four_state check-floorplan-top check-floorplan-bank check-floorplan-tracker check-slvt \
-  check-power check-power-idle check-gating check-bench-figures check-ir check-flat-timing
+  check-power check-power-idle check-gating check-bench-figures check-ir check-scan-shift check-flat-timing
 
 # FUNCTION
 check-four_state:
@@ -101,6 +101,23 @@ check-ir:
 	@$(call check_run,ir_share,python3 $(CHECKS)/ir_share.py --top $(SIGNOFF_OUT_snoop_filter) \
 	  --partition $(SIGNOFF_OUT_tag_bank) --partition $(SIGNOFF_OUT_conflict_tracker))
 
+# SCAN
+# The shift simulation runs on each level's final netlist with its chain map. The top reads the partitions' netlists too.
+scan_results = build/$(1)/results/asap7/$(1)/base
+SCAN_NETLIST_tag_bank ?= $(call scan_results,tag_bank)/6_final.v
+SCAN_NETLIST_conflict_tracker ?= $(call scan_results,conflict_tracker)/6_final.v
+SCAN_NETLIST_snoop_filter ?= $(call scan_results,snoop_filter)/6_final.v
+SCAN_PARTITIONS_snoop_filter ?= --partition $(SCAN_NETLIST_tag_bank) --partition $(SCAN_NETLIST_conflict_tracker)
+
+check-scan-shift:
+	@status=0; for level in $(CHECK_LEVELS); do \
+	  $(CHECK_MAKE) check-scan-shift-$$level || status=1; \
+	done; exit $$status
+
+check-scan-shift-%:
+	@$(call check_run,scan_shift_$*,python3 scripts/scan_shift/scan_shift.py --netlist $(SCAN_NETLIST_$*) \
+	  --map $(call scan_results,$*)/scan_chains.txt $(SCAN_PARTITIONS_$*) --work $(CHECK_OUT)/scan_shift/$*)
+
 # TIMING
 check-flat-timing:
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
@@ -116,7 +133,7 @@ check-flat-timing-%:
 # ALL
 # Every check runs, even after a failure, and the last line counts them.
 CHECK_TARGETS := check-four_state check-bench-figures check-floorplan-top check-floorplan-bank check-floorplan-tracker \
-  check-slvt check-power check-ir check-flat-timing
+  check-slvt check-power check-ir check-scan-shift check-flat-timing
 
 checks:
 	@passed=0; failed=""; for target in $(CHECK_TARGETS); do \

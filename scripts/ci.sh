@@ -20,7 +20,7 @@ step() {
 
 # FUNCTION
 for level in tag_bank conflict_tracker snoop_filter; do
-  step "bench and mutants $level" signoff run signoff/$level.toml -j 8 --only lock,design,bench,mutants --out build/signoff/$level.ci
+  step "bench, coverage and mutants $level" signoff run signoff/$level.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/$level.ci
 done
 
 # PLACEMENT OF THE MAIN PARTITION

@@ -45,6 +45,11 @@ scheme = "synchroniser"
 from = ["u_register_port.request_level*", "u_register_block.acknowledge_level*"]
 reason = "four-phase register handshake levels between reg_clk and core_clk"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch that joins the 66 reg_clk flops to the rest of scan chain 7"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -35,8 +35,8 @@ export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 2
 
 # FLOORPLAN
-export DIE_AREA = 0 0 369.414 179.28
-export CORE_AREA = 0.54 0.54 368.874 178.74
+export DIE_AREA = 0 0 377.46 191.16
+export CORE_AREA = 0.54 0.54 376.92 190.62
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/snoop_filter/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/snoop_filter/macros.tcl
@@ -48,7 +48,11 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 20
+# Margins for the repairs after the tree and at global route, as in the partitions.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/snoop_filter/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_PARTITION_MAPS = tag_bank $(PROJECT_DIR)/build/tag_bank/results/asap7/tag_bank/base/scan_chains.txt \

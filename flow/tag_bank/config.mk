@@ -16,15 +16,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
-export SYNTH_ARGS = -noabc
+# State registers keep their RTL encoding, so the final netlist compares register by register with the RTL.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 2
 
 # FLOORPLAN
-export DIE_AREA = 0 0 122.04 83.16
-export CORE_AREA = 0.54 0.54 121.50 82.62
+export DIE_AREA = 0 0 122.04 89.1
+export CORE_AREA = 0.54 0.54 121.50 88.56
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/tag_bank/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/tag_bank/macros.tcl
@@ -36,7 +37,12 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 20
+# Margins for the repairs after the tree and at global route. The routed bank lost 8 to 10 ps of hold
+# and 10 to 60 ps of setup against these estimates, and its widest nets came out 7% over the slew limit.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
