@@ -62,21 +62,19 @@ set_output_delay {*}$reg_outside -max 4000 [get_ports {csr_ack csr_rdata[*] csr_
 set_output_delay {*}$reg_outside -min 0 [get_ports {csr_ack csr_rdata[*] csr_error}]
 
 # Scan and test
-set_input_delay {*}$core_outside -max 470 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-# The scan enable also reaches the register port's reg_clk flops, which take it against reg_clk.
-set_input_delay {*}$reg_outside -max 470 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
-# The reg_clk flops take the scan enable against reg_clk above, so its core_clk timing does not reach them.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# Likewise the core_clk flops take it against core_clk, so its reg_clk copy does not reach them.
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -max 470 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+# Chain 7 starts at the register port's reg_clk flops, so its scan input is timed against reg_clk.
+set_input_delay {*}$reg_outside -max 470 [get_ports {scan_in[7]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[7]}]
 # The tester changes the scan enable only between shift clock pulses (10 ns apart), and the functional
-# clock stops meanwhile. In func it is therefore given 8 core_clk periods (9.4 ns) to reach the partitions'
-# scan flops and clock gates. Hold keeps the single-cycle check.
+# clock stops meanwhile. In func it is therefore given 8 core_clk periods (9.4 ns) to reach the scan flops
+# and clock gates, and the same time to the register port's reg_clk flops. Hold keeps the single-cycle check.
 if {$mode eq "func"} {
     set_multicycle_path -setup 8 -from [get_ports scan_en]
     set_multicycle_path -hold 7 -from [get_ports scan_en]
+    set_max_delay 9408 -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

@@ -245,10 +245,15 @@ The other four were traced through the RTL of the tag bank, the tracker and the 
    * - 33
      - After the tree the root gate enable registers and the egress clock gates see the clock 183 ps before the port registers, from which the port budgets count. ``m2s_req_valid`` fed the top's enable register and ``mc_req_ready`` the output register's gate enable, so both missed before any logic (-325 ps at 470 ps).
      - serious
-     - No port input reaches a gate enable. The input and skid data registers load whenever they are free, and a request waits in the input register until the top's gate is open, which costs one cycle from idle (9 cycles for an isolated hit). BIRsp passes a port register that loads every cycle. Egress has two output slots that take a request only while one is free before the edge, so ``mc_req_ready`` reaches three flops.
+     - No port input reaches a gate enable. The input and skid data registers load whenever they are free, and a request waits in the input register until the top's gate is open, which costs one cycle from idle (9 cycles for an isolated hit). BIRsp passes a port register that loads every cycle, and so does the BISnp credit pulse before the credit counter. Egress has two output slots that take a request only while one is free before the edge, so ``mc_req_ready`` reaches three flops.
      - ``workload`` (hit latency 9 from idle); ECO what-if after the tree of the changed top
    * - 34
      - ``core_rst_n`` reaches the tracker with a 450 ps budget and fans out to every entry's valid flop and the list state (-82.8 ps in run ``conflict_tracker_route_1``).
      - moderate
      - The tracker registers its reset once at its edge, so it enters and leaves reset one cycle after the rest of the core. The banks' tag clear keeps every tracker input idle in that cycle.
      - ``core_reset``, ``reset_min``; tracker sign-off after the change
+   * - 35
+     - With a square tracker (116.1 um) taller than a bank (89.1 um), the south banks' 274 signal pins and the west and east port wires all had to turn north through the 8 um gaps beside the tracker to reach the top logic, which starts above the tracker. Global routing of the top overflowed in those gaps and at the channel mouths (19,600 overflow, 8,388 congested cells in a trial run).
+     - serious
+     - The tracker is exactly as tall as a bank (149.58 x 89.1 um), so the top logic starts at the channels, and the die grows to 410.94 x 191.16 um (ratio 2.15).
+     - Top global route after the change

@@ -421,22 +421,28 @@ Top level
 * Steering: class decode, bank hash, four bank queues of depth 4, four pass queues of depth 2, and a count of bank-queue writes per bank for the pass entries.
 * Scheduler: issue rules and credits above, count of bank-queue pops per bank, replay holding register, issue register (one-hot bank valid, shared request bus to the four banks and the tracker).
 * Egress: four result buffers of depth 4, round-robin arbiter, two output slots at the east edge with a head pointer, so ``mc_req_data`` is a two-way multiplexer of the slots. A request leaves a result buffer only while a slot is free before the edge, so ``mc_req_ready`` reaches only the slot valid and head flops.
-* BIRsp port register at the west edge, which takes the port every cycle, and a second BIRsp register behind it, so that the tracker's clock gate has one edge to open. The first-credit flag is delayed to match for the stale BIRsp check. BISnp output register, credit counter (8 bits).
+* BIRsp port register at the west edge, which takes the port every cycle, and a second BIRsp register behind it, so that the tracker's clock gate has one edge to open. The credit pulse passes a port register before the credit counter (8 bits), so a credit counts one cycle after it arrives and the first-credit flag stays aligned with the BIRsp for the stale check. BISnp output register.
 * Register block: the reg_clk half (handshake, holding registers, read data register) and the core half (request synchronizer, access, registers and counters).
 * Root clock gates and their enable registers.
 
 Floorplan
 ---------
 
-The die is a rectangle of 369.414 x 179.28 um (ratio 2.06), derived from the partitions and the channels between them:
+The die is a rectangle of 410.94 x 191.16 um (ratio 2.15), derived from the partitions and the channels between them:
 
-* Four banks of 122.04 x 83.16 um (52% utilization planned) stand in the corners, mirrored (``u_bank0`` R0 north-west, ``u_bank1`` MX south-west, ``u_bank2`` MY north-east, ``u_bank3`` R180 south-east), each with its signal pins near its corner at the die centre.
-* The tracker (108.054 x 103.95 um with 56 entries, 50% planned) stands on the south edge in the centre column, with gaps of about 8.1 um to the banks on either side, which keep the east channel open down to the south edge.
+* Four banks of 122.04 x 89.1 um stand in the corners, mirrored (``u_bank0`` R0 north-west, ``u_bank1`` MX south-west, ``u_bank2`` MY north-east, ``u_bank3`` R180 south-east), each with its signal pins near its corner at the die centre.
+* The tracker (149.58 x 89.1 um with 56 entries) stands on the south edge in the centre column, with gaps of about 8.1 um to the banks on either side, which keep the east channel open down to the south edge. It is exactly as tall as a bank, so the west and east channels open straight into the top logic.
 * The top logic fills the centre column above the tracker. The root clock gates stand in the first row above the tracker.
 * The west and east channels between the bank pairs are 11.832 um high, within the 12 um limit, and hold the port registers of the west (transaction layer) and east (memory controller) interfaces next to their pins. The register and test ports are on the north edge.
 
-Across the die there are two bank columns, the tracker and two gaps (368.33 um of core), and up the die two banks and a channel (178.2 um of core), with a 0.54 um inset on every side.
-The outline is not yet fixed: after routing both partitions stand above their planned utilization (bank 56.4%, tracker 59.3%), so both grow before RTL freeze, and the die with them.
+Across the die there are two bank columns, the tracker and two gaps (409.86 um of core), and up the die two banks and a channel (190.08 um of core), with a 0.54 um inset on every side.
+
+The partitions are sized for their utilization after routing, which the first routed runs gave (``tag_bank_route_1``, ``conflict_tracker_route_1``).
+The bank's cells and SRAMs then covered 5,603 um2, and 52% of that needs 10,775 um2 of core.
+Its hold repair margin went down from 20 to 15 ps, which removed about 800 of its 2,950 hold buffers, so a core of 120.96 x 88.02 um (10,647 um2) is enough.
+The tracker covered 6,531 um2, and 50% of that needs 13,062 um2.
+With the HB delay cells for hold repair and the lower margin it needs less, and a core of 148.5 x 88.02 um (13,071 um2) at the bank's height is used.
+The square tracker of the same area (116.1 um) that came first stood 27 um above the channels and blocked their mouths, so the top's global route overflowed there.
 
 Clocks and resets
 -----------------

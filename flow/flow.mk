@@ -11,6 +11,13 @@ flow_threads = $(or $(FLOW_THREADS_$(1)),$(FLOW_THREADS))
 
 # Large flops have no scan twin, and the platform's list is replaced whole on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The top and the tracker free the HB delay cells, which the platform's *xp* bars, for hold repair on their
+# scan links: at the top 4,265 of them did the work of 6,808 BUFx2 after the tree, which crowded the top logic.
+FLOW_DONT_USE_HOLD := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE_snoop_filter := $(FLOW_DONT_USE_HOLD)
+FLOW_DONT_USE_conflict_tracker := $(FLOW_DONT_USE_HOLD)
+flow_dont_use = $(or $(FLOW_DONT_USE_$(1)),$(FLOW_DONT_USE))
 
 # RTL FILES
 # The package comes first, then the level's list from designs/LEVEL.json, else every module and package in rtl/.
@@ -24,7 +31,7 @@ flow_rtl = $(if $(RTL_$(1)),$(RTL_$(1)),$(strip $(PROJECT_DIR)/rtl/snoop_filter_
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/$(or $(2),config).mk PROJECT_DIR=$(PROJECT_DIR) \
   WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_VARIANT=base NUM_CORES=$(call flow_threads,$(1)) \
-  VERILOG_FILES="$(call flow_rtl,$(1))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  VERILOG_FILES="$(call flow_rtl,$(1))" DONT_USE_CELLS="$(call flow_dont_use,$(1))"
 
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -42,7 +49,7 @@ define flow_stage
 	fi
 endef
 
-flow_settings = $(call flow_threads,$(1)) $(FLOW_DONT_USE) $(call flow_rtl,$(1))
+flow_settings = $(call flow_threads,$(1)) $(call flow_dont_use,$(1)) $(call flow_rtl,$(1))
 flow_synth_inputs = $(call flow_rtl,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/$(1)/config.mk \
   $(flow_synth_needs_$(1))
 flow_floorplan_inputs = $(FLOW_BUILD)/$(1)/synth.stamp $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \

@@ -5,8 +5,11 @@ if {[info exists ::env(REPORT_STAGE)]} {
     set stage $::env(REPORT_STAGE)
 }
 load_design $stage.odb $stage.sdc
+# Read once for all corners, the SPEF left fast-corner hold a few ps off, so each corner reads it.
 if {$stage eq "6_final"} {
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
 } else {
     estimate_parasitics -placement
 }

@@ -20,11 +20,21 @@ module bisnp_credit
   logic       held;
   logic [7:0] credits_next;
 
-  // CREDIT COUNTER
+  // CREDIT PORT REGISTER
   // Credits are ignored until the tag clear has finished, because the hosts grant them again
-  // once m2s_req_ready has risen.
+  // once m2s_req_ready has risen. The pulse is registered first, so that the port reaches one flop
+  // and no clock gate enable, and a credit counts one cycle after it arrives.
+  logic credit_arrived;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      credit_arrived <= 1'b0;
+    else
+      credit_arrived <= s2m_bisnp_credit && clear_finished;
+
+  // CREDIT COUNTER
   assign send = bisnp_valid && bisnp_ready;
-  assign returned = s2m_bisnp_credit && clear_finished;
+  assign returned = credit_arrived;
   assign held = returned && !send && credits == 8'hFF;
   assign credits_next = held ? credits : credits + 8'(returned) - 8'(send);
 

@@ -333,20 +333,13 @@ module snoop_filter
   // STALE BIRSP
   // A BIRsp taken before the first credit is counted as unexpected here and never reaches the
   // tracker. The tracker's own drops come only after that credit, so the two never coincide.
-  // The BIRsp reaches this point one edge after the port took it, so it is judged by the flag as it
-  // stood at that edge.
+  // A BIRsp and a credit each pass one port register, so the flag here still tells whether the first
+  // credit came at or before the edge that took the BIRsp.
   logic birsp_stale;
   logic tracker_birsp_valid;
-  logic birsp_granted;
 
-  always_ff @(posedge core_clk)
-    if (!core_reset_n)
-      birsp_granted <= 1'b0;
-    else
-      birsp_granted <= credits_granted;
-
-  assign birsp_stale = birsp_valid && !birsp_granted;
-  assign tracker_birsp_valid = birsp_valid && birsp_granted;
+  assign birsp_stale = birsp_valid && !credits_granted;
+  assign tracker_birsp_valid = birsp_valid && credits_granted;
 
   // PORT OUTPUTS
   // The reset synchronizers assert without a clock edge, so these outputs fall as soon as

@@ -72,11 +72,14 @@ module tracker_entry
       generation <= core_rst_n ? generation + 1'b1 : '0;
 
   // HOSTS
+  // A BIRsp for this entry number opens the clock gate, and the generation and host checks only mask
+  // the clear. The full check would reach the gate enable too late, because the BIRsp comes in
+  // from the top and the gate sees the clock before the entry's flops.
   always_ff @(posedge core_clk)
     if (arm)
       awaited <= arm_hosts;
-    else if (response_accept)
-      awaited <= awaited & ~response_host;
+    else if (response_select)
+      awaited <= awaited & ~(response_host & {HOSTS{response_accept}});
 
   always_ff @(posedge core_clk)
     if (arm)
