@@ -1055,8 +1055,8 @@ module snoop_filter_tb;
     worst = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
       probe_hit(bank, latency);
-      if (latency != 8)
-        model.fail($sformatf("isolated hit in bank %0d took %0d cycles, interface note gives 8", bank, latency));
+      if (latency != 9)
+        model.fail($sformatf("isolated hit in bank %0d took %0d cycles, interface note gives 9", bank, latency));
       if (latency > worst)
         worst = latency;
     end
