@@ -115,24 +115,23 @@ Scan flops add 0.073 um2 to each flop, and placement with its buffers added anot
      - Utilization at placement
      - Target
    * - ``tag_bank``
-     - 122.04 x 83.16
-     - 9,928
+     - 122.04 x 89.1
+     - 10,647
      - 2,809
-     - 2,122
-     - 49.7%
+     - 2,128
+     - 46.4%
      - 52%
    * - ``conflict_tracker``
-     - 108.05 x 103.95
-     - 11,004
+     - 149.58 x 89.1
+     - 13,071
      - 562
-     - 4,712
-     - 47.9%
+     - 4,777
+     - 40.8%
      - 50%
 
-The bank is left 2 points under its target, since the tree, hold buffers and timing repair still come.
-With 56 entries the tracker has about 31,600 cells at placement rather than the 23,000 first estimated, and needs 11,000 um2 of core.
-At 108 um wide it still fits between the banks, and it leaves about 75 um of height above it for the top logic in a 178 um die.
-After routing both partitions stand above their targets (bank 56.4%, tracker 59.3%), because hold repair on the scan chains and timing repair added 25 to 30% of cell area (runs ``tag_bank_route_1`` and ``conflict_tracker_route_1``).
+Both partitions stand well under their targets at placement, because the tree, hold buffers and timing repair still come.
+The first routed runs showed how much: 25 to 30% of cell area (runs ``tag_bank_route_1`` and ``conflict_tracker_route_1``), which put the bank at 56.4% and the tracker at 59.3% on their first dies (122.04 x 83.16 and 108.05 x 103.95 um).
+The dies above were sized from those runs (Snoop filter specification, Floorplan).
 
 Power grid
 ----------
@@ -431,18 +430,16 @@ Floorplan
 ~~~~~~~~~
 
 The die size follows from the macros and the channels.
-Across the die there are two bank columns (122.04 um each) and a centre column as wide as the tracker (108.05 um) plus two gaps of about 8.1 um, which gives a core of 368.33 um (6,821 sites).
-Up the die there are two banks (83.16 um each) and the channel between them (11.88 um), which gives a core of 178.2 um (660 rows).
-With the inset of 0.54 um on every side the die is 369.414 x 179.28 um, a ratio of 2.06.
+Across the die there are two bank columns (122.04 um each) and a centre column as wide as the tracker (149.58 um) plus two gaps of about 8.1 um, which gives a core of 409.86 um (7,590 sites).
+Up the die there are two banks (89.1 um each) and the channel between them (11.88 um), which gives a core of 190.08 um (704 rows).
+With the inset of 0.54 um on every side the die is 410.94 x 191.16 um, a ratio of 2.15.
 
-The tracker is 20.8 um taller than a bank (103.95 um with 56 entries), so it reaches through the height of the channels and 8.9 um above them.
-The two gaps beside it open both channels into the centre column, and they keep the east channel open down to the south edge.
-They also carry the pins of ``u_bank1`` and ``u_bank3``, which face the tracker's sides, north to the top logic.
-A gap of 8.1 um has about 520 vertical tracks on M3, M5 and M7 for the 275 signals of a bank.
+The tracker is exactly as tall as a bank, so the top logic above it starts at the bottom of the channels, and both channels open straight into it.
+The gaps beside the tracker carry the pins of ``u_bank1`` and ``u_bank3``, which face the tracker's sides, north for up to 28 um into the top logic, and they keep the east channel open down to the south edge.
+A first square tracker (116.1 um) stood 27 um above the channels, so the south banks' pins and the port wires from the channels shared the gaps, and the top's global route overflowed there (run record ``snoop_filter_trial_1``).
 
 The top's own cells do not set the size.
-They take 2,558 um2 after placement, which is 17% of the 15,064 um2 that the macros leave in the core.
-The region north of the tracker alone (124.25 x 85.8 um) would hold them at 24%.
+The region north of the tracker (149.58 x 100.9 um) holds them with room to spare.
 
 .. list-table:: Macro placement (lower-left corner, um)
    :header-rows: 1
@@ -455,7 +452,7 @@ The region north of the tracker alone (124.25 x 85.8 um) would hold them at 24%.
    * - ``u_bank0``
      - R0
      - 0.540
-     - 95.568
+     - 101.520
      - south-east
    * - ``u_bank1``
      - MX
@@ -464,12 +461,12 @@ The region north of the tracker alone (124.25 x 85.8 um) would hold them at 24%.
      - north-east
    * - ``u_bank2``
      - MY
-     - 246.834
-     - 95.568
+     - 288.360
+     - 101.520
      - south-west
    * - ``u_bank3``
      - R180
-     - 246.834
+     - 288.360
      - 0.576
      - north-west
    * - ``u_tracker``
@@ -480,7 +477,7 @@ The region north of the tracker alone (124.25 x 85.8 um) would hold them at 24%.
 
 The bank pins lie on the east edge near the south-east corner in R0, so each copy is turned until that corner touches the centre column next to a channel.
 ``place_macro`` puts the block's origin on the 48 nm pin grid, so the edges are rounded towards the inside of the core.
-The channels are therefore 11.832 um high, between y = 83.736 and 95.568 um.
+The channels are therefore 11.844 um high, between y = 89.676 and 101.52 um.
 The gaps beside the tracker are 8.124 um (west) and 8.076 um (east).
 
 Pins
@@ -567,16 +564,16 @@ The port registers are the registers that a port's input reaches first, or that 
      - Cells
      - Area (um, from the core edge)
    * - West ports
-     - 295 registers (input and skid registers, BIRsp input register, BISnp output register, ready flops, credit counter)
-     - 40 wide, channel rows
+     - input and skid registers, both BIRsp registers, BISnp output register, ready flops, credit port register
+     - 90 wide, channel rows
    * - East ports
-     - 97 registers (``mc_req`` output register)
-     - 20 wide, channel rows
+     - the two ``mc_req`` output slots and the head pointer
+     - 40 wide, channel rows
    * - Clock root
      - 6 enable registers
      - 16 x 1.08, above the root gates
 
-``mc_req_ready`` also reaches the result buffers' read pointers, so the east fence takes only the registers that drive the ``mc_req`` outputs.
+The fences are as long as the port registers need at about the placement density. With 40 um in the west channel they packed to a density of 0.67 and global routing overflowed there (``snoop_filter_trial_1``).
 The six root gates are found as the gate wrappers on the port net of ``core_clk``.
 They stand fixed in one row at the die centre, in the first row above the tracker (y = 93.96 um), as the Snoop filter specification (Clocks and resets) places them.
 

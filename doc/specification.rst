@@ -433,7 +433,7 @@ The die is a rectangle of 410.94 x 191.16 um (ratio 2.15), derived from the part
 * Four banks of 122.04 x 89.1 um stand in the corners, mirrored (``u_bank0`` R0 north-west, ``u_bank1`` MX south-west, ``u_bank2`` MY north-east, ``u_bank3`` R180 south-east), each with its signal pins near its corner at the die centre.
 * The tracker (149.58 x 89.1 um with 56 entries) stands on the south edge in the centre column, with gaps of about 8.1 um to the banks on either side, which keep the east channel open down to the south edge. It is exactly as tall as a bank, so the west and east channels open straight into the top logic.
 * The top logic fills the centre column above the tracker. The root clock gates stand in the first row above the tracker.
-* The west and east channels between the bank pairs are 11.832 um high, within the 12 um limit, and hold the port registers of the west (transaction layer) and east (memory controller) interfaces next to their pins. The register and test ports are on the north edge.
+* The west and east channels between the bank pairs are 11.844 um high, within the 12 um limit, and hold the port registers of the west (transaction layer) and east (memory controller) interfaces next to their pins. The register and test ports are on the north edge.
 
 Across the die there are two bank columns, the tracker and two gaps (409.86 um of core), and up the die two banks and a channel (190.08 um of core), with a 0.54 um inset on every side.
 

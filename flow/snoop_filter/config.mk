@@ -48,6 +48,8 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Global placement diverged in the west port fence with the stock step (GPL-0307), so the step is held lower.
+export MAX_PLACE_STEP_COEF = 1.02
 # Margins for the repairs after the tree and at global route, as in the partitions.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20

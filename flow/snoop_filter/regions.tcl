@@ -6,8 +6,10 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set row_height 0.27
 set site_width 0.054
-set west_fence_width 40.0
-set east_fence_width 20.0
+# The port registers spread along most of each channel. Packed into 40 um of the west channel, they
+# reached a density of 0.67 and its global route overflowed there.
+set west_fence_width 90.0
+set east_fence_width 40.0
 
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -91,6 +93,10 @@ set west_registers [port_registers \
     {m2s_req_valid m2s_req_data* m2s_birsp_valid m2s_birsp_data* s2m_bisnp_credit} \
     {m2s_req_ready m2s_birsp_ready s2m_bisnp_valid s2m_bisnp_data*} $excluded]
 fence west_ports [list $left $channel_bottom [expr {$left + $west_fence_width}] $channel_top] $west_registers
+
+# The west registers pull towards the centre and gathered at the fence's east end (density 0.78 over
+# 10 um), where global routing overflowed. Padding spreads them west along the channel.
+set_placement_padding -left 6 -right 6 -instances [get_cells $west_registers]
 
 # mc_req_ready also reaches the result buffers' pointers, so the east fence takes only the output register.
 set east_registers [port_registers {} {mc_req_valid mc_req_data*} $excluded]
