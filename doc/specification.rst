@@ -444,6 +444,12 @@ The tracker covered 6,531 um2, and 50% of that needs 13,062 um2.
 With the HB delay cells for hold repair and the lower margin it needs less, and a core of 148.5 x 88.02 um (13,071 um2) at the bank's height is used.
 The square tracker of the same area (116.1 um) that came first stood 27 um above the channels and blocked their mouths, so the top's global route overflowed there.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ``e54f0d2``, and the outline with it at 410.94 x 191.16 um.
+A later change to the RTL or the outline needs a reason from a report, a review finding or a failing test, and the change record names it.
+
 Clocks and resets
 -----------------
 

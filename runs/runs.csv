@@ -22,3 +22,4 @@ snoop_filter_cts_1,snoop_filter,4_cts,-438.1,,-3.7,,,,20378,0aeee2d,routed parti
 snoop_filter_ecowhatif_1,snoop_filter,4_cts,-208.2,,,,,,,0aeee2d,590 ps budgets and south mc_req pins on the base after the tree: mc_req_ready -208.2 ps; base at 470 ps already -325.3 ps
 ci_dry_3,all,3_3_place_gp,,,,,,,,0aeee2d,.ci/run on a fresh clone with an empty HOME with scan chains in the CI placement: 10 passed, 0 failed in 18 min 46 s
 ci_dry_4,all,3_3_place_gp,,,,,,,,6e55c99,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 18 min 49 s
+tag_bank_route_2,tag_bank,6_final,-30.8,-53.4,10.5,0,0,2728,19030,9baa9d8,die 122.04 x 89.1 and repair margins: utilization 52.5%; whole sign-off FAIL: gatesim (tracker RTL reset register at time 0) and a stale pending row; open: 5 outputs -30.8 ps and 3 slew pins; DRT 1 h 32 min

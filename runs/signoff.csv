@@ -15,17 +15,17 @@ conflict_tracker,synth_cells,29814
 conflict_tracker,timed_endpoints,31222
 conflict_tracker,wire_length_um,303049
 tag_bank,bench_evict_req_per_kcycle,1000
-tag_bank,bench_hit_latency_cycles,8
+tag_bank,bench_hit_latency_cycles,9
 tag_bank,bench_req_per_kcycle,1000
-tag_bank,cell_area_um2,2746.96
-tag_bank,core_area_um2,9928.4
-tag_bank,die_area_um2,10148.8
+tag_bank,cell_area_um2,2727.54
+tag_bank,core_area_um2,10646.9
+tag_bank,die_area_um2,10873.8
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,1
-tag_bank,hold_slack_ns,0.012536
+tag_bank,hold_slack_ns,0.010472
 tag_bank,period_ns,1.176
-tag_bank,power_mw,14.9689
-tag_bank,setup_slack_ns,-0.007066
-tag_bank,synth_cells,13094
-tag_bank,timed_endpoints,15037
-tag_bank,wire_length_um,131374
+tag_bank,power_mw,14.8998
+tag_bank,setup_slack_ns,-0.030835
+tag_bank,synth_cells,13067
+tag_bank,timed_endpoints,15022
+tag_bank,wire_length_um,125570

@@ -42,7 +42,7 @@ reason = "asynchronous resets from outside, released through two-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_level*", "u_register_block.acknowledge_level*"]
+from = ["request_level*", "ack_level*"]
 reason = "four-phase register handshake levels between reg_clk and core_clk"
 
 [[allow]]

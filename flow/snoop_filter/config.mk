@@ -62,6 +62,7 @@ export SCAN_PARTITION_MAPS = tag_bank $(PROJECT_DIR)/build/tag_bank/results/asap
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/scan_enable_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/release_fences.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # CLOCK TREE

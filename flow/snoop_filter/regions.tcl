@@ -94,10 +94,6 @@ set west_registers [port_registers \
     {m2s_req_ready m2s_birsp_ready s2m_bisnp_valid s2m_bisnp_data*} $excluded]
 fence west_ports [list $left $channel_bottom [expr {$left + $west_fence_width}] $channel_top] $west_registers
 
-# The west registers pull towards the centre and gathered at the fence's east end (density 0.78 over
-# 10 um), where global routing overflowed. Padding spreads them west along the channel.
-set_placement_padding -left 6 -right 6 -instances [get_cells $west_registers]
-
 # mc_req_ready also reaches the result buffers' pointers, so the east fence takes only the output register.
 set east_registers [port_registers {} {mc_req_valid mc_req_data*} $excluded]
 fence east_ports [list [expr {$right - $east_fence_width}] $channel_bottom $right $channel_top] $east_registers

@@ -5,6 +5,14 @@ global_connect
 # The fences steer global placement only. Port and repair buffers join no group, and the legalizer keeps them out of
 # a fence, so the groups and regions are removed before detailed placement and the fenced cells stay where they are.
 set block [ord::get_db_block]
+
+# The west port registers are listed for the detailed placement, which pads them (detail_place.tcl).
+set listing [open $::env(RESULTS_DIR)/west_port_registers.txt w]
+foreach inst [[$block findGroup west_ports] getInsts] {
+    puts $listing [$inst getName]
+}
+close $listing
+
 foreach group [$block getGroups] {
     odb::dbGroup_destroy $group
 }
