@@ -591,6 +591,10 @@ At the top it has 8 ``core_clk`` periods for setup in that mode (``set_multicycl
 The tester changes it only between shift clock pulses, which are 10 ns apart, and the functional clock is stopped while it does, so 8 periods (9.4 ns) is the shorter of the two.
 With one period, the 470 ps budget, the top's buffer tree and each partition's own tree could not meet at ``u_bank1/scan_en`` (-438 ps after the tree in run ``snoop_filter_cts_1``).
 The interface note states the tester's side as a requirement.
+This is the proof that the multicycle path needs: ``scan_en`` is held at 0 throughout the functional mode, so its only transitions are the entries into and exits from shift, and the interface note allows those only while ``core_clk`` is stopped for at least 10 ns, which is longer than the 9.4 ns that the constraint allows.
+The testbench ties ``scan_en`` to 0, so no assertion there could exercise it.
+Its paths to the 66 ``reg_clk`` flops of the register port are a false path, since they cross to an asynchronous clock with a signal that is static in the mode.
+That path appears only once the chains are stitched, so the SDC sets it only when the lockup latch of chain 7 exists.
 
 Placement
 ~~~~~~~~~

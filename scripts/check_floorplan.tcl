@@ -31,7 +31,9 @@ proc um {value} {
 }
 
 # TARGETS
-# Utilization is the specification's (cells, taps and macros over the core), held within 4 points at placement.
+# Utilization is the specification's (cells, taps and macros over the core) and binds the routed block.
+# At placement it must leave room for the tree and the repairs, which added 6 to 12 points in the first
+# routed runs, so it is held between 10 points under the target and the target.
 set targets {
     tag_bank         {utilization 52 top_layer M6 pin_edge east macro fakeram_256x64 macros 4}
     conflict_tracker {utilization 50 top_layer M6 pin_edge north macro fakeregfile_128x64 macros 2}
@@ -59,7 +61,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set goal [dict get $target utilization]
-verdict [expr {abs($utilization - $goal) <= 4.0}] [format "utilization %.1f%% (target %d%%)" $utilization $goal]
+verdict [expr {$utilization >= $goal - 10.0 && $utilization <= $goal}] [format "utilization %.1f%% (target %d%%, %d%% to %d%% at placement)" $utilization $goal [expr {$goal - 10}] $goal]
 
 # MACROS
 verdict [expr {[llength $macros] == [dict get $target macros]}] "[llength $macros] [dict get $target macro] (expected [dict get $target macros])"

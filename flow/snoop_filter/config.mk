@@ -35,8 +35,8 @@ export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 2
 
 # FLOORPLAN
-export DIE_AREA = 0 0 410.94 191.16
-export CORE_AREA = 0.54 0.54 410.4 190.62
+export DIE_AREA = 0 0 414.18 191.16
+export CORE_AREA = 0.54 0.54 413.64 190.62
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/snoop_filter/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/snoop_filter/macros.tcl

@@ -89,10 +89,39 @@ set channel_top [expr {[$core yMax] / $micron - $bank_height - 1.0}]
 set left [expr {[$core xMin] / $micron}]
 set right [expr {[$core xMax] / $micron}]
 
-set west_registers [port_registers \
-    {m2s_req_valid m2s_req_data* m2s_birsp_valid m2s_birsp_data* s2m_bisnp_credit} \
-    {m2s_req_ready m2s_birsp_ready s2m_bisnp_valid s2m_bisnp_data*} $excluded]
-fence west_ports [list $left $channel_bottom [expr {$left + $west_fence_width}] $channel_top] $west_registers
+# The west registers are split into slices along the channel, a group of ports to each slice. In one fence
+# they all pulled to its east end (density 0.79 over 10 um), so every port wire and every register output
+# crossed the same 10 um of channel and global routing overflowed there.
+set west_ports {}
+foreach pattern {m2s_req_valid m2s_req_ready m2s_req_data* m2s_birsp_valid m2s_birsp_ready m2s_birsp_data*
+                 s2m_bisnp_credit s2m_bisnp_valid s2m_bisnp_data*} {
+    foreach port [get_ports $pattern] {
+        lappend west_ports [get_name $port]
+    }
+}
+set west_slices 9
+set slice_width [expr {$west_fence_width / $west_slices}]
+set taken {}
+set index 0
+foreach name $west_ports {
+    set slice [expr {$index * $west_slices / [llength $west_ports]}]
+    if {[get_property [get_ports $name] direction] eq "input"} {
+        set found [port_registers [list $name] {} $excluded]
+    } else {
+        set found [port_registers {} [list $name] $excluded]
+    }
+    foreach register $found {
+        if {$register ni $taken} {
+            lappend taken $register
+            dict lappend slice_registers $slice $register
+        }
+    }
+    incr index
+}
+foreach slice [lsort -integer [dict keys $slice_registers]] {
+    set x [expr {$left + $slice * $slice_width}]
+    fence west_ports_$slice [list $x $channel_bottom [expr {$x + $slice_width}] $channel_top] [dict get $slice_registers $slice]
+}
 
 # mc_req_ready also reaches the result buffers' pointers, so the east fence takes only the output register.
 set east_registers [port_registers {} {mc_req_valid mc_req_data*} $excluded]

@@ -8,8 +8,12 @@ set block [ord::get_db_block]
 
 # The west port registers are listed for the detailed placement, which pads them (detail_place.tcl).
 set listing [open $::env(RESULTS_DIR)/west_port_registers.txt w]
-foreach inst [[$block findGroup west_ports] getInsts] {
-    puts $listing [$inst getName]
+foreach group [$block getGroups] {
+    if {[string match west_ports_* [$group getName]]} {
+        foreach inst [$group getInsts] {
+            puts $listing [$inst getName]
+        }
+    }
 }
 close $listing
 
