@@ -255,5 +255,5 @@ The other four were traced through the RTL of the tag bank, the tracker and the 
    * - 35
      - With a square tracker (116.1 um) taller than a bank (89.1 um), the south banks' 274 signal pins and the west and east port wires all had to turn north through the 8 um gaps beside the tracker to reach the top logic, which starts above the tracker. Global routing of the top overflowed in those gaps and at the channel mouths (19,600 overflow, 8,388 congested cells in a trial run).
      - serious
-     - The tracker is exactly as tall as a bank (149.58 x 89.1 um), so the top logic starts at the channels, and the die grows to 410.94 x 191.16 um (ratio 2.15).
+     - The tracker is exactly as tall as a bank (149.58 x 89.1 um), so the top logic starts at the channels, and the gaps beside it are 9.7 um, since 8.1 um still overflowed at the east gap. The die grows to 414.18 x 191.16 um (ratio 2.17).
      - Top global route after the change

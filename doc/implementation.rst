@@ -430,9 +430,9 @@ Floorplan
 ~~~~~~~~~
 
 The die size follows from the macros and the channels.
-Across the die there are two bank columns (122.04 um each) and a centre column as wide as the tracker (149.58 um) plus two gaps of about 8.1 um, which gives a core of 409.86 um (7,590 sites).
+Across the die there are two bank columns (122.04 um each) and a centre column as wide as the tracker (149.58 um) plus two gaps of about 9.7 um, which gives a core of 413.1 um (7,650 sites).
 Up the die there are two banks (89.1 um each) and the channel between them (11.88 um), which gives a core of 190.08 um (704 rows).
-With the inset of 0.54 um on every side the die is 410.94 x 191.16 um, a ratio of 2.15.
+With the inset of 0.54 um on every side the die is 414.18 x 191.16 um, a ratio of 2.17.
 
 The tracker is exactly as tall as a bank, so the top logic above it starts at the bottom of the channels, and both channels open straight into it.
 The gaps beside the tracker carry the pins of ``u_bank1`` and ``u_bank3``, which face the tracker's sides, north for up to 28 um into the top logic, and they keep the east channel open down to the south edge.
@@ -457,28 +457,28 @@ The region north of the tracker (149.58 x 100.9 um) holds them with room to spar
    * - ``u_bank1``
      - MX
      - 0.540
-     - 0.576
+     - 0.588
      - north-east
    * - ``u_bank2``
      - MY
-     - 288.360
+     - 291.600
      - 101.520
      - south-west
    * - ``u_bank3``
      - R180
-     - 288.360
-     - 0.576
+     - 291.600
+     - 0.588
      - north-west
    * - ``u_tracker``
      - R0
-     - 130.704
+     - 132.288
      - 0.576
      - north edge, centred
 
 The bank pins lie on the east edge near the south-east corner in R0, so each copy is turned until that corner touches the centre column next to a channel.
 ``place_macro`` puts the block's origin on the 48 nm pin grid, so the edges are rounded towards the inside of the core.
-The channels are therefore 11.844 um high, between y = 89.676 and 101.52 um.
-The gaps beside the tracker are 8.124 um (west) and 8.076 um (east).
+The channels are therefore 11.832 um high, between y = 89.688 and 101.52 um.
+The gaps beside the tracker are 9.708 um (west) and 9.732 um (east). At 8.1 um the east gap overflowed in global routing (345 overflow, mostly M4 and M3, where the pins of ``u_bank3`` turn north).
 
 Pins
 ~~~~
