@@ -23,3 +23,8 @@ snoop_filter_ecowhatif_1,snoop_filter,4_cts,-208.2,,,,,,,0aeee2d,590 ps budgets 
 ci_dry_3,all,3_3_place_gp,,,,,,,,0aeee2d,.ci/run on a fresh clone with an empty HOME with scan chains in the CI placement: 10 passed, 0 failed in 18 min 46 s
 ci_dry_4,all,3_3_place_gp,,,,,,,,6e55c99,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 18 min 49 s
 tag_bank_route_2,tag_bank,6_final,-30.8,-53.4,10.5,0,0,2728,19030,9baa9d8,die 122.04 x 89.1 and repair margins: utilization 52.5%; whole sign-off FAIL: gatesim (tracker RTL reset register at time 0) and a stale pending row; open: 5 outputs -30.8 ps and 3 slew pins; DRT 1 h 32 min
+snoop_filter_trial_1,snoop_filter,5_1_grt,-282.9,,13.9,19600,,,,9baa9d8,scratch trials on the first routed partition views: scan_in[7] and scan_en SDC fixes; HB cells for hold (4265 for 6808 BUFx2); square tracker blocked the channel mouths (GRT overflow 19600)
+tag_bank_eco_1,tag_bank,5_2_route,-0.4,,12.8,,,,,0aeee2d,repair on the routed database (15 cells changed) stopped: detailed routing went over the whole bank (80% of its first iteration in 34 min)
+conflict_tracker_route_2,conflict_tracker,6_final,-53.5,-162.9,11.5,0,0,5930,36784,e54f0d2,die 149.58 x 89.1 with HB hold cells and the coarse BIRsp gate enable: utilization 49.7%; worst path BISnp head entry to bisnp_data across the wider die; DRT about 3 h with 8 threads on a loaded machine
+snoop_filter_place_3,snoop_filter,5_1_grt,-82.8,,15.0,6177,,,,34555f6,top on the tracker clock-tree views: five placement variants; west slices spread the channel; global route left overflow at the channel mouths and was still running at the end of the session
+snoop_filter_ecowhatif_2,snoop_filter,4_cts,-235.3,,,,,,,34555f6,590 ps and south pins after the tree of the changed base: HB hold cells on mc_req_ready and a buffer chain from the egress head pointer; base 470 ps -76.4 ps
