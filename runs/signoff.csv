@@ -1,19 +1,19 @@
 name,figure,value
 conflict_tracker,bench_evict_req_per_kcycle,1000
-conflict_tracker,bench_hit_latency_cycles,8
+conflict_tracker,bench_hit_latency_cycles,9
 conflict_tracker,bench_req_per_kcycle,1000
-conflict_tracker,cell_area_um2,5920.43
-conflict_tracker,core_area_um2,11004.4
-conflict_tracker,die_area_um2,11232.2
+conflict_tracker,cell_area_um2,5881.82
+conflict_tracker,core_area_um2,13071
+conflict_tracker,die_area_um2,13327.6
 conflict_tracker,excepted_endpoints,0
 conflict_tracker,exceptions,1
-conflict_tracker,hold_slack_ns,0.011151
+conflict_tracker,hold_slack_ns,0.01151
 conflict_tracker,period_ns,1.176
-conflict_tracker,power_mw,12.4919
-conflict_tracker,setup_slack_ns,-0.082842
-conflict_tracker,synth_cells,29814
-conflict_tracker,timed_endpoints,31222
-conflict_tracker,wire_length_um,303049
+conflict_tracker,power_mw,12.3838
+conflict_tracker,setup_slack_ns,-0.053512
+conflict_tracker,synth_cells,29688
+conflict_tracker,timed_endpoints,31227
+conflict_tracker,wire_length_um,338213
 tag_bank,bench_evict_req_per_kcycle,1000
 tag_bank,bench_hit_latency_cycles,9
 tag_bank,bench_req_per_kcycle,1000

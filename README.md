@@ -14,8 +14,8 @@ RTL freeze is declared at commit `e54f0d2` (Snoop filter specification, RTL free
 The outline follows from the partitions, which were sized for their utilization targets after routing, and from gaps of 9.7 um and channels of 11.8 um between them (`runs/snoop_filter_trial_1.rst`, Snoop filter specification, Floorplan).
 
 - `tag_bank` is routed on its grown die with GDS and has had its second whole sign-off run (`runs/tag_bank_route_2.rst`).
-- `conflict_tracker`, reshaped to 149.58 x 89.1 um, was in detailed routing when this was written (see Closed and open).
-- The top was placed and its tree built on the tracker's clock-tree views, and was in global and detailed routing (see Closed and open).
+- `conflict_tracker`, reshaped to 149.58 x 89.1 um, is routed with GDS and has had its second whole sign-off run (`runs/conflict_tracker_route_2.rst`).
+- The top was placed and its tree built on the tracker's clock-tree views, and its global route was still running at the end of this session (`runs/snoop_filter_place_3.rst`). It has no routed database, GDS or sign-off run.
 
 Figures come from commits `9baa9d8` to `34555f6` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
@@ -26,17 +26,19 @@ Figures come from commits `9baa9d8` to `34555f6` and the runs named beside them.
 | Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_2` |
 | `tag_bank` setup slack, routed, slow corner | at least 0 | -30.8 ps (5 outputs) | `runs/tag_bank_route_2.rst` |
 | `tag_bank` hold slack, routed, fast corner | at least 0 | +10.5 ps | `runs/tag_bank_route_2.rst` |
-| `conflict_tracker` setup slack after the tree | at least 0 | +7.7 ps (estimate) | `conflict_tracker` build log, stage `4_1_cts` |
-| `snoop_filter` port inputs after the tree, base budgets | at least 0 | `mc_req_ready` +212.6 ps, `m2s_req_valid` +235.2 ps (estimate, was -325.3 ps) | `runs/snoop_filter_trial_1.rst` |
+| `conflict_tracker` setup slack, routed, slow corner | at least 0 | -53.5 ps (11 endpoints) | `runs/conflict_tracker_route_2.rst` |
+| `conflict_tracker` hold slack, routed, fast corner | at least 0 | +11.5 ps | `runs/conflict_tracker_route_2.rst` |
+| `snoop_filter` setup slack after the tree | at least 0 | -82.8 ps (estimate) | `runs/snoop_filter_place_3.rst` |
+| ECO what-if, 590 ps and south pins, after the tree | at least 0 | -235.3 ps at `mc_req_ready`, base 470 ps -76.4 ps (estimate) | `runs/snoop_filter_ecowhatif_2.rst` |
 | Bank utilization after routing | 52% | 52.5% | `tag_bank_route_2` |
-| Tracker utilization | 50% | 40.8% placed; routed figure open | `conflict_tracker` place report |
-| Flops behind clock gates | at least 90% | bank 97.0%, tracker 96.1%, top 99.1% (synthesis netlists of the previous landing) | `make check-gating` |
+| Tracker utilization after routing | 50% | 49.7% | `conflict_tracker_route_2` |
+| Flops behind clock gates | at least 90% | bank 97.2%, tracker 96.1% (final netlists); top 99.1% (synthesis netlist of the previous landing) | `make check-gating-LEVEL` |
 | SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | `make check-slvt` |
 | Plain channels between partitions | at most 12 um | 11.8 um channels, 9.7 um gaps | floorplan log of the top |
 | Die aspect | about 2:1 | 414.18 x 191.16 um (2.17:1) | floorplan log of the top |
-| Static IR drop | partitions 1%, top 2% | bank 0.26%; tracker and top open | `tag_bank_route_2` |
+| Static IR drop | partitions 1%, top 2% | bank 0.26%, tracker 0.46%; top open | `tag_bank_route_2`, `conflict_tracker_route_2` |
 | Idle standard-cell power | at most 15% of full load | not measured on a final netlist | open |
-| Scan chains | balanced, every flop | bank 2 x 1338, tracker 8 x 725/726, top 8 chains with one lockup latch; shift simulation passed after placement | `runs/scan_chains_1.rst` |
+| Scan chains | balanced, every flop | bank 1337 and 1336, tracker 8 x 725/726, shift simulation passes on both final netlists; top 8 chains with one lockup latch, simulated after placement only | `make check-scan-shift-LEVEL`, `runs/scan_chains_1.rst` |
 
 ## Using the repository
 
@@ -78,10 +80,10 @@ Closed: specification, interface note, review table (35 findings), protocol mode
 Open:
 
 - `tag_bank` sign-off (`runs/tag_bank_route_2.rst`): 5 outputs up to 30.8 ps short, 3 slew pins 7% over, utilization 52.5% against 52%, and its gate-level runs fail at time 0 because the tracker RTL beside the bank netlist registers its reset.
-- `conflict_tracker`: routing, GDS and its sign-off on the new die.
-- The top: routing, GDS and its whole sign-off, and the ECO what-if again after the port changes on the routed top.
+- `conflict_tracker` sign-off (`runs/conflict_tracker_route_2.rst`): 11 endpoints up to 53.5 ps short on the BISnp address path, 2 outputs 1 ps short, 18 slew pins 5% over and 10 clock pins over the TT clock slew limit.
+- The top: placement that neither diverges nor gives up timing, room at the channel mouths, routing, GDS and its whole sign-off (`runs/snoop_filter_place_3.rst`). The ECO what-if still misses, now through HB hold cells on `mc_req_ready`, an early clock at the egress head flop and the head pointer's buffer chain (`runs/snoop_filter_ecowhatif_2.rst`).
 - Repair on routed wires stays out of the flow (`runs/tag_bank_eco_1.rst`): detailed routing after a 15-cell repair went over the whole bank.
-- The own checks for idle power, IR share, scan shift and flat timing have not run on final data, and `make signoff` has not yet run from a clean checkout.
+- Own checks run on the final partitions and passed: four-state simulation, utilization, SLVT share, gating share and scan shift. Idle power, IR share and flat timing need the top and have not run, and `make signoff` has not yet run from a clean checkout.
 - A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
 - One mutant of the SECDED decoder survives at the top (syndrome bit 0 stuck at 1 in one column compare). It changes only the write data of an SRAM in cycles without a write, so no test at the ports can see it. The mutant check passes.
 - The two partition configurations repeat most of their settings, which a shared file could hold.
