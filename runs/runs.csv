@@ -28,3 +28,4 @@ tag_bank_eco_1,tag_bank,5_2_route,-0.4,,12.8,,,,,0aeee2d,repair on the routed da
 conflict_tracker_route_2,conflict_tracker,6_final,-53.5,-162.9,11.5,0,0,5930,36784,e54f0d2,die 149.58 x 89.1 with HB hold cells and the coarse BIRsp gate enable: utilization 49.7%; worst path BISnp head entry to bisnp_data across the wider die; DRT about 3 h with 8 threads on a loaded machine
 snoop_filter_place_3,snoop_filter,5_1_grt,-82.8,,15.0,6177,,,,34555f6,top on the tracker clock-tree views: five placement variants; west slices spread the channel; global route left overflow at the channel mouths and was still running at the end of the session
 snoop_filter_ecowhatif_2,snoop_filter,4_cts,-235.3,,,,,,,34555f6,590 ps and south pins after the tree of the changed base: HB hold cells on mc_req_ready and a buffer chain from the egress head pointer; base 470 ps -76.4 ps
+ci_dry_5,all,3_3_place_gp,,,,,,,,c602ab0,.ci/run on a fresh clone with an empty HOME with coverage at every level: 10 passed, 0 failed in 19 min 49 s (d583f04 before it: 10 passed in 23 min under load)
