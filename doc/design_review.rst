@@ -250,7 +250,7 @@ The other four were traced through the RTL of the tag bank, the tracker and the 
    * - 34
      - ``core_rst_n`` reaches the tracker with a 450 ps budget and fans out to every entry's valid flop and the list state (-82.8 ps in run ``conflict_tracker_route_1``).
      - moderate
-     - The tracker registers its reset once at its edge, so it enters and leaves reset one cycle after the rest of the core. The banks' tag clear keeps every tracker input idle in that cycle.
+     - The tracker registers its reset once at its edge, so it leaves reset one cycle after the rest of the core. The banks' tag clear keeps every tracker input idle in that cycle. The register is cleared asynchronously, so the tracker never runs an edge on its power-up state.
      - ``core_reset``, ``reset_min``; tracker sign-off after the change
    * - 35
      - With a square tracker (116.1 um) taller than a bank (89.1 um), the south banks' 274 signal pins and the west and east port wires all had to turn north through the 8 um gaps beside the tracker to reach the top logic, which starts above the tracker. Global routing of the top overflowed in those gaps and at the channel mouths (19,600 overflow, 8,388 congested cells in a trial run).

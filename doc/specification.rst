@@ -420,7 +420,7 @@ Top level
 * The input register hands its request to the queues only while the top's clock gate is open for the next edge. From idle, a request therefore waits one cycle in the input register while the gate opens.
 * Steering: class decode, bank hash, four bank queues of depth 4, four pass queues of depth 2, and a count of bank-queue writes per bank for the pass entries.
 * Scheduler: issue rules and credits above, count of bank-queue pops per bank, replay holding register, issue register (one-hot bank valid, shared request bus to the four banks and the tracker).
-* Egress: four result buffers of depth 4, round-robin arbiter, two output slots at the east edge with a head pointer, so ``mc_req_data`` is a two-way multiplexer of the slots. A request leaves a result buffer only while a slot is free before the edge, so ``mc_req_ready`` reaches only the slot valid and head flops.
+* Egress: four result buffers of depth 4, round-robin arbiter, two output slots at the east edge with a head pointer, so ``mc_req_data`` is a two-way multiplexer of the slots. Eight copies of the head pointer select the multiplexer, each for 12 data bits. A request leaves a result buffer only while a slot is free before the edge, so ``mc_req_ready`` reaches only the slot valid and head flops.
 * BIRsp port register at the west edge, which takes the port every cycle, and a second BIRsp register behind it, so that the tracker's clock gate has one edge to open. The credit pulse passes a port register before the credit counter (8 bits), so a credit counts one cycle after it arrives and the first-credit flag stays aligned with the BIRsp for the stale check. BISnp output register.
 * Register block: the reg_clk half (handshake, holding registers, read data register) and the core half (request synchronizer, access, registers and counters).
 * Root clock gates and their enable registers.
@@ -451,6 +451,20 @@ RTL freeze
 The RTL was frozen at commit ``e54f0d2``, and the outline with it at 414.18 x 191.16 um.
 A later change to the RTL or the outline needs a reason from a report, a review finding or a failing test, and the change record names it.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The tracker's reset register is cleared asynchronously by ``core_rst_n``.
+     - The bank's gate-level runs failed at time 0 (run ``tag_bank_route_2``), since the tracker ran one edge on its power-up state.
+   * - The BISnp sender reads the head entry's key, generation and hosts through a one-hot copy of the head entry.
+     - Setup missed by 53.5 ps from the head entry through the key multiplexer to the BISnp output register (run ``conflict_tracker_route_2``).
+   * - Eight copies of the egress head pointer select the ``mc_req_data`` multiplexer.
+     - A chain of six buffers from the head pointer to the 96 outputs (ECO what-if, run ``snoop_filter_ecowhatif_2``).
+
 Clocks and resets
 -----------------
 
@@ -471,5 +485,5 @@ Synthesis adds clock gates for every enabled register group (PLRU per set, CAM p
 
 Resets assert asynchronously and leave through two-flop synchronizers.
 All other flops use synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset.
-The tracker registers ``core_rst_n`` once more at its edge before it reaches its 56 entries, so it enters and leaves reset one cycle after the rest of the core. Nothing reaches the tracker in that cycle, since the banks start their tag clear first.
+The tracker registers ``core_rst_n`` once more at its edge before it reaches its 56 entries, so it leaves reset one cycle after the rest of the core. Nothing reaches the tracker in that cycle, since the banks start their tag clear first. This register is cleared asynchronously, so the tracker enters reset together with the core.
 In test mode (``test_mode`` high) the synchronizers are bypassed, so the resets come straight from the pins.

@@ -48,11 +48,16 @@ module conflict_tracker
 
   // RESET REGISTER
   // The reset comes from the top late in the cycle and reaches every entry, so it is registered once
-  // here. The tracker enters and leaves reset one cycle after the rest of the core.
+  // here. The tracker leaves reset one cycle after the rest of the core. The register is cleared
+  // asynchronously, so the tracker is in reset from the moment core_rst_n falls and never runs one edge
+  // on the state it powered up with. It is the tracker's only flop without a scan twin.
   logic rst_n;
 
-  always_ff @(posedge core_clk)
-    rst_n <= core_rst_n;
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      rst_n <= 1'b0;
+    else
+      rst_n <= 1'b1;
 
   // Each CAM key is A[33:2] above the bank number, which fixes A[1:0] and puts the set in bits [9:2].
   localparam int KEY_BITS = ADDRESS_BITS;

@@ -18,6 +18,8 @@ module result_egress (
   logic [1:0]       slot_valid;
   logic [1:0][95:0] slot_request;
   logic             head;         // slot that holds the older request
+  (* keep *)
+  logic [7:0]       data_head;    // copies of head, one for each 12 data bits
   logic             fill;         // slot that the next request goes to
   logic             take;
   logic             transfer;
@@ -41,7 +43,12 @@ module result_egress (
   assign buffer_pop = grant & {4{take}};
 
   assign mc_req_valid = |slot_valid;
-  assign mc_req_data = slot_request[head];
+
+  // The output multiplexer is selected by eight copies of head, so that no buffer tree stands between
+  // the select flops and the 96 outputs. The copies must survive synthesis as separate flops.
+  always_comb
+    for (int group = 0; group < 8; group++)
+      mc_req_data[group * 12 +: 12] = slot_request[data_head[group]][group * 12 +: 12];
   assign transfer = mc_req_valid && mc_req_ready;
 
   always_ff @(posedge clk)
@@ -61,6 +68,12 @@ module result_egress (
       head <= 1'b0;
     else
       head <= head ^ transfer;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      data_head <= '0;
+    else
+      data_head <= data_head ^ {8{transfer}};
 
   always_ff @(posedge clk)
     if (!rst_n)

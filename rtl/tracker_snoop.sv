@@ -33,6 +33,9 @@ module tracker_snoop
   logic [HOSTS-1:0]                           loaded_hosts;   // hosts of the head entry already in the output register
 
   logic [ENTRY_BITS-1:0]                      head_entry;
+  logic [TRACKER_ENTRIES-1:0]                 head_select;    // head entry, one-hot
+  logic [GENERATION_BITS-1:0]                 head_generation;
+  logic [HOSTS-1:0]                           head_unsent;
   logic [ADDRESS_BITS-1:0]                    head_key;
   logic [HOSTS-1:0]                           remaining;
   logic [HOSTS-1:0]                           host_first;
@@ -89,9 +92,27 @@ module tracker_snoop
     else if (push && (queue_count == '0 || pop))
       head_entry <= push_entry;
 
+  // The entry fields are read through a one-hot copy of the head entry. A binary select fans out to every
+  // bit of the 56-way key mux, and its buffer tree made the address path to the output register too slow.
+  always_ff @(posedge core_clk)
+    if (head_refill)
+      head_select <= TRACKER_ENTRIES'(1) << queue[following(queue_read)];
+    else if (push && (queue_count == '0 || pop))
+      head_select <= TRACKER_ENTRIES'(1) << push_entry;
+
   // NEXT MESSAGE
-  assign head_key = entry_key[head_entry];
-  assign remaining = entry_unsent[head_entry] & ~loaded_hosts;
+  always_comb begin
+    head_key = '0;
+    head_generation = '0;
+    head_unsent = '0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      head_key = head_key | ({ADDRESS_BITS{head_select[index]}} & entry_key[index]);
+      head_generation = head_generation | ({GENERATION_BITS{head_select[index]}} & entry_generation[index]);
+      head_unsent = head_unsent | ({HOSTS{head_select[index]}} & entry_unsent[index]);
+    end
+  end
+
+  assign remaining = head_unsent & ~loaded_hosts;
 
   tracker_lowest #(
     .WIDTH (HOSTS)
@@ -129,7 +150,7 @@ module tracker_snoop
   always_ff @(posedge core_clk)
     if (load) begin
       snoop_entry <= head_entry;
-      snoop_generation <= entry_generation[head_entry];
+      snoop_generation <= head_generation;
       snoop_host <= host_index;
       snoop_address <= {head_key[ADDRESS_BITS-1:2], low_bits_of(head_key[1:0], head_key[ADDRESS_BITS-1:2])};
     end
