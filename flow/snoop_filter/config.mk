@@ -50,11 +50,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 # Global placement diverged in the small west port fences (GPL-0307), and fell back to a snapshot at 18%
 # overflow, after its routability mode had inflated the cells in them and given up on its congestion target.
-# Its timing mode weighs the unbuffered scan enable (5,100 pins, held back from buffering until placement
-# ends) at -16 ns. Placement here is therefore neither routability- nor timing-driven, with a lower step.
-# The top's congestion comes from the floorplan's gaps and channels, which global routing reports.
+# Placement here is therefore not routability-driven, with a lower step. The top's congestion comes from
+# the floorplan's gaps and channels, which global routing reports. Its timing mode sees scan_en under case
+# analysis (scan_enable_hold.tcl).
 export MAX_PLACE_STEP_COEF = 1.02
-export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 # Margins for the repairs after the tree and at global route, as in the partitions.
 export HOLD_SLACK_MARGIN = 15

@@ -26,3 +26,4 @@ foreach region [$block getRegions] {
 
 # SCAN ENABLE
 unset_dont_touch [get_nets scan_en]
+unset_case_analysis [get_ports scan_en]
