@@ -397,8 +397,11 @@ module conflict_tracker
       busy <= entry_valid != '0 || tm_valid || de_valid || wr_valid;
 
   // ASSERTIONS
+  // They judge from the first edge after time 0, since a run from a random start state can see an edge
+  // at time 0, before any reset has acted. Synthesis does not read them.
+`ifndef SYNTHESIS
   always_ff @(posedge core_clk)
-    if (rst_n) begin
+    if (rst_n && $time > 0) begin
       assert (result_valid == wr_valid);
       assert (!(lookup_valid && lookup_kind != KIND_NEW) || lookup_entry == replay_entry);
       assert ((match & (match - 1'b1)) == '0);
@@ -411,5 +414,6 @@ module conflict_tracker
       assert (!replay_active || (replay_select & entry_ready) != '0);
       assert (!(read_enable && (wr_linked || allocate_new)) || read_slot != slot);
     end
+`endif
 
 endmodule

@@ -233,8 +233,11 @@ module issue_scheduler
     else
       replay_history <= {replay_history[2:0], replay_issue};
 
+  // They judge from the first edge after time 0, since a run from a random start state can see an edge
+  // at time 0, before any reset has acted. Synthesis does not read them.
+`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && $time > 0) begin
       assert (!(replay_issue && |replay_history));
       assert ((issue & (issue - 4'd1)) == 4'd0);
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -242,5 +245,6 @@ module issue_scheduler
         assert (!(queue_pop[bank] && pass_valid[bank] && pass_order[bank] == bank_pops[bank]));
       end
     end
+`endif
 
 endmodule

@@ -140,8 +140,12 @@ module request_ingress
       birsp_data <= birsp_port_data;
 
   // ASSERTIONS
+  // They judge from the first edge after time 0, since a run from a random start state can see an edge
+  // at time 0, before any reset has acted. Synthesis does not read them.
+`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (rst_n)
+    if (rst_n && $time > 0)
       assert (!(accept && skid_valid));
+`endif
 
 endmodule

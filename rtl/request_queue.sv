@@ -49,10 +49,14 @@ module request_queue #(
   assign not_empty = count != '0;
 
   // ASSERTIONS
+  // They judge from the first edge after time 0, since a run from a random start state can see an edge
+  // at time 0, before any reset has acted. Synthesis does not read them.
+`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (rst_n) begin
+    if (rst_n && $time > 0) begin
       assert (!(push && count == COUNT_BITS'(DEPTH) && !pop));
       assert (!(pop && !not_empty));
     end
+`endif
 
 endmodule

@@ -635,8 +635,12 @@ module snoop_filter
   );
 
   // ASSERTIONS
+  // They judge from the first edge after time 0, since a run from a random start state can see an edge
+  // at time 0, before any reset has acted. Synthesis does not read them.
+`ifndef SYNTHESIS
   always_ff @(posedge core_clk)
-    if (core_reset_n)
+    if (core_reset_n && $time > 0)
       assert (!(birsp_stale && birsp_unexpected));
+`endif
 
 endmodule

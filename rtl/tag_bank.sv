@@ -333,12 +333,16 @@ module tag_bank
   assign write_word = {write_check, write_set} ^ flip;
 
   // ASSERTIONS
+  // They judge from the first edge after time 0, since a run from a random start state can see an edge
+  // at time 0, before any reset has acted. Synthesis does not read them.
+`ifndef SYNTHESIS
   always @(posedge core_clk)
-    if (core_rst_n) begin
+    if (core_rst_n && $time > 0) begin
       assert (!(lookup_valid && clearing));
       assert (!(lookup_valid && (tc_valid || result_valid)));
       assert (!(de_valid && track_match
                 && (de_kind != KIND_NEW || de_class == CLASS_PASS || de_class == CLASS_ERROR)));
     end
+`endif
 
 endmodule

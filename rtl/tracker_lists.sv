@@ -102,11 +102,15 @@ module tracker_lists
   );
 
   // ASSERTIONS
+  // They judge from the first edge after time 0, since a run from a random start state can see an edge
+  // at time 0, before any reset has acted. Synthesis does not read them.
+`ifndef SYNTHESIS
   always_ff @(posedge core_clk)
-    if (core_rst_n) begin
+    if (core_rst_n && $time > 0) begin
       assert (!slot_spare[slot]);
       assert (!give || !slot_spare[give_slot]);
       assert (!(take && give));
     end
+`endif
 
 endmodule
