@@ -152,6 +152,7 @@ flow_synth_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/blackboxes.tcl
 flow_floorplan_steps_$(FLOW_TOP) = do-1_synth do-floorplan
 flow_floorplan_needs_$(FLOW_TOP) = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstracts.stamp)
 flow_cts_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/post_cts.tcl
+flow_route_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/global_route.tcl
 flow_place_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/regions.tcl $(FLOW_DIR)/$(FLOW_TOP)/release_fences.tcl $(FLOW_DIR)/$(FLOW_TOP)/scan_enable_hold.tcl \
   $(FLOW_DIR)/$(FLOW_TOP)/detail_place.tcl \
   $(foreach level,$(FLOW_LEVELS),$(call flow_results,$(level))/scan_chains.txt)

@@ -11,6 +11,7 @@ export SKIP_REPORT_METRICS = 1
 # global-route parasitics, and 45 of them (named wire*) found no legal site within the legalizer's reach, so
 # global routing stopped with DPL-0036. Where they stood was not read. The top keeps the repairs made after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/snoop_filter/global_route.tcl
 # Global routing ends with overflow only after 40 extra iterations. It goes on then and reports the overflow, so
 # that the detailed router and sign-off show where it lies.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose -allow_congestion
