@@ -464,6 +464,8 @@ Changes after the freeze:
      - Setup missed by 53.5 ps from the head entry through the key multiplexer to the BISnp output register (run ``conflict_tracker_route_2``).
    * - Eight copies of the egress head pointer select the ``mc_req_data`` multiplexer.
      - A chain of six buffers from the head pointer to the 96 outputs (ECO what-if, run ``snoop_filter_ecowhatif_2``).
+   * - The ``mc_req_data`` multiplexer of each 12-bit group is written as a choice between the two slots, where it was an index by the head copy. The function is the same.
+     - Icarus Verilog rejected the indexed form, so the four-state simulation (an own check) could not run.
    * - The assertions in the RTL judge only from the first clock edge after time 0, and synthesis does not read them (``ifndef SYNTHESIS``). The netlists of the bank and the tracker are the same, byte for byte, as before the change.
      - With the asynchronous reset register alone, the bank's gate-level runs from a random start state still failed at time 0 (gate-level runs of the bank's synthesized netlist on 2026-12-24): the simulator can see a clock edge at time 0, before any reset has acted, and the tracker's list assertions judged that edge.
 

@@ -48,7 +48,8 @@ module result_egress (
   // the select flops and the 96 outputs. The copies must survive synthesis as separate flops.
   always_comb
     for (int group = 0; group < 8; group++)
-      mc_req_data[group * 12 +: 12] = slot_request[data_head[group]][group * 12 +: 12];
+      mc_req_data[group * 12 +: 12] = data_head[group] ? slot_request[1][group * 12 +: 12]
+                                                       : slot_request[0][group * 12 +: 12];
   assign transfer = mc_req_valid && mc_req_ready;
 
   always_ff @(posedge clk)
