@@ -29,3 +29,6 @@ conflict_tracker_route_2,conflict_tracker,6_final,-53.5,-162.9,11.5,0,0,5930,367
 snoop_filter_place_3,snoop_filter,5_1_grt,-82.8,,15.0,6177,,,,34555f6,top on the tracker clock-tree views: five placement variants; west slices spread the channel; global route left overflow at the channel mouths and was still running at the end of the session
 snoop_filter_ecowhatif_2,snoop_filter,4_cts,-235.3,,,,,,,34555f6,590 ps and south pins after the tree of the changed base: HB hold cells on mc_req_ready and a buffer chain from the egress head pointer; base 470 ps -76.4 ps
 ci_dry_5,all,3_3_place_gp,,,,,,,,c602ab0,.ci/run on a fresh clone with an empty HOME with coverage at every level: 10 passed, 0 failed in 19 min 49 s (d583f04 before it: 10 passed in 23 min under load)
+ci_dry_6,all,3_3_place_gp,,,,,,,,d6b7dcb,.ci/run on a fresh clone with an empty HOME while the bank and the tracker routed and the top placed (load about 13 on 15 cores): 10 passed, 0 failed in 41 min 55 s
+snoop_filter_ecowhatif_3,snoop_filter,4_cts,-286.9,,,,,,,17706f0,590 ps and south pins on the base with eight egress head copies: mc_req_ready -286.9 ps through two HB hold cells; base at 470 ps +43.0 ps; setup repair of top cells alone +1.3 ps
+tag_bank_route_3,tag_bank,6_final,-30.8,-53.4,10.5,0,0,2728,19030,17706f0,rebuilt from an empty build on a new machine: same figures as tag_bank_route_2 to the last digit; whole sign-off: gatesim 24 of 24 runs pass, failed only on its stale pending row; open: 5 outputs -30.8 ps and 3 slew pins; flow 3 h 13 min with 4 threads
