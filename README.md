@@ -12,31 +12,35 @@ It is implemented in ASAP7 at 850 MHz as a top level with two hardened partition
 The design is **not signed off**.
 RTL freeze is declared at commit `e54f0d2` (Snoop filter specification, RTL freeze), with the outline 414.18 x 191.16 um (ratio 2.17).
 The outline follows from the partitions, which were sized for their utilization targets after routing, and from gaps of 9.7 um and channels of 11.8 um between them (`runs/snoop_filter_trial_1.rst`, Snoop filter specification, Floorplan).
+Five RTL changes came after the freeze, each with its reason from a report or a failing check (Snoop filter specification, RTL freeze).
 
-- `tag_bank` is routed on its grown die with GDS and has had its second whole sign-off run (`runs/tag_bank_route_2.rst`).
-- `conflict_tracker`, reshaped to 149.58 x 89.1 um, is routed with GDS and has had its second whole sign-off run (`runs/conflict_tracker_route_2.rst`).
-- The top was placed and its tree built on the tracker's clock-tree views, and its global route was still running at the end of this session (`runs/snoop_filter_place_3.rst`). It has no routed database, GDS or sign-off run.
+The machine was replaced before the session of 2026-12-24, so every level is being rebuilt from an empty `build/`:
 
-CI dry run on `c602ab0`: 10 passed, 0 failed in 19 min 49 s. Figures come from commits `9baa9d8` to `34555f6` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
+- `tag_bank` was rebuilt by `make abstracts-tag_bank` and repeats every figure of its previous run to the last digit. Its third whole sign-off run passes 24 checks; gate-level simulation now passes, and the output setup miss and 3 slew pins stay open (`runs/tag_bank_route_3.rst`).
+- `conflict_tracker`, with the one-hot BISnp head select that answers its -53.5 ps path, was still in detailed routing when these records were written, so its figures below are those of `conflict_tracker_route_2`.
+- The top was placed, given its clock tree and globally routed without overflow for the first time, on views written from the partitions' clock-tree databases (`runs/snoop_filter_route_1.rst`). Its detailed routing was still running when these records were written. It has no GDS or sign-off run, and its trial route is not valid for the final GDS: the routed bank's LEF obstructions reach 0.31 um further than those it was routed against.
+
+CI dry run on `2f9834d`: see the run table (`runs/runs.csv`). Figures come from commits `9baa9d8` to `2f9834d` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000 | `tag_bank_route_2` (bench in sign-off) |
-| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 9 cycles from idle, 8 while busy | `tag_bank_route_2` |
-| Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_2` |
-| `tag_bank` setup slack, routed, slow corner | at least 0 | -30.8 ps (5 outputs) | `runs/tag_bank_route_2.rst` |
-| `tag_bank` hold slack, routed, fast corner | at least 0 | +10.5 ps | `runs/tag_bank_route_2.rst` |
+| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000 | `tag_bank_route_3` (bench in sign-off) |
+| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 9 cycles from idle, 8 while busy | `tag_bank_route_3` |
+| Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_3` |
+| `tag_bank` setup slack, routed, slow corner | at least 0 | -30.8 ps (5 outputs) | `runs/tag_bank_route_3.rst` |
+| `tag_bank` hold slack, routed, fast corner | at least 0 | +10.5 ps | `runs/tag_bank_route_3.rst` |
 | `conflict_tracker` setup slack, routed, slow corner | at least 0 | -53.5 ps (11 endpoints) | `runs/conflict_tracker_route_2.rst` |
 | `conflict_tracker` hold slack, routed, fast corner | at least 0 | +11.5 ps | `runs/conflict_tracker_route_2.rst` |
-| `snoop_filter` setup slack after the tree | at least 0 | -82.8 ps (estimate) | `runs/snoop_filter_place_3.rst` |
-| ECO what-if, 590 ps and south pins, after the tree | at least 0 | -235.3 ps at `mc_req_ready`, base 470 ps -76.4 ps (estimate) | `runs/snoop_filter_ecowhatif_2.rst` |
-| Bank utilization after routing | 52% | 52.5% | `tag_bank_route_2` |
+| `snoop_filter` setup slack after placement and after the tree | at least 0 | +2.3 ps placed, +21.9 ps after the tree, hold +15.0 ps (estimates) | `runs/snoop_filter_route_1.rst` |
+| `snoop_filter` global route overflow | 0 | 0 | `runs/snoop_filter_route_1.rst` |
+| ECO what-if, 590 ps and south pins, after the tree | at least 0 | -286.9 ps at `mc_req_ready`, +1.3 ps after setup repair of top cells; base at 470 ps +43.0 ps (estimates) | `runs/snoop_filter_ecowhatif_3.rst` |
+| Bank utilization after routing | 52% | 52.5% | `tag_bank_route_3` |
 | Tracker utilization after routing | 50% | 49.7% | `conflict_tracker_route_2` |
-| Flops behind clock gates | at least 90% | bank 97.2%, tracker 96.1% (final netlists); top 99.1% (synthesis netlist of the previous landing) | `make check-gating-LEVEL` |
+| Flops behind clock gates | at least 90% | bank 97.2% (`tag_bank_route_3`), tracker 96.1% (`conflict_tracker_route_2`), final netlists; top 99.1% (synthesis netlist of an earlier landing) | `make check-gating-LEVEL` |
 | SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | `make check-slvt` |
 | Plain channels between partitions | at most 12 um | 11.8 um channels, 9.7 um gaps | floorplan log of the top |
 | Die aspect | about 2:1 | 414.18 x 191.16 um (2.17:1) | floorplan log of the top |
-| Static IR drop | partitions 1%, top 2% | bank 0.26%, tracker 0.46%; top open | `tag_bank_route_2`, `conflict_tracker_route_2` |
+| Static IR drop | partitions 1%, top 2% | bank 0.26%, tracker 0.46%; top open | `tag_bank_route_3`, `conflict_tracker_route_2` |
 | Idle standard-cell power | at most 15% of full load | not measured on a final netlist | open |
 | Scan chains | balanced, every flop | bank 1337 and 1336, tracker 8 x 725/726, shift simulation passes on both final netlists; top 8 chains with one lockup latch, simulated after placement only | `make check-scan-shift-LEVEL`, `runs/scan_chains_1.rst` |
 
@@ -75,15 +79,16 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen), the testbench against it (12 runs pass at every level, coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation, the port changes that the ECO what-if asked for (no port input reaches a clock gate enable, finding 33), the bank routed on its grown die.
+Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (12 runs pass at every level, coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner (bank +25.2 ps, tracker +1.3 ps, top +2.3 ps on the partitions' early views; `runs/tag_bank_route_3.rst`, `runs/snoop_filter_route_1.rst`), the bank routed with GDS and rebuilt from an empty build to the same figures, the top's placement (timing-driven, no divergence) and global route (0 overflow).
 
 Open:
 
-- `tag_bank` sign-off (`runs/tag_bank_route_2.rst`): 5 outputs up to 30.8 ps short, 3 slew pins 7% over, utilization 52.5% against 52%, and its gate-level runs fail at time 0 because the tracker RTL beside the bank netlist registers its reset.
-- `conflict_tracker` sign-off (`runs/conflict_tracker_route_2.rst`): 11 endpoints up to 53.5 ps short on the BISnp address path, 2 outputs 1 ps short, 18 slew pins 5% over and 10 clock pins over the TT clock slew limit.
-- The top: placement that neither diverges nor gives up timing, room at the channel mouths, routing, GDS and its whole sign-off (`runs/snoop_filter_place_3.rst`). The ECO what-if still misses, now through HB hold cells on `mc_req_ready`, an early clock at the egress head flop and the head pointer's buffer chain (`runs/snoop_filter_ecowhatif_2.rst`).
+- `tag_bank` sign-off (`runs/tag_bank_route_3.rst`): 5 outputs up to 30.8 ps short and 3 slew pins 7% over, both under pending rows; utilization 52.5% against 52%.
+- `conflict_tracker`: the rebuild with the one-hot BISnp head select was in detailed routing at the end of this session, so it has no routed database, GDS or sign-off run on this machine. Its last figures (`runs/conflict_tracker_route_2.rst`) are from the RTL before that change.
+- The top: detailed routing was still running at the end of this session; it has no GDS or sign-off run. Its route must be redone on the routed partitions' views, whose LEF obstructions differ from the early views (`runs/snoop_filter_route_1.rst`). The repair after global routing is skipped at the tracker and the top, since it did not finish or failed there (`flow/conflict_tracker/backend.mk`, `flow/snoop_filter/backend.mk`).
+- The ECO what-if (`runs/snoop_filter_ecowhatif_3.rst`) misses before repair, and reaches +1.3 ps only after setup repair of top cells, through two HB hold cells on `mc_req_ready` that the repair kept. Its hold reading (-66.3 ps) disagrees with the flow's (+15.0 ps) on the same database, and that is not resolved.
 - Repair on routed wires stays out of the flow (`runs/tag_bank_eco_1.rst`): detailed routing after a 15-cell repair went over the whole bank.
-- Own checks run on the final partitions and passed: four-state simulation, utilization, SLVT share, gating share and scan shift. Idle power, IR share and flat timing need the top and have not run, and `make signoff` has not yet run from a clean checkout.
+- Own checks: four-state simulation, and on the bank floorplan, SLVT share, gating share and scan shift, ran on this session's data and passed. Idle power, IR share and flat timing need the top and have not run, and `make signoff` has not yet run to its end from a clean checkout (this session's partition builds came from an empty `build/` through make, the top's did not).
 - A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
 - One mutant of the SECDED decoder survives at the top (syndrome bit 0 stuck at 1 in one column compare). It changes only the write data of an SRAM in cycles without a write, so no test at the ports can see it. The mutant check passes.
 - The two partition configurations repeat most of their settings, which a shared file could hold.
