@@ -11,8 +11,8 @@ snoop_filter_place_1,snoop_filter,3_place,2.6,0.0,2.4,0.0990,,53131,17533,,parti
 conflict_tracker_place_3,conflict_tracker,3_place,29.6,0.0,-10.0,0.0994,,4732,27842,,two-level picks; spare slot map; registered turn mask and BISnp head; resets inside enables; 96.1% of flops gated; no setup repair needed
 tag_bank_place_3,tag_bank,3_place,35.8,0.0,1.8,,,4927,14827,b29dafe,resynthesized after the opcode table gained MemSpecRd and MemInvNT; worst endpoints are result_* outputs against the 250 ps launch budget
 snoop_filter_place_2,snoop_filter,3_place,6.8,0.0,8.3,,,53110,17214,b29dafe,constant BISnp bits driven in the top; early sign-off passes constrained 19/19 and sdc 23/23
-ci_dry_1,all,3_3_place_gp,,,,,,,,f299e4c,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 9 min 32 s
-ci_dry_2,all,3_3_place_gp,,,,,,,,5e2ac6c,.ci/run on a fresh clone with an empty HOME with mutants at every level: 10 passed, 0 failed in 17 min 51 s; partition mutant misses open in signoff/pending
+ci_dry_1,all,3_3_place_gp,,,,,,,,f299e4c,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 9 min 32 s"
+ci_dry_2,all,3_3_place_gp,,,,,,,,5e2ac6c,".ci/run on a fresh clone with an empty HOME with mutants at every level: 10 passed, 0 failed in 17 min 51 s; partition mutant misses open in signoff/pending"
 conflict_tracker_place_4,conflict_tracker,3_place,2.5,0.0,,,,4700,31378,58e72d5,56 entries on the 48-entry die (108.054 x 92.34): utilization 53.9% against 50%
 conflict_tracker_place_5,conflict_tracker,3_place,4.4,0.0,0.8,,,4712,31640,0aeee2d,die 108.054 x 103.95 and scan chains: utilization 47.9%
 tag_bank_place_4,tag_bank,3_place,49.4,0.0,5.3,,,2122,14897,0aeee2d,scan chains stitched after the first global placement
@@ -20,16 +20,16 @@ tag_bank_route_1,tag_bank,6_final,-7.1,-7.1,12.5,0,0,2747,17666,0aeee2d,whole si
 conflict_tracker_route_1,conflict_tracker,6_final,-82.8,,,0,,5969,38823,0aeee2d,whole sign-off: setup 260 endpoints (core_rst_n to wr_linked); 90 slew pins on scan_en; structure allow entries were missing and gatesim/power/ir failed on a bench check of scan_out (both mended and passed on a rerun; IR 0.43%); utilization 59.3%; DRT 8 iterations 2 h 39 min with 8 threads
 snoop_filter_cts_1,snoop_filter,4_cts,-438.1,,-3.7,,,,20378,0aeee2d,routed partition views; scan_en into the partitions misses in func; port inputs into clock gate enables miss after the tree
 snoop_filter_ecowhatif_1,snoop_filter,4_cts,-208.2,,,,,,,0aeee2d,590 ps budgets and south mc_req pins on the base after the tree: mc_req_ready -208.2 ps; base at 470 ps already -325.3 ps
-ci_dry_3,all,3_3_place_gp,,,,,,,,0aeee2d,.ci/run on a fresh clone with an empty HOME with scan chains in the CI placement: 10 passed, 0 failed in 18 min 46 s
-ci_dry_4,all,3_3_place_gp,,,,,,,,6e55c99,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 18 min 49 s
+ci_dry_3,all,3_3_place_gp,,,,,,,,0aeee2d,".ci/run on a fresh clone with an empty HOME with scan chains in the CI placement: 10 passed, 0 failed in 18 min 46 s"
+ci_dry_4,all,3_3_place_gp,,,,,,,,6e55c99,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 18 min 49 s"
 tag_bank_route_2,tag_bank,6_final,-30.8,-53.4,10.5,0,0,2728,19030,9baa9d8,die 122.04 x 89.1 and repair margins: utilization 52.5%; whole sign-off FAIL: gatesim (tracker RTL reset register at time 0) and a stale pending row; open: 5 outputs -30.8 ps and 3 slew pins; DRT 1 h 32 min
 snoop_filter_trial_1,snoop_filter,5_1_grt,-282.9,,13.9,19600,,,,9baa9d8,scratch trials on the first routed partition views: scan_in[7] and scan_en SDC fixes; HB cells for hold (4265 for 6808 BUFx2); square tracker blocked the channel mouths (GRT overflow 19600)
 tag_bank_eco_1,tag_bank,5_2_route,-0.4,,12.8,,,,,0aeee2d,repair on the routed database (15 cells changed) stopped: detailed routing went over the whole bank (80% of its first iteration in 34 min)
 conflict_tracker_route_2,conflict_tracker,6_final,-53.5,-162.9,11.5,0,0,5930,36784,e54f0d2,die 149.58 x 89.1 with HB hold cells and the coarse BIRsp gate enable: utilization 49.7%; worst path BISnp head entry to bisnp_data across the wider die; DRT about 3 h with 8 threads on a loaded machine
 snoop_filter_place_3,snoop_filter,5_1_grt,-82.8,,15.0,6177,,,,34555f6,top on the tracker clock-tree views: five placement variants; west slices spread the channel; global route left overflow at the channel mouths and was still running at the end of the session
 snoop_filter_ecowhatif_2,snoop_filter,4_cts,-235.3,,,,,,,34555f6,590 ps and south pins after the tree of the changed base: HB hold cells on mc_req_ready and a buffer chain from the egress head pointer; base 470 ps -76.4 ps
-ci_dry_5,all,3_3_place_gp,,,,,,,,c602ab0,.ci/run on a fresh clone with an empty HOME with coverage at every level: 10 passed, 0 failed in 19 min 49 s (d583f04 before it: 10 passed in 23 min under load)
-ci_dry_6,all,3_3_place_gp,,,,,,,,d6b7dcb,.ci/run on a fresh clone with an empty HOME while the bank and the tracker routed and the top placed (load about 13 on 15 cores): 10 passed, 0 failed in 41 min 55 s
+ci_dry_5,all,3_3_place_gp,,,,,,,,c602ab0,".ci/run on a fresh clone with an empty HOME with coverage at every level: 10 passed, 0 failed in 19 min 49 s (d583f04 before it: 10 passed in 23 min under load)"
+ci_dry_6,all,3_3_place_gp,,,,,,,,d6b7dcb,".ci/run on a fresh clone with an empty HOME while the bank and the tracker routed and the top placed (load about 13 on 15 cores): 10 passed, 0 failed in 41 min 55 s"
 snoop_filter_ecowhatif_3,snoop_filter,4_cts,-286.9,,,,,,,17706f0,590 ps and south pins on the base with eight egress head copies: mc_req_ready -286.9 ps through two HB hold cells; base at 470 ps +43.0 ps; setup repair of top cells alone +1.3 ps
-tag_bank_route_3,tag_bank,6_final,-30.8,-53.4,10.5,0,0,2728,19030,17706f0,rebuilt from an empty build on a new machine: same figures as tag_bank_route_2 to the last digit; whole sign-off: gatesim 24 of 24 runs pass, failed only on its stale pending row; open: 5 outputs -30.8 ps and 3 slew pins; flow 3 h 13 min with 4 threads
+tag_bank_route_3,tag_bank,6_final,-30.8,-53.4,10.5,0,0,2728,19030,17706f0,"rebuilt from an empty build on a new machine: same figures as tag_bank_route_2 to the last digit; whole sign-off: gatesim 24 of 24 runs pass, failed only on its stale pending row; open: 5 outputs -30.8 ps and 3 slew pins; flow 3 h 13 min with 4 threads"
 snoop_filter_route_1,snoop_filter,5_1_grt,21.9,,15.0,0,,,,adf5a00,first top global route without overflow (15% layer adjustment) on the partitions clock-tree views; placed +2.3 ps; tree +21.9 ps; detailed routing still running at the end of the records (6071 violations in the second iteration); not valid for the final GDS (bank LEF obstruction grew 0.31 um)
