@@ -20,7 +20,7 @@ The machine was replaced before the session of 2026-12-24, so every level is bei
 - `conflict_tracker`, with the one-hot BISnp head select that answers its -53.5 ps path, was still in detailed routing when these records were written, so its figures below are those of `conflict_tracker_route_2`.
 - The top was placed, given its clock tree and globally routed without overflow for the first time, on views written from the partitions' clock-tree databases (`runs/snoop_filter_route_1.rst`). Its detailed routing was still running when these records were written. It has no GDS or sign-off run, and its trial route is not valid for the final GDS: the routed bank's LEF obstructions reach 0.31 um further than those it was routed against.
 
-CI dry run on `2f9834d`: see the run table (`runs/runs.csv`). Figures come from commits `9baa9d8` to `2f9834d` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
+CI dry run on `2f9834d`, the last commit with code: 10 passed, 0 failed in 57 min 52 s on a machine loaded with the tracker's and the top's routing and the bank's sign-off (19 min 49 s on a quieter machine for `c602ab0`; `runs/runs.csv`). Figures come from commits `9baa9d8` to `2f9834d` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
