@@ -344,6 +344,14 @@ Routing and finish
 ------------------
 
 Global and detailed routing are the flow's, on M2 to M6 in the partitions.
+The flow repairs slew, capacitance and timing once more after global routing, with global-route parasitics. The bank keeps that repair. The tracker and the top skip it (``SKIP_INCREMENTAL_REPAIR``):
+
+* At the tracker it spent over 40 minutes on one net and did not finish. A stack sample showed each new repeater sending the incremental global router into its search for congested nets.
+* At the top it placed 615 buffers, 45 of which found no legal site (DPL-0036).
+
+Both levels keep the repairs made after the tree, so the routed sign-off shows what that last repair would have mended (run record ``snoop_filter_route_1``).
+The top holds back 15% of each routing layer for pin access, where the platform holds back 25% (``flow/snoop_filter/global_route.tcl``). With 25% it left 232 overflow in the channel beside the west port fences after 80 extra iterations, and with 15% it ends at 0 overflow in 12 min.
+The same hook gives the flow's incremental routing call ``-allow_congestion``. Without it, an overflow that the main routing was allowed to end with stops the stage there (GRT-0116).
 The bank's detailed routing took seven iterations (6,158, 907, 796, 13, 2, 2 and 0 violations) and 1 h 30 min with 4 threads, and the tracker's took eight (20,237, 4,577, 3,786, 232, 29, 10, 10 and 0) and 2 h 39 min with 8 threads.
 ``flow/route_repair.tcl`` then measures the routed slack with extracted parasitics, before fill.
 It writes the database before it extracts, because extraction drops the router's patches (a database written after it gave 9,785 V1 enclosure markers and 1,564 M3 corner spacing markers at sign-off).
