@@ -35,7 +35,7 @@ All slacks here rest on those views and are estimates; a later ``make`` redoes t
      - 15% of each layer held back instead of 25% (``flow/snoop_filter/global_route.tcl``): 0 overflow in 12 min, 307 mm of wire, 12% of the resources used
    * - Detailed routing
      - 4
-     - still running when this record was written: 11,083 violations after the first iteration (46 min), 6,071 at 60% of the second, about 2 h after it started on a machine loaded with the tracker's routing, the bank's sign-off and a CI dry run
+     - still running at 20:36 (3 h 30 min after it started, on a machine loaded with the tracker's routing, the bank's sign-off and CI dry runs): 11,083, 1,797 and 1,118 violations after the first three iterations, 603 at 60% of the fourth
 
 The partitions' LEF from their clock-tree databases differ from those of the routed partitions in their obstructions.
 The routed bank's LEF (``make abstracts-tag_bank``) has the same pins, but its obstruction on M1 to M6 reaches y = 88.889 um, where the clock-tree view's ended at 88.583 um, because the bank's own routing reaches further up.
@@ -47,3 +47,5 @@ What the trial settles:
 * Timing-driven placement of the top no longer diverges, with ``scan_en`` under case analysis while the placer weighs its paths; placed setup slack +2.3 ps after placement repair, +21.9 ps after the tree.
 * The top's global route ends at 0 overflow in 12 min when 15% of each layer is held back, instead of the platform's 25%.
 * The repair after global routing is skipped at the top and the tracker. Whatever it would have mended shows as routed slew and setup misses in their sign-off runs, which have not run yet.
+
+The tracker's rebuild (``make abstracts-conflict_tracker``, 8 threads) was in detailed routing at the same time: 30,508 and 11,246 violations after its first two iterations.
