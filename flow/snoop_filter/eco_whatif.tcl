@@ -5,6 +5,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WHATIF_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Clock wires are estimated on M5, as in the flow from the tree on (flow/cts_wires.tcl).
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set out $::env(WHATIF_REPORTS)
