@@ -353,10 +353,14 @@ Both levels keep the repairs made after the tree, so the routed sign-off shows w
 The top holds back 15% of each routing layer for pin access, where the platform holds back 25% (``flow/snoop_filter/global_route.tcl``). With 25% it left 232 overflow in the channel beside the west port fences after 80 extra iterations, and with 15% it ends at 0 overflow in 12 min.
 The same hook gives the flow's incremental routing call ``-allow_congestion``. Without it, an overflow that the main routing was allowed to end with stops the stage there (GRT-0116).
 The bank's detailed routing took seven iterations (6,158, 907, 796, 13, 2, 2 and 0 violations) and 1 h 30 min with 4 threads, and the tracker's took eight (20,237, 4,577, 3,786, 232, 29, 10, 10 and 0) and 2 h 39 min with 8 threads.
-``flow/route_repair.tcl`` then measures the routed slack with extracted parasitics, before fill.
-It writes the database before it extracts, because extraction drops the router's patches (a database written after it gave 9,785 V1 enclosure markers and 1,564 M3 corner spacing markers at sign-off).
-It makes no change yet.
-Threshold swaps inside an incremental global route left the nets of the swapped cells open, and swaps without it stopped the resizer, so the last misses are open (see ``runs/tag_bank_route_1.rst``).
+``flow/route_repair.tcl`` then times the routed block with extracted parasitics, before fill, and repairs its last setup and slew misses by threshold swaps alone.
+An RVT cell and its LVT twin have the same footprint and pin shapes, so the routed wires stay valid and no detailed routing is needed.
+Every RVT cell on a setup path within 5 ps of a miss takes its LVT twin, the launching flop included, and a pass that takes hold below 5 ps gives back the swaps on the failing hold paths.
+A pin over its slew limit then gets an LVT driver.
+Clock gates and the clock tree are left alone.
+The script writes the database before it extracts, because extraction drops the router's patches (a database written after it gave 9,785 V1 enclosure markers and 1,564 M3 corner spacing markers at sign-off).
+It therefore writes the swaps as a list, and ``flow/route_swap.tcl`` applies them to the saved database in a session of its own.
+The resizer was not used for this: its threshold swaps inside an incremental global route left the nets of the swapped cells open, and swaps without it stopped it with signal 11 (``runs/tag_bank_route_1.rst``), while a repair that moves or adds cells sent detailed routing over the whole bank (``runs/tag_bank_eco_1.rst``).
 The finish step adds fill, streams the GDS and writes a timing and area summary with the layout picture (``build/LEVEL/final``).
 
 Views

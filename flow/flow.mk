@@ -60,7 +60,7 @@ flow_place_inputs = $(FLOW_BUILD)/$(1)/floorplan.stamp $(FLOW_DIR)/$(1)/config.m
 flow_cts_inputs = $(FLOW_BUILD)/$(1)/place.stamp $(FLOW_DIR)/$(1)/backend.mk $(FLOW_DIR)/cts_wires.tcl $(FLOW_DIR)/post_cts.tcl \
   $(PROJECT_DIR)/constraints/$(1).sdc $(flow_cts_needs_$(1))
 flow_route_inputs = $(FLOW_BUILD)/$(1)/cts.stamp $(FLOW_DIR)/$(1)/backend.mk $(flow_route_needs_$(1))
-flow_repair_inputs = $(FLOW_BUILD)/$(1)/route.stamp $(FLOW_DIR)/$(1)/backend.mk $(FLOW_DIR)/route_repair.tcl
+flow_repair_inputs = $(FLOW_BUILD)/$(1)/route.stamp $(FLOW_DIR)/$(1)/backend.mk $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_swap.tcl
 flow_final_inputs = $(FLOW_BUILD)/$(1)/repair.stamp $(FLOW_DIR)/$(1)/backend.mk
 
 # LEVEL TARGETS
@@ -101,6 +101,7 @@ route-$(1): cts-$(1)
 repair-$(1): route-$(1)
 	$$(call flow_stage,$(1),repair,$$(call flow_repair_inputs,$(1)),\
 	  $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
+	  && $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap \
 	  && $$(call flow_orfs,$(1),backend) do-5_3_fillcell do-5_route do-5_route.sdc \
 	  && cp $$(call flow_results,$(1))/5_route.odb $(FLOW_BUILD)/$(1)/routed.odb,\
 	  $$(call flow_settings,$(1)))

@@ -24,8 +24,8 @@ tag_bank,excepted_endpoints,0
 tag_bank,exceptions,1
 tag_bank,hold_slack_ns,0.010472
 tag_bank,period_ns,1.176
-tag_bank,power_mw,14.8998
-tag_bank,setup_slack_ns,-0.030835
+tag_bank,power_mw,14.9
+tag_bank,setup_slack_ns,0.007679
 tag_bank,synth_cells,13067
 tag_bank,timed_endpoints,15022
 tag_bank,wire_length_um,125570

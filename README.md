@@ -87,7 +87,6 @@ Open:
 - `conflict_tracker`: the rebuild with the one-hot BISnp head select was in detailed routing at the end of this session, so it has no routed database, GDS or sign-off run on this machine. Its last figures (`runs/conflict_tracker_route_2.rst`) are from the RTL before that change.
 - The top: detailed routing was still running at the end of this session; it has no GDS or sign-off run. Its route must be redone on the routed partitions' views, whose LEF obstructions differ from the early views (`runs/snoop_filter_route_1.rst`). The repair after global routing is skipped at the tracker and the top, since it did not finish or failed there (`flow/conflict_tracker/backend.mk`, `flow/snoop_filter/backend.mk`).
 - The ECO what-if (`runs/snoop_filter_ecowhatif_3.rst`) misses before repair, and reaches +1.3 ps only after setup repair of top cells, through two HB hold cells on `mc_req_ready` that the repair kept. Its hold reading (-66.3 ps) disagrees with the flow's (+15.0 ps) on the same database, and that is not resolved.
-- Repair on routed wires stays out of the flow (`runs/tag_bank_eco_1.rst`): detailed routing after a 15-cell repair went over the whole bank.
 - Own checks: four-state simulation, and on the bank floorplan, SLVT share, gating share and scan shift, ran on this session's data and passed. Idle power, IR share and flat timing need the top and have not run, and `make signoff` has not yet run to its end from a clean checkout (this session's partition builds came from an empty `build/` through make, the top's did not).
 - A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
 - One mutant of the SECDED decoder survives at the top (syndrome bit 0 stuck at 1 in one column compare). It changes only the write data of an SRAM in cycles without a write, so no test at the ports can see it. The mutant check passes.
