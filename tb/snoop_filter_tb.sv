@@ -1746,7 +1746,71 @@ module snoop_filter_tb;
     settle();
   endtask
 
+  // Replay slots come back out of order. The list of a block line first takes the given number of
+  // slots, and then the lists of lines 0, 1 and 2 take the next three slots. Line 1 gives its slot back
+  // first, below the next free slot. Line 2 gives its slot back after lines 3 and 4 have taken two
+  // slots (variant 0), or before them and so above the next free slot (variant 1). A slot freed in
+  // place of another is taken again while its request still waits, and the replay of that list
+  // carries the wrong request. A lost slot would move the slots of every later list, so this runs
+  // before any other list.
+  task automatic conflict_slot_order(int block);
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [33:0] block_line;
+      bit [33:0] lines[5];
+      bit [95:0] waiting[5];
+      int held;
+      block_line = line_at(2, 249, 24'h1A8 + 24'(variant));
+      if (block > 0)
+        send_line(block_line, 1, READ_EXCLUSIVE);
+      for (int index = 0; index < 5; index++) begin
+        lines[index] = line_at(3, 250 + index, 24'h1A0 + 24'(2 * block + variant));
+        waiting[index] = request_of({12'b0, lines[index]}, 0, READ_EXCLUSIVE);
+        send_line(lines[index], 1, READ_EXCLUSIVE);
+      end
+      settle();
+
+      // Block list, all linked behind one BISnp
+      hold_answers[1] = 1;
+      held = 0;
+      if (block > 0) begin
+        send_line(block_line, 0, READ_EXCLUSIVE);
+        for (int index = 1; index < block; index++)
+          send_line(block_line, 0, READ_DATA);
+        held = 1;
+        wait_until_held(held);
+        while (model.slots_in_use < block || request_queue.size() != 0)
+          @(posedge core_clk);
+        wait_cycles(20);
+      end
+
+      for (int index = 0; index < 3; index++) begin
+        send(waiting[index]);
+        wait_until_held(held + index + 1);
+      end
+      release_line_answers(lines[1]);
+      wait_for_output(waiting[1], "replay of the list after the first block slot");
+      if (variant == 1) begin
+        release_line_answers(lines[2]);
+        wait_for_output(waiting[2], "replay of the list after the second block slot");
+      end
+      send(waiting[3]);
+      wait_until_held(held + 3 - variant);
+      send(waiting[4]);
+      wait_until_held(held + 4 - variant);
+
+      // Every list replays its own request
+      release_line_answers(lines[2 - 2 * variant]);
+      wait_for_output(waiting[2 - 2 * variant], "replay of a list that kept its slot", 600);
+      hold_answers[1] = 0;
+      release_answers(1);
+      settle();
+    end
+  endtask
+
   task automatic test_conflict();
+    $display("NOTE slot_order from cycle %0d", cycle);
+    conflict_slot_order(0);
+    conflict_slot_order(80);
     $display("NOTE same_cycle_match from cycle %0d", cycle);
     conflict_same_cycle_match();
     $display("NOTE gap2_forwarding from cycle %0d", cycle);
@@ -2122,6 +2186,7 @@ module snoop_filter_tb;
   // as it is given back, so the slot map turns over at full occupancy.
   task automatic stall_replay_slots();
     bit [33:0] lines[8];
+    bit [33:0] lone;
     bit [31:0] occupancy;
     bit error;
 
@@ -2170,6 +2235,24 @@ module snoop_filter_tb;
       release_answers(host);
     settle(40000);
     $display("NOTE replay_slots every list drained by cycle %0d", cycle);
+
+    // A lone list gives back slot 0 while slot 1 is the next free slot, and then the lists take every
+    // slot once more. A slot that was lost, or freed while in use, is then written by two requests.
+    lone = line_at(0, 202, 24'h000E90);
+    send_line(lone, 1, READ_EXCLUSIVE);
+    settle();
+    send_line(lone, 0, READ_EXCLUSIVE);
+    settle();
+    hold_answers = 4'hF;
+    for (int round = 1; round <= REPLAY_SLOTS / 8; round++)
+      for (int index = 0; index < 8; index++)
+        send(request_of({12'b0, lines[index]}, (index + round) % 4, READ_EXCLUSIVE));
+    wait_until_held(8);
+    wait_quiet(8, REPLAY_SLOTS);
+    hold_answers = '0;
+    for (int host = 0; host < HOSTS; host++)
+      release_answers(host);
+    settle(40000);
   endtask
 
   // A replay that evicts a victim while every usable entry is in use takes the kept entry, which is
@@ -2294,6 +2377,98 @@ module snoop_filter_tb;
   endtask
 
   // BIRSP
+  // Every usable entry waits for host 2 with its BISnp held back by credits, so the BISnp queue wraps
+  // while it is full. Each allocation or re-arm with a target is one push, and snoops of host 1 first
+  // bring the fill to queue position 14, which puts entries 42 to 54 at positions 0 to 12. All but the
+  // last entry have a second request linked, which replays without a snoop. The answers then come in
+  // the order 53, 54, 0, 1 to 52, and the replays take turns from above the last pick: the first
+  // requests in that same order, then the second requests of 53 and of 0 to 52.
+  task automatic birsp_turns();
+    bit [33:0] lines[USABLE_ENTRIES];
+    bit [95:0] firsts[bit [33:0]];
+    bit [95:0] seconds[bit [33:0]];
+    bit [33:0] entry_lines[TRACKER_ENTRIES];
+    bit [23:0] entry_answers[TRACKER_ENTRIES];
+    bit answered[TRACKER_ENTRIES];
+    bit [95:0] replays[$];
+    int turns[$];
+    int pads;
+    answer_enable = 4'hF;
+
+    // Queue position
+    pads = (14 - int'((model.allocations - model.hidden_allocations) % TRACKER_ENTRIES) + TRACKER_ENTRIES)
+           % TRACKER_ENTRIES;
+    for (int index = 0; index < pads; index++)
+      send_line(line_at(index % 4, 100 + index / 4, 24'h2000), 1, READ_EXCLUSIVE);
+    settle();
+    grant_credits(pads);
+    for (int index = 0; index < pads; index++)
+      send_line(line_at(index % 4, 100 + index / 4, 24'h2000), 0, READ_EXCLUSIVE);
+    settle();
+
+    // Full tracker, no credits
+    // The tags have their upper bits set, so that every entry holds ones in the upper key bits.
+    for (int index = 0; index < USABLE_ENTRIES; index++) begin
+      lines[index] = line_at(index % 4, 120 + index / 4, 24'hFFFF21);
+      send_line(lines[index], 2, READ_EXCLUSIVE);
+    end
+    settle();
+    // The second requests go in while an entry is still free, since a new request waits for an entry
+    // credit even when it would be linked.
+    hold_answers[2] = 1;
+    for (int index = 0; index < USABLE_ENTRIES; index++)
+      firsts[lines[index]] = request_of({12'b0, lines[index]}, 0, READ_EXCLUSIVE);
+    for (int index = 0; index < USABLE_ENTRIES - 1; index++)
+      send(firsts[lines[index]]);
+    wait_quiet(USABLE_ENTRIES - 1, USABLE_ENTRIES - 1);
+    for (int index = 0; index < USABLE_ENTRIES - 1; index++) begin
+      seconds[lines[index]] = request_of({12'b0, lines[index]}, 0, READ_DATA);
+      send(seconds[lines[index]]);
+    end
+    wait_quiet(USABLE_ENTRIES - 1, 2 * USABLE_ENTRIES - 2);
+    wait_cycles(150);
+    send(firsts[lines[USABLE_ENTRIES - 1]]);
+    wait_quiet(USABLE_ENTRIES, 2 * USABLE_ENTRIES - 1);
+    grant_credits(USABLE_ENTRIES);
+    wait_until_held(USABLE_ENTRIES);
+
+    // Answers in turn order
+    answered = '{default: 0};
+    foreach (held_responses[index]) begin
+      entry_lines[held_responses[index].data[9:4]] = held_responses[index].line;
+      entry_answers[held_responses[index].data[9:4]] = held_responses[index].data;
+      answered[held_responses[index].data[9:4]] = 1;
+    end
+    held_responses.delete();
+    hold_answers[2] = 0;
+    turns.push_back(USABLE_ENTRIES - 2);
+    turns.push_back(USABLE_ENTRIES - 1);
+    for (int entry = 0; entry < USABLE_ENTRIES - 2; entry++)
+      turns.push_back(entry);
+    foreach (turns[index])
+      if (!answered[turns[index]]) begin
+        model.fail($sformatf("no BISnp named entry %0d with every usable entry in use", turns[index]));
+        return;
+      end
+    foreach (turns[index])
+      answer(entry_answers[turns[index]], cycle + 2 + index + (index > 0 ? 2 : 0));
+    settle();
+
+    // Replay order
+    foreach (turns[index])
+      replays.push_back(firsts[entry_lines[turns[index]]]);
+    foreach (turns[index])
+      if (seconds.exists(entry_lines[turns[index]]))
+        replays.push_back(seconds[entry_lines[turns[index]]]);
+    for (int index = 1; index < replays.size(); index++)
+      if (!left_at.exists(replays[index]) || !left_at.exists(replays[index - 1])
+          || left_at[replays[index]] <= left_at[replays[index - 1]]) begin
+        model.fail($sformatf("replay %0d of the turn order, %h, did not leave after replay %h", index,
+                             replays[index], replays[index - 1]));
+        break;
+      end
+  endtask
+
   task automatic test_birsp();
     bit [33:0] line;
     bit [5:0] entry;
@@ -2400,6 +2575,8 @@ module snoop_filter_tb;
     answer(make_birsp(OP_BIRSP_I, entry, generation, 2, '0));
     settle();
     csr_write_checked(REG_CONTROL, 32'h0000_000F);
+
+    birsp_turns();
   endtask
 
   // ERRORS
