@@ -37,3 +37,5 @@ ci_dry_7,all,3_3_place_gp,,,,,,,,2f9834d,".ci/run on a fresh clone with an empty
 snoop_filter_ecowhatif_4,snoop_filter,4_cts,-265.1,,19.3,,,,,,"what-if with clock wires estimated on M5 as in the flow: hold +19.3 ps agrees with the flow (was -66.3 ps); 590 ps and south pins: mc_req_ready -265.1 ps through two HB hold cells, mc_req_out -191.5, m2s_req -107.1; base at 470 ps +12.9 ps"
 tag_bank_route_4,tag_bank,6_final,7.7,0.0,10.5,0,0,2728,19030,,"threshold swaps on the routed database (23 cells to LVT, no rerouting): setup -30.8 to +7.7 ps, slew pins 3 to 0; whole sign-off failed only on the three stale pending rows, which are removed"
 snoop_filter_route_2,snoop_filter,5_route,-14.0,-14.0,-24.6,0,0,3863,26240,479b0b8,"top placed and routed on the routed bank views and the tracker clock-tree views (estimates at the tracker ports): DRT 8 iterations to 0 violations in 3 h 27 min with 5 threads; swaps: setup -81.5 to -14.0 ps, slew pins 779 to 485; hold -24.6 ps at m2s_req_data to the skid register; no GDS (needs the tracker GDS)"
+tag_bank_route_5,tag_bank,6_final,7.7,0.0,10.5,0,0,2728,19030,a1e046c,"whole sign-off of the tag_bank_route_4 database with the stale pending rows removed and the committed testbench: SIGNOFF PASS, 27 passed"
+ci_dry_8,all,3_3_place_gp,,,,,,,,a1e046c,".ci/run on a fresh clone with an empty HOME while the tracker routed and the bank signed off: 10 passed, 0 failed in 51 min 58 s; tracker mutants 30 of 30 caught"

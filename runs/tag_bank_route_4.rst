@@ -47,5 +47,12 @@ Every check of the design passed, and the run failed only on the three pending r
      - none
      - 23
 
+With those rows removed and the testbench of commit ``a1e046c`` committed, the same command ran again on the same database (run ``tag_bank_route_5``, commit ``a1e046c``)::
+
+    SIGNOFF PASS tag_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+It wrote the same 15 figures to ``runs/signoff.csv``. Its bench, gate-level, coverage and mutant builds date from 01:45 to 02:13 by their build logs, before the next uncommitted edit of the testbench at 02:28.
+This is the first level signed off.
+
 Own checks on the new final data passed: utilization 52.5% (band 47% to 55%), SLVT 0.0%, 97.2% of flops behind a clock gate, and the shift simulation of both chains (1,337 and 1,336 flops).
-The bench, coverage and mutants in this run ran on a testbench with uncommitted additions that were then being written; the bank's sign-off is to be run again on the committed testbench.
+The bench, coverage and mutants of the first run ran on a testbench with uncommitted additions that were then being written, which is why the second run was made.

@@ -14,29 +14,29 @@ RTL freeze is declared at commit `e54f0d2` (Snoop filter specification, RTL free
 The outline follows from the partitions, which were sized for their utilization targets after routing, and from gaps of 9.7 um and channels of 11.8 um between them (`runs/snoop_filter_trial_1.rst`, Snoop filter specification, Floorplan).
 Five RTL changes came after the freeze, each with its reason from a report or a failing check (Snoop filter specification, RTL freeze).
 
-The machine was replaced before the session of 2026-12-24, so every level is being rebuilt from an empty `build/`:
+Where each level stands:
 
-- `tag_bank` was rebuilt by `make abstracts-tag_bank` and repeats every figure of its previous run to the last digit. Its third whole sign-off run passes 24 checks; gate-level simulation now passes, and the output setup miss and 3 slew pins stay open (`runs/tag_bank_route_3.rst`).
-- `conflict_tracker`, with the one-hot BISnp head select that answers its -53.5 ps path, was still in detailed routing when these records were written, so its figures below are those of `conflict_tracker_route_2`.
-- The top was placed, given its clock tree and globally routed without overflow for the first time, on views written from the partitions' clock-tree databases (`runs/snoop_filter_route_1.rst`). Its detailed routing was still running when these records were written. It has no GDS or sign-off run, and its trial route is not valid for the final GDS: the routed bank's LEF obstructions reach 0.31 um further than those it was routed against.
+- `tag_bank` is signed off (`SIGNOFF PASS`, run `tag_bank_route_5`). The repair stage now swaps cells on its last failing paths and slew pins to their LVT twins on the routed database, with no rerouting, and that took its setup slack from -30.8 ps to +7.7 ps and its slew pins from 3 to 0 (`runs/tag_bank_route_4.rst`). Its first sign-off run after that failed only on the pending rows of the mended misses, and with them removed the second passed.
+- `conflict_tracker`, with the one-hot BISnp head select that answers its -53.5 ps path, was in its third detailed routing iteration when these records were written (30,508 and 11,246 violations after the first two, as in the previous session's attempt). Its figures below are those of `conflict_tracker_route_2`.
+- The top was placed and routed to 0 violations on the routed bank's views and the tracker's clock-tree views (`runs/snoop_filter_route_2.rst`). After the swaps it reads -14.0 ps of setup, -24.6 ps of hold at the `m2s_req_data` port registers and 485 slew pins, all estimates at the tracker's ports. It has no GDS or sign-off run, since its merge needs the tracker's GDS.
 
-CI dry run on `2f9834d`, the last commit with code: 10 passed, 0 failed in 57 min 52 s on a machine loaded with the tracker's and the top's routing and the bank's sign-off (19 min 49 s on a quieter machine for `c602ab0`; `runs/runs.csv`). Figures come from commits `9baa9d8` to `2f9834d` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
+CI dry run on `a1e046c`, the last commit with code: 10 passed, 0 failed in 51 min 58 s on a clean clone with an empty HOME, beside the tracker's routing and the bank's sign-off (`runs/runs.csv`). Figures come from commits `9baa9d8` to `a1e046c` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000 | `tag_bank_route_3` (bench in sign-off) |
-| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 9 cycles from idle, 8 while busy | `tag_bank_route_3` |
-| Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_3` |
-| `tag_bank` setup slack, routed, slow corner | at least 0 | -30.8 ps (5 outputs) | `runs/tag_bank_route_3.rst` |
-| `tag_bank` hold slack, routed, fast corner | at least 0 | +10.5 ps | `runs/tag_bank_route_3.rst` |
+| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000 | `tag_bank_route_4` (bench in sign-off) |
+| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 9 cycles from idle, 8 while busy | `tag_bank_route_4` |
+| Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_4` |
+| `tag_bank` setup slack, routed, slow corner | at least 0 | +7.7 ps | `runs/tag_bank_route_4.rst` |
+| `tag_bank` hold slack, routed, fast corner | at least 0 | +10.5 ps | `runs/tag_bank_route_4.rst` |
 | `conflict_tracker` setup slack, routed, slow corner | at least 0 | -53.5 ps (11 endpoints) | `runs/conflict_tracker_route_2.rst` |
 | `conflict_tracker` hold slack, routed, fast corner | at least 0 | +11.5 ps | `runs/conflict_tracker_route_2.rst` |
-| `snoop_filter` setup slack after placement and after the tree | at least 0 | +2.3 ps placed, +21.9 ps after the tree, hold +15.0 ps (estimates) | `runs/snoop_filter_route_1.rst` |
-| `snoop_filter` global route overflow | 0 | 0 | `runs/snoop_filter_route_1.rst` |
-| ECO what-if, 590 ps and south pins, after the tree | at least 0 | -286.9 ps at `mc_req_ready`, +1.3 ps after setup repair of top cells; base at 470 ps +43.0 ps (estimates) | `runs/snoop_filter_ecowhatif_3.rst` |
-| Bank utilization after routing | 52% | 52.5% | `tag_bank_route_3` |
+| `snoop_filter` setup and hold slack, routed | at least 0 | setup -14.0 ps (one clock gate enable), hold -24.6 ps (`m2s_req_data` port registers), 485 slew pins (estimates on the tracker's clock-tree views) | `runs/snoop_filter_route_2.rst` |
+| `snoop_filter` global route overflow, detailed route violations | 0 | 0 and 0 | `runs/snoop_filter_route_2.rst` |
+| ECO what-if, 590 ps and south pins, after the tree | at least 0 | -265.1 ps at `mc_req_ready` before repair; base at 470 ps +12.9 ps, hold +19.3 ps (estimates) | `runs/snoop_filter_ecowhatif_4.rst` |
+| Bank utilization after routing | 52% | 52.5% | `tag_bank_route_4` |
 | Tracker utilization after routing | 50% | 49.7% | `conflict_tracker_route_2` |
-| Flops behind clock gates | at least 90% | bank 97.2% (`tag_bank_route_3`), tracker 96.1% (`conflict_tracker_route_2`), final netlists; top 99.1% (synthesis netlist of an earlier landing) | `make check-gating-LEVEL` |
+| Flops behind clock gates | at least 90% | bank 97.2% (`tag_bank_route_4`), tracker 96.1% (`conflict_tracker_route_2`), final netlists; top 99.1% (synthesis netlist of an earlier landing) | `make check-gating-LEVEL` |
 | SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | `make check-slvt` |
 | Plain channels between partitions | at most 12 um | 11.8 um channels, 9.7 um gaps | floorplan log of the top |
 | Die aspect | about 2:1 | 414.18 x 191.16 um (2.17:1) | floorplan log of the top |
@@ -79,15 +79,15 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (12 runs pass at every level, coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner (bank +25.2 ps, tracker +1.3 ps, top +2.3 ps on the partitions' early views; `runs/tag_bank_route_3.rst`, `runs/snoop_filter_route_1.rst`), the bank routed with GDS and rebuilt from an empty build to the same figures, the top's placement (timing-driven, no divergence) and global route (0 overflow).
+Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (12 runs pass at every level, coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner (bank +25.2 ps, tracker +1.3 ps, top +2.3 ps on the partitions' early views; `runs/tag_bank_route_3.rst`, `runs/snoop_filter_route_1.rst`), the bank routed with GDS, rebuilt from an empty build to the same figures, and brought to positive setup and hold and no slew misses by threshold swaps on its routed database (`runs/tag_bank_route_4.rst`), the top placed and routed to 0 violations on the routed bank's views (`runs/snoop_filter_route_2.rst`), and the ECO what-if's hold reading, which now agrees with the flow (`runs/snoop_filter_ecowhatif_4.rst`).
 
 Open:
 
-- `tag_bank` sign-off (`runs/tag_bank_route_3.rst`): 5 outputs up to 30.8 ps short and 3 slew pins 7% over, both under pending rows; utilization 52.5% against 52%.
-- `conflict_tracker`: the rebuild with the one-hot BISnp head select was in detailed routing at the end of this session, so it has no routed database, GDS or sign-off run on this machine. Its last figures (`runs/conflict_tracker_route_2.rst`) are from the RTL before that change.
-- The top: detailed routing was still running at the end of this session; it has no GDS or sign-off run. Its route must be redone on the routed partitions' views, whose LEF obstructions differ from the early views (`runs/snoop_filter_route_1.rst`). The repair after global routing is skipped at the tracker and the top, since it did not finish or failed there (`flow/conflict_tracker/backend.mk`, `flow/snoop_filter/backend.mk`).
-- The ECO what-if (`runs/snoop_filter_ecowhatif_3.rst`) misses before repair, and reaches +1.3 ps only after setup repair of top cells, through two HB hold cells on `mc_req_ready` that the repair kept. Its hold reading (-66.3 ps) disagrees with the flow's (+15.0 ps) on the same database, and that is not resolved.
-- Own checks: four-state simulation, and on the bank floorplan, SLVT share, gating share and scan shift, ran on this session's data and passed. Idle power, IR share and flat timing need the top and have not run, and `make signoff` has not yet run to its end from a clean checkout (this session's partition builds came from an empty `build/` through make, the top's did not).
+- `tag_bank`: signed off: `SIGNOFF PASS tag_bank: 27 passed` (`runs/tag_bank_route_4.rst`, run `tag_bank_route_5`). Utilization is 52.5% against 52%.
+- `conflict_tracker`: the rebuild with the one-hot BISnp head select was in detailed routing at the end of this session, so it has no routed database, GDS or sign-off run on this machine. Its detailed routing takes about 1 h 30 min for the first iteration and over 2 h for the second with 8 threads, against 35 and 55 min with 4 threads for the bank. Its global route carries 456 mm of wire on a die of 13,300 um2 (the bank 126 mm on 10,900 um2), and the first iteration leaves 30,508 violations spread over M2 to M5. Its last figures (`runs/conflict_tracker_route_2.rst`) are from the RTL before the one-hot change.
+- The top (`runs/snoop_filter_route_2.rst`): routed on the tracker's clock-tree views, it reads -14.0 ps of setup at one clock gate enable, -24.6 ps of hold at the `m2s_req_data` port registers and 485 slew pins over the limit. Threshold swaps cannot mend hold or most of the slew, and buffers on the routed top need detailed routing again. It has no GDS or sign-off run, and its route must be shown valid on the routed tracker's LEF. The repair after global routing is skipped at the tracker and the top, since it did not finish or failed there (`flow/conflict_tracker/backend.mk`, `flow/snoop_filter/backend.mk`).
+- The ECO what-if (`runs/snoop_filter_ecowhatif_4.rst`) misses by 265.1 ps at `mc_req_ready` before repair, through two HB hold cells and the wire from the south pin.
+- Own checks: four-state simulation, and on the bank floorplan, SLVT share, gating share and scan shift, ran on this session's data and passed. Idle power, IR share and flat timing need the top and have not run, and `make signoff` has not yet run to its end from a clean checkout.
 - A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
-- One mutant of the SECDED decoder survives at the top (syndrome bit 0 stuck at 1 in one column compare). It changes only the write data of an SRAM in cycles without a write, so no test at the ports can see it. The mutant check passes.
+- Mutants that survive the default draw, all at levels that pass the bar (tracker 30 of 30 caught, bank 28 of 30, top 29 of 30): a SECDED decoder column compare with one syndrome bit stuck at 1 (bank and top), and at the bank `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`. They have no better test yet. A second draw (`--seed`) at the tracker caught 24 of 30, below the bar, and its survivors are being answered with further tests that have not landed.
 - The two partition configurations repeat most of their settings, which a shared file could hold.
