@@ -89,5 +89,5 @@ Open:
 - The ECO what-if (`runs/snoop_filter_ecowhatif_4.rst`) misses by 265.1 ps at `mc_req_ready` before repair, through two HB hold cells and the wire from the south pin.
 - Own checks: four-state simulation, and on the bank floorplan, SLVT share, gating share and scan shift, ran on this session's data and passed. Idle power, IR share and flat timing need the top and have not run, and `make signoff` has not yet run to its end from a clean checkout.
 - A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
-- Mutants that survive the default draw, all at levels that pass the bar (tracker 30 of 30 caught, bank 28 of 30, top 29 of 30): a SECDED decoder column compare with one syndrome bit stuck at 1 (bank and top), and at the bank `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`. They have no better test yet. A second draw (`--seed`) at the tracker caught 24 of 30, below the bar, and its survivors are being answered with further tests that have not landed.
+- Mutants that survive the default draw, all at levels that pass the bar (tracker 30 of 30 caught, bank 28 of 30, top 29 of 30): a SECDED decoder column compare with one syndrome bit stuck at 1 (bank and top), and at the bank `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`. A Yosys SAT proof shows that each SECDED mutant changes the decoded data only when the error is uncorrectable, and the bank gates every use of that data then. The lost reset cannot reach the tracker, because the top masks every bank result with its `result_valid`, which rises only after a load of that register. A sweep of 14 core resets did not catch it either. These are arguments, and the mutant check did not prove them. A second draw (`--seed 2`) at the tracker caught 24 of 30, below the bar. Further tests for a third draw (27 of 30) were written but have not landed.
 - The two partition configurations repeat most of their settings, which a shared file could hold.
