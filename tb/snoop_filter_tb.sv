@@ -1759,7 +1759,7 @@ module snoop_filter_tb;
       bit [33:0] lines[5];
       bit [95:0] waiting[5];
       int held;
-      block_line = line_at(2, 249, 24'h1A8 + 24'(variant));
+      block_line = line_at(2, 249, 24'h1A8 + 24'(2 * block + variant));
       if (block > 0)
         send_line(block_line, 1, READ_EXCLUSIVE);
       for (int index = 0; index < 5; index++) begin
@@ -1808,9 +1808,10 @@ module snoop_filter_tb;
   endtask
 
   task automatic test_conflict();
+    int slot_blocks[4] = '{0, 43, 48, 80};
     $display("NOTE slot_order from cycle %0d", cycle);
-    conflict_slot_order(0);
-    conflict_slot_order(80);
+    foreach (slot_blocks[index])
+      conflict_slot_order(slot_blocks[index]);
     $display("NOTE same_cycle_match from cycle %0d", cycle);
     conflict_same_cycle_match();
     $display("NOTE gap2_forwarding from cycle %0d", cycle);
@@ -2409,7 +2410,7 @@ module snoop_filter_tb;
     // Full tracker, no credits
     // The tags have their upper bits set, so that every entry holds ones in the upper key bits.
     for (int index = 0; index < USABLE_ENTRIES; index++) begin
-      lines[index] = line_at(index % 4, 120 + index / 4, 24'hFFFF21);
+      lines[index] = line_at(index % 4, 128 + index / 4, 24'hFFFF21);
       send_line(lines[index], 2, READ_EXCLUSIVE);
     end
     settle();
@@ -2441,6 +2442,21 @@ module snoop_filter_tb;
     end
     held_responses.delete();
     hold_answers[2] = 0;
+
+    // BIRsp with each other one-bit opcode and a matching tag and host, all dropped
+    for (int opcode_bit = 0; opcode_bit < 4; opcode_bit++)
+      for (int entry = 0; entry < USABLE_ENTRIES; entry++)
+        if (answered[entry]) begin
+          bit [23:0] wrong;
+          wrong = entry_answers[entry];
+          wrong[3:0] = 4'b0001 << opcode_bit;
+          answer(wrong, cycle + 1 + opcode_bit * USABLE_ENTRIES + entry);
+        end
+    while (responses.size() != 0 || m2s_birsp_valid)
+      @(posedge core_clk);
+    wait_cycles(10);
+    check_register(REG_BIRSP_UNEXPECTED);
+
     turns.push_back(USABLE_ENTRIES - 2);
     turns.push_back(USABLE_ENTRIES - 1);
     for (int entry = 0; entry < USABLE_ENTRIES - 2; entry++)
@@ -2467,6 +2483,17 @@ module snoop_filter_tb;
                              replays[index], replays[index - 1]));
         break;
       end
+
+    // Each release left its line Exclusive to host 0, so the line is gone after host 0 evicts it
+    // and a read of host 1 misses.
+    for (int index = 0; index < USABLE_ENTRIES; index++)
+      send_line(lines[index], 0, CLEAN_EVICT);
+    settle();
+    for (int index = 0; index < USABLE_ENTRIES; index++)
+      send_line(lines[index], 1, READ_SHARED);
+    settle();
+    check_register(REG_HITS);
+    check_register(REG_MISSES);
   endtask
 
   task automatic test_birsp();

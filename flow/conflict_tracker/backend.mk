@@ -5,6 +5,14 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_wires.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/conflict_tracker.sdc
 export SKIP_REPORT_METRICS = 1
+# The tracker's 532 clock gates each get a tree of their own, and the trees of the wide registers all start
+# near (45, 44) um and fan out east and west on their root nets. With the tree builder's default rule those
+# 1,078 root and trunk nets take double spacing. Global routing on the clock-tree database overflowed by
+# 2,089 before rip-up, and its congestion report put two thirds of the overflow in one band at y = 40 to
+# 45 um. Detailed routing then took 1.5 to 2.2 hours an iteration and still had 6,274 violations in its
+# fourth. The same database routed with default spacing on those nets overflows by 1,105 before rip-up,
+# 124 of it in that band.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # ROUTING AND FINISH
 # The repair after global routing spent over 40 minutes on one net and did not finish it: every repeater it
