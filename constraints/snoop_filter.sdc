@@ -17,6 +17,10 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 # Hold the scan enable in the shift mode only, so that the flow times and repairs the shift paths too.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+    # The tester holds both resets released while it shifts. In test mode they come straight from the pins,
+    # and left free each one reaches the outputs it gates (reg_rst_n to csr_ack, core_rst_n to m2s_req_ready)
+    # as a port-to-port path under the 1 ns reset bound, which no output budget can meet.
+    set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
 }
 # The reset bypass is static in either mode. Left free, it joins each reset pin to the outputs gated by the reset.
 set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports test_mode]
@@ -87,17 +91,21 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # RESETS
 # Both resets assert asynchronously and leave through synchronizers, so only their spread is bounded.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-# No hold check on the asynchronous resets, for the same reason.
+
+# The resets assert asynchronously and leave through two-flop synchronizers, so they have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # CLOCK CROSSINGS
 # The register handshake crosses between the asynchronous clocks through synchronizers, so each crossing is bounded to 1 ns.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Same bound in the other direction.
+
+# The acknowledge and read data cross back through a synchronizer, under the same 1 ns bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
 # Hold is meaningless between asynchronous clocks.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
-# Same in the other direction.
+
+# Hold is meaningless between asynchronous clocks, in this direction too.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # DERATES

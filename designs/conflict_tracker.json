@@ -21,7 +21,7 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "snoop_filter_tb",

@@ -337,6 +337,9 @@ Clock tree
 ----------
 
 The tree is built by ``clock_tree_synthesis`` with the stock settings, after ``flow/cts_wires.tcl`` sets the clock wire estimate to M5 (19 ohm/um, against the platform's 51).
+At the tracker the tree is built without the tree builder's double-spacing rule on root and trunk nets (``-apply_ndr none`` in ``flow/conflict_tracker/backend.mk``).
+Its 532 clock gates each get a tree, and the trees of the wide registers all start near (45, 44) um, so that 1,078 ruled nets ran east and west through one band.
+Global routing on that clock-tree database overflowed by 2,089 before rip-up, two thirds of it in the band at y = 40 to 45 um, and detailed routing still had 6,274 violations in its fourth iteration after 7 hours; without the rule the same database overflows by 1,105, 124 of it in the band (``runs/conflict_tracker_route_3.rst``).
 ``flow/post_cts.tcl`` then reads the constraints again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival of the built tree, and repairs setup and then hold with a margin of 20 ps at both corners.
 The scan chains' short QN to SI links need most of the hold buffers (2,950 in the bank, 1,237 in the tracker).
 
@@ -344,15 +347,12 @@ Routing and finish
 ------------------
 
 Global and detailed routing are the flow's, on M2 to M6 in the partitions.
-The flow repairs slew, capacitance and timing once more after global routing, with global-route parasitics. The bank keeps that repair. The tracker and the top skip it (``SKIP_INCREMENTAL_REPAIR``):
-
-* At the tracker it spent over 40 minutes on one net and did not finish. A stack sample showed each new repeater sending the incremental global router into its search for congested nets.
-* At the top it placed 615 buffers, 45 of which found no legal site (DPL-0036).
-
-Both levels keep the repairs made after the tree, so the routed sign-off shows what that last repair would have mended (run record ``snoop_filter_route_1``).
+The flow repairs slew, capacitance and timing once more after global routing, with global-route parasitics. The bank and the tracker keep that repair. The top skips it (``SKIP_INCREMENTAL_REPAIR``), since there it placed 615 buffers, 45 of which found no legal site (DPL-0036), and it keeps the repairs made after the tree (run record ``snoop_filter_route_1``).
+On the tracker's tree with the double-spacing rule the repair had spent over 40 minutes on one net and did not finish (a stack sample showed each new repeater sending the incremental global router into its search for congested nets). On the tree without the rule it takes 4 minutes, and the tracker's routed timing before the swaps goes from -173.5 ps of setup and -18.4 ps of hold to -67.4 ps and -0.3 ps (``runs/conflict_tracker_route_3.rst``).
 The top holds back 15% of each routing layer for pin access, where the platform holds back 25% (``flow/snoop_filter/global_route.tcl``). With 25% it left 232 overflow in the channel beside the west port fences after 80 extra iterations, and with 15% it ends at 0 overflow in 12 min.
 The same hook gives the flow's incremental routing call ``-allow_congestion``. Without it, an overflow that the main routing was allowed to end with stops the stage there (GRT-0116).
 The bank's detailed routing took seven iterations (6,158, 907, 796, 13, 2, 2 and 0 violations) and 1 h 30 min with 4 threads, and the tracker's took eight (20,237, 4,577, 3,786, 232, 29, 10, 10 and 0) and 2 h 39 min with 8 threads.
+On the tracker's tree without the double-spacing rule, detailed routing of the die of 149.58 x 89.1 um takes 27 to 41 minutes (``runs/conflict_tracker_route_3.rst``).
 ``flow/route_repair.tcl`` then times the routed block with extracted parasitics, before fill, and repairs its last setup and slew misses by threshold swaps alone.
 An RVT cell and its LVT twin have the same footprint and pin shapes, so the routed wires stay valid and no detailed routing is needed.
 Every RVT cell on a setup path within 5 ps of a miss takes its LVT twin, the launching flop included, and a pass that takes hold below 5 ps gives back the swaps on the failing hold paths.

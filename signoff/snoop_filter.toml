@@ -45,6 +45,16 @@ scheme = "synchroniser"
 from = ["request_level*", "ack_level*"]
 reason = "four-phase register handshake levels between reg_clk and core_clk"
 
+[[crossing]]
+scheme = "qualified"
+from = ["request_wdata", "request_address", "request_write"]
+reason = "register request fields, loaded in the reg_clk half before request_level rises and held until the acknowledge; the core half takes them on its synchronized request_level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data", "read_error"]
+reason = "read data and error, held by the core half from its acknowledge until the next request; the reg_clk half takes them on its synchronized ack_level"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_7"]
@@ -52,9 +62,9 @@ reason = "lockup latch that joins the 66 reg_clk flops to the rest of scan chain
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis"
+reason = "scan flops and chains are inserted by the flow after synthesis, and the top stitches the banks' chains into its own"
 
 # Scan, test, clock and reset ports, and every port in the shift mode, take the tightest interface budget.
 [[timing.port]]
@@ -63,6 +73,11 @@ input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register field lies above bit 19 (ECC_INJECT ends there), so writes ignore csr_wdata[31:20] (Interface note, Register port)"
 
 [[allow]]
 what = "constant_output"

@@ -15,10 +15,8 @@ export SKIP_REPORT_METRICS = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # ROUTING AND FINISH
-# The repair after global routing spent over 40 minutes on one net and did not finish it: every repeater it
-# placed sent the incremental global router into its search for congested nets near the repeater (a stack
-# sample showed updateDirtyRoutes, getCongestionNets, findNetsNearPosition). The tracker keeps the repairs
-# made after the tree, which time with placement parasitics, and the routed sign-off judges the rest.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing runs again. On the tree with the double-spacing rule it had spent over 40
+# minutes on one net inside incremental rerouting; on the tree without it, it took 4 minutes, and routed
+# timing before the swaps went from -173.5 ps of setup and -18.4 ps of hold to -67.4 ps and -0.3 ps.
 # The SRAM views have no layout, so the GDS merge must accept them empty.
 export GDS_ALLOW_EMPTY = fake.*
