@@ -598,6 +598,7 @@ Constraints
 
 ``test_mode`` is held at 0 in the functional mode and at 1 in the shift mode.
 Left free, it carried each reset pin through the synchronizer bypass to the outputs that the reset gates, where ``set_max_delay`` of 1 ns less the output budget left a negative requirement (``csr_ack`` required at -3000 ps).
+In the shift mode, where ``test_mode`` is 1, the same bypass carries the reset pins to those outputs (``reg_rst_n`` to ``csr_ack`` at -3.2348 ns in run ``snoop_filter_route_3``), so that mode also holds both resets at 1, released, as the tester keeps them while it shifts.
 ``scan_en`` stays free in the functional mode, as in the partitions.
 At the top it has 8 ``core_clk`` periods for setup in that mode (``set_multicycle_path``), and its hold check stays at one cycle.
 The tester changes it only between shift clock pulses, which are 10 ns apart, and the functional clock is stopped while it does, so 8 periods (9.4 ns) is the shorter of the two.

@@ -39,3 +39,11 @@ tag_bank_route_4,tag_bank,6_final,7.7,0.0,10.5,0,0,2728,19030,,"threshold swaps 
 snoop_filter_route_2,snoop_filter,5_route,-14.0,-14.0,-24.6,0,0,3863,26240,479b0b8,"top placed and routed on the routed bank views and the tracker clock-tree views (estimates at the tracker ports): DRT 8 iterations to 0 violations in 3 h 27 min with 5 threads; swaps: setup -81.5 to -14.0 ps, slew pins 779 to 485; hold -24.6 ps at m2s_req_data to the skid register; no GDS (needs the tracker GDS)"
 tag_bank_route_5,tag_bank,6_final,7.7,0.0,10.5,0,0,2728,19030,a1e046c,"whole sign-off of the tag_bank_route_4 database with the stale pending rows removed and the committed testbench: SIGNOFF PASS, 27 passed"
 ci_dry_8,all,3_3_place_gp,,,,,,,,a1e046c,".ci/run on a fresh clone with an empty HOME while the tracker routed and the bank signed off: 10 passed, 0 failed in 51 min 58 s; tracker mutants 30 of 30 caught"
+conflict_tracker_trial_d45,conflict_tracker,5_1_grt,,,,,,4733,30087,af990ff,"scratch folder: place density 0.45 instead of 0.60 fills the die, but half-perimeter wire +22% and global routing needed five rounds of extra iterations against two; stopped at global routing"
+conflict_tracker_trial_d45p,conflict_tracker,5_1_grt,,,,,,,30604,af990ff,"scratch folder: place density 0.45 with one site of padding: half-perimeter wire +46%, 2,311 hold buffers; stopped at global routing"
+ci_dry_9,all,3_3_place_gp,,,,,,,,d7811cf,".ci/run on a fresh clone with an empty HOME while the tracker routed: 10 passed, 0 failed in 36 min 9 s; mutants caught: bank 29 of 30, tracker 30 of 30, top 29 of 30"
+conflict_tracker_route_3,conflict_tracker,6_final,-14.7,-66.4,-23.5,0,0,5757,32266,d7811cf,"tree without the double-spacing rule: DRT 0 violations in 26 min 40 s (8 threads, was over 7 h unfinished); whole sign-off FAIL: 23 passed; hold at scan links behind one slow leaf, setup result_arm to clock gate enables, port skew 63.9 ps, clock slew 100.2 ps, rtl sync flag (mended in designs/conflict_tracker.json and passed alone)"
+conflict_tracker_route_4,conflict_tracker,6_final,5.0,0.0,2.0,0,0,5796,32647,e49bed1,"repair after global routing restored (4 min): DRT 0 violations in 41 min 24 s with 6 threads; 90 swaps; whole sign-off FAIL: 24 passed; setup, hold and slew pass; open: port skew 64.4 ps at 28 entries[4] key registers, clock slew 106.1 ps at 15 pins; the other fails are pending rows left from conflict_tracker_route_2, removed here"
+ci_dry_10,all,3_3_place_gp,,,,,,,,e49bed1,".ci/run on a fresh clone with an empty HOME beside the tracker's and the top's sign-off runs: 10 passed, 0 failed in 46 min 58 s"
+snoop_filter_route_3,snoop_filter,6_final,-14.0,-14.0,-22.7,0,,3863,26240,d7811cf,"top GDS merged with the first routed tracker; whole sign-off stopped in DRC when the tracker was replaced (no record): structure (csr_wdata[31:20] unread), 570 register-port crossings unlisted, banks' scan_in as macro inputs, shift-mode reset paths to outputs (-3.2348 ns); all four mended in e49bed1"
+snoop_filter_route_4,snoop_filter,6_final,-14.0,-14.0,-22.7,0,,3863,26240,e49bed1,"top GDS merged with conflict_tracker_route_4; whole sign-off still in DRC at landing (no record): fails slew 485 pins, scan_en port buffer, setup -14.0 ps, hold -10.9 ps (SS) and -22.7 ps (FF), port skew 67.2 ps, clock slew 113.3 ps, unbounded scan_en to reg_clk, tracker LEF obstruction, IR 7.99% on VSS; own checks: idle power 3.6%, gating 98.4%, flat timing setup -63.3 ps and hold -13.4 ps"

@@ -2,18 +2,18 @@ name,figure,value
 conflict_tracker,bench_evict_req_per_kcycle,1000
 conflict_tracker,bench_hit_latency_cycles,9
 conflict_tracker,bench_req_per_kcycle,1000
-conflict_tracker,cell_area_um2,5881.82
+conflict_tracker,cell_area_um2,5796.1
 conflict_tracker,core_area_um2,13071
 conflict_tracker,die_area_um2,13327.6
 conflict_tracker,excepted_endpoints,0
 conflict_tracker,exceptions,1
-conflict_tracker,hold_slack_ns,0.01151
+conflict_tracker,hold_slack_ns,0.002039
 conflict_tracker,period_ns,1.176
-conflict_tracker,power_mw,12.3838
-conflict_tracker,setup_slack_ns,-0.053512
-conflict_tracker,synth_cells,29688
-conflict_tracker,timed_endpoints,31227
-conflict_tracker,wire_length_um,338213
+conflict_tracker,power_mw,12.514
+conflict_tracker,setup_slack_ns,0.004959
+conflict_tracker,synth_cells,27251
+conflict_tracker,timed_endpoints,31504
+conflict_tracker,wire_length_um,347821
 tag_bank,bench_evict_req_per_kcycle,1000
 tag_bank,bench_hit_latency_cycles,9
 tag_bank,bench_req_per_kcycle,1000

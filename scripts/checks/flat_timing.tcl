@@ -22,11 +22,29 @@ foreach memory {fakeram_256x64 fakeregfile_128x64} {
 
 # GATED FLOPS
 # Flops behind clock gates, 200 spread over the design, must have a timed input, to show that the gates pass
-# the clock.
+# the clock. After the tree a gate reaches its flops through clock buffers, so each clock pin is traced back
+# through buffers and inverters to the first other cell.
+proc clock_source_cell {pin} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set ref [get_property $cell ref_name]
+        if {![regexp {^(BUF|INV|CKINV|HB)} $ref]} {
+            return $ref
+        }
+        set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
+        if {[llength $pin] != 1} {
+            return ""
+        }
+    }
+    return ""
+}
 set gated {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$driver ne "" && [string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    if {[string match ICG* [clock_source_cell $pin]]} {
         lappend gated [get_cells -of_objects $pin]
     }
 }

@@ -14,13 +14,15 @@ RTL freeze is declared at commit `e54f0d2` (Snoop filter specification, RTL free
 The outline follows from the partitions, which were sized for their utilization targets after routing, and from gaps of 9.7 um and channels of 11.8 um between them (`runs/snoop_filter_trial_1.rst`, Snoop filter specification, Floorplan).
 Five RTL changes came after the freeze, each with its reason from a report or a failing check (Snoop filter specification, RTL freeze).
 
-Where each level stands:
+Every level now has a routed database and a GDS. A whole `signoff run` has been recorded at the bank and the tracker; the top's was still in its DRC at landing:
 
-- `tag_bank` is signed off (`SIGNOFF PASS`, run `tag_bank_route_5`). The repair stage now swaps cells on its last failing paths and slew pins to their LVT twins on the routed database, with no rerouting, and that took its setup slack from -30.8 ps to +7.7 ps and its slew pins from 3 to 0 (`runs/tag_bank_route_4.rst`). Its first sign-off run after that failed only on the pending rows of the mended misses, and with them removed the second passed.
-- `conflict_tracker`, with the one-hot BISnp head select that answers its -53.5 ps path, was in its third detailed routing iteration when these records were written (30,508 and 11,246 violations after the first two, as in the previous session's attempt). Its figures below are those of `conflict_tracker_route_2`.
-- The top was placed and routed to 0 violations on the routed bank's views and the tracker's clock-tree views (`runs/snoop_filter_route_2.rst`). After the swaps it reads -14.0 ps of setup, -24.6 ps of hold at the `m2s_req_data` port registers and 485 slew pins, all estimates at the tracker's ports. It has no GDS or sign-off run, since its merge needs the tracker's GDS.
+- `tag_bank` is signed off (`SIGNOFF PASS`, run `tag_bank_route_5`, `runs/tag_bank_route_4.rst`).
+- `conflict_tracker` routes to 0 violations in 27 to 41 minutes, where it had not finished in 7 hours, since its clock trees no longer take the tree builder's double-spacing rule, and the repair after global routing runs on it again (`runs/conflict_tracker_route_3.rst`). Its whole run `conflict_tracker_route_4` passes setup (+5.0 ps), hold (+2.0 ps), data slew, DRC, LVS, IR, power, equivalence, the RTL comparison, gate-level simulation, coverage and mutants. Open: port register skew of 64.4 ps against 58.8 ps at 28 key registers of one entry behind one late leaf, and 15 clock pins over the slew limit at the typical corner.
+- `snoop_filter`: its GDS merges the top's routed database with both partitions' GDS, and its whole run `snoop_filter_route_4` had ended every check but DRC and mutants at landing, with a pending row for each miss of those (`runs/snoop_filter_route_3.rst`); it wrote no record. The top was placed and routed on the tracker's clock-tree view, from the top netlist before commit `2f9834d` (a rewrite with the same function), outside the make stamps; it must be rebuilt by make on the routed partitions' views. Its misses: 485 data pins over the slew limit, hold down to -22.7 ps at 66 to 91 endpoints, setup -14.0 ps at one clock gate enable, port register skew up to 67.2 ps, 49 clock pins over the slew limit, `scan_en` with no port buffer, static IR drop of 7.99% on VSS at the root clock gates, 68 unbounded scan-enable paths into the register port, and the tracker LEF it was routed with.
 
-CI dry run on `a1e046c`, the last commit with code: 10 passed, 0 failed in 51 min 58 s on a clean clone with an empty HOME, beside the tracker's routing and the bank's sign-off (`runs/runs.csv`). Figures come from commits `9baa9d8` to `a1e046c` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
+Own checks on this session's data (`make check-...` on the final databases and the sign-off runs named in the table): the four-state simulation, the floorplan (utilization, channels, aspect), SLVT share, scan shift at every level, the bench figures, idle power (3.6%) and gating share pass. Flat timing across the hierarchy fails (setup -63.3 ps at the slow corner, hold -13.4 ps at the fast corner). The IR share check did not run, because it reads the top's finished sign-off report.
+CI dry run on `e49bed1`, the last commit with code: 10 passed, 0 failed in 46 min 58 s on a clean clone with an empty HOME, beside the tracker's and the top's sign-off runs (`ci_dry_10` in `runs/runs.csv`).
+Figures come from commits `a1e046c` to `e49bed1` and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,20 +31,22 @@ CI dry run on `a1e046c`, the last commit with code: 10 passed, 0 failed in 51 mi
 | Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_4` |
 | `tag_bank` setup slack, routed, slow corner | at least 0 | +7.7 ps | `runs/tag_bank_route_4.rst` |
 | `tag_bank` hold slack, routed, fast corner | at least 0 | +10.5 ps | `runs/tag_bank_route_4.rst` |
-| `conflict_tracker` setup slack, routed, slow corner | at least 0 | -53.5 ps (11 endpoints) | `runs/conflict_tracker_route_2.rst` |
-| `conflict_tracker` hold slack, routed, fast corner | at least 0 | +11.5 ps | `runs/conflict_tracker_route_2.rst` |
-| `snoop_filter` setup and hold slack, routed | at least 0 | setup -14.0 ps (one clock gate enable), hold -24.6 ps (`m2s_req_data` port registers), 485 slew pins (estimates on the tracker's clock-tree views) | `runs/snoop_filter_route_2.rst` |
+| `conflict_tracker` setup slack, routed, slow corner | at least 0 | +5.0 ps | `conflict_tracker_route_4`, `runs/conflict_tracker_route_3.rst` |
+| `conflict_tracker` hold slack, routed, fast corner | at least 0 | +2.0 ps | `conflict_tracker_route_4` |
+| `conflict_tracker` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | 64.4 ps at 28 registers; 106.1 ps at 15 pins (typical corner) | `conflict_tracker_route_4` |
+| `snoop_filter` setup and hold slack, routed | at least 0 | setup -14.0 ps (one clock gate enable), hold -10.9 ps at the slow corner and -22.7 ps at the fast corner (bank results into the result buffers, `m2s_req_data` port registers), 485 slew pins | `snoop_filter_route_4`, `runs/snoop_filter_route_3.rst` |
 | `snoop_filter` global route overflow, detailed route violations | 0 | 0 and 0 | `runs/snoop_filter_route_2.rst` |
 | ECO what-if, 590 ps and south pins, after the tree | at least 0 | -265.1 ps at `mc_req_ready` before repair; base at 470 ps +12.9 ps, hold +19.3 ps (estimates) | `runs/snoop_filter_ecowhatif_4.rst` |
 | Bank utilization after routing | 52% | 52.5% | `tag_bank_route_4` |
-| Tracker utilization after routing | 50% | 49.7% | `conflict_tracker_route_2` |
-| Flops behind clock gates | at least 90% | bank 97.2% (`tag_bank_route_4`), tracker 96.1% (`conflict_tracker_route_2`), final netlists; top 99.1% (synthesis netlist of an earlier landing) | `make check-gating-LEVEL` |
+| Tracker utilization after routing | 50% | 49.0% | `conflict_tracker_route_4` |
+| Flops behind clock gates | at least 90% | bank 97.2%, tracker 96.1%, top 98.4%, on the final netlists of `tag_bank_route_5`, `conflict_tracker_route_4` and `snoop_filter_route_4` | `make check-gating` |
 | SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | `make check-slvt` |
 | Plain channels between partitions | at most 12 um | 11.8 um channels, 9.7 um gaps | floorplan log of the top |
 | Die aspect | about 2:1 | 414.18 x 191.16 um (2.17:1) | floorplan log of the top |
-| Static IR drop | partitions 1%, top 2% | bank 0.26%, tracker 0.46%; top open | `tag_bank_route_3`, `conflict_tracker_route_2` |
-| Idle standard-cell power | at most 15% of full load | not measured on a final netlist | open |
-| Scan chains | balanced, every flop | bank 1337 and 1336, tracker 8 x 725/726, shift simulation passes on both final netlists; top 8 chains with one lockup latch, simulated after placement only | `make check-scan-shift-LEVEL`, `runs/scan_chains_1.rst` |
+| Static IR drop | partitions 1%, top 2% | bank 0.26%, tracker 0.50%, top 7.99% on VSS at the root clock gates (VDD 1.48%) | `tag_bank_route_3`, `conflict_tracker_route_4`, `snoop_filter_route_4` |
+| Idle standard-cell power | at most 15% of full load | 1.22 mW idle against 33.67 mW under the workload, 3.6% (the top's final netlist with the partitions', activity from the RTL) | `make check-power` on `snoop_filter_route_4` |
+| Flat timing across the hierarchy | at least 0 | func, slow corner: setup -63.3 ps (`u_tracker/track_grant` through the top into `u_bank2/wr_set`), hold +7.6 ps; func, fast corner: setup +342.6 ps, hold -13.4 ps (`m2s_req_data` into the skid register); shift: see `runs/snoop_filter_route_3.rst` | `make check-flat-timing` on `snoop_filter_route_4` |
+| Scan chains | balanced, every flop | bank 1337 and 1336, tracker 8 x 732/733, top 8 x 2717/2718 through the partitions with one lockup latch; the shift simulation passes on every final netlist | `make check-scan-shift` on this session's final netlists, `runs/scan_chains_1.rst` |
 
 ## Using the repository
 
@@ -79,15 +83,15 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (12 runs pass at every level, coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner (bank +25.2 ps, tracker +1.3 ps, top +2.3 ps on the partitions' early views; `runs/tag_bank_route_3.rst`, `runs/snoop_filter_route_1.rst`), the bank routed with GDS, rebuilt from an empty build to the same figures, and brought to positive setup and hold and no slew misses by threshold swaps on its routed database (`runs/tag_bank_route_4.rst`), the top placed and routed to 0 violations on the routed bank's views (`runs/snoop_filter_route_2.rst`), and the ECO what-if's hold reading, which now agrees with the flow (`runs/snoop_filter_ecowhatif_4.rst`).
+Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation on every final netlist, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner, the bank signed off (`runs/tag_bank_route_4.rst`), the tracker routed with GDS and its setup, hold and data slew met (`runs/conflict_tracker_route_3.rst`), the top's GDS (`runs/snoop_filter_route_3.rst`).
 
 Open:
 
-- `tag_bank`: signed off: `SIGNOFF PASS tag_bank: 27 passed` (`runs/tag_bank_route_4.rst`, run `tag_bank_route_5`). Utilization is 52.5% against 52%.
-- `conflict_tracker`: the rebuild with the one-hot BISnp head select was in detailed routing at the end of this session, so it has no routed database, GDS or sign-off run on this machine. Its detailed routing takes about 1 h 30 min for the first iteration and over 2 h for the second with 8 threads, against 35 and 55 min with 4 threads for the bank. Its global route carries 456 mm of wire on a die of 13,300 um2 (the bank 126 mm on 10,900 um2), and the first iteration leaves 30,508 violations spread over M2 to M5. Its last figures (`runs/conflict_tracker_route_2.rst`) are from the RTL before the one-hot change.
-- The top (`runs/snoop_filter_route_2.rst`): routed on the tracker's clock-tree views, it reads -14.0 ps of setup at one clock gate enable, -24.6 ps of hold at the `m2s_req_data` port registers and 485 slew pins over the limit. Threshold swaps cannot mend hold or most of the slew, and buffers on the routed top need detailed routing again. It has no GDS or sign-off run, and its route must be shown valid on the routed tracker's LEF. The repair after global routing is skipped at the tracker and the top, since it did not finish or failed there (`flow/conflict_tracker/backend.mk`, `flow/snoop_filter/backend.mk`).
+- `tag_bank`: signed off: `SIGNOFF PASS tag_bank: 27 passed` (run `tag_bank_route_5`). Utilization is 52.5% against 52%.
+- `conflict_tracker` (run `conflict_tracker_route_4`): port register skew 64.4 ps against 58.8 ps at 28 key registers of `entries[4]`, and 15 clock pins up to 106.1 ps against 60 ps at the typical corner. Both come from leaves of its 532 gated clock trees. Its whole run also failed on four pending rows that nothing failed under any more; they are removed, and the run has not been repeated since.
+- The top (run `snoop_filter_route_4`): the misses listed under Status, each with a pending row. Its DRC and mutants did not finish before landing, so the top has no whole sign-off run on record, and the IR share check, which reads that run's report, did not run. It must be placed and routed again by make on the routed partitions' views, with the `scan_en` port buffer, hold repair at the bank result and `m2s_req` port registers, the slew repair that the skipped repair after global routing would have made, and a look at the VSS grid under the root clock gates. The top has never been built by `make final-snoop_filter`, and `make signoff` has not run to its end from a clean checkout.
 - The ECO what-if (`runs/snoop_filter_ecowhatif_4.rst`) misses by 265.1 ps at `mc_req_ready` before repair, through two HB hold cells and the wire from the south pin.
-- Own checks: four-state simulation, and on the bank floorplan, SLVT share, gating share and scan shift, ran on this session's data and passed. Idle power, IR share and flat timing need the top and have not run, and `make signoff` has not yet run to its end from a clean checkout.
 - A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
-- Mutants that survive the default draw, all at levels that pass the bar (tracker 30 of 30 caught, bank 28 of 30, top 29 of 30): a SECDED decoder column compare with one syndrome bit stuck at 1 (bank and top), and at the bank `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`. A Yosys SAT proof shows that each SECDED mutant changes the decoded data only when the error is uncorrectable, and the bank gates every use of that data then. The lost reset cannot reach the tracker, because the top masks every bank result with its `result_valid`, which rises only after a load of that register. A sweep of 14 core resets did not catch it either. These are arguments, and the mutant check did not prove them. A second draw (`--seed 2`) at the tracker caught 24 of 30, below the bar. Further tests for a third draw (27 of 30) were written but have not landed.
+- Mutants that survive the default draw, all at levels that pass the bar (tracker 30 of 30 caught, bank 29 of 30 with one set aside, top 29 of 30 in `ci_dry_10`): a SECDED decoder column compare with one syndrome bit stuck at 1 (bank and top), and at the bank `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`. A Yosys SAT proof shows that each SECDED mutant changes the decoded data only when the error is uncorrectable, and the bank gates every use of that data then. The lost reset cannot reach the tracker, because the top masks every bank result with its `result_valid`, which rises only after a load of that register. These are arguments, and the mutant check did not prove them. The second draw at the tracker (`--seed 2`, 24 of 30 before this session's tests) has not been run again.
+- `duplicates` lists one repeated fill loop in the testbench tasks; it is left as it is.
 - The two partition configurations repeat most of their settings, which a shared file could hold.
