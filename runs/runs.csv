@@ -46,4 +46,5 @@ conflict_tracker_route_3,conflict_tracker,6_final,-14.7,-66.4,-23.5,0,0,5757,322
 conflict_tracker_route_4,conflict_tracker,6_final,5.0,0.0,2.0,0,0,5796,32647,e49bed1,"repair after global routing restored (4 min): DRT 0 violations in 41 min 24 s with 6 threads; 90 swaps; whole sign-off FAIL: 24 passed; setup, hold and slew pass; open: port skew 64.4 ps at 28 entries[4] key registers, clock slew 106.1 ps at 15 pins; the other fails are pending rows left from conflict_tracker_route_2, removed here"
 ci_dry_10,all,3_3_place_gp,,,,,,,,e49bed1,".ci/run on a fresh clone with an empty HOME beside the tracker's and the top's sign-off runs: 10 passed, 0 failed in 46 min 58 s"
 snoop_filter_route_3,snoop_filter,6_final,-14.0,-14.0,-22.7,0,,3863,26240,d7811cf,"top GDS merged with the first routed tracker; whole sign-off stopped in DRC when the tracker was replaced (no record): structure (csr_wdata[31:20] unread), 570 register-port crossings unlisted, banks' scan_in as macro inputs, shift-mode reset paths to outputs (-3.2348 ns); all four mended in e49bed1"
-snoop_filter_route_4,snoop_filter,6_final,-14.0,-14.0,-22.7,0,,3863,26240,e49bed1,"top GDS merged with conflict_tracker_route_4; whole sign-off still in DRC at landing (no record): fails slew 485 pins, scan_en port buffer, setup -14.0 ps, hold -10.9 ps (SS) and -22.7 ps (FF), port skew 67.2 ps, clock slew 113.3 ps, unbounded scan_en to reg_clk, tracker LEF obstruction, IR 7.99% on VSS; own checks: idle power 3.6%, gating 98.4%, flat timing setup -63.3 ps and hold -13.4 ps"
+snoop_filter_route_4,snoop_filter,6_final,-14.0,-14.0,-22.7,0,21321,3863,26240,e49bed1,"top GDS merged with conflict_tracker_route_4; whole sign-off SIGNOFF FAIL, 19 passed, in 2 h 20 min (DRC 8,410 s): slew 485 pins, scan_en port buffer, setup -14.0 ps, hold -10.9 ps (SS) and -22.7 ps (FF), port skew 67.2 ps, clock slew 113.3 ps, unbounded scan_en to reg_clk, tracker LEF obstruction, IR 7.99% on VSS, DRC in the top grid (M6/M7 width, V8 spacing), equiv and rtl stopped by an [[inserted]] entry (taken back), levels; own checks: idle power 3.6%, gating 98.4%, flat timing setup -63.3 ps and hold -13.4 ps, IR share VSS 8.49%"
+ci_dry_11,all,3_3_place_gp,,,,,,,,a2d4edb,".ci/run on a fresh clone with an empty HOME beside the top's sign-off run: 10 passed, 0 failed in 52 min 16 s"

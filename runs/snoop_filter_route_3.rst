@@ -23,7 +23,7 @@ Besides the misses that the second run repeats, it failed on four items that the
 Second run (``snoop_filter_route_4``)
 -------------------------------------
 
-The same command on commit ``e49bed1``, with the tracker of ``conflict_tracker_route_4`` (views and GDS; the top's GDS was merged again)::
+The same command on commit ``e49bed1``, with the tracker of ``conflict_tracker_route_4`` (views and GDS; the top's GDS was merged again). Its checks as they ended::
 
     PASS  placement, size, design, structure, grid, parasitics, corners, crossings, exceptions, sdc, routing, lvs, power, bench, coverage, gatesim
     FAIL  electrical   6 of 13 items passed
@@ -45,7 +45,18 @@ The same command on commit ``e49bed1``, with the tracker of ``conflict_tracker_r
 
 (The shift mode and the typical and fast corners repeat the slew and hold items with the figures in ``signoff/pending``.)
 The four items mended after the first run now pass: structure, crossings (6 of 6), the exceptions' reasons and paths (3 of 3), and the shift mode's output budgets.
-At landing the run was still in its DRC (101 of its 168 windows written after 80 minutes with 4 workers), and its mutants had not started, so it has no verdict line and wrote no record to ``runs/signoff.csv``. The figures above are its checks that had ended. The pending rows of the top come from them, and a run with ``--only slack,electrical,clocks,constrained`` (``build/signoff/snoop_filter.s7open``) showed the rows matching their items.
+The run ended after 2 h 20 min (its DRC alone took 8,410 s with 4 workers on 168 windows)::
+
+    SIGNOFF FAIL snoop_filter (not signed off): 19 passed; failed: equiv, rtl, macros, ir, drc, slack, clocks, electrical, constrained, levels
+    ERROR rtl / equiv: [[inserted]] ports: u_bank*/scan_in* matches no port of the final netlist
+    fail rule/M6.W.2: 163 of 'Max. vertical width of M6 : 640nm'
+    fail rule/M7.W.2: 131 of 'Max. horizontal width of M7 : 640nm'
+    fail rule/V7.M7.EN.1: 2 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (125.04, 66.56), (287.04, 66.56)
+    fail rule/V8.S.1-2: 21025 of 'Min. spacing between V8 : 57.nm' (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+    fail levels/conflict_tracker: no run of its own has judged this GDS
+
+Mutants (2 of 2), gate-level simulation (24 of 24), LVS and the goals passed.
+The inserted-pin entry for the banks' ``scan_in`` stopped equivalence and the RTL comparison: ``[[inserted]]`` takes ports only. It is taken out again, so those two checks fail as in the first run, on the 8 bank scan inputs, under pending rows. The DRC markers lie in the top's power grid on M6 to M8. The pending rows for the items of this paragraph were written after the run and have not been matched by a run yet; those for slack, electrical, clocks and constrained were matched by a run with ``--only slack,electrical,clocks,constrained`` (``build/signoff/snoop_filter.s7open``).
 
 What the misses come from, as read in the reports:
 
@@ -64,6 +75,6 @@ Own checks on these databases
 * four-state simulation: 14 outputs known from cycle 1; floorplan: die 414.180 x 191.160 um (2.17), channels 11.832 and 9.708 to 9.732 um, bank 52.5%, tracker 49.0%; SLVT share 0% at every level; scan shift: bank 1337 and 1336, tracker 732 and 733, top 2717 and 2718 per chain through the partitions; bench figures: hit latency 9 cycles. All pass.
 * idle power: standard cells 1.2193 mW idle against 33.6744 mW under the workload, 3.6% (at most 15%); gating share: bank 97.2%, tracker 96.1%, top 98.4%. Both pass.
 * flat timing, every level's netlist and parasitics in one sta session: func at the slow corner, setup -63.3 ps from ``u_tracker/track_grant`` through the top into ``u_bank2/wr_set[217]``, hold +7.6 ps; func at the fast corner, setup +342.6 ps, hold -13.4 ps (``m2s_req_data[15]`` into ``u_ingress.skid_request[15]``); shift at the slow corner, +192.7 ps and +7.6 ps; shift at the fast corner, +572.1 ps and -13.4 ps. Three of the four fail.
-* IR share: not run, since it reads the top's ``report.json``, which the run had not yet written.
+* IR share: not run before landing; it reads the top's ``report.json``, which the run wrote at its end.
 
 The flat timing script looked for flops whose clock net an ICG drives directly, which no flop is after the tree, so on these netlists it stopped with "no flop behind a clock gate found". It now traces each clock pin back through buffers and inverters to the gate (``scripts/checks/flat_timing.tcl``), and finds 202 sampled flops with timed inputs at each mode and corner.

@@ -62,9 +62,9 @@ reason = "lockup latch that joins the 66 reg_clk flops to the rest of scan chain
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis, and the top stitches the banks' chains into its own"
+reason = "scan flops and chains are inserted by the flow after synthesis"
 
 # Scan, test, clock and reset ports, and every port in the shift mode, take the tightest interface budget.
 [[timing.port]]
