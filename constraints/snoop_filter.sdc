@@ -75,14 +75,17 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[7]}]
 # The tester changes the scan enable only between shift clock pulses (10 ns apart), and the functional
 # clock stops meanwhile. In func it is therefore given 8 core_clk periods (9.4 ns) to reach the scan flops
 # and clock gates. Hold keeps the single-cycle check.
-# Its path to the register port's 66 reg_clk flops crosses to an asynchronous clock and carries a signal
-# that is static in this mode, so it is cut there rather than held to the 1 ns crossing bound. That path
-# exists only once the chains are stitched, which the lockup latch of chain 7 marks.
 if {$mode eq "func"} {
     set_multicycle_path -setup 8 -from [get_ports scan_en]
     set_multicycle_path -hold 7 -from [get_ports scan_en]
+    # The path that exists only once the chains are stitched (marked by the lockup latch of chain 7) reaches
+    # the register port's 66 reg_clk flops, an asynchronous clock. Like the other crossings it keeps a bound,
+    # the same 9.4 ns from the pin.
     if {[llength [get_cells -quiet scan_lockup_*]]} {
-        set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+        set_max_delay 9408 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
+
+        # The scan enable is static while the functional clocks run, and reg_clk is asynchronous to it.
+        set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
     }
 }
 set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]

@@ -5,12 +5,15 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_wires.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/snoop_filter/post_cts.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/snoop_filter.sdc
 export SKIP_REPORT_METRICS = 1
+# The tree's root and trunk nets route without the tree builder's double-spacing rule, as in the tracker,
+# where that rule packed them into one band and detailed routing did not end (conflict_tracker_route_3).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # ROUTING AND FINISH
-# The repair after global routing is skipped. In run snoop_filter_route_1 it inserted 615 buffers in 239 nets with
-# global-route parasitics, and 45 of them (named wire*) found no legal site within the legalizer's reach, so
-# global routing stopped with DPL-0036. Where they stood was not read. The top keeps the repairs made after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing runs. It was skipped after run snoop_filter_route_1, where global routing
+# overflowed by 232 with the platform's layer adjustment and 45 of the repair's 615 buffers found no legal
+# site (DPL-0036). The routing there has since had no overflow (global_route.tcl), and without the repair
+# 485 pins missed the slew limit and 84 endpoints missed hold after routing (snoop_filter_route_4).
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/snoop_filter/global_route.tcl
 # Global routing ends with overflow only after 40 extra iterations. It goes on then and reports the overflow, so
 # that the detailed router and sign-off show where it lies.

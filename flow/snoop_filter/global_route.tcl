@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/snoop_filter/hold_budget.tcl
+
 # LAYER ADJUSTMENT
 # The platform holds back 25% of every routing layer for pin access. In run snoop_filter_route_1 global routing
 # used 15% of the top's resources and still left 232 overflow after 80 extra iterations, all of it on M4 and M6
