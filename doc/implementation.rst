@@ -560,6 +560,13 @@ Power grid
 
 The M5 straps reach M8 through stacked vias, and each partition's M6 supply pins reach the M9 straps that cross them.
 The via arrays that pass V6 are given a cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um, because the default arrays break the deck's cut spacing there.
+The stack from a partition's M6 pins to M9 also passes V8, so it takes the 0.114 um pitch too: at 0.078 um its V8 cuts stood 38 nm apart against the deck's 57 nm (V8.S.1-2, 21,025 markers in run ``snoop_filter_route_4``).
+A stacked via leaves a pad on each layer that it passes, as large as the crossing of the two straps.
+The deck allows M6 and M7 at most 0.64 um across their direction (M6.W.2 and M7.W.2, 163 and 131 markers in that run), and the 1.6 um straps of M8 and M9 made those pads 1.6 um.
+The M5-to-M8 stacks therefore take at most six cut rows (a 0.44 um pad on M6), and the M6-to-M9 stacks at most three cut columns (a 0.52 um pad on M7).
+The core grid stays 0.5 um clear of the partitions.
+With 1 um, the VSS straps above the tracker began at the second row above it, so the VSS rail of the first row, where the six root clock gates stand, was fed only from the channels 75 um away.
+That rail dropped 7.99% in run ``snoop_filter_route_4`` against VDD's 1.48%; with 0.5 um, the straps reach it (read from the grid of a trial floorplan, before the run of the next paragraph).
 ``check_power_grid`` finds all shapes of VDD and VSS connected, and no supply pin is open.
 M8 and M9 have no resistance in the platform's RC file, which stops the flow's own IR analysis (PSM-0021), so they need a ``set_layer_rc`` before the final report.
 
@@ -586,6 +593,7 @@ The port registers are the registers that a port's input reaches first, or that 
      - 16 x 1.08, above the root gates
 
 The fences are as long as the port registers need at about the placement density. With 40 um in the west channel they packed to a density of 0.67 and global routing overflowed there (``snoop_filter_trial_1``).
+The west fence is cut into three slices of 30 um along the channel, each holding the registers of a third of the west ports in pin order, so that they do not all pull to one end. Nine slices of 10 um made global placement diverge (GPL-0307) on the netlist since commit ``2f9834d``.
 The six root gates are found as the gate wrappers on the port net of ``core_clk``.
 They stand fixed in one row at the die centre, in the first row above the tracker (y = 93.96 um), as the Snoop filter specification (Clocks and resets) places them.
 
@@ -606,8 +614,10 @@ With one period, the 470 ps budget, the top's buffer tree and each partition's o
 The interface note states the tester's side as a requirement.
 This is the proof that the multicycle path needs: ``scan_en`` is held at 0 throughout the functional mode, so its only transitions are the entries into and exits from shift, and the interface note allows those only while ``core_clk`` is stopped for at least 10 ns, which is longer than the 9.4 ns that the constraint allows.
 The testbench ties ``scan_en`` to 0, so no assertion there could exercise it.
-Its paths to the 66 ``reg_clk`` flops of the register port are a false path, since they cross to an asynchronous clock with a signal that is static in the mode.
+Its paths to the 66 ``reg_clk`` flops of the register port cross to an asynchronous clock, so like the register port's own crossings they keep a bound, ``set_max_delay -ignore_clock_latency`` of the same 9.4 ns from the pin, and no hold check.
+They were a false path until run ``snoop_filter_route_4``, whose constrained check found them unbounded.
 That path appears only once the chains are stitched, so the SDC sets it only when the lockup latch of chain 7 exists.
+``scan_en`` gets its port buffer before the repair of the placement step (``flow/snoop_filter/scan_enable_buffer.tcl``): the flow's ``buffer_ports`` runs while the placer holds the net under case analysis, and skips it.
 
 Placement
 ~~~~~~~~~

@@ -333,7 +333,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # CLOCK DOMAIN SEGMENTS
 # The domain with the most flops fills every chain. Each other domain is a segment at the head of the chain whose
-# scan_in port is nearest, and a lockup latch joins it to the rest of that chain.
+# scan_in port is nearest, and a lockup latch joins it to the rest of that chain. SCAN_HEAD_CHAINS (domain and
+# chain, in pairs) fixes the chain of a domain instead, where the constraints time that chain's scan_in port
+# against the domain's clock.
+set fixed_heads [dict create]
+if {[info exists ::env(SCAN_HEAD_CHAINS)]} {
+    set fixed_heads $::env(SCAN_HEAD_CHAINS)
+}
 set domains [lsort -command [list apply {{units first second} {
     expr {[llength [dict get $units $second]] - [llength [dict get $units $first]]}
 }} $units_of] [dict keys $units_of]]
@@ -342,20 +348,27 @@ set heads [dict create]
 set head_flops [dict create]
 foreach domain [lrange $domains 1 end] {
     set units [dict get $units_of $domain]
-    set x [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 0}]] / [llength $units]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / [llength $units]}]
-    set nearest {}
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        if {[dict exists $heads $chain]} {
-            continue
+    if {[dict exists $fixed_heads $domain]} {
+        set chain [dict get $fixed_heads $domain]
+        if {$chain >= $chains || [dict exists $heads $chain]} {
+            utl::error FLW 968 "SCAN_HEAD_CHAINS gives $domain chain $chain, which does not exist or is taken."
         }
-        set box [[$block findBTerm scan_in\[$chain\]] getBBox]
-        lappend nearest [list $chain [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
+    } else {
+        set x [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 0}]] / [llength $units]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap unit $units {lindex $unit 1}]] / [llength $units]}]
+        set nearest {}
+        for {set chain 0} {$chain < $chains} {incr chain} {
+            if {[dict exists $heads $chain]} {
+                continue
+            }
+            set box [[$block findBTerm scan_in\[$chain\]] getBBox]
+            lappend nearest [list $chain [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]]
+        }
+        if {[llength $nearest] == 0} {
+            utl::error FLW 968 "More clock domains than chains."
+        }
+        set chain [lindex [lsort -integer -index 1 $nearest] 0 0]
     }
-    if {[llength $nearest] == 0} {
-        utl::error FLW 968 "More clock domains than chains."
-    }
-    set chain [lindex [lsort -integer -index 1 $nearest] 0 0]
     dict set heads $chain [list $domain [scan_serpentine $units $side]]
     dict set head_flops $chain [llength [concat {*}[lmap unit $units {lindex $unit 2}]]]
     utl::info FLW 968 "$domain flops lead chain $chain through a lockup latch."

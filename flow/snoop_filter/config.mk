@@ -62,10 +62,15 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/snoop_filter/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# The constraints time scan_in[7] against reg_clk, so the register port's reg_clk flops lead chain 7 wherever
+# they are placed. Chosen by nearness, they led chain 4 after the placement of this session, whose scan_in is
+# timed against core_clk, and the crossing bound of 1 ns failed at their first flop (-345.5 ps after the tree).
+export SCAN_HEAD_CHAINS = reg_clk 7
 export SCAN_PARTITION_MAPS = tag_bank $(PROJECT_DIR)/build/tag_bank/results/asap7/tag_bank/base/scan_chains.txt \
   conflict_tracker $(PROJECT_DIR)/build/conflict_tracker/results/asap7/conflict_tracker/base/scan_chains.txt
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/scan_enable_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/release_fences.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/snoop_filter/scan_enable_buffer.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl

@@ -91,7 +91,9 @@ set right [expr {[$core xMax] / $micron}]
 
 # The west registers are split into slices along the channel, a group of ports to each slice. In one fence
 # they all pulled to its east end (density 0.79 over 10 um), so every port wire and every register output
-# crossed the same 10 um of channel and global routing overflowed there.
+# crossed the same 10 um of channel and global routing overflowed there. Nine slices of 10 um made global
+# placement diverge (GPL-0307) on the netlist since commit 2f9834d, with the lower step and with the
+# default one; three slices of 30 um converged with either (scratch trials on that netlist).
 set west_ports {}
 foreach pattern {m2s_req_valid m2s_req_ready m2s_req_data* m2s_birsp_valid m2s_birsp_ready m2s_birsp_data*
                  s2m_bisnp_credit s2m_bisnp_valid s2m_bisnp_data*} {
@@ -99,7 +101,7 @@ foreach pattern {m2s_req_valid m2s_req_ready m2s_req_data* m2s_birsp_valid m2s_b
         lappend west_ports [get_name $port]
     }
 }
-set west_slices 9
+set west_slices 3
 set slice_width [expr {$west_fence_width / $west_slices}]
 set taken {}
 set index 0
