@@ -33,14 +33,25 @@ ci-floorplan: ci-place-tag_bank
 
 # SIGN-OFF
 # Rebuilds every level to GDS and the partitions' views, then runs the sign-off command on each level and
-# the own checks. Every step runs, and the target fails if any of them failed.
-SIGNOFF_THREADS := 4
+# the own checks. The partitions build side by side, and their sign-off runs go on while the top is built.
+# The top's run comes last, since its levels check reads the partitions' reports. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_THREADS_tag_bank := 4
+SIGNOFF_THREADS_conflict_tracker := 4
+SIGNOFF_THREADS_snoop_filter := 8
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS_$(1)) --record --out build/signoff/$(1) \
+  > build/signoff/$(1).log 2>&1
 
 signoff:
-	$(MAKE) --no-print-directory abstracts-tag_bank abstracts-conflict_tracker final-snoop_filter
-	@status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/$$level || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -j 2 abstracts-tag_bank abstracts-conflict_tracker
+	@mkdir -p build/signoff; status=0; \
+	$(call signoff_run,tag_bank) & bank=$$!; \
+	$(call signoff_run,conflict_tracker) & tracker=$$!; \
+	$(MAKE) --no-print-directory final-snoop_filter || status=1; \
+	wait $$bank || status=1; \
+	wait $$tracker || status=1; \
+	$(call signoff_run,snoop_filter) || status=1; \
+	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

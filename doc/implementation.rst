@@ -337,7 +337,7 @@ Clock tree
 ----------
 
 The tree is built by ``clock_tree_synthesis`` with the stock settings, after ``flow/cts_wires.tcl`` sets the clock wire estimate to M5 (19 ohm/um, against the platform's 51).
-At the tracker the tree is built without the tree builder's double-spacing rule on root and trunk nets (``-apply_ndr none`` in ``flow/conflict_tracker/backend.mk``).
+At the tracker and the top the tree is built without the tree builder's double-spacing rule on root and trunk nets (``-apply_ndr none`` in ``flow/LEVEL/backend.mk``).
 Its 532 clock gates each get a tree, and the trees of the wide registers all start near (45, 44) um, so that 1,078 ruled nets ran east and west through one band.
 Global routing on that clock-tree database overflowed by 2,089 before rip-up, two thirds of it in the band at y = 40 to 45 um, and detailed routing still had 6,274 violations in its fourth iteration after 7 hours; without the rule the same database overflows by 1,105, 124 of it in the band (``runs/conflict_tracker_route_3.rst``).
 ``flow/post_cts.tcl`` then reads the constraints again with ``clock_tree_built`` set, so that the port budgets count from the mean clock arrival of the built tree, and repairs setup and then hold with a margin of 20 ps at both corners.
@@ -347,7 +347,8 @@ Routing and finish
 ------------------
 
 Global and detailed routing are the flow's, on M2 to M6 in the partitions.
-The flow repairs slew, capacitance and timing once more after global routing, with global-route parasitics. The bank and the tracker keep that repair. The top skips it (``SKIP_INCREMENTAL_REPAIR``), since there it placed 615 buffers, 45 of which found no legal site (DPL-0036), and it keeps the repairs made after the tree (run record ``snoop_filter_route_1``).
+The flow repairs slew, capacitance and timing once more after global routing, with global-route parasitics, at every level.
+The top skipped it from run ``snoop_filter_route_1``, where global routing overflowed by 232 and 45 of the repair's 615 buffers found no legal site (DPL-0036), to run ``snoop_filter_route_4``, which then missed slew at 485 pins and hold at 84 endpoints after routing. With global routing at 0 overflow the repair runs again (``runs/snoop_filter_route_5.rst``).
 On the tracker's tree with the double-spacing rule the repair had spent over 40 minutes on one net and did not finish (a stack sample showed each new repeater sending the incremental global router into its search for congested nets). On the tree without the rule it takes 4 minutes, and the tracker's routed timing before the swaps goes from -173.5 ps of setup and -18.4 ps of hold to -67.4 ps and -0.3 ps (``runs/conflict_tracker_route_3.rst``).
 The top holds back 15% of each routing layer for pin access, where the platform holds back 25% (``flow/snoop_filter/global_route.tcl``). With 25% it left 232 overflow in the channel beside the west port fences after 80 extra iterations, and with 15% it ends at 0 overflow in 12 min.
 The same hook gives the flow's incremental routing call ``-allow_congestion``. Without it, an overflow that the main routing was allowed to end with stops the stage there (GRT-0116).
@@ -361,6 +362,11 @@ Clock gates and the clock tree are left alone.
 The script writes the database before it extracts, because extraction drops the router's patches (a database written after it gave 9,785 V1 enclosure markers and 1,564 M3 corner spacing markers at sign-off).
 It therefore writes the swaps as a list, and ``flow/route_swap.tcl`` applies them to the saved database in a session of its own.
 The resizer was not used for this: its threshold swaps inside an incremental global route left the nets of the swapped cells open, and swaps without it stopped it with signal 11 (``runs/tag_bank_route_1.rst``), while a repair that moves or adds cells sent detailed routing over the whole bank (``runs/tag_bank_eco_1.rst``).
+At the top, ``flow/route_hold.tcl`` then repairs the routed database once more.
+Routing cost the top about 35 ps of hold at the bank result registers after the repair at global routing, which had left +13.8 ps: the first routed top missed hold by 19.9 ps at 199 endpoints at the slow corner and by 19.5 ps at 228 at the fast corner, and setup by 0.3 ps at one endpoint (``runs/snoop_filter_route_5.rst``).
+The script reads the extracted parasitics of ``flow/route_repair.tcl``, swaps thresholds on setup paths within 15 ps, and inserts hold buffers to a margin of 5 ps.
+Every cell already placed is locked while the new buffers are legalized, the nets whose pins changed lose their wires, and detailed routing joins them again.
+In a trial on the first routed top (hold only, 4 threads) it inserted 90 hold buffers and split 180 nets, and detailed routing ended at 0 violations after six iterations and 13 minutes.
 The finish step adds fill, streams the GDS and writes a timing and area summary with the layout picture (``build/LEVEL/final``).
 
 Views
@@ -652,6 +658,7 @@ The placer inflated the cells by 62% for routability, so congestion at the chann
 Build
 ~~~~~
 
-``abstracts-LEVEL``, ``synth-snoop_filter``, ``floorplan-snoop_filter`` and ``place-snoop_filter`` use the same stage stamps as the partitions, with 4 threads.
-The views depend on the partition's ``place.stamp``, its SDC and the view script, and the top's floorplan depends on both partitions' ``abstracts.stamp``.
-``abstracts-LEVEL`` does not place a partition, and it stops when the partition has no ``place.stamp``.
+The top's stages, ``synth-snoop_filter`` to ``final-snoop_filter``, use the same stage stamps as the partitions, with 8 threads.
+Its synthesis reads the partitions' RTL for their ports only, so it needs no view.
+The views of a partition (``abstracts-LEVEL``) depend on its ``final.stamp``, its SDC and the view script, and the top's floorplan depends on both partitions' ``abstracts.stamp``, so a change in a partition's layout places and routes the top again.
+The top's GDS merges its own layout with the partitions' ``final.gds`` (``ADDITIONAL_GDS`` in ``flow/snoop_filter/backend.mk``).

@@ -60,7 +60,8 @@ flow_place_inputs = $(FLOW_BUILD)/$(1)/floorplan.stamp $(FLOW_DIR)/$(1)/config.m
 flow_cts_inputs = $(FLOW_BUILD)/$(1)/place.stamp $(FLOW_DIR)/$(1)/backend.mk $(FLOW_DIR)/cts_wires.tcl $(FLOW_DIR)/post_cts.tcl \
   $(PROJECT_DIR)/constraints/$(1).sdc $(flow_cts_needs_$(1))
 flow_route_inputs = $(FLOW_BUILD)/$(1)/cts.stamp $(FLOW_DIR)/$(1)/backend.mk $(flow_route_needs_$(1))
-flow_repair_inputs = $(FLOW_BUILD)/$(1)/route.stamp $(FLOW_DIR)/$(1)/backend.mk $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_swap.tcl
+flow_repair_inputs = $(FLOW_BUILD)/$(1)/route.stamp $(FLOW_DIR)/$(1)/backend.mk $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/route_swap.tcl \
+  $(flow_repair_needs_$(1))
 flow_final_inputs = $(FLOW_BUILD)/$(1)/repair.stamp $(FLOW_DIR)/$(1)/backend.mk
 
 # LEVEL TARGETS
@@ -98,10 +99,12 @@ route-$(1): cts-$(1)
 	  $$(call flow_settings,$(1)))
 
 # The repair reads the router's database (5_2_route_drt.odb) and writes 5_2_route.odb for the fill step.
+# A level that lists route_hold.tcl in flow_repair_needs_LEVEL also gets hold buffers on its routed database.
 repair-$(1): route-$(1)
 	$$(call flow_stage,$(1),repair,$$(call flow_repair_inputs,$(1)),\
 	  $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
 	  && $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap \
+	  $$(if $$(flow_repair_needs_$(1)),&& $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_hold.tcl RUN_LOG_NAME_STEM=5_2_route_hold) \
 	  && $$(call flow_orfs,$(1),backend) do-5_3_fillcell do-5_route do-5_route.sdc \
 	  && cp $$(call flow_results,$(1))/5_route.odb $(FLOW_BUILD)/$(1)/routed.odb,\
 	  $$(call flow_settings,$(1)))
@@ -154,6 +157,9 @@ flow_floorplan_steps_$(FLOW_TOP) = do-1_synth do-floorplan
 flow_floorplan_needs_$(FLOW_TOP) = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstracts.stamp)
 flow_cts_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/post_cts.tcl
 flow_route_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/global_route.tcl
+# Routing costs the top's hold about 35 ps at the bank results after the repair at global routing (run
+# snoop_filter_route_5), so its routed database gets hold buffers.
+flow_repair_needs_$(FLOW_TOP) = $(FLOW_DIR)/route_hold.tcl
 flow_place_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/regions.tcl $(FLOW_DIR)/$(FLOW_TOP)/release_fences.tcl $(FLOW_DIR)/$(FLOW_TOP)/scan_enable_hold.tcl \
   $(FLOW_DIR)/$(FLOW_TOP)/detail_place.tcl \
   $(foreach level,$(FLOW_LEVELS),$(call flow_results,$(level))/scan_chains.txt)

@@ -61,7 +61,7 @@ names = ["scan_lockup_7"]
 reason = "lockup latch that joins the 66 reg_clk flops to the rest of scan chain 7"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "scan_in[0]" = 0, "scan_in[1]" = 0, "scan_in[2]" = 0, "scan_in[3]" = 0, "scan_in[4]" = 0, "scan_in[5]" = 0, "scan_in[6]" = 0, "scan_in[7]" = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
