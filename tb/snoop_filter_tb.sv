@@ -1263,6 +1263,31 @@ module snoop_filter_tb;
     end
   endtask
 
+  // The last BIRsp of an entry whose list was used, then a request to its line at each offset, so that
+  // the request is linked in every cycle around the pick of the entry's release. A release that meets a
+  // new list member must still leave as a release and be refused, and the member replays after it.
+  task automatic conflict_release_race();
+    for (int offset = 0; offset <= 16; offset++) begin
+      bit [33:0] line;
+      response_item_t last;
+      longint start;
+      line = line_at(1, 120 + offset, 24'hE00);
+      send_line(line, 1, READ_EXCLUSIVE);
+      settle();
+      hold_answers[1] = 1;
+      send_line(line, 0, READ_EXCLUSIVE);
+      wait_until_held(1);
+      last = held_responses[0];
+      held_responses.delete();
+      hold_answers[1] = 0;
+      start = cycle + 4;
+      answer(last.data, start);
+      send(request_of({12'b0, line}, 0, READ_EXCLUSIVE), start + offset, 1);
+      model.blocked_slack++;
+      settle();
+    end
+  endtask
+
   // A pending line stays in its set while misses evict every other way.
   task automatic conflict_pending_victims();
     bit [33:0] line;
@@ -1830,6 +1855,8 @@ module snoop_filter_tb;
     conflict_issue_orders();
     $display("NOTE birsp_race from cycle %0d", cycle);
     conflict_birsp_race();
+    $display("NOTE release_race from cycle %0d", cycle);
+    conflict_release_race();
     $display("NOTE pending_victims from cycle %0d", cycle);
     conflict_pending_victims();
     $display("NOTE set_wait from cycle %0d", cycle);
