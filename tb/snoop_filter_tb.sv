@@ -36,6 +36,7 @@ module snoop_filter_tb;
   logic reg_clk;
   logic core_rst_n;
   logic reg_rst_n;
+  logic test_mode;
   real core_period_ns;
   bit core_clock_on;
   bit reg_clock_on;
@@ -87,7 +88,7 @@ module snoop_filter_tb;
     .csr_rdata(csr_rdata),
     .csr_error(csr_error),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -865,10 +866,18 @@ module snoop_filter_tb;
     csr_wdata = '0;
 
     // Power-on reset of both domains
+    // Both resets fall 0.1 ns in, with test_mode taking them around the synchronizers, so that every
+    // asynchronous reset sees a falling edge. From a random start a synchronizer output can sit low with
+    // no edge, and the tracker's reset register would keep its start value up to the first clock.
+    test_mode = 1'b1;
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_reset_time = 0.0;
+    #0.1;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    core_reset_time = 0.0;
-    #(core_period_ns * 8 + 40.0);
+    test_mode = 1'b0;
+    #(core_period_ns * 8 + 40.0 - ($realtime - core_reset_time));
     reg_rst_n = 1'b1;
     @(negedge core_clk);
     core_rst_n = 1'b1;
