@@ -364,7 +364,7 @@ It therefore writes the swaps as a list, and ``flow/route_swap.tcl`` applies the
 The resizer was not used for this: its threshold swaps inside an incremental global route left the nets of the swapped cells open, and swaps without it stopped it with signal 11 (``runs/tag_bank_route_1.rst``), while a repair that moves or adds cells sent detailed routing over the whole bank (``runs/tag_bank_eco_1.rst``).
 At the top, ``flow/route_hold.tcl`` then repairs the routed database once more.
 Routing cost the top about 35 ps of hold at the bank result registers after the repair at global routing, which had left +13.8 ps: the first routed top missed hold by 19.9 ps at 199 endpoints at the slow corner and by 19.5 ps at 228 at the fast corner, and setup by 0.3 ps at one endpoint (``runs/snoop_filter_route_5.rst``).
-The script reads the extracted parasitics of ``flow/route_repair.tcl``, swaps thresholds on setup paths within 15 ps, and inserts hold buffers to a margin of 5 ps.
+The script reads the extracted parasitics of ``flow/route_repair.tcl``, swaps thresholds on setup paths within 15 ps, and inserts hold buffers to a margin of 12 ps. With 5 ps, sign-off still read hold misses of 2.7 ps at the typical corner (``snoop_filter_route_6``).
 Every cell already placed is locked while the new buffers are legalized, the nets whose pins changed lose their wires, and detailed routing joins them again.
 In a trial on the first routed top (hold only, 4 threads) it inserted 90 hold buffers and split 180 nets, and detailed routing ended at 0 violations after six iterations and 13 minutes.
 The finish step adds fill, streams the GDS and writes a timing and area summary with the layout picture (``build/LEVEL/final``).
@@ -572,7 +572,7 @@ The deck allows M6 and M7 at most 0.64 um across their direction (M6.W.2 and M7.
 The M5-to-M8 stacks therefore take at most six cut rows (a 0.44 um pad on M6), and the M6-to-M9 stacks at most three cut columns (a 0.52 um pad on M7).
 The core grid stays 0.5 um clear of the partitions.
 With 1 um, the VSS straps above the tracker began at the second row above it, so the VSS rail of the first row, where the six root clock gates stand, was fed only from the channels 75 um away.
-That rail dropped 7.99% in run ``snoop_filter_route_4`` against VDD's 1.48%; with 0.5 um, the straps reach it (read from the grid of a trial floorplan, before the run of the next paragraph).
+That rail dropped 7.99% in run ``snoop_filter_route_4`` against VDD's 1.48%. With 0.5 um the straps reach it, and the top's static drop is 1.21% on VSS and 1.41% on VDD (``snoop_filter_route_5``), with no DRC marker left in the grid.
 ``check_power_grid`` finds all shapes of VDD and VSS connected, and no supply pin is open.
 M8 and M9 have no resistance in the platform's RC file, which stops the flow's own IR analysis (PSM-0021), so they need a ``set_layer_rc`` before the final report.
 
@@ -622,6 +622,7 @@ This is the proof that the multicycle path needs: ``scan_en`` is held at 0 throu
 The testbench ties ``scan_en`` to 0, so no assertion there could exercise it.
 Its paths to the 66 ``reg_clk`` flops of the register port cross to an asynchronous clock, so like the register port's own crossings they keep a bound, ``set_max_delay -ignore_clock_latency`` of the same 9.4 ns from the pin, and no hold check.
 They were a false path until run ``snoop_filter_route_4``, whose constrained check found them unbounded.
+The specification limits ``set_max_delay`` to 1 ns, which this bound exceeds. A 1 ns bound cannot hold here, because the path starts from the 470 ps port budget counted from the mean ``core_clk`` arrival (883.6 ps), which ``-ignore_clock_latency`` keeps, and reaches the flops at 1683.4 ps on the routed top. The item stays open in ``signoff/pending`` with that reason.
 That path appears only once the chains are stitched, so the SDC sets it only when the lockup latch of chain 7 exists.
 ``scan_en`` gets its port buffer before the repair of the placement step (``flow/snoop_filter/scan_enable_buffer.tcl``): the flow's ``buffer_ports`` runs while the placer holds the net under case analysis, and skips it.
 

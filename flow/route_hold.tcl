@@ -28,8 +28,8 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Setup takes threshold swaps only, since an LVT twin keeps the RVT cell's footprint and pins. The margins
-# cover what sign-off read worse than this timing on the top: 6.2 ps of setup, and after hold buffers placed
-# to a margin of 5 ps, 7.7 ps of hold at the typical corner (snoop_filter_route_5).
+# cover what sign-off read worse than this timing on the top: 6.2 ps of setup (snoop_filter_route_5), and
+# after hold buffers placed to a margin of 5 ps, 7.7 ps of hold at the typical corner (snoop_filter_route_6).
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_size_down -skip_last_gasp -verbose

@@ -48,3 +48,8 @@ ci_dry_10,all,3_3_place_gp,,,,,,,,e49bed1,".ci/run on a fresh clone with an empt
 snoop_filter_route_3,snoop_filter,6_final,-14.0,-14.0,-22.7,0,,3863,26240,d7811cf,"top GDS merged with the first routed tracker; whole sign-off stopped in DRC when the tracker was replaced (no record): structure (csr_wdata[31:20] unread), 570 register-port crossings unlisted, banks' scan_in as macro inputs, shift-mode reset paths to outputs (-3.2348 ns); all four mended in e49bed1"
 snoop_filter_route_4,snoop_filter,6_final,-14.0,-14.0,-22.7,0,21321,3863,26240,e49bed1,"top GDS merged with conflict_tracker_route_4; whole sign-off SIGNOFF FAIL, 19 passed, in 2 h 20 min (DRC 8,410 s): slew 485 pins, scan_en port buffer, setup -14.0 ps, hold -10.9 ps (SS) and -22.7 ps (FF), port skew 67.2 ps, clock slew 113.3 ps, unbounded scan_en to reg_clk, tracker LEF obstruction, IR 7.99% on VSS, DRC in the top grid (M6/M7 width, V8 spacing), equiv and rtl stopped by an [[inserted]] entry (taken back), levels; own checks: idle power 3.6%, gating 98.4%, flat timing setup -63.3 ps and hold -13.4 ps, IR share VSS 8.49%"
 ci_dry_11,all,3_3_place_gp,,,,,,,,a2d4edb,".ci/run on a fresh clone with an empty HOME beside the top's sign-off run: 10 passed, 0 failed in 52 min 16 s"
+snoop_filter_route_5,snoop_filter,6_final,-0.3,-0.3,-19.9,0,0,3769,26532,0bad0fe,"first top built by make final-snoop_filter on the routed partitions' views: global placement with three west fence slices, scan_en port buffer, reg_clk flops at the head of chain 7, tree without the double-spacing rule, repair after global routing; detailed routing 21 min to 0 violations; whole sign-off FAIL, 25 passed: setup -0.3 ps, hold -19.9 ps (SS) and -19.5 ps (FF), clock slew 89.6 ps at 6 pins, set_max_delay 9.408 ns against the 1 ns limit; DRC, IR (VSS 1.21%, VDD 1.41%), data slew, port skew, equivalence and RTL comparison pass"
+snoop_filter_route_6,snoop_filter,6_final,,,-2.7,0,0,,,,"hold buffers on the routed top at a 5 ps margin (flow/route_hold.tcl as in a4791b7 with the margin at 5 ps, scratch trial and make run): 90 buffers, 180 nets rerouted to 0 violations; partial sign-off (stopped after its timing checks): setup met, hold -2.7 ps at 5 endpoints (TT) and -2.1 ps at 9 (FF)"
+snoop_filter_route_7,snoop_filter,6_final,6.2,0.0,2.9,0,0,3781,26622,a4791b7,"hold buffers at a 12 ps margin, 249 nets rerouted to 0 violations; whole sign-off SIGNOFF FAIL, 25 passed: slack met at every mode and corner (setup +6.2 ps, hold +2.9 ps), DRC, IR 1.00%, LVS, equivalence pass; failed: gatesim (testbench power-on reset with no falling edge from one random start), levels (partition folders emptied by mistaken runs); open: clock slew 89.6 ps at 6 pins, set_max_delay 9.408 ns against 1; own checks pass but flat setup -98.3 ps at the slow corner"
+ct_cts_trials_1,conflict_tracker,4_cts,13.8,,14.6,,,,,a4791b7,scratch tree-builder trials on the placed tracker: -sink_clustering_max_diameter 30 and -sink_buffer_max_cap_derate 0.003 leave the gated trees' leaves as they were (294 to 296 clock nets over 40 um); not taken
+ci_dry_12,all,3_3_place_gp,,,,,,,,c6baa39,".ci/run on a fresh clone with an empty HOME beside the top's rebuild: 10 passed, 0 failed in 44 min 13 s"
