@@ -42,9 +42,15 @@ SIGNOFF_THREADS_snoop_filter := 8
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS_$(1)) --record --out build/signoff/$(1) \
   > build/signoff/$(1).log 2>&1
 
+# The partitions build in two plain sub-makes side by side, since under make -j the flow's own make would also
+# run the steps of a stage in parallel.
 signoff:
-	$(MAKE) --no-print-directory -j 2 abstracts-tag_bank abstracts-conflict_tracker
 	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory abstracts-tag_bank > build/tag_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory abstracts-conflict_tracker > build/conflict_tracker.log 2>&1 & tracker=$$!; \
+	wait $$bank || status=1; \
+	wait $$tracker || status=1; \
+	test $$status = 0 || { tail -n 20 build/tag_bank.log build/conflict_tracker.log; exit 1; }; \
 	$(call signoff_run,tag_bank) & bank=$$!; \
 	$(call signoff_run,conflict_tracker) & tracker=$$!; \
 	$(MAKE) --no-print-directory final-snoop_filter || status=1; \

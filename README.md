@@ -69,7 +69,7 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | Every level from synthesis to GDS and the partitions' views, then `signoff run` at every level and the own checks. It takes hours and runs outside CI |
+| `make signoff` | Every level from synthesis to GDS and the partitions' views (the two partitions side by side), `signoff run` on the partitions while the top is built, then on the top, then the own checks. It takes hours and runs outside CI |
 | `make final-LEVEL` | Synthesis to GDS of a level (stages `synth`, `floorplan`, `place`, `cts`, `route`, `repair`, `final`) under `build/` |
 | `make abstracts-LEVEL` | LEF and Liberty of a routed partition, one session a corner |
 | `make model` | Both Murphi protocol models (outside CI) |
