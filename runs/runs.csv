@@ -53,3 +53,5 @@ snoop_filter_route_6,snoop_filter,6_final,,,-2.7,0,0,,,,"hold buffers on the rou
 snoop_filter_route_7,snoop_filter,6_final,6.2,0.0,2.9,0,0,3781,26622,a4791b7,"hold buffers at a 12 ps margin, 249 nets rerouted to 0 violations; whole sign-off SIGNOFF FAIL, 25 passed: slack met at every mode and corner (setup +6.2 ps, hold +2.9 ps), DRC, IR 1.00%, LVS, equivalence pass; failed: gatesim (testbench power-on reset with no falling edge from one random start), levels (partition folders emptied by mistaken runs); open: clock slew 89.6 ps at 6 pins, set_max_delay 9.408 ns against 1; own checks pass but flat setup -98.3 ps at the slow corner"
 ct_cts_trials_1,conflict_tracker,4_cts,13.8,,14.6,,,,,a4791b7,scratch tree-builder trials on the placed tracker: -sink_clustering_max_diameter 30 and -sink_buffer_max_cap_derate 0.003 leave the gated trees' leaves as they were (294 to 296 clock nets over 40 um); not taken
 ci_dry_12,all,3_3_place_gp,,,,,,,,c6baa39,".ci/run on a fresh clone with an empty HOME beside the top's rebuild: 10 passed, 0 failed in 44 min 13 s"
+ci_dry_13,all,3_3_place_gp,,,,,,,,a4791b7,".ci/run on a fresh clone with an empty HOME beside the mistaken sign-off runs: 10 passed, 0 failed in 72 min 59 s"
+ci_dry_14,all,3_3_place_gp,,,,,,,,f67e8c9,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 41 min 29 s"

@@ -25,7 +25,7 @@ Every level has a routed database and a GDS, and a whole `signoff run` is on rec
 - By mistake, `make -n signoff` was run while the target was being rewritten. GNU make runs recipe lines that call `$(MAKE)` even under `-n`, so it started whole sign-off runs of all three levels, up to four times over into the same folders, between 15:17 and 15:21. The last of them left `SIGNOFF PASS tag_bank: 27 passed` and `SIGNOFF OPEN conflict_tracker: 26 passed; open: clocks` in `build/signoff`, on the same databases as `tag_bank_route_5` and `conflict_tracker_route_4`, and wrote their figures to `runs/signoff.csv` (the same values as those runs). Since those runs overlapped in one folder, they are not taken as records; the top's run among them was stopped.
 
 Own checks (`make check-...` on the final databases, with the top's sign-off folder of `snoop_filter_route_7`): the four-state simulation, the floorplan (utilization, channels, aspect), SLVT share, scan shift at every level, idle power (3.6%) and gating share pass. Flat timing across the hierarchy passes hold at both corners (+5.9 and +2.0 ps) and fails setup at the slow corner by 98.3 ps, from `u_bank1/result_valid` through the top into `u_tracker/de_match[1]`, where the top's timing with the tracker's Liberty view reads +6.2 ps at the tracker's pin `result_victim_address[29]`: the view misstates that path by about 100 ps, which is not yet understood. The IR share passes (VSS 1.50%, VDD 0.98%, against 3%), and the bench figures read a hit latency of 9 cycles.
-CI dry runs on clean clones with an empty HOME: `c6baa39`, 10 passed, 0 failed in 44 min 13 s (`ci_dry_12`); `a4791b7`, 10 passed, 0 failed in 72 min 59 s (`ci_dry_13`, slowed by the mistaken sign-off runs beside it). CI14_PLACEHOLDER
+CI dry runs on clean clones with an empty HOME: `c6baa39`, 10 passed, 0 failed in 44 min 13 s (`ci_dry_12`); `a4791b7`, 10 passed, 0 failed in 72 min 59 s (`ci_dry_13`, slowed by the mistaken sign-off runs beside it). `f67e8c9` (the testbench fix and the records), 10 passed, 0 failed in 41 min 29 s (`ci_dry_14`). The last commit changes only the `make signoff` recipe and a README row.
 `make signoff` has not yet run to its end from a clean checkout: it now builds the two partitions side by side and signs them off while the top is built, and its full length (about six hours by the stage times of this session) is more than is left in a session after the top's rebuild.
 Figures come from commits `e49bed1` (partitions) to `a4791b7` (top) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
