@@ -1,7 +1,7 @@
 include $(PROJECT_DIR)/flow/snoop_filter/config.mk
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_wires.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/snoop_filter/partition_clocks.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/snoop_filter/post_cts.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/snoop_filter.sdc
 export SKIP_REPORT_METRICS = 1
