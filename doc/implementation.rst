@@ -408,15 +408,15 @@ It routes signals on M2 to M7 and carries the supplies on M8 and M9.
 Partition views
 ~~~~~~~~~~~~~~~
 
-``abstracts-LEVEL`` writes ``build/LEVEL/views/LEVEL.lef`` and ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` and ``LEVEL_typical.lib`` from ``build/LEVEL/placed.odb`` with ``flow/snoop_filter/views.tcl``.
+``abstracts-LEVEL`` writes ``build/LEVEL/views/LEVEL.lef`` and ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` and ``LEVEL_typical.lib`` from ``build/LEVEL/final.odb`` and its SPEF with ``flow/snoop_filter/views.tcl``.
 Each Liberty file is written in an openroad session of its own with one corner loaded (SS, FF or TT cells, with the SRAM views), because a session with several corners gives every view the slow clock to output.
 The partition's SDC is read with its driving cell kept off the clock port, so that the cell is not counted into every arc.
 The LEF abstract is written in the slow session, with every occupied layer blocked over the whole block.
 
-The views come from placed databases with ideal clocks and placement parasitics, so they are placement-stage estimates.
-They hold no clock tree latency, and they are to be written again from the routed partitions.
-With ideal clocks the clock port's driving cell does not change the arcs yet (the slow bank view was identical with and without it).
-For scale, ``result_valid`` of the bank at 5.76 fF switches 197 ps after the clock at the slow corner, 129 ps at the typical corner and 90 ps at the fast corner.
+A view's clock-to-output, setup and hold values are indexed by output load alone, and hold for the slew at the clock pin at which they were written, which is none.
+Flat timing across the hierarchy is therefore the check on the views.
+In run ``snoop_filter_route_7`` the bank pins saw up to 344 ps, and the top's timing put a bank result 78 ps earlier than flat timing did; with the repeaters below it is 13 ps (``runs/snoop_filter_route_8.rst``).
+Views written with the top's slews set on the clock port (70 ps at the bank, 100 ps at the tracker, slow corner) matched the bank's results to 6 ps, but the top built on them missed port skew and more clock slew, and flat timing stayed at -44.5 ps (``snoop_filter_route_9``), so they were not kept.
 
 Synthesis
 ~~~~~~~~~
@@ -655,6 +655,15 @@ Setup repair after detailed placement started from -106.6 ps on 610 endpoints.
 The worst paths run from ``scan_en`` (470 ps budget) to the scan enables of the port and queue registers, through a buffer tree for about 4,300 flops.
 The worst register path (+34.7 ps) starts at the input register in the west channel, passes the bank hash and the full test of the chosen queue in the top logic, and ends at the skid flop back in the channel.
 The placer inflated the cells by 62% for routability, so congestion at the channel mouths and beside the tracker is to be checked at global routing.
+
+Clock tree
+~~~~~~~~~~
+
+The root gates drive the banks' clock pins over 100 to 112 um of wire.
+``flow/snoop_filter/partition_clocks.tcl`` splits each such wire into thirds with two BUFx12f before the tree is built, and the tree builder then leaves those nets as they are (CTS-0105).
+Without them the slew at the bank pins was 301 to 344 ps at the slow corner (``snoop_filter_route_7``), and 61 to 69 ps with them (``snoop_filter_route_8``).
+The tracker's root gate is 10 um from its pin and gets none.
+The rest of the tree is built as in the partitions.
 
 Build
 ~~~~~
