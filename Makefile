@@ -34,7 +34,8 @@ ci-floorplan: ci-place-tag_bank
 # SIGN-OFF
 # Rebuilds every level to GDS and the partitions' views, then runs the sign-off command on each level and
 # the own checks. The partitions build side by side, and their sign-off runs go on while the top is built.
-# The top's run comes last, since its levels check reads the partitions' reports. Every step runs, and the
+# The top's run comes last, since its levels check reads the partitions' reports, and the own checks take
+# the bench figures from it (a clean checkout has no build/signoff/snoop_filter.bench). Every step runs, and the
 # target fails if any of them failed.
 SIGNOFF_THREADS_tag_bank := 4
 SIGNOFF_THREADS_conflict_tracker := 4
@@ -58,7 +59,7 @@ signoff:
 	wait $$tracker || status=1; \
 	$(call signoff_run,snoop_filter) || status=1; \
 	for level in $(LEVELS); do tail -n 1 build/signoff/$$level.log; done; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks BENCH_OUT=build/signoff/snoop_filter || status=1; \
 	exit $$status
 
 # CI

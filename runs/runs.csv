@@ -55,6 +55,8 @@ ct_cts_trials_1,conflict_tracker,4_cts,13.8,,14.6,,,,,a4791b7,scratch tree-build
 ci_dry_12,all,3_3_place_gp,,,,,,,,c6baa39,".ci/run on a fresh clone with an empty HOME beside the top's rebuild: 10 passed, 0 failed in 44 min 13 s"
 ci_dry_13,all,3_3_place_gp,,,,,,,,a4791b7,".ci/run on a fresh clone with an empty HOME beside the mistaken sign-off runs: 10 passed, 0 failed in 72 min 59 s"
 ci_dry_14,all,3_3_place_gp,,,,,,,,f67e8c9,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 41 min 29 s"
-snoop_filter_route_8,snoop_filter,6_final,6.4,0.0,8.3,0,,3871,26566,7ac5825,"two BUFx12f clock repeaters on each root gate's wire to its bank; sign-off without mutants and coverage (drc and lvs in their own folder): slack met at every mode and corner, port skew 38.5 ps, IR 1.21%/1.41%, gatesim 24 of 24, equivalence and LVS pass; open: clock slew 81.0 ps at 15 pins, set_max_delay on scan_en; flat setup -39.7 ps (was -98.3)"
+snoop_filter_route_8,snoop_filter,6_final,6.4,0.0,8.3,0,0,3871,26566,7ac5825,"two BUFx12f clock repeaters on each root gate's wire to its bank; sign-off without mutants and coverage (drc and lvs in their own folder, both pass): slack met at every mode and corner, port skew 38.5 ps, IR 1.21%/1.41%, gatesim 24 of 24, equivalence and LVS pass; open: clock slew 81.0 ps at 15 pins, set_max_delay on scan_en; flat setup -39.7 ps (was -98.3)"
 snoop_filter_route_9,snoop_filter,6_final,9.4,0.0,13.0,0,,3860,26432,7ac5825,"trial, not kept: partition views written with the top's clock pin slews; port skew 61.0 ps at 51 registers, clock slew 97.2 ps at 32 pins, flat setup -44.5 ps; stopped before drc"
 ct_leaf_trials_2,conflict_tracker,5_1_grt,,,,,,,,253a9f1,"scratch trials on the tracker's tree judged on global-route parasitics: far flops on a new buffer or a copied leaf buffer mend the slew (0 pins over 60 ps) but make those flops 35 to 80 ps late; the platform's clock wire estimate for the tree is worse (13 pins, 100.6 ps); none taken"
+make_signoff_1,all,6_final,6.2,0.0,2.9,0,0,3781,,253a9f1,"make signoff on a fresh clone with an empty HOME, 5 h 3 min: tag_bank PASS (26 passed), conflict_tracker OPEN (clocks), snoop_filter OPEN (clocks, sdc, levels; gatesim passes), every level as its last recorded run; own checks 8 passed, 2 failed: flat setup -98.3 ps, bench figures found no workload log (recipe fixed to read the top's sign-off folder)"
+ci_dry_15,all,3_3_place_gp,,,,,,,,5dcbb1f,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 36 min 56 s"

@@ -9,7 +9,7 @@ conflict_tracker,excepted_endpoints,0
 conflict_tracker,exceptions,1
 conflict_tracker,hold_slack_ns,0.002039
 conflict_tracker,period_ns,1.176
-conflict_tracker,power_mw,12.514
+conflict_tracker,power_mw,12.5141
 conflict_tracker,setup_slack_ns,0.004959
 conflict_tracker,synth_cells,27251
 conflict_tracker,timed_endpoints,31504
@@ -26,7 +26,7 @@ snoop_filter,hold_slack_ns,0.002938
 snoop_filter,max_delays_ns,10.408
 snoop_filter,multicycles,15
 snoop_filter,period_ns,1.176
-snoop_filter,power_mw,4.3449
+snoop_filter,power_mw,76.4589
 snoop_filter,setup_slack_ns,0.006225
 snoop_filter,synth_cells,17049
 snoop_filter,timed_endpoints,27872

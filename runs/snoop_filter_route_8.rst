@@ -95,11 +95,14 @@ Sign-off ran with every check but ``mutants`` and ``coverage``, whose RTL and te
    * - Flat timing, hold, slow and fast
      - +5.9 ps, +2.0 ps
      - +19.8 ps, +2.0 ps
+   * - Flat timing, shift mode, setup and hold
+     - passed
+     - setup +170.7 ps (slow), hold +2.0 ps (fast)
    * - Cells, cell area
      - 26,622, 3,781 um2
      - 26,566, 3,871 um2
 
-Equivalence, gate-level simulation (24 of 24), bench, power, crossings, routing, electrical, the constrained paths and LVS pass.
+Equivalence, gate-level simulation (24 of 24), bench, power, crossings, routing, electrical, the constrained paths, LVS and DRC (168 windows, 1 h 53 min with 4 threads beside other runs) pass.
 ``sdc`` stays open on the ``set_max_delay`` of ``scan_en``, as before.
 The clock slew misses lie on the same three leaves of the ``core_clk_regs`` tree as before (``clknet_3_0_0``, ``clknet_3_3_0`` and ``clknet_3_5_0``, BUFx24 with 7 to 14 flops), whose far ends hold the west ports' ready and valid registers (``skid_valid`` 81.0 ps).
 
@@ -142,4 +145,4 @@ The view script was put back, and ``snoop_filter_route_9`` stopped before its DR
 Not run
 -------
 
-Mutants and coverage on ``snoop_filter_route_8`` (unchanged RTL and testbench; both passed in ``snoop_filter_route_7``), flat timing in the shift mode, and the other own checks on this database.
+Mutants and coverage on ``snoop_filter_route_8`` (unchanged RTL and testbench; both passed in ``snoop_filter_route_7``), and the own checks other than flat timing on this database.
