@@ -155,7 +155,7 @@ flow_synth_steps_$(FLOW_TOP) = FLOW_STAGE=synth clean_synth do-yosys-canonicaliz
 flow_synth_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/blackboxes.tcl
 flow_floorplan_steps_$(FLOW_TOP) = do-1_synth do-floorplan
 flow_floorplan_needs_$(FLOW_TOP) = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstracts.stamp)
-flow_cts_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/post_cts.tcl $(FLOW_DIR)/$(FLOW_TOP)/partition_clocks.tcl
+flow_cts_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/post_cts.tcl $(FLOW_DIR)/$(FLOW_TOP)/partition_clocks.tcl $(FLOW_DIR)/clock_leaves.tcl
 flow_route_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/global_route.tcl
 # Routing costs the top's hold about 35 ps at the bank results after the repair at global routing (run
 # snoop_filter_route_5), so its routed database gets hold buffers.

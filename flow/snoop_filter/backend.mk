@@ -8,6 +8,13 @@ export SKIP_REPORT_METRICS = 1
 # The tree's root and trunk nets route without the tree builder's double-spacing rule, as in the tracker,
 # where that rule packed them into one band and detailed routing did not end (conflict_tracker_route_3).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# The tree builder left leaf buffers of the top's register tree up to 67 um from their registers, and the
+# west ports' ready and valid registers saw up to 81.0 ps of clock slew (snoop_filter_route_8). Such leaves are
+# mended after the tree (flow/clock_leaves.tcl): on the placed database of snoop_filter_route_9, with placement
+# parasitics and the clock wires on M5, the worst slew at a register went from 83.4 to 28.9 ps and the latest
+# register from 40.3 to 46.5 ps after the mean (runs/snoop_filter_route_10.rst).
+export CLOCK_LEAF_LINK_UM = 20
+export CLOCK_LEAF_REACH_UM = 25
 
 # ROUTING AND FINISH
 # The repair after global routing runs. It was skipped after run snoop_filter_route_1, where global routing
