@@ -52,7 +52,9 @@ endef
 flow_settings = $(call flow_threads,$(1)) $(call flow_dont_use,$(1)) $(call flow_rtl,$(1))
 flow_synth_inputs = $(call flow_rtl,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/$(1)/config.mk \
   $(flow_synth_needs_$(1))
-flow_floorplan_inputs = $(FLOW_BUILD)/$(1)/synth.stamp $(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
+# The level's scripts count from the floorplan on, except those that only the tree and routing read.
+flow_floorplan_inputs = $(FLOW_BUILD)/$(1)/synth.stamp $(FLOW_DIR)/$(1)/config.mk \
+  $(filter-out $(flow_cts_needs_$(1)) $(flow_route_needs_$(1)),$(wildcard $(FLOW_DIR)/$(1)/*.tcl)) \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl $(flow_floorplan_needs_$(1))
 flow_place_inputs = $(FLOW_BUILD)/$(1)/floorplan.stamp $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/connect_supplies.tcl $(FLOW_DIR)/place_repair.tcl \
   $(FLOW_DIR)/scan_stitch.tcl \

@@ -11,15 +11,6 @@ set micron [$block getDbUnitsPerMicron]
 set repeater_cell BUFx12f_ASAP7_75t_R
 set shortest_repeated 40.0
 
-# TRACKER CLOCK DELAY
-# With the partitions' check arcs derated, the bank results reach the tracker 33.0 ps late at the slow corner
-# (snoop_filter_route_10: u_bank0/result_valid through the result multiplexers into u_tracker/result_arm), over
-# wire that the top's repair had already buffered. The tracker's clock pin was reached 92 ps before the banks'
-# (345 against 437 ps). Paths out of the tracker had setup to spare (155.3 ps at the slow corner, to
-# u_bank2/track_match), and hold into it too (93.6 ps at the fast corner), so its clock is delayed by two
-# buffers, about 45 ps at the slow corner.
-set clock_delays {u_tracker 2}
-
 proc box_centre {box micron} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
@@ -38,18 +29,6 @@ foreach gate [$block getInsts] {
     lassign [box_centre [$gate getBBox] $micron] gate_x gate_y
     lassign [box_centre [$clock_pin getBBox] $micron] pin_x pin_y
     set distance [expr {abs($pin_x - $gate_x) + abs($pin_y - $gate_y)}]
-    if {[dict exists $clock_delays [$partition getName]]} {
-        set count [dict get $clock_delays [$partition getName]]
-        for {set step 1} {$step <= $count} {incr step} {
-            set x [expr {$gate_x + $step * ($pin_x - $gate_x) / ($count + 1.0)}]
-            set y [expr {$gate_y + $step * ($pin_y - $gate_y) / ($count + 1.0)}]
-            insert_buffer -net [[$clock_pin getNet] getName] -buffer_cell $repeater_cell \
-                -buffer_name [$partition getName]_clock_delay_$step -net_name [$partition getName]_clock_delay_$step \
-                -location [list $x $y]
-        }
-        utl::info FLW 958 "$count clock delay buffers between [$gate getName] and [$partition getName]."
-        continue
-    }
     if {$distance < $shortest_repeated} {
         continue
     }
