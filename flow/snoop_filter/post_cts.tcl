@@ -3,9 +3,10 @@
 # (snoop_filter_route_10: u_bank0/result_valid through the result multiplexers into u_tracker/result_arm), over
 # wire that the top's repair had already buffered. The tracker's clock pin was reached at 345 ps and the banks'
 # at 437 ps. Paths out of the tracker had setup to spare (155.3 ps at the slow corner, to u_bank2/track_match),
-# and hold into it too (93.6 ps at the fast corner), so its clock is delayed by two BUFx12f, about 45 ps at the
-# slow corner. They go in after the tree, since the tree builder balanced away the same two buffers put in before
-# it: the tracker's pin stayed at 342 ps and the banks' came 35 ps earlier (snoop_filter_route_11, first build).
+# and hold into it too (93.6 ps at the fast corner), so its clock is delayed after the tree. The tree builder
+# balanced away two BUFx12f put in before it: the tracker's pin stayed at 342 ps and the banks' came 35 ps
+# earlier. Two after it (about 47 ps at the slow corner) left -17.4 ps after the tree's repair, with the tracker's
+# pin at 378 ps and the banks' at 395 to 404 ps (snoop_filter_route_11, first and second builds), so four go in.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set tracker_clock [[$block findInst u_tracker] findITerm core_clk]
@@ -16,12 +17,14 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $micron}]
 set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2.0 / $micron}]
 set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2.0 / $micron}]
-foreach step {1 2} {
+set delays 4
+for {set step 1} {$step <= $delays} {incr step} {
     insert_buffer -net [[$tracker_clock getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_R \
         -buffer_name u_tracker_clock_delay_$step -net_name u_tracker_clock_delay_$step \
-        -location [list [expr {$gate_x + $step * ($pin_x - $gate_x) / 3.0}] [expr {$gate_y + $step * ($pin_y - $gate_y) / 3.0}]]
+        -location [list [expr {$gate_x + $step * ($pin_x - $gate_x) / ($delays + 1.0)}] \
+            [expr {$gate_y + $step * ($pin_y - $gate_y) / ($delays + 1.0)}]]
 }
-utl::info FLW 959 "Two clock delay buffers on the tracker's clock pin."
+utl::info FLW 959 "$delays clock delay buffers on the tracker's clock pin."
 
 # Far clock leaves are mended before the port budgets are found (flow/clock_leaves.tcl).
 if {[info exists ::env(CLOCK_LEAF_LINK_UM)]} {
