@@ -384,6 +384,7 @@ Build
 The bank runs with 4 threads, and the tracker and the top with 8.
 Stages from the tree on read ``flow/LEVEL/backend.mk``, which includes ``config.mk``, so that their settings do not redo placement.
 A stage runs again only when the SHA-256 of its inputs, its settings or the stamp of the stage before it changes.
+The floorplan's inputs include the level's own scripts, except those that only the tree and routing read, which count from those stages on.
 The stamps are ``build/LEVEL/STAGE.stamp``, beside ``synth.v``, ``floorplan.odb``, ``placed.odb``, ``cts.odb``, ``routed.odb``, ``final.odb`` and ``final.gds``.
 ``place-LEVEL`` and ``final-LEVEL`` also write the timing and area reports to ``build/LEVEL/place`` and ``build/LEVEL/final`` and the layout picture to ``runs/images``.
 
@@ -412,6 +413,12 @@ Partition views
 Each Liberty file is written in an openroad session of its own with one corner loaded (SS, FF or TT cells, with the SRAM views), because a session with several corners gives every view the slow clock to output.
 The partition's SDC is read with its driving cell kept off the clock port, so that the cell is not counted into every arc.
 The LEF abstract is written in the slow session, with every occupied layer blocked over the whole block.
+
+``write_timing_model`` leaves the SDC's derates out of the view.
+The top derates a view's clock-to-output arcs itself, but not its setup and hold arcs, so these came out short by 5% of the path inside the partition and of its clock latency: 43.6 ps for the tracker's ``result_victim_address[0]`` at the slow corner (``runs/snoop_filter_route_10.rst``).
+After the model is written, the view session therefore times each input again with the derates, the input delay at zero and no uncertainty, and writes the period less the worst setup slack from it as its setup arc and the worst hold slack, negated, as its hold arc.
+It stops if the model has a check arc for which the timer finds no path.
+The clock-to-output arcs stay single tables, which the top uses for setup and for hold alike, so hold from a partition output can read up to about 25 ps better at the top than in flat timing.
 
 A view's clock-to-output, setup and hold values are indexed by output load alone, and hold for the slew at the clock pin at which they were written, which is none.
 Flat timing across the hierarchy is therefore the check on the views.
@@ -662,8 +669,15 @@ Clock tree
 The root gates drive the banks' clock pins over 100 to 112 um of wire.
 ``flow/snoop_filter/partition_clocks.tcl`` splits each such wire into thirds with two BUFx12f before the tree is built, and the tree builder then leaves those nets as they are (CTS-0105).
 Without them the slew at the bank pins was 301 to 344 ps at the slow corner (``snoop_filter_route_7``), and 61 to 69 ps with them (``snoop_filter_route_8``).
-The tracker's root gate is 10 um from its pin and gets none.
+The tracker's root gate is 10 um from its pin.
 The rest of the tree is built as in the partitions.
+
+After the tree, ``flow/snoop_filter/post_cts.tcl`` puts four BUFx12f on the tracker's clock wire as a delay (late arrival at the slow corner on sign-off's parasitics: the tracker's pin at 468.9 ps against the banks' 440.4 to 454.3 ps in ``snoop_filter_route_11``, and at 390.9 ps against 429.7 to 441.4 ps without the delay in ``snoop_filter_route_10``): on derated views the bank results reached the tracker 33.0 ps late, while paths out of the tracker had 155.3 ps of setup and paths into it 93.6 ps of hold to spare (``snoop_filter_route_10``).
+Four are used: two left -17.4 ps after the tree's repair, and the same two put in before the tree were mostly balanced away by the tree builder (the tracker's pin at 342 ps against 378 ps with them after it; ``runs/snoop_filter_route_11.rst``).
+
+After the tree, ``flow/clock_leaves.tcl`` mends leaves whose buffer the tree builder left far from its registers (up to 67 um in ``snoop_filter_route_8``, with 81.0 ps of slew at the west ports' registers).
+It groups a leaf's registers (a register joins a group within 20 um of a member); when a register lies more than 25 um from the buffer, the buffer moves towards the centre of its largest group until all of that group lies within 25 um, its dummy loads with it, and each other group gets a copy of the buffer at its centre on the buffer's input net.
+Detailed placement after the timing repair legalizes them.
 
 Build
 ~~~~~

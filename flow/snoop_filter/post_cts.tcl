@@ -4,9 +4,9 @@
 # wire that the top's repair had already buffered. The tracker's clock pin was reached at 345 ps and the banks'
 # at 437 ps. Paths out of the tracker had setup to spare (155.3 ps at the slow corner, to u_bank2/track_match),
 # and hold into it too (93.6 ps at the fast corner), so its clock is delayed after the tree. The tree builder
-# balanced away two BUFx12f put in before it: the tracker's pin stayed at 342 ps and the banks' came 35 ps
-# earlier. Two after it (about 47 ps at the slow corner) left -17.4 ps after the tree's repair, with the tracker's
-# pin at 378 ps and the banks' at 395 to 404 ps (snoop_filter_route_11, first and second builds), so four go in.
+# balanced most of two BUFx12f put in before it away: the tracker's pin came out at 342 ps, against 378 ps with
+# the same two put in after it, the banks' pins at 395 to 404 ps in both (placement estimates). Two after the
+# tree left -17.4 ps after the tree's repair (snoop_filter_route_11, first and second builds), so four go in.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set tracker_clock [[$block findInst u_tracker] findITerm core_clk]
