@@ -40,7 +40,9 @@ Clock arrivals at the partitions' pins (late, slow corner) in the first three ro
 
 Put in before the tree, the two buffers were mostly balanced away: the tracker's pin came out at 342 ps, against 378 ps with the same two buffers put in after the tree, and the tree's repair ended at -49.8 ps. (The commit message of ``31dea53`` says the banks came 35 ps earlier; that compared an estimate with a finished run, and is not so.)
 The first two builds were stopped after the tree's repair.
-The second and third builds placed the top again, since the floorplan stage counted every script of the top; it now leaves out those that only the tree and routing read.
+The first of them placed the top again, since the floorplan stage counted every script of the top; it now leaves out those that only the tree and routing read.
+The second placed it again too, because the stage stamps had been rewritten by hand with a wrong settings line; the placement is the same, since the stages before the tree read none of the changed scripts.
+This run started from the tree.
 
 Sign-off
 --------
