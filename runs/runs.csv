@@ -64,5 +64,6 @@ ci_dry_16,all,3_3_place_gp,,,,,,,,dc29a73,".ci/run on a fresh clone with an empt
 snoop_filter_route_10,snoop_filter,6_final,-33.0,-151.7,11.1,0,,3893,26674,ba651d8,"partition views with derated check arcs and mended clock leaves (21 leaves, 8 buffer copies); sign-off without coverage, mutants, LVS and DRC: clock slew 54.3 ps and port skew 43.4 ps pass; setup -33.0 ps at 15 endpoints, u_bank0/result_valid into u_tracker/result_arm, the miss flat timing had shown; 22 passed, open slack, sdc, levels; LVS and DRC stopped for the next run"
 snoop_filter_setup_trials_1,snoop_filter,5_2_route,-33.8,,,,0,,,ba651d8,"scratch trials on the routed top of snoop_filter_route_10: resizer setup repair with sizing and buffering (-39.2 to -38.2 ps, flow extraction), every buffer and single-strength gate on the 200 worst paths sized up (-33.8 ps); neither kept"
 ct_clock_trials_3,conflict_tracker,5_2_route,-6.4,,-16.8,,0,,,ba651d8,"scratch trials on the tracker (runs/conflict_tracker_cts_3.rst): double-width clock wires do not route (width table); five tree-builder settings leave 16 pins over 60 ps; mended leaves 72.2 ps and +90.3 ps late; clock ECO on the routed database (4 gates a level up, 6 far groups on buffers fed one level higher): register clock slew 49.6 ps, latest registers +58.3 ps, setup -6.4 and hold -16.8 ps before any hold repair"
-snoop_filter_route_11,snoop_filter,6_final,7.5,0.0,2.9,0,0,3885,26606,71caf80,"four BUFx12f delay the tracker's clock pin after the tree (two before the tree were mostly balanced away, -49.8 ps after the tree's repair; two after it, -17.4 ps); sign-off without coverage and mutants (LVS and DRC in their own folder): setup +7.5 ps (u_bank1/result_valid into u_tracker/result_arm), hold +2.9 ps, clock slew 51.3 ps, port skew 28.2 ps, IR 1.21%/1.41%, gatesim 24 of 24, LVS pass; open sdc, levels; flat timing func slow setup -13.8 ps, hold +0.5 ps at fast, shift passes"
+snoop_filter_route_11,snoop_filter,6_final,7.5,0.0,2.9,0,0,3885,26606,71caf80,"four BUFx12f delay the tracker's clock pin after the tree (two before the tree were mostly balanced away, -49.8 ps after the tree's repair; two after it, -17.4 ps); sign-off without coverage and mutants (LVS and DRC in their own folder): setup +7.5 ps (u_bank1/result_valid into u_tracker/result_arm), hold +2.9 ps, clock slew 51.3 ps, port skew 28.2 ps, IR 1.21%/1.41%, gatesim 24 of 24, LVS and DRC pass; open sdc, levels; flat timing func slow setup -13.8 ps, hold +0.5 ps at fast, shift passes"
 ci_dry_17,all,3_3_place_gp,,,,,,,,31dea53,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 35 min 7 s"
+ci_dry_18,all,3_3_place_gp,,,,,,,,cab1834,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 35 min 41 s"

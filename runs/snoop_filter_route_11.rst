@@ -78,7 +78,7 @@ Sign-off
 Equivalence (5,199 registers), gate-level simulation (24 of 24), routing (0 opens, shorts and violations), placement, power (76.67 mW under the workload), bench, crossings, electrical and the rest pass.
 The run's ``slack`` check failed on the pending row for the miss of ``snoop_filter_route_10`` only, which was still in the file when the run started; the row is removed, and ``slack`` and ``clocks`` were run again on their own (``--only slack,clocks``): both pass, ``slack`` with 33 of 33 items.
 Open at the top: ``sdc`` (the ``set_max_delay`` on ``scan_en``, listed as a misstated limit) and ``levels`` (the tracker's own run is OPEN).
-LVS and DRC: LVS passes (7 of 7, metal and vias traced to the cells' pins, as the kit has no LVS deck); DRC had not ended when this record was committed.
+LVS and DRC: LVS passes (7 of 7, metal and vias traced to the cells' pins, as the kit has no LVS deck); DRC passes (3 of 3 items, 2,891 s with 7 cores).
 
 Flat timing
 -----------

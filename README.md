@@ -18,11 +18,11 @@ Every level has a routed database and a GDS, and a whole `signoff run` is on rec
 
 - `tag_bank` is signed off (`SIGNOFF PASS`, run `tag_bank_route_5`, `runs/tag_bank_route_4.rst`).
 - `conflict_tracker` (run `conflict_tracker_route_4`) passes setup (+5.0 ps), hold (+2.0 ps), data slew, DRC, LVS, IR, power, equivalence, the RTL comparison, gate-level simulation, coverage and mutants. It misses port register skew (64.4 ps against 58.8 ps at 28 key registers of `entries[4]`) and clock slew at the typical corner (15 pins up to 106.1 ps against 60 ps), both at leaves of its gated clock trees (`runs/conflict_tracker_route_3.rst`).
-- `snoop_filter` is built by `make final-snoop_filter`, from synthesis to the GDS merged with both partitions' GDS, on the routed partitions' views (`runs/snoop_filter_route_5.rst`), in about 75 minutes with 8 threads. Two clock repeaters split each root gate's wire to its bank (`runs/snoop_filter_route_8.rst`). Since this session the partitions' views carry the SDC's derates in their setup and hold arcs, which `write_timing_model` had left out (up to 47.0 ps short at the tracker), far clock leaves are mended after the tree, and the tracker's clock gets four delay buffers after the tree (`runs/snoop_filter_route_10.rst`, `runs/snoop_filter_route_11.rst`). Its run `snoop_filter_route_11` (commit `71caf80`; every check but mutants and coverage, whose RTL and testbench are unchanged since `snoop_filter_route_7`, with LVS and DRC in a folder of their own) passes slack at every mode and corner (setup +7.5 ps at the slow corner from `u_bank1/result_valid` into `u_tracker/result_arm`, hold +2.9 ps at the fast corner), clock slew (51.3 ps) and port register skew (28.2 ps), IR drop (1.21%, 1.41%), LVS, equivalence, gate-level simulation (24 of 24), routing, bench and crossings; DRC had not ended when this commit was made. Open: the `set_max_delay` of 9.408 ns on `scan_en` into the register port, where the specification's limit is 1 ns (the pending row gives why that limit does not fit a static signal), and `levels`, until the tracker's own run passes.
+- `snoop_filter` is built by `make final-snoop_filter`, from synthesis to the GDS merged with both partitions' GDS, on the routed partitions' views (`runs/snoop_filter_route_5.rst`), in about 75 minutes with 8 threads. Two clock repeaters split each root gate's wire to its bank (`runs/snoop_filter_route_8.rst`). Since this session the partitions' views carry the SDC's derates in their setup and hold arcs, which `write_timing_model` had left out (up to 47.0 ps short at the tracker), far clock leaves are mended after the tree, and the tracker's clock gets four delay buffers after the tree (`runs/snoop_filter_route_10.rst`, `runs/snoop_filter_route_11.rst`). Its run `snoop_filter_route_11` (commit `71caf80`; every check but mutants and coverage, whose RTL and testbench are unchanged since `snoop_filter_route_7`, with LVS and DRC in a folder of their own) passes slack at every mode and corner (setup +7.5 ps at the slow corner from `u_bank1/result_valid` into `u_tracker/result_arm`, hold +2.9 ps at the fast corner), clock slew (51.3 ps) and port register skew (28.2 ps), IR drop (1.21%, 1.41%), LVS, equivalence, gate-level simulation (24 of 24), routing, bench and crossings; DRC passes (3 of 3 items, 2,891 s). Open: the `set_max_delay` of 9.408 ns on `scan_en` into the register port, where the specification's limit is 1 ns (the pending row gives why that limit does not fit a static signal), and `levels`, until the tracker's own run passes.
 - The tracker's clock tree was studied again (`runs/conflict_tracker_cts_2.rst`, `runs/conflict_tracker_cts_3.rst`). Wider clock wires cannot route, since each layer allows only the minimum width or five times it; five tree-builder settings change little. A clock ECO on the routed database (four clock gates a level up, far register groups on buffers fed one level higher) brings the register clock slew to 49.6 ps and the latest registers to 58.3 ps after the mean, but costs 16.8 ps of hold and 6.4 ps of setup, so it needs the hold repair on the routed database after it; it is not in the flow yet.
 
 Own checks (`make check-...`) on `snoop_filter_route_7` (commit `a4791b7`): the four-state simulation, the floorplan (utilization, channels, aspect), SLVT share, scan shift at every level, idle power (3.6%), gating share, the IR share (VSS 1.50%, VDD 0.98%, against 3%) and the bench figures (hit latency 9 cycles) pass. Flat timing across the hierarchy was run again on `snoop_filter_route_11`: in the functional mode setup -13.8 ps at the slow corner (from `u_bank1/result_valid` into the enable of a tracker clock gate; -39.7 ps on `snoop_filter_route_8`, -98.3 ps on `snoop_filter_route_7`), hold +17.2 ps, and +338.0 ps and +0.5 ps at the fast corner; the shift mode passes (setup +164.9 and +590.8 ps, hold +17.2 and +0.5 ps). The views now carry derated check arcs (`runs/snoop_filter_route_10.rst`), and the top's sign-off still reads that path 21.3 ps better than flat timing; the rest of the gap was not taken apart.
-CI dry runs on clean clones with an empty HOME: `c6baa39`, 10 passed, 0 failed in 44 min 13 s (`ci_dry_12`); `a4791b7`, 10 passed, 0 failed in 72 min 59 s (`ci_dry_13`, slowed by the mistaken sign-off runs beside it). `f67e8c9` (the testbench fix and the records), 10 passed, 0 failed in 41 min 29 s (`ci_dry_14`); `5dcbb1f` (the repeaters and their records), 10 passed, 0 failed in 36 min 56 s (`ci_dry_15`). `dc29a73` (the sign-off recipe fix), 10 passed, 0 failed in 42 min 14 s (`ci_dry_16`); `31dea53` (derated views, clock leaves), 10 passed, 0 failed in 35 min 7 s (`ci_dry_17`).
+CI dry runs on clean clones with an empty HOME: `c6baa39`, 10 passed, 0 failed in 44 min 13 s (`ci_dry_12`); `a4791b7`, 10 passed, 0 failed in 72 min 59 s (`ci_dry_13`, slowed by the mistaken sign-off runs beside it). `f67e8c9` (the testbench fix and the records), 10 passed, 0 failed in 41 min 29 s (`ci_dry_14`); `5dcbb1f` (the repeaters and their records), 10 passed, 0 failed in 36 min 56 s (`ci_dry_15`). `dc29a73` (the sign-off recipe fix), 10 passed, 0 failed in 42 min 14 s (`ci_dry_16`); `31dea53` (derated views, clock leaves), 10 passed, 0 failed in 35 min 7 s (`ci_dry_17`). `cab1834` (the tracker's clock delay and the records), 10 passed, 0 failed in 35 min 41 s (`ci_dry_18`).
 `make signoff` ran once from a clean checkout of commit `253a9f1`, in 5 h 3 min (`runs/make_signoff_1.rst`): `SIGNOFF PASS tag_bank`, `SIGNOFF OPEN conflict_tracker` (clocks) and `SIGNOFF OPEN snoop_filter` (clocks, sdc, levels), each level with the same results as its last recorded run, gate-level simulation of the top now passing; the own checks passed 8 and failed 2 (flat timing, and the bench figures, which looked for a folder that only `make bench` writes; the recipe now points them at the top's sign-off folder).
 Figures come from commits `e49bed1` (partitions) to `71caf80` (top) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
