@@ -86,7 +86,7 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation on every final netlist, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner, the bank signed off (`runs/tag_bank_route_4.rst`), the tracker routed with GDS and its setup, hold and data slew met (`runs/conflict_tracker_route_3.rst`), the top built by make to GDS with its slack (on views with derated check arcs), clock slew, data slew, port skew, IR drop and LVS met (`runs/snoop_filter_route_11.rst`), a whole sign-off run at every level, and one `make signoff` from a clean checkout (`runs/make_signoff_1.rst`).
+Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation on every final netlist, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner, the bank signed off (`runs/tag_bank_route_4.rst`), the tracker routed with GDS and its setup, hold and data slew met (`runs/conflict_tracker_route_3.rst`), the top built by make to GDS with its slack (on views with derated check arcs), clock slew, data slew, port skew, IR drop, LVS and DRC met (`runs/snoop_filter_route_11.rst`), a whole sign-off run at every level, and one `make signoff` from a clean checkout (`runs/make_signoff_1.rst`).
 
 Open:
 
