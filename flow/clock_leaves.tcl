@@ -8,19 +8,11 @@
 # lies more than CLOCK_LEAF_REACH_UM from any of its registers is mended: the buffer moves towards the centre of
 # its largest group, and each other group gets a copy of the buffer at its own centre, driven from the buffer's
 # input net. The tree builder's dummy loads move with the buffer. Detailed placement legalizes the moved and new cells.
+source $::env(PROJECT_DIR)/flow/clock_groups.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set link [expr {$::env(CLOCK_LEAF_LINK_UM) * $micron}]
 set reach [expr {$::env(CLOCK_LEAF_REACH_UM) * $micron}]
-
-proc leaf_point {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc leaf_distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 
 # Places an instance with its centre at a point, inside the core.
 proc leaf_place {inst point} {
@@ -32,17 +24,6 @@ proc leaf_place {inst point} {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
-}
-
-proc leaf_centre {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [leaf_point [$iterm getInst]] px py
-        incr x $px
-        incr y $py
-    }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 set moved 0
@@ -77,7 +58,7 @@ foreach net [$block getNets] {
     }
     set far 0
     foreach iterm $registers {
-        if {[leaf_distance [leaf_point $buffer] [leaf_point [$iterm getInst]]] > $reach} {
+        if {[clock_distance [clock_point $buffer] [clock_point [$iterm getInst]]] > $reach} {
             set far 1
         }
     }
@@ -88,35 +69,14 @@ foreach net [$block getNets] {
 
 foreach leaf $leaves {
     lassign $leaf net buffer registers dummies
-    # Groups by single linkage.
-    set groups [list]
-    foreach iterm $registers {
-        set point [leaf_point [$iterm getInst]]
-        set joined [list $iterm]
-        set rest [list]
-        foreach group $groups {
-            set near 0
-            foreach member $group {
-                if {[leaf_distance $point [leaf_point [$member getInst]]] <= $link} {
-                    set near 1
-                    break
-                }
-            }
-            if {$near} {
-                set joined [concat $joined $group]
-            } else {
-                lappend rest $group
-            }
-        }
-        set groups [concat $rest [list $joined]]
-    }
+    set groups [clock_groups $registers $link]
     set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
 
     # The buffer and its dummy loads move towards the centre of the largest group, only as far as brings every
     # register of the group within CLOCK_LEAF_REACH_UM, so that the wire it leaves behind on its input net stays
     # short and the leaf's registers arrive no later than they must.
-    set before [leaf_point $buffer]
-    set target [leaf_centre [lindex $groups 0]]
+    set before [clock_point $buffer]
+    set target [clock_centre [lindex $groups 0]]
     set low 0.0
     set high 1.0
     for {set step 0} {$step < 20} {incr step} {
@@ -125,7 +85,7 @@ foreach leaf $leaves {
             [expr {[lindex $before 1] + $middle * ([lindex $target 1] - [lindex $before 1])}]]
         set farthest 0
         foreach iterm [lindex $groups 0] {
-            set farthest [expr {max($farthest, [leaf_distance $point [leaf_point [$iterm getInst]]])}]
+            set farthest [expr {max($farthest, [clock_distance $point [clock_point [$iterm getInst]]])}]
         }
         if {$farthest <= $reach} {
             set high $middle
@@ -141,7 +101,7 @@ foreach leaf $leaves {
     }
     incr moved
     utl::info FLW 986 [format "Clock leaf %s: buffer moved %.1f um to %d of %d registers, %d copies." \
-        [$net getName] [expr {[leaf_distance $before $centre] / double($micron)}] \
+        [$net getName] [expr {[clock_distance $before $centre] / double($micron)}] \
         [llength [lindex $groups 0]] [llength $registers] [expr {[llength $groups] - 1}]]
 
     # Each other group gets a copy of the buffer on the buffer's input net.
@@ -168,7 +128,7 @@ foreach leaf $leaves {
             $iterm disconnect
             $iterm connect $copy_net
         }
-        leaf_place $copy [leaf_centre $group]
+        leaf_place $copy [clock_centre $group]
         incr copies
     }
 }

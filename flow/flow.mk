@@ -66,6 +66,11 @@ flow_repair_inputs = $(FLOW_BUILD)/$(1)/route.stamp $(FLOW_DIR)/$(1)/backend.mk 
   $(flow_repair_needs_$(1))
 flow_final_inputs = $(FLOW_BUILD)/$(1)/repair.stamp $(FLOW_DIR)/$(1)/backend.mk
 
+# ECO ON THE ROUTED DATABASE
+flow_eco_spef = $(if $(filter %/route_clock_eco.tcl,$(flow_repair_needs_$(1))),5_2_route_clock_eco.spef,5_2_route_repair.spef)
+flow_clock_eco = && $(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_clock_eco.tcl \
+  RUN_LOG_NAME_STEM=5_2_route_clock_eco_$(2) ROUTE_SPEF=$(3)
+
 # LEVEL TARGETS
 define flow_level
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) repair-$(1) final-$(1)
@@ -101,12 +106,16 @@ route-$(1): cts-$(1)
 	  $$(call flow_settings,$(1)))
 
 # The repair reads the router's database (5_2_route_drt.odb) and writes 5_2_route.odb for the fill step.
-# A level that lists route_hold.tcl in flow_repair_needs_LEVEL also gets hold buffers on its routed database.
+# A level that lists route_clock_eco.tcl in flow_repair_needs_LEVEL gets two rounds of clock ECO, and one that
+# lists route_hold.tcl gets hold buffers, on its routed database.
 repair-$(1): route-$(1)
 	$$(call flow_stage,$(1),repair,$$(call flow_repair_inputs,$(1)),\
 	  $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
 	  && $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_swap.tcl RUN_LOG_NAME_STEM=5_2_route_swap \
-	  $$(if $$(flow_repair_needs_$(1)),&& $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_hold.tcl RUN_LOG_NAME_STEM=5_2_route_hold) \
+	  $$(if $$(filter %/route_clock_eco.tcl,$$(flow_repair_needs_$(1))),$$(call flow_clock_eco,$(1),1,5_2_route_repair.spef) \
+	    $$(call flow_clock_eco,$(1),2,5_2_route_clock_eco.spef)) \
+	  $$(if $$(filter %/route_hold.tcl,$$(flow_repair_needs_$(1))),&& $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_hold ROUTE_SPEF=$$(call flow_eco_spef,$(1))) \
 	  && $$(call flow_orfs,$(1),backend) do-5_3_fillcell do-5_route do-5_route.sdc \
 	  && cp $$(call flow_results,$(1))/5_route.odb $(FLOW_BUILD)/$(1)/routed.odb,\
 	  $$(call flow_settings,$(1)))
@@ -121,6 +130,11 @@ final-$(1): repair-$(1)
 	cp $(FLOW_BUILD)/$(1)/final/layout.png $(PROJECT_DIR)/runs/images/$(1)_final.png
 	@cat $(FLOW_BUILD)/$(1)/final/summary.txt
 endef
+
+# The tracker's gated trees leave late registers and slow clock edges after routing (conflict_tracker_route_4),
+# so its routed database gets the clock ECO, and hold buffers after it.
+flow_repair_needs_conflict_tracker = $(FLOW_DIR)/route_clock_eco.tcl $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/route_eco.tcl \
+  $(FLOW_DIR)/clock_groups.tcl
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
@@ -157,11 +171,12 @@ flow_synth_steps_$(FLOW_TOP) = FLOW_STAGE=synth clean_synth do-yosys-canonicaliz
 flow_synth_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/blackboxes.tcl
 flow_floorplan_steps_$(FLOW_TOP) = do-1_synth do-floorplan
 flow_floorplan_needs_$(FLOW_TOP) = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstracts.stamp)
-flow_cts_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/post_cts.tcl $(FLOW_DIR)/$(FLOW_TOP)/partition_clocks.tcl $(FLOW_DIR)/clock_leaves.tcl
+flow_cts_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/post_cts.tcl $(FLOW_DIR)/$(FLOW_TOP)/partition_clocks.tcl $(FLOW_DIR)/clock_leaves.tcl \
+  $(FLOW_DIR)/clock_groups.tcl
 flow_route_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/global_route.tcl
 # Routing costs the top's hold about 35 ps at the bank results after the repair at global routing (run
 # snoop_filter_route_5), so its routed database gets hold buffers.
-flow_repair_needs_$(FLOW_TOP) = $(FLOW_DIR)/route_hold.tcl
+flow_repair_needs_$(FLOW_TOP) = $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/route_eco.tcl
 flow_place_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/regions.tcl $(FLOW_DIR)/$(FLOW_TOP)/release_fences.tcl $(FLOW_DIR)/$(FLOW_TOP)/scan_enable_hold.tcl \
   $(FLOW_DIR)/$(FLOW_TOP)/detail_place.tcl \
   $(foreach level,$(FLOW_LEVELS),$(call flow_results,$(level))/scan_chains.txt)

@@ -1,0 +1,204 @@
+# CLOCK ECO ON THE ROUTED BLOCK
+# The tracker's gated trees span the whole match array, and after routing some of their registers come late and
+# their clock edges slow (conflict_tracker_route_4: port registers up to 64.4 ps after the mean, clock slew up
+# to 106.1 ps). Timed with the extracted parasitics named by ROUTE_SPEF, a clock gate whose registers come too
+# late takes its clock from the input of the buffer that drove it, and a leaf with too slow an edge splits its
+# far registers onto new buffers fed one level higher. Only the nets whose pins change are routed again, and
+# the block is extracted afresh for the next step.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/route_eco.tcl
+source $::env(PROJECT_DIR)/flow/clock_groups.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/$::env(ROUTE_SPEF)
+utl::info FLW 994 [format "Routed, before the clock ECO: setup %.1f ps, hold %.1f ps." \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set late_limit 40.0
+set slew_limit 60.0
+set link [expr {20 * $micron}]
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+proc eco_register {iterm} {
+    set name [[[$iterm getInst] getMaster] getName]
+    return [expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match *DFF* $name] || [string match SDF* $name])}]
+}
+
+# Arrival or slew of an instance pin at the slow corner; 0 for a pin that the timer does not find.
+proc eco_value {iterm property} {
+    set pin [get_pins -quiet [string map {\\ {}} [$iterm getName]]]
+    if {$pin eq ""} {
+        return 0.0
+    }
+    set value [get_property $pin $property]
+    return [expr {$value eq "" ? 0.0 : $value}]
+}
+
+# Registers below a clock net, through buffers and clock gates.
+proc eco_registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[eco_register $iterm]} {
+            lappend found $iterm
+            continue
+        }
+        foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [[$out getNet] getSigType] eq "CLOCK"} {
+                set found [concat $found [eco_registers_below [$out getNet]]]
+            }
+        }
+    }
+    return $found
+}
+
+# MEAN ARRIVAL
+set sum 0.0
+set count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[eco_register $iterm]} {
+            set sum [expr {$sum + [eco_value $iterm arrival_max_rise]}]
+            incr count
+        }
+    }
+}
+set mean [expr {$sum / $count}]
+utl::info FLW 988 [format "Mean clock arrival at %d registers: %.1f ps at the slow corner." $count $mean]
+
+eco_begin
+
+# LATE CLOCK GATES
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    set gated [$inst findITerm GCLK]
+    if {[$gated getNet] eq "NULL"} {
+        continue
+    }
+    set latest 0.0
+    foreach iterm [eco_registers_below [$gated getNet]] {
+        set latest [expr {max($latest, [eco_value $iterm arrival_max_rise])}]
+    }
+    if {$latest - $mean <= $late_limit} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    set higher [[$buffer findITerm A] getNet]
+    utl::info FLW 989 [format "Clock gate %s: registers up to %.1f ps after the mean; clock taken from %s." \
+        [$inst getName] [expr {$latest - $mean}] [$higher getName]]
+    $clock disconnect
+    $clock connect $higher
+    incr gates
+}
+
+# SLOW LEAVES
+set repeaters 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set registers {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[eco_register $iterm]} {
+            lappend registers $iterm
+            set worst [expr {max($worst, [eco_value $iterm slew_max_rise])}]
+        }
+    }
+    if {$driver eq "" || $worst <= $slew_limit} {
+        continue
+    }
+    set groups [clock_groups $registers $link]
+    # Registers strung out in one group are halved along their longer extent.
+    if {[llength $groups] == 1} {
+        set xs [lmap iterm $registers {lindex [clock_point [$iterm getInst]] 0}]
+        set ys [lmap iterm $registers {lindex [clock_point [$iterm getInst]] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [clock_point [$a getInst]] $axis] - [lindex [clock_point [$b getInst]] $axis]}
+        }} $axis] $registers]
+        set half [expr {[llength $sorted] / 2}]
+        set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    }
+    # The group nearest the driver stays on the net.
+    set origin [clock_point [$driver getInst]]
+    set nearest ""
+    set best ""
+    foreach group $groups {
+        foreach member $group {
+            set distance [clock_distance $origin [clock_point [$member getInst]]]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $group
+            }
+        }
+    }
+    # Far groups take their clock from the net above the leaf's buffer, so that the long wire to them is paid
+    # for by the buffer they skip.
+    set feed $net
+    set feeder [$driver getInst]
+    if {[string match BUF* [[$feeder getMaster] getName]]} {
+        set feed [[$feeder findITerm A] getNet]
+    }
+    set index 0
+    foreach group $groups {
+        if {$group eq $nearest} {
+            continue
+        }
+        incr index
+        set suffix 1
+        while {[$block findInst "[$net getName]_repeater$suffix"] ne "NULL"} {
+            incr suffix
+        }
+        set name "[$net getName]_repeater$suffix"
+        set repeater [odb::dbInst_create $block $repeater_master $name]
+        set repeater_net [odb::dbNet_create $block "${name}_net"]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm A] connect $feed
+        [$repeater findITerm Y] connect $repeater_net
+        foreach member $group {
+            $member disconnect
+            $member connect $repeater_net
+        }
+        lassign [clock_centre $group] x y
+        $repeater setLocation [expr {$x - [$repeater_master getWidth] / 2}] [expr {$y - [$repeater_master getHeight] / 2}]
+        $repeater setPlacementStatus PLACED
+        incr repeaters
+    }
+    if {$index > 0} {
+        utl::info FLW 990 [format "Clock net %s: %.1f ps at the slow corner; %d of %d groups moved to repeaters." \
+            [$net getName] $worst $index [llength $groups]]
+    }
+}
+utl::info FLW 991 "$gates clock gates moved up a level, $repeaters clock repeaters added."
+
+eco_finish "clock ECO" $::env(REPORTS_DIR)/5_2_route_clock_eco_drc.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# EXTRACTION
+# Extraction drops the router's patches from the database in memory, so it follows the write.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_clock_eco.spef
