@@ -54,7 +54,7 @@ flow_synth_inputs = $(call flow_rtl,$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(
   $(flow_synth_needs_$(1))
 # The level's scripts count from the floorplan on, except those that only the tree and routing read.
 flow_floorplan_inputs = $(FLOW_BUILD)/$(1)/synth.stamp $(FLOW_DIR)/$(1)/config.mk \
-  $(filter-out $(flow_cts_needs_$(1)) $(flow_route_needs_$(1)),$(wildcard $(FLOW_DIR)/$(1)/*.tcl)) \
+  $(filter-out $(flow_cts_needs_$(1)) $(flow_route_needs_$(1)) $(FLOW_DIR)/$(1)/eco_whatif.tcl,$(wildcard $(FLOW_DIR)/$(1)/*.tcl)) \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/pdn.tcl $(flow_floorplan_needs_$(1))
 flow_place_inputs = $(FLOW_BUILD)/$(1)/floorplan.stamp $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/connect_supplies.tcl $(FLOW_DIR)/place_repair.tcl \
   $(FLOW_DIR)/scan_stitch.tcl \
@@ -183,6 +183,21 @@ flow_place_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/regions.tcl $(FLOW_DIR)/$
 
 $(eval $(call flow_level,$(FLOW_TOP)))
 floorplan-$(FLOW_TOP): $(addprefix abstracts-,$(FLOW_LEVELS))
+
+# ECO WHAT-IF
+# The ECO's south memory-controller pins and 590 ps request budgets, repaired on the top's cells after the tree.
+# It fails when a request port's path misses setup or hold after that repair.
+WHATIF_BUDGET_PS ?= 590
+.PHONY: whatif-$(FLOW_TOP)
+whatif-$(FLOW_TOP): cts-$(FLOW_TOP)
+	rm -rf $(FLOW_BUILD)/$(FLOW_TOP)/whatif
+	$(call flow_orfs,$(FLOW_TOP),backend) run RUN_SCRIPT=$(FLOW_DIR)/$(FLOW_TOP)/eco_whatif.tcl RUN_LOG_NAME_STEM=eco_whatif \
+	  WHATIF_ODB=$(FLOW_BUILD)/$(FLOW_TOP)/cts.odb WHATIF_REPORTS=$(FLOW_BUILD)/$(FLOW_TOP)/whatif \
+	  REQUEST_BUDGET_PS=$(WHATIF_BUDGET_PS) > $(FLOW_BUILD)/$(FLOW_TOP)/whatif.log 2>&1
+	cat $(FLOW_BUILD)/$(FLOW_TOP)/whatif/summary.txt
+	awk '$$1 == "repaired" { count++; if ($$4 == "none" || $$4 < 0) bad++ } \
+	  END { if (count != 8 || bad) { print "FAIL eco what-if: " bad + 0 " of " count + 0 " repaired figures missing or negative"; exit 1 } \
+	  print "PASS eco what-if" }' $(FLOW_BUILD)/$(FLOW_TOP)/whatif/summary.txt
 
 # CI THROUGH GLOBAL PLACEMENT
 # CI_SDC and CI_DAMAGE let a test case feed a bad constraint file or edit the placed database.
