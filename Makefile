@@ -32,8 +32,8 @@ ci-floorplan: ci-place-tag_bank
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 # SIGN-OFF
-# Rebuilds every level to GDS and the partitions' views, then runs the sign-off command on each level and
-# the own checks. The partitions build side by side, and their sign-off runs go on while the top is built.
+# Rebuilds every level to GDS and the partitions' views, then runs the sign-off command on each level, the
+# ECO what-if on the top after its tree, and the own checks. The partitions build side by side, and their sign-off runs go on while the top is built.
 # The top's run comes last, since its levels check reads the partitions' reports, and the own checks take
 # the bench figures from it (a clean checkout has no build/signoff/snoop_filter.bench). Every step runs, and the
 # target fails if any of them failed.
@@ -55,6 +55,7 @@ signoff:
 	$(call signoff_run,tag_bank) & bank=$$!; \
 	$(call signoff_run,conflict_tracker) & tracker=$$!; \
 	$(MAKE) --no-print-directory final-snoop_filter || status=1; \
+	$(MAKE) --no-print-directory whatif-snoop_filter || status=1; \
 	wait $$bank || status=1; \
 	wait $$tracker || status=1; \
 	$(call signoff_run,snoop_filter) || status=1; \

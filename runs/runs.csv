@@ -67,3 +67,4 @@ ct_clock_trials_3,conflict_tracker,5_2_route,-6.4,,-16.8,,0,,,ba651d8,"scratch t
 snoop_filter_route_11,snoop_filter,6_final,7.5,0.0,2.9,0,0,3885,26606,71caf80,"four BUFx12f delay the tracker's clock pin after the tree (two before the tree were mostly balanced away, -49.8 ps after the tree's repair; two after it, -17.4 ps); sign-off without coverage and mutants (LVS and DRC in their own folder): setup +7.5 ps (u_bank1/result_valid into u_tracker/result_arm), hold +2.9 ps, clock slew 51.3 ps, port skew 28.2 ps, IR 1.21%/1.41%, gatesim 24 of 24, LVS and DRC pass; open sdc, levels; flat timing func slow setup -13.8 ps, hold +0.5 ps at fast, shift passes"
 ci_dry_17,all,3_3_place_gp,,,,,,,,31dea53,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 35 min 7 s"
 ci_dry_18,all,3_3_place_gp,,,,,,,,cab1834,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 35 min 41 s"
+snoop_filter_ecowhatif_5,snoop_filter,4_cts,11.3,,14.0,,,,,afd6916,"what-if on snoop_filter_route_11 with repair of the top cells: south mc_req pins and 590 ps budgets, the HB cell behind mc_req_ready removed, setup and hold repair with clock nets held; every request path meets (setup +11.3 ps at m2s_req_data, hold +14.0 ps; before repair mc_req_ready -283.1 ps); fails at 800 ps budgets as it should"
