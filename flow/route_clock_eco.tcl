@@ -17,6 +17,7 @@ utl::info FLW 994 [format "Routed, before the clock ECO: setup %.1f ps, hold %.1
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set late_limit 40.0
+set enable_margin 10.0
 set slew_limit 60.0
 set link [expr {20 * $micron}]
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -104,6 +105,16 @@ foreach inst [$block getInsts] {
         continue
     }
     set higher [[$buffer findITerm A] getNet]
+
+    # The gate's enable checks come earlier by the delay that the move skips, so a gate whose enable would
+    # then miss stays (conflict_tracker_route_5: _47507_ moved and its enable missed by 6.2 ps).
+    set skipped [expr {[eco_value $clock arrival_max_rise] - [eco_value [$buffer findITerm A] arrival_max_rise]}]
+    set enable_slack [expr {min([eco_value [$inst findITerm ENA] slack_max], [eco_value [$inst findITerm SE] slack_max])}]
+    if {$enable_slack - $skipped < $enable_margin} {
+        utl::info FLW 995 [format "Clock gate %s: registers up to %.1f ps after the mean, kept, since its enable slack is %.1f ps against %.1f ps earlier." \
+            [$inst getName] [expr {$latest - $mean}] $enable_slack $skipped]
+        continue
+    }
     utl::info FLW 989 [format "Clock gate %s: registers up to %.1f ps after the mean; clock taken from %s." \
         [$inst getName] [expr {$latest - $mean}] [$higher getName]]
     $clock disconnect
