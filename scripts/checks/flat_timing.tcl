@@ -78,4 +78,11 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 verdict $check [expr {$setup >= 0}] [format "worst setup slack %+.1f ps ($out/setup.rpt)" $setup]
 verdict $check [expr {$hold >= 0}] [format "worst hold slack %+.1f ps ($out/hold.rpt)" $hold]
+
+# SLEW
+# A partition is signed off with a strong driver on each input, and its views carry no slew limit, so only the
+# flat design shows the slew that the top's wire and driver leave on a partition's internal nets.
+report_check_types -max_slew -violators -digits 1 > $out/max_slew.rpt
+set slew_violations [sta::max_slew_violation_count]
+verdict $check [expr {$slew_violations == 0}] "$slew_violations pins over their slew limit ($out/max_slew.rpt)"
 finish $check
