@@ -367,6 +367,17 @@ Routing cost the top about 35 ps of hold at the bank result registers after the 
 The script reads the extracted parasitics of ``flow/route_repair.tcl``, swaps thresholds on setup paths within 15 ps, and inserts hold buffers to a margin of 12 ps. With 5 ps, sign-off still read hold misses of 2.7 ps at the typical corner (``snoop_filter_route_6``).
 Every cell already placed is locked while the new buffers are legalized, the nets whose pins changed lose their wires, and detailed routing joins them again.
 In a trial on the first routed top (hold only, 4 threads) it inserted 90 hold buffers and split 180 nets, and detailed routing ended at 0 violations after six iterations and 13 minutes.
+
+At the tracker, ``flow/route_clock_eco.tcl`` mends the clock tree on the routed database, twice, before that hold repair.
+The tracker's gated trees span the whole match array, and after routing some leaves drove registers up to 62 um apart partly on M2 and M3, so that clock pins saw up to 106.1 ps of slew at the typical corner and the key registers of ``entries[4]`` arrived 64.4 ps after the mean (``conflict_tracker_route_4``, limits 60 and 58.8 ps).
+Timed with the extracted parasitics of the step before (``ROUTE_SPEF``), the script makes two kinds of change:
+
+* A clock gate whose registers arrive more than 40 ps after the mean at the slow corner takes its clock from the input net of the buffer that drove it. A gate stays where its enable's setup slack would drop below 10 ps, since the enable check comes earlier by the delay that the move skips. In the first build with the script, ``_47507_`` was moved and its enable then missed by 6.2 ps.
+* On a clock net whose registers see more than 60 ps of slew at the slow corner, the registers are grouped (a register joins a group within 20 um of one of its members), the group nearest the buffer stays, and each other group gets a BUFx12f at its centre, fed from the net above the buffer. A net with a single group is halved along its longer side.
+
+Cells already placed are locked while the new ones are legalized, and only the changed nets are routed again (``flow/route_eco.tcl``, shared with the hold repair).
+The database is written before the block is extracted again, for the second round and then for the hold repair.
+In ``conflict_tracker_route_5`` the first round kept three gates, moved one and split six leaves, and the second moved three more gates.
 The finish step adds fill, streams the GDS and writes a timing and area summary with the layout picture (``build/LEVEL/final``).
 
 Views
@@ -667,8 +678,10 @@ Clock tree
 ~~~~~~~~~~
 
 The root gates drive the banks' clock pins over 100 to 112 um of wire.
-``flow/snoop_filter/partition_clocks.tcl`` splits each such wire into thirds with two BUFx12f before the tree is built, and the tree builder then leaves those nets as they are (CTS-0105).
-Without them the slew at the bank pins was 301 to 344 ps at the slow corner (``snoop_filter_route_7``), and 61 to 69 ps with them (``snoop_filter_route_8``).
+``flow/snoop_filter/partition_clocks.tcl`` puts two BUFx12f on each such wire before the tree is built, and the tree builder then leaves those nets as they are (CTS-0105).
+Without them the slew at the bank pins was 301 to 344 ps at the slow corner (``snoop_filter_route_7``), and 61 to 69 ps with them at thirds of the wire (``snoop_filter_route_8``).
+At 65.4 ps the bank's first clock buffer still took 51.4 ps where the bank's view, written at no clock slew, gives 28.1 ps, which was most of the gap between the views and flat timing (``runs/snoop_filter_flatgap_1.rst``).
+The first repeater therefore stands halfway and the second 6 um before the pin.
 The tracker's root gate is 10 um from its pin.
 The rest of the tree is built as in the partitions.
 
