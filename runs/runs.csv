@@ -70,3 +70,4 @@ ci_dry_18,all,3_3_place_gp,,,,,,,,cab1834,".ci/run on a fresh clone with an empt
 snoop_filter_ecowhatif_5,snoop_filter,4_cts,11.3,,14.0,,,,,afd6916,"what-if on snoop_filter_route_11 with repair of the top cells: south mc_req pins and 590 ps budgets, the HB cell behind mc_req_ready removed, setup and hold repair with clock nets held; every request path meets (setup +11.3 ps at m2s_req_data, hold +14.0 ps; before repair mc_req_ready -283.1 ps); fails at 800 ps budgets as it should"
 conflict_tracker_route_5a,conflict_tracker,6_final,-6.2,-6.2,7.6,,0,5861,34464,cf42126,"first build with the clock ECO (two rounds, 8 gates moved, 6 repeaters) and hold repair: flow final report setup -6.2 ps at the enable of the moved gate _47507_ from result_arm; stopped before its views"
 conflict_tracker_route_5,conflict_tracker,6_final,7.5,0.0,8.5,,0,5809,34435,e1b76e4,"clock ECO keeping gates whose enable would miss (4 moved, 6 repeaters) and hold repair: SIGNOFF PASS (27 passed); port skew 50.3 ps, clock slew 49.9 ps, setup +7.5 ps, hold +8.5 ps, IR 0.50%/0.46%"
+snoop_filter_ecowhatif_6,snoop_filter,4_cts,2.7,,8.5,,,,,b3320a4,"make whatif-snoop_filter on snoop_filter_route_12: PASS; every request path meets after repair of the top cells, setup +2.7 ps at mc_req_data[55] (two endpoints inside the 10 ps margin), hold +8.5 ps; before repair mc_req_ready -263.5 ps"

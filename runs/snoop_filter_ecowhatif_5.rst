@@ -53,3 +53,34 @@ With ``REQUEST_BUDGET_PS=800`` on the same database it failed as it should (``FA
 The base can therefore meet the ECO's budgets without a change to the partitions or the tree, on placement estimates.
 What was not checked: routing of the moved pins and the repaired cells, extracted timing, and the typical corner.
 The margin of the worst path (+11.3 ps over a 10 ps repair margin) is small against what routing moved the top's slack in earlier runs (about 35 ps of hold at the bank results in ``snoop_filter_route_5``), so the ECO must time and repair its result on the routed database.
+
+On the base of ``snoop_filter_route_12``
+----------------------------------------
+
+``make whatif-snoop_filter`` on the ``cts.odb`` of ``snoop_filter_route_12`` (commit ``b3320a4``, run ``snoop_filter_ecowhatif_6``, 8 threads) passed as well (``PASS eco what-if``), with less margin at the outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request paths
+     - Setup before repair
+     - Setup after
+     - Hold after
+   * - ``mc_req_valid``, ``mc_req_data`` out
+     - -205.1 ps
+     - +2.7 ps
+     - +170.2 ps
+   * - ``mc_req_ready`` in
+     - -263.5 ps
+     - +47.1 ps
+     - +37.2 ps
+   * - ``m2s_req_valid``, ``m2s_req_data`` in
+     - -104.2 ps
+     - +10.3 ps
+     - +8.5 ps
+   * - ``m2s_req_ready`` out
+     - +88.2 ps
+     - +88.2 ps
+     - +186.3 ps
+
+The setup repair ended with two endpoints inside its 10 ps margin (``mc_req_data[55]`` the worst), after removing 5 buffers and resizing 60 cells (46 threshold swaps).
