@@ -17,14 +17,14 @@ Five RTL changes came after the freeze, each with its reason from a report or a 
 Every level has a routed database and a GDS, and a whole `signoff run` is on record at every level:
 
 - `tag_bank` is signed off (`SIGNOFF PASS`, run `tag_bank_route_5`, `runs/tag_bank_route_4.rst`).
-- `conflict_tracker` (run `conflict_tracker_route_4`) passes setup (+5.0 ps), hold (+2.0 ps), data slew, DRC, LVS, IR, power, equivalence, the RTL comparison, gate-level simulation, coverage and mutants. It misses port register skew (64.4 ps against 58.8 ps at 28 key registers of `entries[4]`) and clock slew at the typical corner (15 pins up to 106.1 ps against 60 ps), both at leaves of its gated clock trees (`runs/conflict_tracker_route_3.rst`).
-- `snoop_filter` is built by `make final-snoop_filter`, from synthesis to the GDS merged with both partitions' GDS, on the routed partitions' views (`runs/snoop_filter_route_5.rst`), in about 75 minutes with 8 threads. Two clock repeaters split each root gate's wire to its bank (`runs/snoop_filter_route_8.rst`). Since this session the partitions' views carry the SDC's derates in their setup and hold arcs, which `write_timing_model` had left out (up to 47.0 ps short at the tracker), far clock leaves are mended after the tree, and the tracker's clock gets four delay buffers after the tree (`runs/snoop_filter_route_10.rst`, `runs/snoop_filter_route_11.rst`). Its run `snoop_filter_route_11` (commit `71caf80`; every check but mutants and coverage, whose RTL and testbench are unchanged since `snoop_filter_route_7`, with LVS and DRC in a folder of their own) passes slack at every mode and corner (setup +7.5 ps at the slow corner from `u_bank1/result_valid` into `u_tracker/result_arm`, hold +2.9 ps at the fast corner), clock slew (51.3 ps) and port register skew (28.2 ps), IR drop (1.21%, 1.41%), LVS, equivalence, gate-level simulation (24 of 24), routing, bench and crossings; DRC passes (3 of 3 items, 2,891 s). Open: the `set_max_delay` of 9.408 ns on `scan_en` into the register port, where the specification's limit is 1 ns (the pending row gives why that limit does not fit a static signal), and `levels`, until the tracker's own run passes.
-- The tracker's clock tree was studied again (`runs/conflict_tracker_cts_2.rst`, `runs/conflict_tracker_cts_3.rst`). Wider clock wires cannot route, since each layer allows only the minimum width or five times it; five tree-builder settings change little. A clock ECO on the routed database (four clock gates a level up, far register groups on buffers fed one level higher) brings the register clock slew to 49.6 ps and the latest registers to 58.3 ps after the mean, but costs 16.8 ps of hold and 6.4 ps of setup, so it needs the hold repair on the routed database after it; it is not in the flow yet.
+- `conflict_tracker` is signed off (`SIGNOFF PASS conflict_tracker: 27 passed`, run `conflict_tracker_route_5`, `runs/conflict_tracker_route_5.rst`). Its routed database now gets two rounds of a clock ECO before the hold repair (`flow/route_clock_eco.tcl`): clock gates whose registers arrive over 40 ps after the mean move a level up unless their enable would then miss, and far registers of slow leaves go on repeaters fed one level higher. Port register skew is 50.3 ps (was 64.4 ps, limit 58.8 ps), clock slew 49.9 ps (was 106.1 ps, limit 60 ps), setup +7.5 ps and hold +8.5 ps.
+- `snoop_filter` is built by `make final-snoop_filter`, from synthesis to the GDS merged with both partitions' GDS, on the routed partitions' views (`runs/snoop_filter_route_5.rst`), in about 55 to 75 minutes with 8 threads. The views carry the SDC's derates in their check arcs (`runs/snoop_filter_route_10.rst`), far clock leaves are mended after the tree, the tracker's clock gets four delay buffers after the tree (`runs/snoop_filter_route_11.rst`), and each bank's clock wire has a repeater halfway and one 6 um before the bank's pin (`runs/snoop_filter_route_12.rst`). Its whole run `snoop_filter_route_12` (commit `2b31153`) gives `SIGNOFF OPEN snoop_filter: 28 passed; open: sdc`: setup +7.1 ps at the slow corner, hold +9.3 ps at the fast corner, clock slew 43.2 ps, port register skew 43.4 ps, IR drop 1.22% and 1.41%, DRC (3,170 s), LVS, equivalence, gate-level simulation (24 of 24), coverage (100% of lines and branches), mutants (29 of 30) and `levels` pass. The open item is the `set_max_delay` of 9.408 ns on `scan_en` into the register port, where the specification's limit is 1 ns (the pending row gives why that limit does not fit a static signal).
+- The ECO what-if (`make whatif-snoop_filter`, `runs/snoop_filter_ecowhatif_5.rst`) moves the memory-controller pins south, sets the 590 ps budgets, removes the delay cell that hold repair put behind `mc_req_ready`, and repairs the top's own cells with the tree and partitions untouched. On `snoop_filter_route_12` every request path then meets: setup +2.7 ps at `mc_req_data[55]`, hold +8.5 ps (placement estimates; before repair -263.5 ps at `mc_req_ready`).
 
-Own checks (`make check-...`) on `snoop_filter_route_7` (commit `a4791b7`): the four-state simulation, the floorplan (utilization, channels, aspect), SLVT share, scan shift at every level, idle power (3.6%), gating share, the IR share (VSS 1.50%, VDD 0.98%, against 3%) and the bench figures (hit latency 9 cycles) pass. Flat timing across the hierarchy was run again on `snoop_filter_route_11`: in the functional mode setup -13.8 ps at the slow corner (from `u_bank1/result_valid` into the enable of a tracker clock gate; -39.7 ps on `snoop_filter_route_8`, -98.3 ps on `snoop_filter_route_7`), hold +17.2 ps, and +338.0 ps and +0.5 ps at the fast corner; the shift mode passes (setup +164.9 and +590.8 ps, hold +17.2 and +0.5 ps). The views now carry derated check arcs (`runs/snoop_filter_route_10.rst`), and the top's sign-off still reads that path 21.3 ps better than flat timing; the rest of the gap was not taken apart.
+Own checks (`make check-...`) on `snoop_filter_route_7` (commit `a4791b7`): the four-state simulation, the floorplan (utilization, channels, aspect), SLVT share, scan shift at every level, idle power (3.6%), gating share, the IR share (VSS 1.50%, VDD 0.98%, against 3%) and the bench figures (hit latency 9 cycles) pass. Flat timing across the hierarchy on `snoop_filter_route_12` (`make check-flat-timing`, which now also fails on pins over their slew limit): setup and hold pass in every mode and corner (functional mode: setup +7.5 ps at the slow corner, was -13.8 ps on `snoop_filter_route_11`; hold +8.7 ps at the fast corner), but 174 pins inside the partitions are over their 320 ps slew limit at the slow corner and 51 at the fast corner (`runs/snoop_filter_flatgap_1.rst`, `runs/snoop_filter_route_12.rst`).
 CI dry runs on clean clones with an empty HOME: `c6baa39`, 10 passed, 0 failed in 44 min 13 s (`ci_dry_12`); `a4791b7`, 10 passed, 0 failed in 72 min 59 s (`ci_dry_13`, slowed by the mistaken sign-off runs beside it). `f67e8c9` (the testbench fix and the records), 10 passed, 0 failed in 41 min 29 s (`ci_dry_14`); `5dcbb1f` (the repeaters and their records), 10 passed, 0 failed in 36 min 56 s (`ci_dry_15`). `dc29a73` (the sign-off recipe fix), 10 passed, 0 failed in 42 min 14 s (`ci_dry_16`); `31dea53` (derated views, clock leaves), 10 passed, 0 failed in 35 min 7 s (`ci_dry_17`). `cab1834` (the tracker's clock delay and the records), 10 passed, 0 failed in 35 min 41 s (`ci_dry_18`).
 `make signoff` ran once from a clean checkout of commit `253a9f1`, in 5 h 3 min (`runs/make_signoff_1.rst`): `SIGNOFF PASS tag_bank`, `SIGNOFF OPEN conflict_tracker` (clocks) and `SIGNOFF OPEN snoop_filter` (clocks, sdc, levels), each level with the same results as its last recorded run, gate-level simulation of the top now passing; the own checks passed 8 and failed 2 (flat timing, and the bench figures, which looked for a folder that only `make bench` writes; the recipe now points them at the top's sign-off folder).
-Figures come from commits `e49bed1` (partitions) to `71caf80` (top) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
+Figures come from commits `e49bed1` (bank), `e1b76e4` (tracker) and `2b31153` (top) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,22 +33,22 @@ Figures come from commits `e49bed1` (partitions) to `71caf80` (top) and the runs
 | Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_4` |
 | `tag_bank` setup slack, routed, slow corner | at least 0 | +7.7 ps | `runs/tag_bank_route_4.rst` |
 | `tag_bank` hold slack, routed, fast corner | at least 0 | +10.5 ps | `runs/tag_bank_route_4.rst` |
-| `conflict_tracker` setup slack, routed, slow corner | at least 0 | +5.0 ps | `conflict_tracker_route_4`, `runs/conflict_tracker_route_3.rst` |
-| `conflict_tracker` hold slack, routed, fast corner | at least 0 | +2.0 ps | `conflict_tracker_route_4` |
-| `conflict_tracker` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | 64.4 ps at 28 registers; 106.1 ps at 15 pins (typical corner) | `conflict_tracker_route_4` |
-| `snoop_filter` setup and hold slack, routed | at least 0 | setup +7.5 ps (slow corner, `u_bank1/result_valid` into `u_tracker/result_arm`, on views with derated check arcs), hold +2.9 ps (fast corner); no data slew miss | `snoop_filter_route_11`, `runs/snoop_filter_route_11.rst` |
-| `snoop_filter` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 28.2 ps; clock slew 51.3 ps (typical corner) | `snoop_filter_route_11` |
+| `conflict_tracker` setup slack, routed, slow corner | at least 0 | +7.5 ps | `conflict_tracker_route_5`, `runs/conflict_tracker_route_5.rst` |
+| `conflict_tracker` hold slack, routed, fast corner | at least 0 | +8.5 ps | `conflict_tracker_route_5` |
+| `conflict_tracker` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 50.3 ps; clock slew 49.9 ps (typical corner) | `conflict_tracker_route_5` |
+| `snoop_filter` setup and hold slack, routed | at least 0 | setup +7.1 ps (slow corner, `m2s_birsp_valid` into `birsp_arrived`, on views with derated check arcs), hold +9.3 ps (fast corner); no data slew miss | `snoop_filter_route_12`, `runs/snoop_filter_route_12.rst` |
+| `snoop_filter` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 43.4 ps; clock slew 43.2 ps (typical corner) | `snoop_filter_route_12` |
 | `snoop_filter` global route overflow, detailed route violations | 0 | 0 and 0 (also after the hold buffers) | `runs/snoop_filter_route_5.rst` |
-| ECO what-if, 590 ps and south pins, after the tree | at least 0 | -265.1 ps at `mc_req_ready` before repair; base at 470 ps +12.9 ps, hold +19.3 ps (estimates) | `runs/snoop_filter_ecowhatif_4.rst` |
+| ECO what-if, 590 ps and south pins, after the tree | at least 0 | after repair of the top's cells setup +2.7 ps at `mc_req_data[55]`, hold +8.5 ps; before repair -263.5 ps at `mc_req_ready` (estimates) | `snoop_filter_ecowhatif_6`, `runs/snoop_filter_ecowhatif_5.rst` |
 | Bank utilization after routing | 52% | 52.5% | `tag_bank_route_4` |
-| Tracker utilization after routing | 50% | 49.0% | `conflict_tracker_route_4` |
+| Tracker utilization after routing | 50% | 49.1% | `conflict_tracker_route_5` |
 | Flops behind clock gates | at least 90% | bank 97.2%, tracker 96.1%, top 98.4%, on the final netlists of `tag_bank_route_5`, `conflict_tracker_route_4` and `snoop_filter_route_7` | `make check-gating` |
 | SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | `make check-slvt` |
 | Plain channels between partitions | at most 12 um | 11.8 um channels, 9.7 um gaps | floorplan log of the top |
 | Die aspect | about 2:1 | 414.18 x 191.16 um (2.17:1) | floorplan log of the top |
-| Static IR drop | partitions 1%, top 2% | bank 0.26%, tracker 0.50%, top 1.21% on VSS and 1.41% on VDD (`snoop_filter_route_11`); `make check-ir`: VSS 1.50% and VDD 0.98% against 3% (`snoop_filter_route_7`) | `tag_bank_route_3`, `conflict_tracker_route_4`, `snoop_filter_route_11` |
+| Static IR drop | partitions 1%, top 2% | bank 0.26%, tracker 0.50% and 0.46% (`conflict_tracker_route_5`), top 1.22% on VSS and 1.41% on VDD (`snoop_filter_route_12`); `make check-ir`: VSS 1.50% and VDD 0.98% against 3% (`snoop_filter_route_7`) | `tag_bank_route_3`, `conflict_tracker_route_5`, `snoop_filter_route_12` |
 | Idle standard-cell power | at most 15% of full load | 1.19 mW idle against 33.39 mW under the workload, 3.6% (the top's final netlist with the partitions', activity from the RTL) | `make check-power` on `snoop_filter_route_7` |
-| Flat timing across the hierarchy | at least 0 | func, slow corner: setup -13.8 ps (`u_bank1/result_valid` through the top into the enable of the tracker's clock gate `_47885_`), hold +17.2 ps; func, fast corner: setup +338.0 ps, hold +0.5 ps; shift mode passes | `make check-flat-timing` on `snoop_filter_route_11` |
+| Flat timing across the hierarchy | slack at least 0, slew within the cells' limits | setup +7.5 ps (func, slow corner, `u_bank1/result_valid` into the tracker), hold +8.7 ps (fast corner); 174 pins over their 320 ps slew limit at the slow corner, 51 at the fast corner, inside the partitions | `make check-flat-timing` on `snoop_filter_route_12` |
 | Scan chains | balanced, every flop | bank 1337 and 1336, tracker 8 x 732/733, top 8 x 2717/2718 through the partitions with one lockup latch, `reg_clk` flops at the head of chain 7; the shift simulation passes on every final netlist | `make check-scan-shift` on the final netlists of `tag_bank_route_5`, `conflict_tracker_route_4` and `snoop_filter_route_7` |
 
 ## Using the repository
@@ -86,16 +86,16 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation on every final netlist, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner, the bank signed off (`runs/tag_bank_route_4.rst`), the tracker routed with GDS and its setup, hold and data slew met (`runs/conflict_tracker_route_3.rst`), the top built by make to GDS with its slack (on views with derated check arcs), clock slew, data slew, port skew, IR drop, LVS and DRC met (`runs/snoop_filter_route_11.rst`), a whole sign-off run at every level, and one `make signoff` from a clean checkout (`runs/make_signoff_1.rst`).
+Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation on every final netlist, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner, the bank signed off (`runs/tag_bank_route_4.rst`), the tracker signed off with its clock ECO (`runs/conflict_tracker_route_5.rst`), the top built by make to GDS with every sign-off check but the `scan_en` limit met, `levels` included (`runs/snoop_filter_route_12.rst`), the ECO what-if met after repair of the top's cells (`runs/snoop_filter_ecowhatif_5.rst`), flat setup and hold met (`runs/snoop_filter_flatgap_1.rst`), a whole sign-off run at every level, and one `make signoff` from a clean checkout (`runs/make_signoff_1.rst`).
 
 Open:
 
 - `tag_bank`: signed off: `SIGNOFF PASS tag_bank: 27 passed` (run `tag_bank_route_5`). Utilization is 52.5% against 52%.
-- `conflict_tracker` (run `conflict_tracker_route_4`): port register skew 64.4 ps against 58.8 ps at 28 key registers of `entries[4]`, and 15 clock pins up to 106.1 ps against 60 ps at the typical corner. Both come from leaves of its gated clock trees whose flops lie up to 62 um apart, and whose far ends route partly on M2 and M3 (3.2 kOhm to the far flops). Seven settings of the tree builder, its platform wire estimate, wider clock wires (not allowed by the layers' width tables) and five ways of splitting the leaves after the tree did not mend both at once (`runs/conflict_tracker_cts_1.rst`, `runs/conflict_tracker_cts_2.rst`, `runs/conflict_tracker_cts_3.rst`). A clock ECO on the routed tracker (gates a level up, far groups on buffers fed one level higher) mends the slew (49.6 ps) and brings the latest registers to 58.3 ps after the mean, on the flow's extraction, but costs 16.8 ps of hold and 6.4 ps of setup; with a hold repair after it, it is the next step. A change to its tree means placing and routing the top again on its new views.
-- The top (run `snoop_filter_route_11`): `set_max_delay` of 9.408 ns on `scan_en` into the register port's 66 `reg_clk` flops, against the specification's 1 ns limit, which is listed as misstated for that static signal (`signoff/pending`, `runs/snoop_filter_route_5.rst`); `levels`, until the tracker's own run passes.
-- Flat timing across the hierarchy: setup -13.8 ps at the slow corner on `snoop_filter_route_11`, where the top's sign-off on the views reads +7.5 ps; the views' clock-to-output arcs do not follow the slew at the partitions' clock pins and serve hold and setup with one table, and the rest of the 21.3 ps gap was not taken apart (`runs/snoop_filter_route_11.rst`). Flat hold at the fast corner is +0.5 ps.
-- `make signoff` from a clean checkout is on record for commit `253a9f1` only (`runs/make_signoff_1.rst`), not for the repeaters of `7ac5825`, the recipe fix after it or this session's changes to the views and the top's clock tree.
-- The ECO what-if (`runs/snoop_filter_ecowhatif_4.rst`) misses by 265.1 ps at `mc_req_ready` before repair, through two HB hold cells and the wire from the south pin.
+- The top (run `snoop_filter_route_12`): `set_max_delay` of 9.408 ns on `scan_en` into the register port's 66 `reg_clk` flops, against the specification's 1 ns limit, which is listed as misstated for that static signal (`signoff/pending`, `runs/snoop_filter_route_5.rst`).
+- Flat timing across the hierarchy: 174 pins inside the partitions over their 320 ps slew limit at the slow corner (up to 612.0 ps), hold buffers behind partition inputs that a top driver feeds over a long wire. The partitions' views carry no slew limit on their inputs, so neither the top's repair nor its sign-off sees them. A scratch top built on views with a 100 ps limit on every partition input is the next step (`runs/snoop_filter_flatgap_1.rst`).
+- The views' clock-to-output arcs are written at no clock-pin slew and serve setup and hold with one table; with the bank clock repeaters next to the pins, the worst path from `u_bank1/result_valid` into the tracker reads +14.1 ps on the views and +7.5 ps flat (21.2 ps apart on `snoop_filter_route_11`), and hold from a partition output can read up to about 25 ps better at the top than flat.
+- `make signoff` from a clean checkout is on record for commit `253a9f1` only (`runs/make_signoff_1.rst`), not for this session's tracker clock ECO, views and top clock changes.
+- The ECO what-if meets by 2.7 ps on placement estimates after repair (`snoop_filter_ecowhatif_6`); the ECO itself must time and repair on the routed database.
 - A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
 - Mutants that survive the default draw, all at levels that pass the bar (tracker 30 of 30 caught, bank 29 of 30 with one set aside, top 29 of 30 in `ci_dry_10`): a SECDED decoder column compare with one syndrome bit stuck at 1 (bank and top), and at the bank `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`. A Yosys SAT proof shows that each SECDED mutant changes the decoded data only when the error is uncorrectable, and the bank gates every use of that data then. The lost reset cannot reach the tracker, because the top masks every bank result with its `result_valid`, which rises only after a load of that register. These are arguments, and the mutant check did not prove them. The second draw at the tracker (`--seed 2`) still catches 24 of 30, under the bar of 85%. A test added this session (a request to the line at each offset from 0 to 16 cycles after its entry's last BIRsp) catches none of the six survivors. For each, the reading of the RTL finds no sequence of legal inputs on which it changes a port: for three of them Yosys runs in a scratch folder (not committed) proved it (`tm_class[0]` stuck at 1 changes no register, `result_victim && result_ecc_uncorrectable` is never 1 at the bank, and `wr_match` is 0 whenever `wr_valid` is), and for the others (the upper replay register file's write clock inverted, a write-data bit flipped while idle, `replay_entry` reloaded every cycle) these are arguments only. Reaching the bar on this draw needs a decision by the block owner.
 - `duplicates` lists one repeated fill loop in the testbench tasks; it is left as it is.
