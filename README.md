@@ -92,7 +92,7 @@ Open:
 
 - `tag_bank`: signed off: `SIGNOFF PASS tag_bank: 27 passed` (run `tag_bank_route_5`). Utilization is 52.5% against 52%.
 - The top (run `snoop_filter_route_12`): `set_max_delay` of 9.408 ns on `scan_en` into the register port's 66 `reg_clk` flops, against the specification's 1 ns limit, which is listed as misstated for that static signal (`signoff/pending`, `runs/snoop_filter_route_5.rst`).
-- Flat timing across the hierarchy: 174 pins inside the partitions over their 320 ps slew limit at the slow corner (up to 612.0 ps), hold buffers behind partition inputs that a top driver feeds over a long wire. The partitions' views carry no slew limit on their inputs, so neither the top's repair nor its sign-off sees them. A scratch top built on views with a 100 ps limit on every partition input is the next step (`runs/snoop_filter_flatgap_1.rst`).
+- Flat timing across the hierarchy: 174 pins inside the partitions over their 320 ps slew limit at the slow corner (up to 612.0 ps), hold buffers behind partition inputs that a top driver feeds over a long wire. The partitions' views carry no slew limit on their inputs, so neither the top's repair nor its sign-off sees them. A scratch top built on views with a 100 ps limit on every partition input left no pin over its limit, but missed setup by 30.1 ps from `u_bank1` into the tracker, with the bank's clock 71.5 ps later than in `snoop_filter_route_12`; that balance must be looked at before the limit goes into the flow (`runs/snoop_filter_flatgap_1.rst`, `runs/snoop_filter_slewtrial_1.rst`).
 - The views' clock-to-output arcs are written at no clock-pin slew and serve setup and hold with one table; with the bank clock repeaters next to the pins, the worst path from `u_bank1/result_valid` into the tracker reads +14.1 ps on the views and +7.5 ps flat (21.2 ps apart on `snoop_filter_route_11`), and hold from a partition output can read up to about 25 ps better at the top than flat.
 - `make signoff` from a clean checkout is on record for commit `253a9f1` only (`runs/make_signoff_1.rst`), not for this session's tracker clock ECO, views and top clock changes.
 - The ECO what-if meets by 2.7 ps on placement estimates after repair (`snoop_filter_ecowhatif_6`); the ECO itself must time and repair on the routed database.
