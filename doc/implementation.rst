@@ -435,6 +435,11 @@ A view's clock-to-output, setup and hold values are indexed by output load alone
 Flat timing across the hierarchy is therefore the check on the views.
 In run ``snoop_filter_route_7`` the bank pins saw up to 344 ps, and the top's timing put a bank result 78 ps earlier than flat timing did; with the repeaters below it is 13 ps (``runs/snoop_filter_route_8.rst``).
 Views written with the top's slews set on the clock port (70 ps at the bank, 100 ps at the tracker, slow corner) matched the bank's results to 6 ps, but the top built on them missed port skew and more clock slew, and flat timing stayed at -44.5 ps (``snoop_filter_route_9``), so they were not kept.
+With the bank's second clock repeater next to its pin, flat timing reads the worst path from a bank into the tracker 6.6 ps worse than the views (``snoop_filter_route_12``).
+
+The views carry no slew limit on their inputs either, and a partition is signed off with a strong driver on each input.
+Where the top drives a partition input over a long wire, the hold buffers behind the pin see up to 612 ps of slew in flat timing, against the cells' limit of 320 ps, which neither level's sign-off sees; flat timing therefore also fails on pins over their slew limit.
+A scratch top on views with a 100 ps limit on every input had no such pin, but its clock root came out slower and it missed setup (``runs/snoop_filter_slewtrial_1.rst``).
 
 Synthesis
 ~~~~~~~~~
