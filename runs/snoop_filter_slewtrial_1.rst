@@ -35,6 +35,7 @@ Flat timing (``make check-flat-timing-func-slow`` on the flow's netlist and SPEF
 
 Setup now misses from ``u_bank1/result_valid`` into the tracker, because the bank's clock arrives later against the tracker's: in the flow's final report the bank's clock pin is at 507.1 ps and the tracker's at 439.6 ps, where ``snoop_filter_route_12`` has 435.6 ps and 413.1 ps.
 The two flat reports put most of the later bank clock ahead of the bank, around the clock root: the leaf buffer that drives the root gates (``clkbuf_leaf_1_core_clk``) takes 71.8 ps against 43.7 ps, the bank's root gate 73.9 ps against 60.9 ps, and the first repeater 70.3 ps against 55.6 ps.
-Why that leaf got slower (its position, its load or its wire among the new buffers) was not taken apart in this run.
+The tree came out with another shape there: in the scratch top the leaf buffer stands at x = 206.0 um beside the four bank root gates and is driven from ``clkbuf_1_0_0_core_clk`` at x = 147.3 um, about 59 um away, while in ``snoop_filter_route_12`` it stands at x = 187.5 um, is driven from 25 um away and feeds three root gates and a delay buffer (``delaybuf_28_core_clk``) of the tree builder.
+The banks' clock thus follows the tree builder's choices, while the tracker's delay (four buffers after the tree) is fixed, so the balance between banks and tracker needs to be set from the arrivals after the tree rather than by a fixed count.
 The slew limit is therefore the fix for the slew misses, but it needs the top's clock balance between banks and tracker looked at again before it can go into the flow.
 Not checked: sign-off of the scratch top, the fast corner and the shift mode in flat timing.
