@@ -74,3 +74,4 @@ snoop_filter_ecowhatif_6,snoop_filter,4_cts,2.7,,8.5,,,,,b3320a4,"make whatif-sn
 snoop_filter_route_12,snoop_filter,6_final,7.1,0.0,9.3,0,0,3895,26676,2b31153,"top on conflict_tracker_route_5 views, bank clock repeaters halfway and 6 um before the pin: whole sign-off SIGNOFF OPEN, 28 passed, open sdc (scan_en limit row); setup +7.1 ps, hold +9.3 ps, clock slew 43.2 ps, port skew 43.4 ps, IR 1.22%/1.41%, DRC and LVS pass, coverage 100%, mutants 29/30, levels pass; flat timing setup +7.5 ps and hold +8.7 ps pass in every mode and corner, 174 pins over their slew limit (slow)"
 snoop_filter_slewtrial_1,snoop_filter,6_final,-30.1,-50.7,10.1,,,3910,26950,2b31153,"scratch top on views with max_transition 100 ps on every partition input (views script copy not in the flow): flat timing 0 pins over their slew limit (174 in snoop_filter_route_12) but setup -22.2 ps flat, -30.1 ps flow, from u_bank1/result_valid into the tracker; bank clock 71.5 ps later than in snoop_filter_route_12"
 ci_dry_19,all,3_3_place_gp,,,,,,,,4d4ef03,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 36 min 16 s"
+ci_dry_20,all,3_3_place_gp,,,,,,,,2778f55,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 43 min 11 s"

@@ -22,7 +22,7 @@ Every level has a routed database and a GDS, and a whole `signoff run` is on rec
 - The ECO what-if (`make whatif-snoop_filter`, `runs/snoop_filter_ecowhatif_5.rst`) moves the memory-controller pins south, sets the 590 ps budgets, removes the delay cell that hold repair put behind `mc_req_ready`, and repairs the top's own cells with the tree and partitions untouched. On `snoop_filter_route_12` every request path then meets: setup +2.7 ps at `mc_req_data[55]`, hold +8.5 ps (placement estimates; before repair -263.5 ps at `mc_req_ready`).
 
 Own checks (`make check-...`) on `snoop_filter_route_7` (commit `a4791b7`): the four-state simulation, the floorplan (utilization, channels, aspect), SLVT share, scan shift at every level, idle power (3.6%), gating share, the IR share (VSS 1.50%, VDD 0.98%, against 3%) and the bench figures (hit latency 9 cycles) pass. Flat timing across the hierarchy on `snoop_filter_route_12` (`make check-flat-timing`, which now also fails on pins over their slew limit): setup and hold pass in every mode and corner (functional mode: setup +7.5 ps at the slow corner, was -13.8 ps on `snoop_filter_route_11`; hold +8.7 ps at the fast corner), but 174 pins inside the partitions are over their 320 ps slew limit at the slow corner and 51 at the fast corner (`runs/snoop_filter_flatgap_1.rst`, `runs/snoop_filter_route_12.rst`).
-CI dry runs on clean clones with an empty HOME: `c6baa39`, 10 passed, 0 failed in 44 min 13 s (`ci_dry_12`); `a4791b7`, 10 passed, 0 failed in 72 min 59 s (`ci_dry_13`, slowed by the mistaken sign-off runs beside it). `f67e8c9` (the testbench fix and the records), 10 passed, 0 failed in 41 min 29 s (`ci_dry_14`); `5dcbb1f` (the repeaters and their records), 10 passed, 0 failed in 36 min 56 s (`ci_dry_15`). `dc29a73` (the sign-off recipe fix), 10 passed, 0 failed in 42 min 14 s (`ci_dry_16`); `31dea53` (derated views, clock leaves), 10 passed, 0 failed in 35 min 7 s (`ci_dry_17`). `cab1834` (the tracker's clock delay and the records), 10 passed, 0 failed in 35 min 41 s (`ci_dry_18`). `4d4ef03` (the tracker's clock ECO, the bank repeaters, the what-if repair and the flat slew check), 10 passed, 0 failed in 36 min 16 s (`ci_dry_19`).
+CI dry runs on clean clones with an empty HOME: `c6baa39`, 10 passed, 0 failed in 44 min 13 s (`ci_dry_12`); `a4791b7`, 10 passed, 0 failed in 72 min 59 s (`ci_dry_13`, slowed by the mistaken sign-off runs beside it). `f67e8c9` (the testbench fix and the records), 10 passed, 0 failed in 41 min 29 s (`ci_dry_14`); `5dcbb1f` (the repeaters and their records), 10 passed, 0 failed in 36 min 56 s (`ci_dry_15`). `dc29a73` (the sign-off recipe fix), 10 passed, 0 failed in 42 min 14 s (`ci_dry_16`); `31dea53` (derated views, clock leaves), 10 passed, 0 failed in 35 min 7 s (`ci_dry_17`). `cab1834` (the tracker's clock delay and the records), 10 passed, 0 failed in 35 min 41 s (`ci_dry_18`). `4d4ef03` (the tracker's clock ECO, the bank repeaters, the what-if repair and the flat slew check), 10 passed, 0 failed in 36 min 16 s (`ci_dry_19`). `2778f55` (the records after it), 10 passed, 0 failed in 43 min 11 s (`ci_dry_20`).
 `make signoff` ran once from a clean checkout of commit `253a9f1`, in 5 h 3 min (`runs/make_signoff_1.rst`): `SIGNOFF PASS tag_bank`, `SIGNOFF OPEN conflict_tracker` (clocks) and `SIGNOFF OPEN snoop_filter` (clocks, sdc, levels), each level with the same results as its last recorded run, gate-level simulation of the top now passing; the own checks passed 8 and failed 2 (flat timing, and the bench figures, which looked for a folder that only `make bench` writes; the recipe now points them at the top's sign-off folder).
 Figures come from commits `e49bed1` (bank), `e1b76e4` (tracker) and `2b31153` (top) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
