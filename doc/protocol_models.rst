@@ -10,7 +10,7 @@ Both are checked with rumur (Debian package, version 2025.02.02) on 4 threads.
 Message model
 -------------
 
-The model contains two hosts with their own cache state (Invalid, Shared, Exclusive) and one outstanding request each, the BISnp and BIRsp channels, the BISnp queue and credits, one bank queue, one lookup in flight, the tag state of one set, the tracker entries with their replay lists, the result buffer of the bank and a memory controller that takes the buffer head whenever it likes, so ``mc_req_ready`` can stay low for any time.
+The model contains two hosts with their own cache state (Invalid, Shared, Exclusive) and one outstanding request each, the BISnp and BIRsp channels, the BISnp queue and credits, the input and skid registers, one bank queue and its pass queue, one lookup in flight, the tag state of one set, the tracker entries with their replay lists, the result buffer of the bank and a memory controller that takes the buffer head whenever it likes, so ``mc_req_ready`` can stay low for any time.
 Every line falls in the same set, so requests to different lines still collide on the set.
 Hosts send exclusive, shared and uncached reads, MemClnEvct, silent drops, writes to an Exclusive copy, BIConflict and BIRspI.
 A message that a state does not expect (a BIRsp for an entry that does not await it, a completion or BIConflictAck that no host waits for, an allocation with no free entry, a link into a free entry) stops the run with an error.
@@ -21,18 +21,27 @@ A message that a state does not expect (a BIRsp for an entry that does not await
    * - Size
      - ``messages``
      - ``messages_two_entries``
-   * - Hosts
-     - 2
-     - 2
+     - ``messages_input_bypass``
+   * - Hosts, requests outstanding per host
+     - 2, 1
+     - 2, 1
+     - 1, 5
    * - Lines in the set, ways
      - 2, 1
      - 3, 1
+     - 5, 1
    * - Tracker entries, replay slots
      - 3, 2
      - 2, 2
-   * - Result slots, bank queue, BISnp credits
-     - 2, 4, 1
-     - 2, 4, 1
+     - 2, 2
+   * - Result slots, bank queue, pass queue, BISnp credits
+     - 2, 4, 2, 1
+     - 2, 4, 2, 1
+     - 2, 4, 2, 1
+   * - Host writes
+     - yes
+     - yes
+     - no
 
 It checks:
 
@@ -62,6 +71,82 @@ Only the stalls and bypasses of the Snoop filter specification (Pipeline, Confli
 
 It checks same-line order at WR, one CAM entry per line, one way per line, a line Pending exactly while its entry lives, that no entry is freed and no link is written into a free entry while a lookup that matched it is between TM and WR, that the SRAM is never read and written in one cycle, that a Pending way is never the victim (against the set as it stands at WR), that a new request never leaves while its line has a live entry, deadlock, and that from every state every request can leave.
 
+Input stage
+-----------
+
+Requests from ``m2s_req`` enter the input register, with the one-entry skid register behind it.
+``m2s_req_ready`` is registered in the RTL and is high exactly while the skid register is free, and the model accepts a request on the same condition.
+Steering moves the input register to its bank queue (4 entries) or pass queue (2 entries) when that queue has room, and the skid register then moves up.
+A request that finds the input register free and its queue with room is written into the queue in the step that accepts it, because nothing else writes the queues while the input register is empty.
+The model keeps both queues in one array in arrival order, which gives the order count of the RTL.
+
+``INPUT_BYPASS`` selects the stage.
+Without it the input register moves only to its own queue, so a new request that waits for room in a full bank queue holds everything behind it.
+With it, as in the RTL that fixes finding 14 of the Design review, a Pass request in the skid register goes to its pass queue past a new request that waits in the input register, provided the pass queue has room.
+
+The hosts obey the rules of the Snoop filter specification (BIConflict and the traffic limit).
+A host sends BIConflict only for a line to which its own request is outstanding, and withholds the BIRsp only until that BIConflict leaves on ``mc_req``.
+The environment keeps at most ``OUTSTANDING_LIMIT`` new requests outstanding, counted from acceptance until the memory controller takes them.
+The model derives the limit as ``max(E, Q + 2) - 1``, with ``E`` the entries usable by new requests (``ENTRY_COUNT - 1``) and ``Q`` the bank queue depth.
+For the runs below ``E = 1`` and ``Q = 4``, so the limit is 5.
+
+With the present stage a hang needs ``max(E, Q + 1) = 5`` outstanding new requests: four in the bank queue, one in the input register, and the host's own request to the snooped line among them.
+A host keeps at most one request per line outstanding, so five requests take one host with five lines or two hosts with three lines.
+Of these two sizes only the one-host size lets the run with the fix finish, so the make targets use it.
+With one host every BISnp comes from a victim entry of the host's own miss, which is the path of the hang.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``messages_input_blocked``
+     - 1 host, 5 lines, no bypass
+     - 2,345
+     - 0.04 s
+     - deadlock
+   * - ``messages_input_bypass``
+     - 1 host, 5 lines
+     - 741,105
+     - 122 s
+     - no error
+   * - ``messages_input_over_limit``
+     - 1 host, 6 lines, limit 6
+     - 124,319
+     - 2 s
+     - deadlock
+   * - overrides, no bypass
+     - 1 host, 4 lines
+     - 72,554
+     - 8 s
+     - no error
+   * - overrides, no bypass, host writes
+     - 2 hosts, 3 lines
+     - 40,524,318
+     - 481 s
+     - deadlock
+   * - overrides, host writes
+     - 1 host, 5 lines
+     - about 24.7 million
+     - search 460 s, stopped at 600 s
+     - no error in the search, liveness unproven
+   * - overrides
+     - 2 hosts, 3 lines
+     - more than 20 million
+     - stopped at 300 s
+     - unfinished
+
+The first three runs belong to ``make model`` and ``make model-faults``.
+The others were run once with the constants set on the command line (``HOST_REQUESTS`` equal to the line count, ``ENTRY_COUNT=2``).
+The deadlock runs stop at the first deadlock, so their state counts vary between runs.
+With four lines the host cannot reach five outstanding requests and the present stage does not hang, so five lines is the smallest one-host size.
+With one more request allowed the fix is no longer enough, because new requests wait in both registers and the BIConflict is not accepted, so the limit is exact at this size.
+The host writes are off in the input-stage runs because the version bits multiplied the states about thirty-fold and the liveness proof did not finish.
+The trace and what the fix changes are in ``tests/cases/model_biconflict_input.txt``.
+
 Results
 -------
 
@@ -78,21 +163,27 @@ Figures are from one run of each target on the shared machine.
    * - ``messages``
      - 2,153,739
      - 7,861,084
-     - 59 s
+     - 125 s
      - no error
    * - ``messages_two_entries``
      - 676,864
      - 2,234,476
-     - 30 s
+     - 80 s
+     - no error
+   * - ``messages_input_bypass``
+     - 741,105
+     - 1,680,096
+     - 122 s
      - no error
    * - ``pipeline``
      - 1,124,026
      - 3,303,564
-     - 166 s
+     - 216 s
      - no error
 
-Most of the time goes to rumur's liveness proof after the search (the search itself took 16 s and 32 s of the first and last run).
-``make model`` took 4 min 46 s and ``make model-faults`` 1 min 57 s, mostly C compilation.
+Most of the time goes to rumur's liveness proof after the search (the search itself took 27 s, 11 s, 14 s and 41 s).
+``make model`` took 10 min 1 s and ``make model-faults`` 3 min 43 s on 4 threads, with the machine's load average near 17.
+The input stage leaves the state counts of ``messages`` and ``messages_two_entries`` as they were, because two hosts with one request each never fill the queues.
 
 Each fix under test has a switch at the top of its model.
 With the switch off, rumur reports the error below and prints a counterexample, which the named test case replays.
@@ -124,6 +215,12 @@ With the switch off, rumur reports the error below and prints a counterexample, 
    * - ``messages_replay_insert`` (``REPLAY_PENDING``)
      - invariant Pending exactly when an entry lives
      - ``tests/cases/model_replay_insert.txt``
+   * - ``messages_input_blocked`` (``INPUT_BYPASS``)
+     - deadlock
+     - ``tests/cases/model_biconflict_input.txt``
+   * - ``messages_input_over_limit`` (``LIMIT_EXCESS=1``, 6 lines)
+     - deadlock
+     - ``tests/cases/model_biconflict_input.txt``
    * - ``pipeline_replay_insert`` (``REPLAY_PENDING``)
      - invariant Pending exactly when an entry lives
      - ``tests/cases/model_replay_insert.txt``
@@ -138,6 +235,7 @@ With the switch off, rumur reports the error below and prints a counterexample, 
      - ``tests/cases/model_issue_gap3.txt``
 
 The threads of rumur race, so a later run can print a different counterexample of the same error.
+In one of seven runs ``pipeline_issue_gap`` reported first that a request passed a live entry for its line, and the target then fails.
 
 What the models found
 ---------------------
@@ -146,16 +244,16 @@ The fixes of the Design review (findings 1 to 5) hold in both models, and each f
 With two entries and no reservation the replay deadlock of finding 3 appears within 15 steps.
 One entry holds a replay that would hit, the other waits on the full set, and the replay cannot get an entry credit.
 
-Two faults in the specification were found.
+Two faults in the specification were found, and one in the input stage.
 
 * A BIConflict is a new request, so the issue credits make it wait for a free replay slot and an entry beyond the kept one, in order behind its bank queue.
   Its host answers the BISnp only after the BIConflictAck, so when every usable entry or slot is held by requests that wait for such a host, nothing drains.
   The message model found it with 3 entries and 2 slots (``messages_pass_queued``).
   The default model assumes the fix that the model shows to be enough, in which a Pass request needs only a result slot and may be issued ahead of the requests waiting in its bank queue (``PASS_AHEAD``).
-  The RTL has so far taken only part of it: a Pass or Error request at the head of its bank queue needs only a result slot, but one behind a waiting request still waits.
-  The model's trace has the BIConflict at the head, which the RTL handles; a MemClnEvct waiting for a slot ahead of the BIConflict in the same bank queue still deadlocks the RTL.
-  This stays open in the Design review (finding 14).
-  The model cannot show the input register, where a request to a full bank queue still holds back every later request, so the fix is not complete there either.
+  The RTL takes it with a pass queue in each bank (Snoop filter specification, Issue rules).
+* The input register still held a BIConflict behind a new request that waited for room in a full bank queue (Design review, finding 14).
+  With two entries and one host the message model deadlocks within 16 steps when the skid register cannot pass the input register.
+  With the pass and at most five new requests outstanding it finds no error, and with six it deadlocks again.
 * Neither document says what state a replay writes when it inserts its own line (a set-wait entry, or a victim entry whose list was used).
   If it writes the class state, the line is not Pending while its entry lives until the release.
   A new request issued 4 cycles after the replay then evicts it and a second entry for the line is allocated (pipeline model with 5 entries and the Pending check removed).
@@ -166,6 +264,8 @@ What we had to decide
 
 * A host that takes a BISnpInv while its own request to the line is outstanding sends BIConflict at once and answers only after the BIConflictAck.
 * A host with a BISnp held for its BIConflictAck sends no new request.
+* A host with its own request to the line outstanding takes a BISnp only while ``m2s_req_ready`` is high, so that its BIConflict is accepted in the same step.
+* In the input-stage runs a host keeps several requests outstanding, at most one per line.
 * The BIConflictAck is the completion of the BIConflict at the memory controller, in order with the other results of the bank.
 * Read data reaches the host in the step in which the memory controller takes the request, and dirty data is written back in the step of the BIRsp or the silent drop.
 * A host writes only a clean Exclusive copy, so one version bit per line shows every stale read.
@@ -185,9 +285,10 @@ What the models leave out
 -------------------------
 
 * A third host in the message model (more than 21 million states after 3 minutes, unfinished) and a third line with three entries (more than 56 million states after 10 minutes, unfinished).
-* More than one outstanding request per host.
+* More than one outstanding request per host, except in the input-stage runs.
 * Eight ways, PLRU trees, other sets and other banks, and so the round-robin egress and the bank hash.
-* The input and skid registers and queue back-pressure at ``m2s_req``.
+* In the input-stage runs, a second host (so every BISnp comes from a victim entry and no BIConflicts of two hosts meet), and the host writes with the data check.
+* The top clock gate, which can hold a request in the input register, and a Pass request in the skid register that passes towards another bank.
 * ECC correction and injection, core reset, generations of the BI tag and changes of CONTROL.
 * Error-class and out-of-range requests, which the tracker treats as Pass, and uncached reads in the pipeline model.
 * In the pipeline model, the BISnp queue and credits, the result buffers and ``mc_req_ready`` (results leave at WR).

@@ -6,7 +6,10 @@ const
   SLOT_COUNT : 2;       -- replay slots
   RESULT_COUNT : 2;     -- result buffer of the bank
   QUEUE_DEPTH : 4;      -- bank queue
+  PASS_DEPTH : 2;       -- pass queue
   CREDIT_COUNT : 1;     -- BISnp credits
+  HOST_REQUESTS : 1;    -- outstanding per host, one per line
+  HOST_WRITES : true;   -- hosts write Exclusive copies
 
   -- FIXES UNDER TEST
   RESERVE : true;       -- one entry and one result slot kept for replays
@@ -15,6 +18,12 @@ const
   PASS_UNLINKED : true; -- BIConflict ignores tracker matches
   PASS_AHEAD : true;    -- BIConflict needs only a result slot and may pass queued requests
   REPLAY_PENDING : true; -- a replay that inserts its line writes it Pending
+  INPUT_BYPASS : true;  -- a Pass request in the skid register passes a blocked new request
+
+  -- TRAFFIC BOUND
+  USABLE_ENTRIES : (RESERVE ? ENTRY_COUNT - 1 : ENTRY_COUNT);
+  LIMIT_EXCESS : 0;     -- new requests allowed beyond the bound
+  OUTSTANDING_LIMIT : (USABLE_ENTRIES > QUEUE_DEPTH + 2 ? USABLE_ENTRIES : QUEUE_DEPTH + 2) - 1 + LIMIT_EXCESS;
 
 type
   Host : 0..HOST_COUNT-1;
@@ -71,12 +80,10 @@ type
   HostState : record
     cache : array [Line] of CacheState;
     copy : array [Line] of Version;
-    busy : boolean;          -- a request is outstanding
-    request : Request;
-    conflict : boolean;      -- a BIConflict is outstanding
-    held : boolean;          -- a BISnp waits for the BIConflictAck
-    held_line : Line;
-    held_entry : EntryIndex;
+    busy : array [Line] of boolean;       -- a request is outstanding
+    class : array [Line] of Class;
+    conflict : array [Line] of boolean;   -- a BIConflict is outstanding and its BISnp held
+    held_entry : array [Line] of EntryIndex;
   end;
 
 var
@@ -90,9 +97,15 @@ var
   response : array [Host] of array [Line] of Message;
   credits : 0..CREDIT_COUNT;
 
+  -- INPUT AND SKID REGISTERS
+  input_valid : boolean;
+  input : Request;
+  skid_valid : boolean;
+  skid : Request;
+
   -- BANK
-  queue : array [0..QUEUE_DEPTH-1] of Request;
-  queue_count : 0..QUEUE_DEPTH;
+  queue : array [0..QUEUE_DEPTH+PASS_DEPTH-1] of Request;  -- bank and pass queue in arrival order
+  queue_count : 0..QUEUE_DEPTH+PASS_DEPTH;
   lookup : Lookup;
   ways : array [Way] of WayState;
   results : array [0..RESULT_COUNT-1] of Request;
@@ -309,14 +322,13 @@ begin
     if order_count[r.line] = 0 | order[r.line][0] != r.host then
       error "request to a line left out of acceptance order";
     endif;
-    for i : 0..HOST_COUNT-2 do
+    for i : 0..HOST_COUNT-1 do
       if i + 1 < order_count[r.line] then
         order[r.line][i] := order[r.line][i + 1];
       else
         undefine order[r.line][i];
       endif;
     end;
-    undefine order[r.line][HOST_COUNT-1];
     order_count[r.line] := order_count[r.line] - 1;
   endif;
 
@@ -544,10 +556,70 @@ begin
   response[h][x].entry := e;
 end;
 
-procedure Accept(r : Request);
+function Queued(pass : boolean) : 0..QUEUE_DEPTH+PASS_DEPTH;
+var n : 0..QUEUE_DEPTH+PASS_DEPTH;
+begin
+  n := 0;
+  for i : 0..QUEUE_DEPTH+PASS_DEPTH-1 do
+    if i < queue_count then
+      if (queue[i].class = CLASS_PASS) = pass then n := n + 1; endif;
+    endif;
+  end;
+  return n;
+end;
+
+procedure Push(r : Request);
 begin
   queue[queue_count] := r;
   queue_count := queue_count + 1;
+end;
+
+function Room(c : Class) : boolean;
+begin
+  if c = CLASS_PASS then return Queued(true) < PASS_DEPTH; endif;
+  return Queued(false) < QUEUE_DEPTH;
+end;
+
+function Outstanding() : 0..HOST_COUNT*LINE_COUNT;
+var n : 0..HOST_COUNT*LINE_COUNT;
+begin
+  n := 0;
+  for h : Host do
+    for x : Line do
+      if hosts[h].busy[x] then n := n + 1; endif;
+    end;
+  end;
+  return n;
+end;
+
+function MaySend(h : Host; x : Line) : boolean;
+var n : 0..LINE_COUNT;
+begin
+  n := 0;
+  for y : Line do
+    if hosts[h].conflict[y] then return false; endif;
+    if hosts[h].busy[y] then n := n + 1; endif;
+  end;
+  return !hosts[h].busy[x] & n < HOST_REQUESTS & Outstanding() < OUTSTANDING_LIMIT & !skid_valid;
+end;
+
+-- m2s_req_ready is registered and high exactly while the skid register is free. A request that
+-- finds the input register free and room in its queue is written there in the same step, because
+-- nothing else can write the queues while the input register is empty.
+procedure Accept(r : Request);
+begin
+  if skid_valid then
+    error "request accepted while m2s_req_ready is low";
+  endif;
+  if input_valid then
+    skid_valid := true;
+    skid := r;
+  elsif Room(r.class) then
+    Push(r);
+  else
+    input_valid := true;
+    input := r;
+  endif;
   if r.class != CLASS_PASS then
     order[r.line][order_count[r.line]] := r.host;
     order_count[r.line] := order_count[r.line] + 1;
@@ -560,36 +632,36 @@ begin
   r.host := h;
   r.line := x;
   r.class := c;
-  hosts[h].busy := true;
-  hosts[h].request := r;
+  hosts[h].busy[x] := true;
+  hosts[h].class[x] := c;
   Accept(r);
 end;
 
 ruleset h : Host; x : Line do
 
   rule "host reads exclusive"
-    !hosts[h].busy & !hosts[h].held & queue_count < QUEUE_DEPTH & hosts[h].cache[x] != CACHE_EXCLUSIVE
+    MaySend(h, x) & hosts[h].cache[x] != CACHE_EXCLUSIVE
   ==>
   begin
     Send(h, x, CLASS_EXCLUSIVE);
   end;
 
   rule "host reads shared"
-    !hosts[h].busy & !hosts[h].held & queue_count < QUEUE_DEPTH & hosts[h].cache[x] = CACHE_INVALID
+    MaySend(h, x) & hosts[h].cache[x] = CACHE_INVALID
   ==>
   begin
     Send(h, x, CLASS_SHARED);
   end;
 
   rule "host reads uncached"
-    !hosts[h].busy & !hosts[h].held & queue_count < QUEUE_DEPTH & hosts[h].cache[x] = CACHE_INVALID
+    MaySend(h, x) & hosts[h].cache[x] = CACHE_INVALID
   ==>
   begin
     Send(h, x, CLASS_UNCACHED);
   end;
 
   rule "host evicts with MemClnEvct"
-    !hosts[h].busy & !hosts[h].held & queue_count < QUEUE_DEPTH & hosts[h].cache[x] != CACHE_INVALID
+    MaySend(h, x) & hosts[h].cache[x] != CACHE_INVALID
   ==>
   begin
     WriteBack(h, x);
@@ -604,17 +676,17 @@ ruleset h : Host; x : Line do
   end;
 
   rule "host writes"
-    hosts[h].cache[x] = CACHE_EXCLUSIVE & hosts[h].copy[x] = memory[x]
+    HOST_WRITES & hosts[h].cache[x] = CACHE_EXCLUSIVE & hosts[h].copy[x] = memory[x]
   ==>
   begin
     latest[x] := 1 - latest[x];
     hosts[h].copy[x] := latest[x];
   end;
 
-  -- A host with a request to the line outstanding must learn the order through BIConflict first.
+  -- A host with a request to the line outstanding must learn the order through BIConflict first,
+  -- so it takes the BISnp only while m2s_req_ready is high.
   rule "host takes BISnp"
-    snoop[h][x].valid
-    & (hosts[h].busy & hosts[h].request.line = x -> queue_count < QUEUE_DEPTH)
+    snoop[h][x].valid & (hosts[h].busy[x] -> !skid_valid)
   ==>
   var
     e : EntryIndex;
@@ -625,17 +697,15 @@ ruleset h : Host; x : Line do
     snoop[h][x].valid := false;
     credits := credits + 1;
 
-    if hosts[h].busy & hosts[h].request.line = x then
-      if hosts[h].held then
+    if hosts[h].busy[x] then
+      if hosts[h].conflict[x] then
         error "second BISnp while one is held";
       endif;
-      hosts[h].held := true;
-      hosts[h].held_line := x;
-      hosts[h].held_entry := e;
+      hosts[h].conflict[x] := true;
+      hosts[h].held_entry[x] := e;
       r.host := h;
       r.line := x;
       r.class := CLASS_PASS;
-      hosts[h].conflict := true;
       Accept(r);
     else
       Answer(h, x, e);
@@ -712,6 +782,34 @@ ruleset e : EntryIndex do
 
 endruleset;
 
+-- STEERING
+
+rule "input register moves"
+  input_valid & Room(input.class)
+==>
+begin
+  Push(input);
+  if skid_valid then
+    input := skid;
+    undefine skid;
+    skid_valid := false;
+  else
+    undefine input;
+    input_valid := false;
+  endif;
+end;
+
+-- The bypassing request is written after every request already queued, so it stays younger than them.
+rule "skid Pass request bypasses blocked input"
+  INPUT_BYPASS & skid_valid & skid.class = CLASS_PASS
+  & input_valid & input.class != CLASS_PASS & !Room(input.class) & Room(CLASS_PASS)
+==>
+begin
+  Push(skid);
+  undefine skid;
+  skid_valid := false;
+end;
+
 -- ISSUE AND TAG MATCH
 
 procedure Start(kind : LookupKind; r : Request; e : EntryIndex);
@@ -738,9 +836,9 @@ begin
   endif;
 end;
 
-procedure Dequeue(p : 0..QUEUE_DEPTH-1);
+procedure Dequeue(p : 0..QUEUE_DEPTH+PASS_DEPTH-1);
 begin
-  for i : 0..QUEUE_DEPTH-2 do
+  for i : 0..QUEUE_DEPTH+PASS_DEPTH-2 do
     if i >= p then
       if i + 1 < queue_count then
         queue[i] := queue[i + 1];
@@ -749,7 +847,7 @@ begin
       endif;
     endif;
   end;
-  undefine queue[QUEUE_DEPTH-1];
+  undefine queue[QUEUE_DEPTH+PASS_DEPTH-1];
   queue_count := queue_count - 1;
 end;
 
@@ -781,13 +879,13 @@ begin
   Dequeue(0);
 end;
 
-ruleset p : 1..QUEUE_DEPTH-1 do
+ruleset p : 1..QUEUE_DEPTH+PASS_DEPTH-1 do
 
   rule "issue BIConflict ahead of blocked head"
     PASS_AHEAD & !lookup.valid & !(AnyOffered() & ReplayCovered()) & p < queue_count
     & !NewCovered(queue[0].class)
     & queue[p].class = CLASS_PASS & NewCovered(CLASS_PASS)
-    & !exists i : 1..QUEUE_DEPTH-1 do i < p & queue[i].class = CLASS_PASS end
+    & !exists i : 1..QUEUE_DEPTH+PASS_DEPTH-1 do i < p & queue[i].class = CLASS_PASS end
   ==>
   begin
     Start(LOOKUP_NEW, queue[p], 0);
@@ -847,22 +945,20 @@ begin
   result_count := result_count - 1;
 
   if r.class = CLASS_PASS then
-    if !hosts[h].conflict | !hosts[h].held then
+    if !hosts[h].conflict[x] then
       error "BIConflictAck not expected";
     endif;
-    hosts[h].conflict := false;
-    hosts[h].held := false;
-    Answer(h, hosts[h].held_line, hosts[h].held_entry);
-    undefine hosts[h].held_line;
-    undefine hosts[h].held_entry;
+    hosts[h].conflict[x] := false;
+    Answer(h, x, hosts[h].held_entry[x]);
+    undefine hosts[h].held_entry[x];
     return;
   endif;
 
-  if !hosts[h].busy | hosts[h].request.line != x | hosts[h].request.class != r.class then
+  if !hosts[h].busy[x] | hosts[h].class[x] != r.class then
     error "completion not expected";
   endif;
-  hosts[h].busy := false;
-  undefine hosts[h].request;
+  hosts[h].busy[x] := false;
+  undefine hosts[h].class[x];
 
   if r.class != CLASS_EVICT & memory[x] != latest[x] then
     error "read returned stale data";
@@ -888,10 +984,9 @@ begin
       snoop[h][x].valid := false;
       undefine response[h][x];
       response[h][x].valid := false;
+      hosts[h].busy[x] := false;
+      hosts[h].conflict[x] := false;
     end;
-    hosts[h].busy := false;
-    hosts[h].conflict := false;
-    hosts[h].held := false;
   end;
 
   for x : Line do
@@ -902,6 +997,10 @@ begin
   end;
   credits := CREDIT_COUNT;
 
+  undefine input;
+  input_valid := false;
+  undefine skid;
+  skid_valid := false;
   undefine queue;
   queue_count := 0;
   undefine lookup;
@@ -965,4 +1064,6 @@ invariant "Pending exactly when an entry lives"
 -- PROGRESS
 
 liveness "every request completes"
-  forall h : Host do !hosts[h].busy & !hosts[h].conflict end;
+  forall h : Host do
+    forall x : Line do !hosts[h].busy[x] & !hosts[h].conflict[x] end
+  end;

@@ -30,9 +30,13 @@ model_fault = $(call model_build,$(1),$(2),$(3)) && \
 
 .PHONY: model model-faults
 
+# One host with five lines can keep the bound of five new requests outstanding with two entries.
+INPUT_SIZE := HOST_COUNT=1 LINE_COUNT=5 HOST_REQUESTS=5 ENTRY_COUNT=2 HOST_WRITES=false
+
 model:
 	@$(call model_pass,messages,messages,)
 	@$(call model_pass,messages,messages_two_entries,ENTRY_COUNT=2 LINE_COUNT=3)
+	@$(call model_pass,messages,messages_input_bypass,$(INPUT_SIZE))
 	@$(call model_pass,pipeline,pipeline,)
 
 model-faults:
@@ -42,6 +46,8 @@ model-faults:
 	@$(call model_fault,messages,messages_pass_linked,SLOT_COUNT=3 PASS_UNLINKED=false,deadlock)
 	@$(call model_fault,messages,messages_pass_queued,PASS_AHEAD=false,deadlock)
 	@$(call model_fault,messages,messages_replay_insert,REPLAY_PENDING=false,Pending exactly when an entry lives)
+	@$(call model_fault,messages,messages_input_blocked,$(INPUT_SIZE) INPUT_BYPASS=false,deadlock)
+	@$(call model_fault,messages,messages_input_over_limit,HOST_COUNT=1 LINE_COUNT=6 HOST_REQUESTS=6 ENTRY_COUNT=2 HOST_WRITES=false LIMIT_EXCESS=1,deadlock)
 	@$(call model_fault,pipeline,pipeline_no_forward,FORWARD=false,Pending exactly when an entry lives)
 	@$(call model_fault,pipeline,pipeline_no_bypass,CAM_BYPASS=false,new request decided on a Pending line without a match)
 	@$(call model_fault,pipeline,pipeline_issue_gap,ISSUE_GAPS=false,set read and written in one cycle)

@@ -22,7 +22,8 @@ module request_ingress
   output logic [95:0]                              request,
   output logic [3:0]                               request_push,     // one-hot bank queue write
   output logic [3:0]                               pass_push,        // one-hot pass queue write
-  output logic [2:0]                               request_order,    // bank queue writes so far to the request's bank
+  output logic [95:0]                              pass_request,
+  output logic [2:0]                               request_order,    // bank queue writes so far to the pass request's bank
   output logic                                     skid_valid,
   output logic                                     birsp_arrived,
   output logic                                     birsp_valid,
@@ -38,6 +39,9 @@ module request_ingress
   logic        request_passes;
   logic        request_move;
   logic        input_free;
+  logic [1:0]  skid_bank;
+  logic        skid_passes;
+  logic        pass_bypass;
 
   // STEERING
   // Pass and Error requests never wait for the tracker, so they go to a queue of their own and are
@@ -55,8 +59,18 @@ module request_ingress
     else
       request_move = request_valid && queue_count[request_bank] != 3'(QUEUE_DEPTH);
 
+  // PASS BYPASS
+  // A Pass or Error request in the skid register goes to its pass queue past a new request that waits
+  // in the input register for room in its bank queue. A BIConflict then never waits behind a request
+  // that needs a tracker entry while the tracker is full of entries awaiting its host (finding 14).
+  assign skid_bank = bank_of(skid_request[ADDRESS_BITS-1:0]);
+  assign skid_passes = request_class(skid_request) inside {CLASS_PASS, CLASS_ERROR};
+  assign pass_bypass = top_running && skid_valid && skid_passes && request_valid && !request_passes &&
+                       !request_move && pass_count[skid_bank] != PASS_COUNT_BITS'(PASS_DEPTH);
+
   assign request_push = {4{request_move && !request_passes}} & (4'b0001 << request_bank);
-  assign pass_push = {4{request_move && request_passes}} & (4'b0001 << request_bank);
+  assign pass_push = pass_bypass ? 4'b0001 << skid_bank : {4{request_move && request_passes}} & (4'b0001 << request_bank);
+  assign pass_request = pass_bypass ? skid_request : request;
 
   // ARRIVAL ORDER
   // Each pass queue entry keeps the count of bank queue writes to its bank before it. The scheduler
@@ -71,7 +85,7 @@ module request_ingress
       else if (request_push[bank])
         bank_writes[bank] <= bank_writes[bank] + 3'd1;
 
-  assign request_order = bank_writes[request_bank];
+  assign request_order = bank_writes[pass_bypass ? skid_bank : request_bank];
 
   // INPUT AND SKID REGISTERS
   // m2s_req_valid reaches only the D pins of valid flops. The data registers load whenever they are
@@ -93,7 +107,7 @@ module request_ingress
     if (!rst_n)
       skid_valid <= 1'b0;
     else
-      skid_valid <= !input_free && (skid_valid || accept);
+      skid_valid <= !input_free && !pass_bypass && (skid_valid || accept);
 
   always_ff @(posedge clk)
     if (!input_free && !skid_valid)
@@ -105,7 +119,7 @@ module request_ingress
     if (!rst_n)
       m2s_req_ready <= 1'b0;
     else
-      m2s_req_ready <= &clear_done && (input_free ? 1'b1 : !(skid_valid || accept));
+      m2s_req_ready <= &clear_done && (input_free || pass_bypass ? 1'b1 : !(skid_valid || accept));
 
   always_ff @(posedge clk)
     if (!rst_n)

@@ -93,6 +93,7 @@ module snoop_filter
   logic [95:0]     request;
   logic [3:0]      request_push;
   logic [3:0]      pass_push;
+  logic [95:0]     pass_request;
   logic [2:0]      request_order;
   logic            skid_valid;
   logic            birsp_arrived;
@@ -121,6 +122,7 @@ module snoop_filter
     .request         (request),
     .request_push    (request_push),
     .pass_push       (pass_push),
+    .pass_request    (pass_request),
     .request_order   (request_order),
     .skid_valid      (skid_valid),
     .birsp_arrived   (birsp_arrived),
@@ -161,7 +163,7 @@ module snoop_filter
       .clk          (top_clk),
       .rst_n        (core_reset_n),
       .push         (pass_push[bank]),
-      .push_request ({request_order, request}),
+      .push_request ({request_order, pass_request}),
       .pop          (pass_pop[bank]),
       .head_request ({pass_order[bank], pass_head[bank]}),
       .count        (pass_count[bank]),
