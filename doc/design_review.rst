@@ -133,8 +133,8 @@ Findings on the specification
    * - 14
      - h0 has reads of 55 lines outstanding and h1's exclusive reads of the same lines take 55 entries, each snooping h0. h0 answers each BISnp with BIConflict and holds its BIRsp until the acknowledge. With one entry left, which is kept for replays, each BIConflict waits in its bank queue for an entry credit it never needs.
      - serious
-     - Fixed at the bank queue: Pass and Error requests have a pass queue in each bank and need only their result slot (finding 27). Still open at the input register: a new request whose bank queue is full holds every later request on ``m2s_req``, so a BIConflict behind more than four new requests to one bank still waits while the tracker is full.
-     - ``stall`` (open: the input-register case is not tested)
+     - Pass and Error requests have a pass queue in each bank and need only their result slot (finding 27). A Pass or Error request in the skid register goes past a new request that waits in the input register for room in its bank queue. The transaction layer keeps at most 54 new requests outstanding, which leaves the hosts too few requests to hold every usable entry with a withheld BIRsp (Snoop filter specification, BIConflict and the traffic limit). The case as written has 110 requests outstanding and lies outside that limit.
+     - ``stall`` (BIConflict behind four queued and one waiting new request to one bank, tracker full); message model with the input stage (``messages_input_blocked`` deadlocks, ``messages_input_bypass`` finds no error)
    * - 15
      - A set-wait replay of Y inserts Y Exclusive into a set whose other seven ways are Pending. A miss two cycles later evicts Y, the only way not Pending, and allocates a second entry for Y while the first still lives. A request to Y can then pass the victim's snoop.
      - serious

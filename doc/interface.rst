@@ -352,8 +352,8 @@ The filter keeps these orders at ``mc_req``:
 
 * Two requests with the same line address leave in the order they were accepted, unless the later one is Pass or Error.
 * A Pass or Error request is never blocked and never waits for a tracker entry or replay slot.
-  It can leave ahead of an earlier request to its line that was linked into a replay list, or that was still waiting for a tracker entry or replay slot when the Pass or Error request was looked up.
-  The second case happens only while at least 50 of the 56 entries, or at least 123 of the 128 replay slots, are in use.
+  It can leave ahead of an earlier request to its line that was linked into a replay list, that was still waiting for a tracker entry or replay slot when the Pass or Error request was looked up, or that was waiting in the input register for room in its bank queue when the Pass or Error request was right behind it.
+  The second case happens only while at least 50 of the 56 entries, or at least 123 of the 128 replay slots, are in use. The third needs four new requests to one bank in its bank queue.
   It leaves after every other earlier request to its line.
 * Pass and Error requests to one bank leave in the order they were accepted.
 * A request that is not Pass or Error never leaves ahead of an earlier Pass or Error request to its bank.
@@ -393,7 +393,7 @@ Cases where requests meet on one address or resource
    * - A request to the victim of an earlier miss, before the victim's snoops are answered
      - Linked into the victim's entry, replays after the answers and misses.
    * - All tracker entries or replay slots in use
-     - ``m2s_req_ready`` stays high while the queues have room. New requests wait in their bank queue until an entry and a slot are free. One entry is kept for replays. Pass and Error requests need neither and leave past the waiting requests of their bank. A new request whose bank queue is full stays in the input register and holds every request behind it on ``m2s_req``. So a BIConflict advances as long as the requests ahead of it fit in the input and skid registers and in their bank queues, which hold four requests per bank. The hosts must not hold a BIRsp for a BIConflict acknowledge while more than four new requests to one bank are ahead of that BIConflict and the tracker is full (an open limit).
+     - ``m2s_req_ready`` stays high while the queues have room. New requests wait in their bank queue until an entry and a slot are free. One entry is kept for replays. Pass and Error requests need neither and leave past the waiting requests of their bank. A new request whose bank queue is full stays in the input register, and a Pass or Error request right behind it, in the skid register, goes past it to its pass queue. Integration requirement: the transaction layer keeps at most 54 new requests (Exclusive, Shared, Uncached read and Evict) outstanding, from acceptance until completion, and a host withholds a BIRsp only until the BIConflictAck of a BIConflict that it sent for the same line. Within this limit every BIConflict reaches its bank.
    * - No BISnp credits
      - BISnp messages wait in the tracker. Requests that need them wait in their lists. Others go on.
    * - ``mc_req_ready`` low

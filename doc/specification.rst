@@ -108,11 +108,30 @@ This gives the following orders within a bank:
 A BIConflict thus keeps moving when the tracker is full of entries whose hosts hold their BIRsp until their BIConflict is acknowledged.
 
 Steering takes requests from the input register in arrival order, with the skid register behind it.
-A new request whose bank queue is full stays in the input register and holds every later request, BIConflict included.
-So a BIConflict reaches its pass queue as long as the requests ahead of it on ``m2s_req`` fit in the input and skid registers and in their bank queues.
-While the tracker has no entry credit for new requests, a bank queue is full after four new requests to that bank, and a fifth one stops the input until an entry is freed.
-If that entry can be freed only after a BIConflict behind the fifth request is acknowledged, the filter hangs.
-This is an open limit, listed in the design review (finding 14).
+A new request whose bank queue is full stays in the input register.
+A Pass or Error request in the skid register then goes to its pass queue past it, if that queue has room, and the skid register is free again at the next edge.
+Its order count is taken before the waiting request is written, so the scheduler sees the Pass or Error request as the older one.
+A BIConflict therefore waits at the input only while both registers hold new requests whose bank queues are full.
+
+BIConflict and the traffic limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Input stage and queues are finite, so the filter cannot take every request that the transaction layer may send ahead of a BIConflict.
+Instead the transaction layer keeps at most 54 new requests (classes Exclusive, Shared, Uncached read and Evict) outstanding, from acceptance on ``m2s_req`` until their completion (Snoop filter interface, Cases where requests meet on one address or resource).
+The limit follows from the tracker:
+
+* A host sends BIConflict for a line only while its own request to that line is outstanding, and it withholds its BIRsp for that line only until the BIConflictAck.
+* New requests wait only for tracker entries, since 54 outstanding requests cannot fill the 128 replay slots and result slots drain through egress. An entry whose hosts all answer is freed, so the filter can hang only when each of the 55 entries that new requests may use waits for a withheld BIRsp.
+* Entries hold distinct lines, so such a hang needs at least 55 outstanding requests of the hosts. The requests that wait at the input may be among them.
+* With at most 54 outstanding, some usable entry is always freed again, the bank-queue heads issue in turn, and every request ahead of a BIConflict moves on. The BIConflict then reaches its pass queue and leaves.
+
+In general, with ``E`` entries usable by new requests and a bank queue depth of ``Q``, a hang needs ``max(E, Q + 2)`` outstanding new requests, since the input and skid registers must both hold a waiting request, and ``max(E, Q + 1)`` without the pass past the input register.
+The limit is one less.
+At the built sizes (``E = 55``, ``Q = 4``) the entries set it, and the pass past the input register matters for latency: while the tracker is full, a BIConflict behind one waiting new request leaves at once, so its acknowledge, and the BIRsp that its host withholds, do not wait until some other entry frees.
+The protocol model shows the hang and the fix at its smallest size, where the queue sets the limit (Protocol models).
+
+The limit costs throughput only when the round trip from acceptance to completion is longer than 54 cycles (63.5 ns) at one request per cycle. The sustained rate is then 54 requests per round trip.
+The testbench counts a request as complete when it leaves on ``mc_req``, the earliest completion possible, and holds the limit in every test.
 
 Each issue of a bank-queue head or a replay must be covered by credits, counted from the latest values the partitions report and less the lookups still between issue and WR:
 
@@ -430,18 +449,18 @@ Floorplan
 
 The die is a rectangle of 414.18 x 191.16 um (ratio 2.17), derived from the partitions and the channels between them:
 
-* Four banks of 122.04 x 89.1 um stand in the corners, mirrored (``u_bank0`` R0 north-west, ``u_bank1`` MX south-west, ``u_bank2`` MY north-east, ``u_bank3`` R180 south-east), each with its signal pins near its corner at the die centre.
-* The tracker (149.58 x 89.1 um with 56 entries) stands on the south edge in the centre column, with gaps of about 9.7 um to the banks on either side, which keep the east channel open down to the south edge. It is exactly as tall as a bank, so the west and east channels open straight into the top logic.
+* Four banks of 123.12 x 89.1 um stand in the corners, mirrored (``u_bank0`` R0 north-west, ``u_bank1`` MX south-west, ``u_bank2`` MY north-east, ``u_bank3`` R180 south-east), each with its signal pins near its corner at the die centre.
+* The tracker (146.934 x 89.1 um with 56 entries) stands on the south edge in the centre column, with gaps of about 10 um to the banks on either side, which keep the east channel open down to the south edge. It is exactly as tall as a bank, so the west and east channels open straight into the top logic.
 * The top logic fills the centre column above the tracker. The root clock gates stand in the first row above the tracker.
 * The west and east channels between the bank pairs are 11.832 um high, within the 12 um limit, and hold the port registers of the west (transaction layer) and east (memory controller) interfaces next to their pins. The register and test ports are on the north edge.
 
 Across the die there are two bank columns, the tracker and two gaps (413.1 um of core), and up the die two banks and a channel (190.08 um of core), with a 0.54 um inset on every side.
 
-The partitions are sized for their utilization after routing, which the first routed runs gave (``tag_bank_route_1``, ``conflict_tracker_route_1``).
-The bank's cells and SRAMs then covered 5,603 um2, and 52% of that needs 10,775 um2 of core.
-Its hold repair margin went down from 20 to 15 ps, which removed about 800 of its 2,950 hold buffers, so a core of 120.96 x 88.02 um (10,647 um2) is enough.
-The tracker covered 6,531 um2, and 50% of that needs 13,062 um2.
-With the HB delay cells for hold repair and the lower margin it needs less, and a core of 148.5 x 88.02 um (13,071 um2) at the bank's height is used.
+The partitions are sized for their utilization after routing, with the targets to the nearest percent: cells, taps and macros over the core.
+The first routed runs gave the first sizes (``tag_bank_route_1``, ``conflict_tracker_route_1``), and the signed-off runs the present ones.
+The bank of ``tag_bank_route_5`` covered 5,586 um2 (2,809 of them SRAMs) in a core of 120.96 x 88.02 um, 52.5%. A core of 122.04 x 88.02 um (10,742 um2) brings it to 52.0%.
+The tracker of ``conflict_tracker_route_5`` covered 6,420 um2 in a core of 148.5 x 88.02 um, 49.1%. A core of 145.854 x 88.02 um (12,838 um2) brings it to 50.0%.
+Both keep the bank's height, and the gaps beside the tracker grow from 9.72 to 9.96 um.
 The square tracker of the same area (116.1 um) that came first stood 27 um above the channels and blocked their mouths, so the top's global route overflowed there.
 With gaps of 8.1 um beside the tracker, the east gap still overflowed where the pins of ``u_bank3`` turn north, so the gaps are 9.7 um.
 
@@ -468,6 +487,8 @@ Changes after the freeze:
      - Icarus Verilog rejected the indexed form, so the four-state simulation (an own check) could not run.
    * - The assertions in the RTL judge only from the first clock edge after time 0, and synthesis does not read them (``ifndef SYNTHESIS``). The netlists of the bank and the tracker are the same, byte for byte, as before the change.
      - With the asynchronous reset register alone, the bank's gate-level runs from a random start state still failed at time 0 (gate-level runs of the bank's synthesized netlist on 2026-12-24): the simulator can see a clock edge at time 0, before any reset has acted, and the tracker's list assertions judged that edge.
+   * - A Pass or Error request in the skid register goes to its pass queue past a new request that waits in the input register for room in its bank queue.
+     - Design review, finding 14: a BIConflict behind such a request waited for a tracker entry. The stall test's input-register case and the message model's input stage show it.
 
 Clocks and resets
 -----------------
@@ -491,3 +512,26 @@ Resets assert asynchronously and leave through two-flop synchronizers.
 All other flops use synchronous reset from the synchronized reset, because ASAP7 has no scan flop with an asynchronous reset.
 The tracker registers ``core_rst_n`` once more at its edge before it reaches its 56 entries, so it leaves reset one cycle after the rest of the core. Nothing reaches the tracker in that cycle, since the banks start their tag clear first. This register is cleared asynchronously, so the tracker enters reset together with the core.
 In test mode (``test_mode`` high) the synchronizers are bypassed, so the resets come straight from the pins.
+
+Clock skew budgets
+~~~~~~~~~~~~~~~~~~
+
+The top sets each partition's clock pin after the tree is built, from the mean clock arrival at the top's own ``core_clk`` registers and the partition's internal latency, which its view gives.
+With every partition balanced to the top, a bank result reaches the tracker through the four-bank OR about 280 ps after it leaves the bank's pin, against the 200 ps that the port budgets give the top, and the worst path missed by 80.6 ps (placement estimates, on the placed top of ``snoop_filter_route_12``).
+We spend clock skew on it instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clocked against the top's
+     - Paths that pay for it
+   * - Banks
+     - 35 ps earlier
+     - Top to bank (the issue register into ``lookup_*``, the tracker verdict into ``track_*``)
+   * - Tracker
+     - 35 ps later
+     - Tracker to top and to the banks (setup), banks and top to the tracker (hold)
+
+Bank results therefore have 270 ps at the top.
+These are the arrivals that the tree builder happened to give ``snoop_filter_route_12`` (banks 37 ps earlier, tracker 33 ps later), which closed, now set by design.

@@ -24,6 +24,10 @@ module snoop_filter_tb;
   // The ports open no earlier than two synchronizer edges, 256 set writes and the ready flop after reset.
   localparam int CLEAR_MINIMUM = 259;
 
+  // The transaction layer keeps at most this many new requests outstanding. A request counts from its
+  // acceptance until it leaves on mc_req, the earliest completion the filter allows.
+  localparam int OUTSTANDING_LIMIT = 54;
+
   localparam bit [31:0] CONFIG_VALUE = {16'b0, 8'(REPLAY_SLOTS), 8'(TRACKER_ENTRIES)};
 
   // MC_REQ READY PATTERNS
@@ -153,6 +157,12 @@ module snoop_filter_tb;
   real ack_rise_time;
   int reg_reset_edges;
 
+  // Outstanding new requests
+  int outstanding_new;
+  int outstanding_high;
+  int own_requests[bit [35:0]];     // outstanding new requests by host and line
+  longint limit_waits;              // cycles in which a new request waited for the limit
+
   // Generator
   int generator;
   longint generated;
@@ -225,6 +235,66 @@ module snoop_filter_tb;
     return CONFLICT;
   endfunction
 
+  // OUTSTANDING REQUESTS
+  function automatic bit is_new_request(bit [95:0] data);
+    return !(request_class(data) inside {CLASS_PASS, CLASS_ERROR});
+  endfunction
+
+  function automatic bit [35:0] own_key(bit [95:0] data);
+    return {data[74:73], data[33:0]};
+  endfunction
+
+  function automatic bit has_own_request(bit [95:0] data);
+    return own_requests.exists(own_key(data)) && own_requests[own_key(data)] > 0;
+  endfunction
+
+  function automatic void count_accepted(bit [95:0] data);
+    if (!is_new_request(data))
+      return;
+    outstanding_new++;
+    if (outstanding_new > outstanding_high)
+      outstanding_high = outstanding_new;
+    if (own_requests.exists(own_key(data)))
+      own_requests[own_key(data)]++;
+    else
+      own_requests[own_key(data)] = 1;
+  endfunction
+
+  function automatic void count_left(bit [95:0] data);
+    if (!is_new_request(data) || !own_requests.exists(own_key(data)))
+      return;
+    outstanding_new--;
+    own_requests[own_key(data)]--;
+    if (own_requests[own_key(data)] == 0)
+      own_requests.delete(own_key(data));
+  endfunction
+
+  function automatic bit pick_own_line(int host, inout bit [33:0] line, input int bank = -1);
+    bit [33:0] candidates[$];
+    foreach (own_requests[key])
+      if (int'(key[35:34]) == host && (bank < 0 || bank_of(key[33:0]) == bank))
+        candidates.push_back(key[33:0]);
+    if (candidates.size() == 0)
+      return 0;
+    line = candidates[random_range(0, candidates.size() - 1)];
+    return 1;
+  endfunction
+
+  // A new request waits at the bench while the limit is reached. A host may send BIConflict only
+  // while a request of its own to the line is outstanding, so the bench fails its own traffic otherwise.
+  function automatic bit may_send(bit [95:0] data);
+    if (is_new_request(data)) begin
+      if (outstanding_new < OUTSTANDING_LIMIT)
+        return 1;
+      limit_waits++;
+      return 0;
+    end
+    if (request_class(data) == CLASS_PASS && !has_own_request(data))
+      model.fail($sformatf("bench sends BIConflict %h of host %0d with no request of its own to the line outstanding",
+                           data, data[74:73]));
+    return 1;
+  endfunction
+
   // CLOCKS
   initial begin
     core_clk = 1'b0;
@@ -255,10 +325,14 @@ module snoop_filter_tb;
     int tag;
     case (generator)
       GENERATOR_WORKLOAD: begin
+        int kind;
         host = random_range(0, 3);
         tag = 24'h100 + 2 * host + random_range(0, 1);
         line = line_at(generator_bank, random_range(0, 63), tag);
-        data = request_of({12'b0, line}, host, random_kind() == CONFLICT ? READ_DATA : random_kind());
+        kind = random_kind() == CONFLICT ? READ_DATA : random_kind();
+        if (kind == CONFLICT && !pick_own_line(host, line, generator_bank))
+          kind = READ_DATA;
+        data = request_of({12'b0, line}, host, kind);
         generator_bank = (generator_bank + 1) % 4;
         return 1;
       end
@@ -278,9 +352,15 @@ module snoop_filter_tb;
       end
       GENERATOR_MIXED: begin
         for (int attempt = 0; attempt < 4; attempt++) begin
+          int kind;
           host = random_range(0, 3);
           line = line_at(random_range(0, 3), 40 + random_range(0, mixed_sets - 1), 24'h400 + random_range(0, mixed_tags - 1));
-          data = request_of({12'b0, line}, host, random_kind());
+          kind = random_kind();
+
+          // A host sends BIConflict only for a line of its own outstanding requests
+          if (kind == CONFLICT && !pick_own_line(host, line))
+            kind = READ_DATA;
+          data = request_of({12'b0, line}, host, kind);
           if (model.may_present(data))
             return 1;
         end
@@ -294,15 +374,17 @@ module snoop_filter_tb;
     bit [95:0] data;
     if (request_queue.size() > 0) begin
       if (request_queue[0].not_before <= cycle
-          && (request_queue[0].ignore_guard || model.may_present(request_queue[0].data))) begin
+          && (request_queue[0].ignore_guard || model.may_present(request_queue[0].data))
+          && may_send(request_queue[0].data)) begin
         m2s_req_valid <= 1'b1;
         m2s_req_data <= request_queue[0].data;
         model.note_presented(request_queue[0].data);
         void'(request_queue.pop_front());
         return;
       end
-    end else if (generator != GENERATOR_OFF && generated < generator_limit) begin
-      if (generate_request(data)) begin
+    end else if (generator != GENERATOR_OFF && generated < generator_limit
+                 && outstanding_new < OUTSTANDING_LIMIT) begin
+      if (generate_request(data) && may_send(data)) begin
         m2s_req_valid <= 1'b1;
         m2s_req_data <= data;
         model.note_presented(data);
@@ -411,6 +493,7 @@ module snoop_filter_tb;
         if (!core_running)
           model.fail("mc_req taken before the tag clear finished");
         model.observe_output(mc_req_data);
+        count_left(mc_req_data);
         delivered++;
         left_at[mc_req_data] = cycle;
         if (probe_armed && mc_req_data == probe_data) begin
@@ -449,6 +532,7 @@ module snoop_filter_tb;
           deferred_accepts.push_back(m2s_req_data);
         else
           model.accept(m2s_req_data);
+        count_accepted(m2s_req_data);
         accepted++;
         if (probe_armed && m2s_req_data == probe_data)
           probe_accept_cycle = cycle;
@@ -537,10 +621,10 @@ module snoop_filter_tb;
     held_responses = kept;
   endfunction
 
-  function automatic void release_line_answers(bit [33:0] line);
+  function automatic void release_line_answers(bit [33:0] line, int host = -1);
     response_item_t kept[$];
     foreach (held_responses[index]) begin
-      if (held_responses[index].line == line) begin
+      if (held_responses[index].line == line && (host < 0 || int'(held_responses[index].data[17:16]) == host)) begin
         response_item_t item;
         item = held_responses[index];
         item.due = cycle + random_range(answer_minimum, answer_maximum);
@@ -732,6 +816,8 @@ module snoop_filter_tb;
     deferred_accepts.delete();
     generator = GENERATOR_OFF;
     probe_armed = 0;
+    outstanding_new = 0;
+    own_requests.delete();
   endfunction
 
   task automatic assert_core_reset();
@@ -786,9 +872,9 @@ module snoop_filter_tb;
   task automatic finish_run();
     settle();
     check_counters();
-    $display("SUMMARY test=%s requests=%0d outputs=%0d bisnp=%0d birsp=%0d registers=%0d core_resets=%0d reg_resets=%0d clear=%0d cycles=%0d",
+    $display("SUMMARY test=%s requests=%0d outputs=%0d bisnp=%0d birsp=%0d registers=%0d core_resets=%0d reg_resets=%0d clear=%0d cycles=%0d outstanding_high=%0d limit_waits=%0d",
              test_name, accepted, model.outputs_checked, model.bisnp_checked, model.birsp_checked, registers_checked,
-             core_resets, reg_resets, clear_cycles, cycle);
+             core_resets, reg_resets, clear_cycles, cycle, outstanding_high, limit_waits);
     if (model.failures == 0)
       $display("BENCH PASS");
     else
@@ -843,6 +929,10 @@ module snoop_filter_tb;
     core_reset_time = 0.0;
     ack_rise_time = -1.0;
     reg_reset_edges = 0;
+    outstanding_new = 0;
+    outstanding_high = 0;
+    own_requests.delete();
+    limit_waits = 0;
     generator = GENERATOR_OFF;
     generated = 0;
     generator_limit = 0;
@@ -996,6 +1086,21 @@ module snoop_filter_tb;
       model.accept(deferred_accepts[index]);
     deferred_accepts.delete();
   endtask
+
+  // Victims take tracker entries with no request outstanding, which fills the tracker within the
+  // limit on outstanding requests. The holder's lines fill whole sets, a bank at a time from the
+  // first set, and misses of the next host then evict them. Misses alone walk the PLRU through every
+  // way, so a set gives eight victims. The caller holds or delays the holder's answers.
+  task automatic fill_victim_sets(int count, int holder, int first_set, bit [23:0] tag);
+    for (int index = 0; index < (count + 7) / 8; index++)
+      fill_lines(index % 4, first_set + index / 4, tag, 8, holder, READ_EXCLUSIVE);
+  endtask
+
+  function automatic void evict_victims(int count, int holder, int first_set, bit [23:0] tag, int first = 0);
+    for (int index = first; index < first + count; index++)
+      send_line(line_at((index / 8) % 4, first_set + index / 32, tag + 24'(8 + index % 8)), (holder + 1) % HOSTS,
+                READ_EXCLUSIVE);
+  endfunction
 
   // Sends a hit to an idle filter and returns the edges from acceptance to the mc_req transfer.
   task automatic probe_hit(int bank, output int latency);
@@ -1389,13 +1494,14 @@ module snoop_filter_tb;
   // Misses wait on several all-Pending sets at once, and a release in one set wakes only its own
   // waiter. Kept fillers hold the lowest entries through the round, and freed fillers hold entries
   // that the waiters then take, so that over the rounds a waiter sits in every usable entry number.
+  // The kept fillers are victims, so the requests outstanding stay within the limit.
   task automatic conflict_set_waits(int round, int kept, int freed, int groups);
     bit [33:0] fillers[$];
     bit [33:0] waiting[6];
     int banks[6];
     int sets[6];
     longint start;
-    for (int index = 0; index < kept + freed; index++)
+    for (int index = 0; index < freed; index++)
       fillers.push_back(line_at(index % 4, 60 + index, 24'hD00 + 24'(round)));
     for (int group = 0; group < groups; group++) begin
       int position;
@@ -1406,6 +1512,7 @@ module snoop_filter_tb;
     end
     foreach (fillers[index])
       send_line(fillers[index], 1, READ_EXCLUSIVE);
+    fill_victim_sets(kept, 1, 80 + round, 24'hD40 + 24'(16 * round));
     for (int group = 0; group < groups; group++)
       fill_lines(banks[group], sets[group], 24'hD10, 8, 1, READ_EXCLUSIVE);
     settle();
@@ -1413,6 +1520,8 @@ module snoop_filter_tb;
     // Fillers, then eight Pending ways in each set, each set followed by its waiter unless
     // freed fillers make room for the waiters first
     hold_answers[1] = 1;
+    evict_victims(kept, 1, 80 + round, 24'hD40 + 24'(16 * round));
+    wait_until_held(kept);
     foreach (fillers[index])
       send_line(fillers[index], 0, READ_EXCLUSIVE);
     wait_until_held(kept + freed);
@@ -1427,7 +1536,7 @@ module snoop_filter_tb;
       end
     end
     if (freed > 0) begin
-      for (int index = kept; index < kept + freed; index++)
+      foreach (fillers[index])
         release_line_answers(fillers[index]);
       start = cycle;
       while (model.entries.size() != kept + 8 * groups && cycle - start < 2000)
@@ -1738,8 +1847,8 @@ module snoop_filter_tb;
   endtask
 
   // All eight ways of a set Pending, a read of a ninth line waits on the set, and a BIConflict to
-  // one of the eight lines follows it. The BIConflict leaves, and the read leaves when a way clears,
-  // ahead of a later request to its line.
+  // one of the eight lines follows it, from the host that evicts that line. The BIConflict leaves,
+  // and the read leaves when a way clears, ahead of a later request to its line.
   task automatic conflict_set_wait_pass();
     bit [33:0] cleared;
     bit [33:0] ninth;
@@ -1756,6 +1865,7 @@ module snoop_filter_tb;
     waiting = request_of({12'b0, ninth}, 2, READ_EXCLUSIVE);
     conflict = request_of({12'b0, cleared}, 1, CONFLICT);
     send(waiting);
+    send(request_of({12'b0, cleared}, 1, CLEAN_EVICT), 0, 1);
     send(conflict, 0, 1);
     wait_for_output(conflict, "BIConflict behind a request waiting on its set");
     if (model.outstanding_for({12'b0, ninth}) != 1)
@@ -1842,7 +1952,7 @@ module snoop_filter_tb;
   endtask
 
   task automatic test_conflict();
-    int slot_blocks[4] = '{0, 43, 48, 80};
+    int slot_blocks[4] = '{0, 43, 48, 50};
     $display("NOTE slot_order from cycle %0d", cycle);
     foreach (slot_blocks[index])
       conflict_slot_order(slot_blocks[index]);
@@ -1879,10 +1989,10 @@ module snoop_filter_tb;
     $display("NOTE set_wait_pass from cycle %0d", cycle);
     conflict_set_wait_pass();
     $display("NOTE set_waits from cycle %0d", cycle);
-    for (int kept = 0; kept <= 8; kept++)
-      conflict_set_waits(kept, kept, 0, kept <= 1 ? 6 : 5);
-    conflict_set_waits(9, 0, 8, 5);
-    conflict_set_waits(10, 5, 3, 5);
+    for (int kept = 0; kept <= 10; kept++)
+      conflict_set_waits(kept, kept, 0, 5);
+    conflict_set_waits(11, 0, 8, 5);
+    conflict_set_waits(12, 5, 3, 5);
     $display("NOTE random traffic from cycle %0d", cycle);
     mixed_sets = 2;
     mixed_tags = 12;
@@ -2061,8 +2171,8 @@ module snoop_filter_tb;
 
   // STALL
   // A replay needs the kept entry while a new request to its set waits for a second free entry.
-  // Seven ways of the set and the lines of all other usable entries but one elsewhere hold Pending
-  // lines awaiting host 2, each with a second request linked behind the first.
+  // Seven ways of the set hold Pending lines awaiting host 2, each with a second request linked
+  // behind the first, and victims of host 2 take all other usable entries but one.
   task automatic stall_replay_credit();
     int set;
     bit [33:0] line;
@@ -2075,22 +2185,18 @@ module snoop_filter_tb;
     held = USABLE_ENTRIES - 1;
     set = 240;
     fill_lines(0, set, 24'h50, 7, 2, READ_EXCLUSIVE);
-    for (int index = 0; index < held - 7; index++)
-      send_line(line_at(index % 4, 241 + index / 4, 24'h50), 2, READ_EXCLUSIVE);
+    fill_victim_sets(held - 7, 2, 241, 24'h58);
     settle();
     hold_answers[2] = 1;
     for (int index = 0; index < 7; index++)
       send_line(line_at(0, set, 24'h50 + 24'(index)), 3, READ_EXCLUSIVE);
-    for (int index = 0; index < held - 7; index++)
-      send_line(line_at(index % 4, 241 + index / 4, 24'h50), 3, READ_EXCLUSIVE);
+    evict_victims(held - 7, 2, 241, 24'h58);
     wait_until_held(held);
 
-    // A linked request in each held entry
+    // A linked request in each Pending way
     for (int index = 0; index < 7; index++)
       send_line(line_at(0, set, 24'h50 + 24'(index)), 1, READ_SHARED);
-    for (int index = 0; index < held - 7; index++)
-      send_line(line_at(index % 4, 241 + index / 4, 24'h50), 1, READ_SHARED);
-    wait_quiet(held, 2 * held);
+    wait_quiet(held, 14);
 
     // With two entries free only one lookup is in flight at a time, so the links trail the acceptances.
     wait_cycles(300);
@@ -2123,7 +2229,7 @@ module snoop_filter_tb;
     wait_for_output(waiting, "request that waited for a tracker entry", 600);
     if (!left_at.exists(replayed) || left_at[waiting] <= left_at[replayed])
       model.fail("new request took the entry kept for replays");
-    wait_quiet(held, 2 * held);
+    wait_quiet(held, 14);
     csr_read(REG_OCCUPANCY, occupancy, error);
     if (error || occupancy[5:0] != 6'(held))
       model.fail($sformatf("OCCUPANCY reads %h after the replay, expected the %0d held entries", occupancy, held));
@@ -2132,37 +2238,44 @@ module snoop_filter_tb;
     settle();
   endtask
 
-  // Host 0 takes every usable entry with exclusive reads of lines that host 1 holds. Host 1 has its
-  // own reads of sixteen of the lines in the bank queues, where they wait for an entry credit, and then
-  // sends BIConflict for every line. It answers each BISnp only once that line's BIConflict has left.
+  // Host 0 holds sixteen entries with exclusive reads of lines that hosts 1 and 2 share, and victims
+  // of host 3 take the other usable entries. Host 1 has its own reads of the sixteen lines in the
+  // bank queues, where they wait for an entry credit, and then sends BIConflict for each. It answers
+  // each BISnp once that line's BIConflict has left. Host 2 answers only after the queued reads have
+  // been linked, and host 3 only after every BIConflict has left.
   task automatic stall_pass_queue();
-    bit [33:0] lines[USABLE_ENTRIES];
-    bit [95:0] conflicts[USABLE_ENTRIES];
+    bit [33:0] lines[16];
+    bit [95:0] conflicts[16];
     bit [95:0] queued[16];
-    bit gone[USABLE_ENTRIES];
+    bit gone[16];
     bit [31:0] occupancy;
     bit error;
     int left;
+    int victims;
     longint start;
-    for (int index = 0; index < USABLE_ENTRIES; index++) begin
+    victims = USABLE_ENTRIES - 16;
+    for (int index = 0; index < 16; index++) begin
       lines[index] = line_at(index % 4, 160 + index / 4, 24'hE40);
-      send_line(lines[index], 1, READ_EXCLUSIVE);
+      send_line(lines[index], 1, READ_DATA);
+      send_line(lines[index], 2, READ_DATA);
     end
+    fill_victim_sets(victims, 3, 164, 24'hE48);
     settle();
 
-    // Every usable entry waits for host 1
-    hold_answers[1] = 1;
-    for (int index = 0; index < USABLE_ENTRIES; index++)
+    // Every usable entry waits for hosts 1 and 2 or for host 3
+    hold_answers = 4'b1110;
+    for (int index = 0; index < 16; index++)
       send_line(lines[index], 0, READ_EXCLUSIVE);
-    wait_until_held(USABLE_ENTRIES);
+    wait_until_held(32);
+    evict_victims(victims, 3, 164, 24'hE48);
+    wait_until_held(32 + victims);
     csr_read(REG_OCCUPANCY, occupancy, error);
     if (error || occupancy[5:0] != 6'(USABLE_ENTRIES))
-      model.fail($sformatf("OCCUPANCY reads %h with host 1 holding every answer, expected %0d entries", occupancy,
+      model.fail($sformatf("OCCUPANCY reads %h with every answer held, expected %0d entries", occupancy,
                            USABLE_ENTRIES));
 
     // Four requests of host 1 fill each bank queue. They are linked only once entries are free, so
-    // the model takes them then. A fifth request to a bank would wait in the input register and hold
-    // every BIConflict behind it, which the pass queues do not cover.
+    // the model takes them then.
     for (int index = 0; index < 16; index++) begin
       queued[index] = request_of({12'b0, lines[index]}, 1, READ_EXCLUSIVE);
       deferred_requests.push_back(queued[index]);
@@ -2173,59 +2286,156 @@ module snoop_filter_tb;
       model.fail($sformatf("%0d of host 1's 16 requests were taken with room in the bank queues",
                            deferred_accepts.size()));
 
-    // BIConflicts, and each answer once its BIConflict is out
-    for (int index = 0; index < USABLE_ENTRIES; index++) begin
+    // BIConflicts, and host 1's answer to each once it is out
+    for (int index = 0; index < 16; index++) begin
       conflicts[index] = request_of({12'b0, lines[index]}, 1, CONFLICT);
       gone[index] = 0;
       send(conflicts[index], 0, 1);
     end
     left = 0;
     start = cycle;
-    while (left < USABLE_ENTRIES) begin
+    while (left < 16) begin
       @(posedge core_clk);
-      for (int index = 0; index < USABLE_ENTRIES; index++)
+      for (int index = 0; index < 16; index++)
         if (!gone[index] && left_at.exists(conflicts[index])) begin
           gone[index] = 1;
           left++;
-          if (index >= 16)
-            release_line_answers(lines[index]);
+          release_line_answers(lines[index], 1);
         end
       if (cycle - start > 3000) begin
-        model.fail($sformatf("%0d of %0d BIConflicts left with the tracker full and the bank queues behind entry credits",
-                             left, USABLE_ENTRIES));
+        model.fail($sformatf("%0d of 16 BIConflicts left with the tracker full and the bank queues behind entry credits",
+                             left));
         break;
       end
     end
     foreach (queued[index])
       if (left_at.exists(queued[index]))
         model.fail($sformatf("host 1 request %h left before its BISnp was answered", queued[index]));
-    $display("NOTE pass_queue %0d of %0d BIConflicts left by cycle %0d with %0d requests waiting for an entry", left,
-             USABLE_ENTRIES, cycle, deferred_accepts.size());
+    $display("NOTE pass_queue %0d of 16 BIConflicts left by cycle %0d with %0d requests waiting for an entry", left,
+             cycle, deferred_accepts.size());
 
-    // Once the other lines are done, the queued requests link behind host 0's requests
+    // Once the victims are answered, the queued requests link behind host 0's requests
     hand_over_deferred();
+    release_answers(3);
     start = cycle;
-    while (model.outstanding_outputs > 32 && cycle - start < 4000)
+    while (model.entries.size() > 16 && cycle - start < 4000)
       @(posedge core_clk);
     wait_cycles(300);
     check_register(REG_BLOCKED);
-    hold_answers[1] = 0;
-    release_answers(1);
+    hold_answers = '0;
+    release_answers(2);
     settle(40000);
     foreach (queued[index])
       if (!left_at.exists(queued[index]) || left_at[queued[index]] <= left_at[conflicts[index]])
         model.fail($sformatf("host 1 request %h did not leave after its line's BIConflict", queued[index]));
   endtask
 
-  // Four hosts contend for eight lines with their answers held until the lists fill every replay
-  // slot, and more requests wait in the bank queues and at the input for a slot. Once the answers
-  // flow, every list drains, since a replay keeps its own slot. The waiting requests take each slot
-  // as it is given back, so the slot map turns over at full occupancy.
+  // Victims whose host answers only after 3000 cycles fill the tracker, and five new requests to one
+  // bank are ahead of a BIConflict on m2s_req. The bank queue takes four and the fifth waits in the
+  // input register, so the BIConflict reaches the skid register behind it. Host 1 sends the
+  // BIConflict for a victim line of its own, with its own read of that line at the head of the bank
+  // queue, and answers the victim's BISnp once the BIConflict has left.
+  // A Pass request goes from the skid register to its pass queue past the waiting request, so the
+  // BIConflict leaves like any pass head, 8 cycles after acceptance while the filter is busy plus a
+  // few for a replay, the other banks' heads and its bank's issue gap. The limit of 30 cycles covers
+  // that and is far below the victims' answer time, which it would wait for without the bypass.
+  task automatic stall_biconflict_input();
+    localparam int CONFLICT_LIMIT = 30;
+    localparam int ANSWER_DELAY = 3000;
+    bit [33:0] line;
+    bit [95:0] queued[5];
+    bit [95:0] conflict;
+    bit [31:0] occupancy;
+    bit error;
+    bit full_when_left;
+    longint start;
+    int victim_way;
+    int usual_minimum;
+    int usual_maximum;
+    fill_victim_sets(USABLE_ENTRIES - 1, 3, 176, 24'hE60);
+    fill_lines(0, 178, 24'hE70, 8, 1, READ_EXCLUSIVE);
+    settle();
+
+    // Host 3's victims and one victim of host 1 fill the tracker
+    hold_answers[1] = 1;
+    hold_answers[3] = 1;
+    evict_victims(USABLE_ENTRIES - 1, 3, 176, 24'hE60);
+    victim_way = model.plru_victim(0, 178);
+    line = line_at(0, 178, model.ways[0][178][victim_way].tag);
+    send_line(line_at(0, 178, 24'hE78), 2, READ_EXCLUSIVE);
+    wait_until_held(USABLE_ENTRIES);
+    hold_answers[3] = 0;
+    usual_minimum = answer_minimum;
+    usual_maximum = answer_maximum;
+    answer_minimum = ANSWER_DELAY;
+    answer_maximum = ANSWER_DELAY;
+    release_answers(3);
+    answer_minimum = usual_minimum;
+    answer_maximum = usual_maximum;
+    csr_read(REG_OCCUPANCY, occupancy, error);
+    if (error || occupancy[5:0] != 6'(USABLE_ENTRIES))
+      model.fail($sformatf("OCCUPANCY reads %h with every victim waiting, expected %0d entries", occupancy,
+                           USABLE_ENTRIES));
+
+    // Host 1's read of its line, four more reads of bank 0, and the BIConflict
+    queued[0] = request_of({12'b0, line}, 1, READ_UNCACHED);
+    for (int index = 1; index < 5; index++)
+      queued[index] = request_of({12'b0, line_at(0, 178 + index, 24'hE80)}, 2, READ_EXCLUSIVE);
+    conflict = request_of({12'b0, line}, 1, CONFLICT);
+    foreach (queued[index]) begin
+      deferred_requests.push_back(queued[index]);
+      send(queued[index], 0, 1);
+    end
+    probe_data = conflict;
+    probe_latency = -1;
+    probe_armed = 1;
+    send(conflict, 0, 1);
+
+    // The BIConflict leaves while the tracker is still full. The model takes the five requests once
+    // an entry is free.
+    probe_accept_cycle = -1;
+    start = cycle;
+    while (probe_accept_cycle < 0 && cycle - start < 100)
+      @(posedge core_clk);
+    if (deferred_accepts.size() != 5)
+      model.fail($sformatf("%0d of the five requests of bank 0 were taken ahead of the BIConflict", deferred_accepts.size()));
+    while (!left_at.exists(conflict) && cycle - start < ANSWER_DELAY + 1000) begin
+      @(posedge core_clk);
+      if (model.entries.size() < USABLE_ENTRIES)
+        hand_over_deferred();
+    end
+    full_when_left = model.entries.size() == USABLE_ENTRIES;
+    if (!left_at.exists(conflict) || probe_latency < 0 || probe_latency > CONFLICT_LIMIT || !full_when_left)
+      model.fail($sformatf("BIConflict behind five requests of bank 0 left %0d cycles after acceptance, %s, limit %0d cycles with the tracker full",
+                           probe_latency, full_when_left ? "tracker full" : "tracker no longer full", CONFLICT_LIMIT));
+    foreach (queued[index])
+      if (left_at.exists(queued[index]))
+        model.fail($sformatf("request %h of bank 0 left before the BIConflict behind it", queued[index]));
+    $display("NOTE biconflict_input BIConflict left %0d cycles after acceptance, %0d entries in use", probe_latency,
+             model.entries.size());
+
+    // Host 1 answers, and the five requests follow once an entry is free
+    release_line_answers(line, 1);
+    hold_answers[1] = 0;
+    start = cycle;
+    while (model.entries.size() == USABLE_ENTRIES && cycle - start < ANSWER_DELAY + 1000)
+      @(posedge core_clk);
+    hand_over_deferred();
+    foreach (queued[index])
+      wait_for_output(queued[index], "request of bank 0 ahead of the BIConflict", ANSWER_DELAY + 1000);
+    settle();
+  endtask
+
+  // Four hosts contend for eight lines with their answers held while the lists take as many replay
+  // slots as the limit on outstanding requests allows. Once the answers flow, every list drains,
+  // since a replay keeps its own slot.
   task automatic stall_replay_slots();
     bit [33:0] lines[8];
     bit [33:0] lone;
     bit [31:0] occupancy;
     bit error;
+    int rounds;
+    rounds = OUTSTANDING_LIMIT / 8;
 
     // Half of the tags have their upper bits set, so that replays carry both values of every address bit.
     for (int index = 0; index < 8; index++) begin
@@ -2234,58 +2444,36 @@ module snoop_filter_tb;
     end
     settle();
 
-    // Sixteen requests per line, the first of each taking the entry and the rest linked
+    // Requests to every line in turn, the first of each taking the entry and the rest linked
     hold_answers = 4'hF;
-    for (int round = 1; round <= REPLAY_SLOTS / 8; round++)
+    for (int round = 1; round <= rounds; round++)
       for (int index = 0; index < 8; index++)
         send(request_of({12'b0, lines[index]}, (index + round) % 4, READ_EXCLUSIVE));
     wait_until_held(8);
-    wait_quiet(8, REPLAY_SLOTS);
+    wait_quiet(8, 8 * rounds);
     wait_cycles(200);
     csr_read(REG_OCCUPANCY, occupancy, error);
-    if (error || occupancy[5:0] != 6'd8 || occupancy[23:16] != 8'(REPLAY_SLOTS))
-      model.fail($sformatf("OCCUPANCY reads %h, expected 8 entries and all %0d slots", occupancy, REPLAY_SLOTS));
-
-    // Sixteen more rounds find no slot, so the bank queues and then the input fill
-    ready_fell = 0;
-    for (int round = 0; round < REPLAY_SLOTS / 8; round++)
-      for (int index = 0; index < 8; index++) begin
-        bit [95:0] data;
-        data = request_of({12'b0, lines[index]}, (index + round + 1) % 4, READ_EXCLUSIVE);
-        deferred_requests.push_back(data);
-        send(data, 0, 1);
-      end
-    wait_cycles(200);
-    $display("NOTE replay_slots %0d slots in use, %0d requests taken and %0d held at the input", occupancy[23:16],
-             deferred_accepts.size(), request_queue.size() + int'(m2s_req_valid));
-    if (!ready_fell)
-      model.fail("m2s_req_ready stayed high with every replay slot in use");
-    csr_read(REG_OCCUPANCY, occupancy, error);
-    if (error || occupancy[23:16] != 8'(REPLAY_SLOTS))
-      model.fail($sformatf("OCCUPANCY reads %h with requests waiting for a slot", occupancy));
-
-    // The requests already taken link at the tails of their lists, and the rest follow them
-    hand_over_deferred();
-    deferred_requests.delete();
+    if (error || occupancy[5:0] != 6'd8 || occupancy[23:16] != 8'(8 * rounds))
+      model.fail($sformatf("OCCUPANCY reads %h, expected 8 entries and %0d slots", occupancy, 8 * rounds));
     hold_answers = '0;
     for (int host = 0; host < HOSTS; host++)
       release_answers(host);
     settle(40000);
     $display("NOTE replay_slots every list drained by cycle %0d", cycle);
 
-    // A lone list gives back slot 0 while slot 1 is the next free slot, and then the lists take every
-    // slot once more. A slot that was lost, or freed while in use, is then written by two requests.
+    // A lone list gives back slot 0 while slot 1 is the next free slot, and then the lists take the
+    // slots once more. A slot that was lost, or freed while in use, is then written by two requests.
     lone = line_at(0, 202, 24'h000E90);
     send_line(lone, 1, READ_EXCLUSIVE);
     settle();
     send_line(lone, 0, READ_EXCLUSIVE);
     settle();
     hold_answers = 4'hF;
-    for (int round = 1; round <= REPLAY_SLOTS / 8; round++)
+    for (int round = 1; round <= rounds; round++)
       for (int index = 0; index < 8; index++)
         send(request_of({12'b0, lines[index]}, (index + round) % 4, READ_EXCLUSIVE));
     wait_until_held(8);
-    wait_quiet(8, REPLAY_SLOTS);
+    wait_quiet(8, 8 * rounds);
     hold_answers = '0;
     for (int host = 0; host < HOSTS; host++)
       release_answers(host);
@@ -2296,24 +2484,19 @@ module snoop_filter_tb;
   // the highest entry number. Host 3's victim in bank 1 set 90 has a request linked behind it, and
   // its replay evicts another way of the full set.
   task automatic stall_kept_entry();
-    bit [33:0] held[$];
     bit [33:0] victim;
     bit [95:0] relinked;
     int victim_way;
     int seen;
     fill_lines(1, 90, 24'hE00, 8, 3, READ_EXCLUSIVE);
-    for (int index = 0; index < USABLE_ENTRIES - 1; index++) begin
-      held.push_back(line_at(index % 4, 100 + index / 4, 24'hE10));
-      send_line(held[index], 2, READ_EXCLUSIVE);
-    end
+    fill_victim_sets(USABLE_ENTRIES - 1, 2, 100, 24'hE10);
     settle();
 
-    // Entries for host 2, the victim's entry for host 3 with a request linked, and one more entry for
-    // host 2, so that every usable entry is in use
+    // Victim entries for host 2, the victim's entry for host 3 with a request linked, and one more
+    // victim entry for host 2, so that every usable entry is in use
     hold_answers[2] = 1;
     hold_answers[3] = 1;
-    for (int index = 0; index < USABLE_ENTRIES - 2; index++)
-      send_line(held[index], 0, READ_EXCLUSIVE);
+    evict_victims(USABLE_ENTRIES - 2, 2, 100, 24'hE10);
     wait_until_held(USABLE_ENTRIES - 2);
     victim_way = model.plru_victim(1, 90);
     victim = line_at(1, 90, model.ways[1][90][victim_way].tag);
@@ -2322,7 +2505,7 @@ module snoop_filter_tb;
     relinked = request_of({12'b0, victim}, 0, READ_EXCLUSIVE);
     send(relinked);
     wait_cycles(40);
-    send_line(held[USABLE_ENTRIES - 2], 0, READ_EXCLUSIVE);
+    evict_victims(1, 2, 100, 24'hE10, USABLE_ENTRIES - 2);
     wait_until_held(USABLE_ENTRIES);
     csr_expect(REG_OCCUPANCY, {8'd0, 8'(model.slots_in_use), 2'b0, 6'd0, 2'b0, 6'(USABLE_ENTRIES)}, 32'h00FF003F);
 
@@ -2361,13 +2544,15 @@ module snoop_filter_tb;
     ready_pattern = READY_HIGH;
     settle();
 
-    // Tracker full, no BISnp credits and egress stalled
-    for (int index = 0; index < 60; index++) begin
+    // Tracker full, no BISnp credits and egress stalled. Victims take 35 of the entries, which keeps
+    // the requests outstanding within the limit.
+    for (int index = 0; index < 20; index++) begin
       lines.push_back(line_at(index % 4, 120 + index / 4, 24'hD00));
       send_line(lines[index], 1, READ_EXCLUSIVE);
     end
     for (int index = 0; index < 24; index++)
       send_line(line_at(index % 4, 150 + index / 4, 24'hD80), 2, READ_EXCLUSIVE);
+    fill_victim_sets(USABLE_ENTRIES - 20, 1, 125, 24'hD40);
     settle();
     for (int index = 0; index < 20; index++)
       send_line(lines[index], 0, READ_EXCLUSIVE);
@@ -2377,16 +2562,16 @@ module snoop_filter_tb;
     for (int index = 0; index < 5; index++)
       send_line(lines[index], 3, READ_EXCLUSIVE);
     wait_cycles(80);
+    evict_victims(USABLE_ENTRIES - 20, 1, 125, 24'hD40);
+    wait_quiet(USABLE_ENTRIES, 35);
     ready_pattern = READY_LOW;
     ready_fell = 0;
-    for (int index = 20; index < 60; index++)
-      send_line(lines[index], 0, READ_EXCLUSIVE);
     for (int index = 0; index < 24; index++)
       send_line(line_at(index % 4, 150 + index / 4, 24'hD80), 2, READ_DATA);
     wait_cycles(600);
     if (!ready_fell)
       model.fail("m2s_req_ready stayed high with the tracker full");
-    csr_expect(REG_OCCUPANCY, {8'd0, 8'(USABLE_ENTRIES + 15), 2'b0, 6'(USABLE_ENTRIES), 2'b0, 6'(USABLE_ENTRIES)});
+    csr_expect(REG_OCCUPANCY, {8'd0, 8'd35, 2'b0, 6'(USABLE_ENTRIES), 2'b0, 6'(USABLE_ENTRIES)});
     csr_expect(REG_STATUS, 32'h0000_0001);
 
     // Recovery
@@ -2409,6 +2594,8 @@ module snoop_filter_tb;
     stall_kept_entry();
     $display("NOTE pass_queue from cycle %0d", cycle);
     stall_pass_queue();
+    $display("NOTE biconflict_input from cycle %0d", cycle);
+    stall_biconflict_input();
     $display("NOTE replay_slots from cycle %0d", cycle);
     stall_replay_slots();
   endtask
@@ -2416,12 +2603,16 @@ module snoop_filter_tb;
   // BIRSP
   // Every usable entry waits for host 2 with its BISnp held back by credits, so the BISnp queue wraps
   // while it is full. Each allocation or re-arm with a target is one push, and snoops of host 1 first
-  // bring the fill to queue position 14, which puts entries 42 to 54 at positions 0 to 12. All but the
-  // last entry have a second request linked, which replays without a snoop. The answers then come in
-  // the order 53, 54, 0, 1 to 52, and the replays take turns from above the last pick: the first
-  // requests in that same order, then the second requests of 53 and of 0 to 52.
-  task automatic birsp_turns();
-    bit [33:0] lines[USABLE_ENTRIES];
+  // bring the fill to queue position 14, which puts entries 42 to 54 at positions 0 to 12. Victims
+  // take part of the entries, which keeps the requests outstanding within the limit: entries 25 to 52
+  // in variant 0, and 0 to 24, 53 and 54 in variant 1. Requests take the others, and 26 of them in
+  // variant 0 (all but 54) and 25 in variant 1 (25 to 49) have a second request linked, which
+  // replays without a snoop. The answers then come in the order 53, 54, 0, 1 to 52, the victims are
+  // freed, and the replays take turns from above the last pick: the first requests in that same
+  // order, then the second requests.
+  task automatic birsp_turns(int variant);
+    localparam int MOST_LISTED = 28;
+    bit [33:0] lines[MOST_LISTED];
     bit [95:0] firsts[bit [33:0]];
     bit [95:0] seconds[bit [33:0]];
     bit [33:0] entry_lines[TRACKER_ENTRIES];
@@ -2430,42 +2621,68 @@ module snoop_filter_tb;
     bit [95:0] replays[$];
     int turns[$];
     int pads;
+    int listed;
+    int linked;
+    int victims;
+    bit [23:0] victim_tag;
     answer_enable = 4'hF;
+    listed = variant == 0 ? 27 : 28;
+    linked = variant == 0 ? 26 : 25;
+    victims = USABLE_ENTRIES - listed;
+    victim_tag = 24'hFFFF40 + 24'(16 * variant);
 
     // Queue position
     pads = (14 - int'((model.allocations - model.hidden_allocations) % TRACKER_ENTRIES) + TRACKER_ENTRIES)
            % TRACKER_ENTRIES;
     for (int index = 0; index < pads; index++)
-      send_line(line_at(index % 4, 100 + index / 4, 24'h2000), 1, READ_EXCLUSIVE);
+      send_line(line_at(index % 4, 100 + index / 4, 24'h2000 + 24'(variant)), 1, READ_EXCLUSIVE);
     settle();
     grant_credits(pads);
     for (int index = 0; index < pads; index++)
-      send_line(line_at(index % 4, 100 + index / 4, 24'h2000), 0, READ_EXCLUSIVE);
+      send_line(line_at(index % 4, 100 + index / 4, 24'h2000 + 24'(variant)), 0, READ_EXCLUSIVE);
     settle();
 
     // Full tracker, no credits
     // The tags have their upper bits set, so that every entry holds ones in the upper key bits.
-    for (int index = 0; index < USABLE_ENTRIES; index++) begin
-      lines[index] = line_at(index % 4, 128 + index / 4, 24'hFFFF21);
+    for (int index = 0; index < listed; index++) begin
+      lines[index] = line_at(index % 4, 128 + 7 * variant + index / 4, 24'hFFFF21);
       send_line(lines[index], 2, READ_EXCLUSIVE);
     end
+    fill_victim_sets(victims, 2, 150 + variant, victim_tag);
     settle();
+    hold_answers[2] = 1;
+    for (int index = 0; index < listed; index++)
+      firsts[lines[index]] = request_of({12'b0, lines[index]}, 0, READ_EXCLUSIVE);
+    if (variant == 0) begin
+      for (int index = 0; index < listed - 2; index++)
+        send(firsts[lines[index]]);
+      wait_quiet(listed - 2, listed - 2);
+      evict_victims(victims, 2, 150, victim_tag);
+      wait_quiet(USABLE_ENTRIES - 2, listed - 2);
+      send(firsts[lines[listed - 2]]);
+      wait_quiet(USABLE_ENTRIES - 1, listed - 1);
+    end else begin
+      evict_victims(victims - 2, 2, 151, victim_tag);
+      wait_quiet(victims - 2, 0);
+      for (int index = 0; index < listed - 1; index++)
+        send(firsts[lines[index]]);
+      wait_quiet(USABLE_ENTRIES - 3, listed - 1);
+    end
+
     // The second requests go in while an entry is still free, since a new request waits for an entry
     // credit even when it would be linked.
-    hold_answers[2] = 1;
-    for (int index = 0; index < USABLE_ENTRIES; index++)
-      firsts[lines[index]] = request_of({12'b0, lines[index]}, 0, READ_EXCLUSIVE);
-    for (int index = 0; index < USABLE_ENTRIES - 1; index++)
-      send(firsts[lines[index]]);
-    wait_quiet(USABLE_ENTRIES - 1, USABLE_ENTRIES - 1);
-    for (int index = 0; index < USABLE_ENTRIES - 1; index++) begin
+    for (int index = 0; index < linked; index++) begin
       seconds[lines[index]] = request_of({12'b0, lines[index]}, 0, READ_DATA);
       send(seconds[lines[index]]);
     end
-    wait_quiet(USABLE_ENTRIES - 1, 2 * USABLE_ENTRIES - 2);
+    wait_quiet(USABLE_ENTRIES - 1 - 2 * variant, listed - 1 + linked);
     wait_cycles(150);
-    send(firsts[lines[USABLE_ENTRIES - 1]]);
-    wait_quiet(USABLE_ENTRIES, 2 * USABLE_ENTRIES - 1);
+    send(firsts[lines[listed - 1]]);
+    if (variant == 1) begin
+      wait_quiet(USABLE_ENTRIES - 2, listed + linked);
+      evict_victims(2, 2, 151, victim_tag, victims - 2);
+    end
+    wait_quiet(USABLE_ENTRIES, listed + linked);
     grant_credits(USABLE_ENTRIES);
     wait_until_held(USABLE_ENTRIES);
 
@@ -2508,7 +2725,8 @@ module snoop_filter_tb;
 
     // Replay order
     foreach (turns[index])
-      replays.push_back(firsts[entry_lines[turns[index]]]);
+      if (firsts.exists(entry_lines[turns[index]]))
+        replays.push_back(firsts[entry_lines[turns[index]]]);
     foreach (turns[index])
       if (seconds.exists(entry_lines[turns[index]]))
         replays.push_back(seconds[entry_lines[turns[index]]]);
@@ -2522,10 +2740,10 @@ module snoop_filter_tb;
 
     // Each release left its line Exclusive to host 0, so the line is gone after host 0 evicts it
     // and a read of host 1 misses.
-    for (int index = 0; index < USABLE_ENTRIES; index++)
+    for (int index = 0; index < listed; index++)
       send_line(lines[index], 0, CLEAN_EVICT);
     settle();
-    for (int index = 0; index < USABLE_ENTRIES; index++)
+    for (int index = 0; index < listed; index++)
       send_line(lines[index], 1, READ_SHARED);
     settle();
     check_register(REG_HITS);
@@ -2639,7 +2857,8 @@ module snoop_filter_tb;
     settle();
     csr_write_checked(REG_CONTROL, 32'h0000_000F);
 
-    birsp_turns();
+    birsp_turns(0);
+    birsp_turns(1);
   endtask
 
   // ERRORS
@@ -2665,7 +2884,8 @@ module snoop_filter_tb;
   endtask
 
   // The awaited host sends BIConflict while only the kept tracker entry is free, and answers
-  // its BISnp only after the BIConflict has left.
+  // its BISnp only after the BIConflict has left. Eight of the entries are victims, which keeps the
+  // requests outstanding within the limit.
   task automatic errors_biconflict_credit();
     bit [33:0] line;
     bit [95:0] conflict;
@@ -2675,12 +2895,15 @@ module snoop_filter_tb;
     int others;
     others = USABLE_ENTRIES - 1;
     line = line_at(0, 5, 24'h2);
-    for (int index = 0; index < others; index++)
+    for (int index = 8; index < others; index++)
       send_line(line_at(index % 4, 200 + index / 4, 24'hF40), 3, READ_EXCLUSIVE);
     send_line(line, 0, READ_EXCLUSIVE);
+    fill_victim_sets(8, 3, 214, 24'hF48);
     settle();
     hold_answers = 4'b1001;
-    for (int index = 0; index < others - 1; index++)
+    evict_victims(8, 3, 214, 24'hF48);
+    wait_until_held(8);
+    for (int index = 8; index < others - 1; index++)
       send_line(line_at(index % 4, 200 + index / 4, 24'hF40), 2, READ_EXCLUSIVE);
     wait_until_held(others - 1);
     send_line(line, 1, READ_EXCLUSIVE);
@@ -2747,10 +2970,12 @@ module snoop_filter_tb;
     settle();
 
     // BIConflict passes with its poison as received
-    send_line(line, 0, CONFLICT);
+    send_line(line, 0, READ_DATA);
+    send_line(line, 2, READ_DATA);
+    send(request_of({12'b0, line}, 0, CONFLICT), 0, 1);
     data = request_of({12'b0, line}, 2, CONFLICT);
     data[75] = 1'b1;
-    send(data);
+    send(data, 0, 1);
     send(request_of({12'b0, line} | (46'd1 << 40), 3, CONFLICT));
     settle();
     send_line(line, 2, READ_DATA);
@@ -2766,7 +2991,7 @@ module snoop_filter_tb;
       if (gap == 2)
         passing = make_request({12'b0, line}, 4'hE, 2, 2'b00, 2'b00, random_word());
       else
-        passing = request_of({12'b0, line_at(0, 81, 24'hF00)}, 3, CONFLICT);
+        passing = request_of({12'b0, line}, 1, CONFLICT);
       start = cycle + 2;
       send(first, start, 1);
       send(passing, start + gap, 1);
@@ -2783,11 +3008,12 @@ module snoop_filter_tb;
     hold_answers = 4'b0110;
     send_line(line, 0, READ_EXCLUSIVE);
     wait_until_held(2);
+    send_line(line, 1, READ_DATA);
     send(make_request({12'b0, line}, 4'h7, 3, 2'b00, 2'b00, random_word()));
     send_line(line, 1, CONFLICT);
     send(request_of({12'b0, line} | (46'd1 << 34), 0, READ_EXCLUSIVE));
     wait_cycles(60);
-    if (model.outstanding_for({12'b0, line}) != 1)
+    if (model.outstanding_for({12'b0, line}) != 2 || request_queue.size() != 0 || m2s_req_valid)
       model.fail("pass or error request waited behind a blocked request");
     hold_answers = '0;
     release_answers(1);
@@ -2803,11 +3029,12 @@ module snoop_filter_tb;
       send_line(line_at(index % 4, 160 + index / 4, 24'hF10), 0, READ_EXCLUSIVE);
     wait_until_held(USABLE_ENTRIES - 1);
     for (int index = 0; index < USABLE_ENTRIES - 1; index++) begin
-      send_line(line_at(index % 4, 160 + index / 4, 24'hF10), 1, CONFLICT);
+      send(request_of({12'b0, line_at(index % 4, 160 + index / 4, 24'hF10)}, 0, CONFLICT), 0, 1);
       send(make_request({12'b0, line_at(index % 4, 160 + index / 4, 24'hF10)}, 4'hB, 2, 2'b00, 2'b00,
-                        random_word()));
+                        random_word()), 0, 1);
     end
-    for (int waited = 0; waited < 600 && model.outstanding_outputs > USABLE_ENTRIES - 1; waited++)
+    for (int waited = 0; waited < 600 && (request_queue.size() != 0 || m2s_req_valid
+                                          || model.outstanding_outputs > USABLE_ENTRIES - 1); waited++)
       @(posedge core_clk);
     for (int index = 0; index < USABLE_ENTRIES - 1; index++)
       if (model.outstanding_for({12'b0, line_at(index % 4, 160 + index / 4, 24'hF10)}) != 1)
@@ -2816,17 +3043,21 @@ module snoop_filter_tb;
     release_answers(1);
     settle();
 
-    // Pass and error requests at the head of a bank queue leave while the tracker is full
-    for (int index = 0; index < USABLE_ENTRIES; index++)
+    // Pass and error requests at the head of a bank queue leave while the tracker is full. Five
+    // victims fill it, so that the four requests that wait for an entry stay within the limit.
+    for (int index = 0; index < USABLE_ENTRIES - 5; index++)
       send_line(line_at(index % 4, 170 + index / 4, 24'hF20), 1, READ_EXCLUSIVE);
+    fill_victim_sets(5, 1, 184, 24'hF28);
     settle();
     hold_answers = 4'b0010;
-    for (int index = 0; index < USABLE_ENTRIES; index++)
+    for (int index = 0; index < USABLE_ENTRIES - 5; index++)
       send_line(line_at(index % 4, 170 + index / 4, 24'hF20), 0, READ_EXCLUSIVE);
+    wait_until_held(USABLE_ENTRIES - 5);
+    evict_victims(5, 1, 184, 24'hF28);
     wait_until_held(USABLE_ENTRIES);
     for (int bank = 0; bank < BANKS; bank++) begin
-      send_line(line_at(bank, 170, 24'hF20), 1, CONFLICT);
-      send_line(line_at(bank, 171, 24'hF20), 1, CONFLICT);
+      send_line(line_at(bank, 170, 24'hF20), 0, CONFLICT);
+      send_line(line_at(bank, 171, 24'hF20), 0, CONFLICT);
       send(make_request({12'b0, line_at(bank, 191, 24'hF30)}, 4'hC, 3, 2'b00, 2'b00, random_word()));
     end
     wait_cycles(100);
@@ -2842,7 +3073,7 @@ module snoop_filter_tb;
       send(waiting_heads[bank]);
     end
     for (int bank = 0; bank < BANKS; bank++) begin
-      waiting_passes[bank] = request_of({12'b0, line_at(bank, 172, 24'hF20)}, 1, CONFLICT);
+      waiting_passes[bank] = request_of({12'b0, line_at(bank, 172, 24'hF20)}, 0, CONFLICT);
       send(request_of({12'b0, line_at(bank, 190, 24'hF30)}, 2, CONFLICT));
     end
     for (int bank = 0; bank < BANKS; bank++)
