@@ -18,6 +18,12 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# INPUT TRANSITION BUDGET
+# The top must bring every input in within this transition, because it may drive a pin over a long wire
+# rather than from the BUFx4 above. The views carry it as the limit of each input pin.
+set input_transition_budget 100
+set_max_transition $input_transition_budget [all_inputs -no_clocks]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

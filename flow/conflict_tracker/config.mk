@@ -27,8 +27,8 @@ export CLOCK_GATE_MIN_FLOPS = 2
 # The tracker is as tall as a bank, so that the west and east channels open straight into the top logic
 # above it. A square tracker of the same area (116.1 um) blocked the channel mouths, and the top's global
 # route overflowed there.
-export DIE_AREA = 0 0 149.58 89.1
-export CORE_AREA = 0.54 0.54 149.04 88.56
+export DIE_AREA = 0 0 146.934 89.1
+export CORE_AREA = 0.54 0.54 146.394 88.56
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/conflict_tracker/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/conflict_tracker/macros.tcl

@@ -24,8 +24,8 @@ export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 2
 
 # FLOORPLAN
-export DIE_AREA = 0 0 122.04 89.1
-export CORE_AREA = 0.54 0.54 121.50 88.56
+export DIE_AREA = 0 0 123.12 89.1
+export CORE_AREA = 0.54 0.54 122.58 88.56
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/tag_bank/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/tag_bank/macros.tcl

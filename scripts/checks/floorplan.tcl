@@ -40,12 +40,12 @@ puts [format "note: %s, core %.1f um2, cells %.1f um2, macros %.1f um2, %d fille
 # Cells (taps and buffers included, fill and decap left out) and macros over the core.
 set targets {tag_bank 52 conflict_tracker 50}
 if {[dict exists $targets $level]} {
+    # The targets are whole percents, so the routed figure to one decimal must round to the target.
     set target [dict get $targets $level]
-    set low [expr {$target - 5}]
-    set high [expr {$target + 3}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    verdict floorplan [expr {$utilization >= $low && $utilization <= $high}] \
-        [format "%s utilization %.1f%% (target %d%%, band %d%% to %d%%)" $level $utilization $target $low $high]
+    set shown [format %.1f $utilization]
+    verdict floorplan [expr {abs($shown - $target) < 0.5}] \
+        [format "%s utilization %s%% (target %d%% to the nearest percent)" $level $shown $target]
 }
 
 if {$level eq "snoop_filter"} {
