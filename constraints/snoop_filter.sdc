@@ -66,28 +66,12 @@ set_output_delay {*}$reg_outside -max 4000 [get_ports {csr_ack csr_rdata[*] csr_
 set_output_delay {*}$reg_outside -min 0 [get_ports {csr_ack csr_rdata[*] csr_error}]
 
 # Scan and test
-set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_inputs [get_ports {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max 470 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 # Chain 7 starts at the register port's reg_clk flops, so its scan input is timed against reg_clk.
 set_input_delay {*}$reg_outside -max 470 [get_ports {scan_in[7]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[7]}]
-# The tester changes the scan enable only between shift clock pulses (10 ns apart), and the functional
-# clock stops meanwhile. In func it is therefore given 8 core_clk periods (9.4 ns) to reach the scan flops
-# and clock gates. Hold keeps the single-cycle check.
-if {$mode eq "func"} {
-    set_multicycle_path -setup 8 -from [get_ports scan_en]
-    set_multicycle_path -hold 7 -from [get_ports scan_en]
-    # The path that exists only once the chains are stitched (marked by the lockup latch of chain 7) reaches
-    # the register port's 66 reg_clk flops, an asynchronous clock. Like the other crossings it keeps a bound,
-    # the same 9.4 ns from the pin.
-    if {[llength [get_cells -quiet scan_lockup_*]]} {
-        set_max_delay 9408 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
-
-        # The scan enable is static while the functional clocks run, and reg_clk is asynchronous to it.
-        set_false_path -hold -from [get_ports scan_en] -to [get_clocks reg_clk]
-    }
-}
 set_output_delay {*}$core_outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
@@ -97,6 +81,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}
 
 # The resets assert asynchronously and leave through two-flop synchronizers, so they have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# SCAN ENABLE
+# The tester changes scan_en only while the functional clocks are stopped, so in func it is a static input
+# like the resets. Its spread from the pin to every scan flop and clock gate, reg_clk flops included, is
+# bounded to 1 ns, and it has no hold check. In shift it is held at 1 above.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # CLOCK CROSSINGS
 # The register handshake crosses between the asynchronous clocks through synchronizers, so each crossing is bounded to 1 ns.

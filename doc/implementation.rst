@@ -185,7 +185,7 @@ Constraints are in picoseconds and femtofarads.
      - 35 ps setup, 8 ps hold
      - 35 ps setup, 8 ps hold
    * - ``scan_en``
-     - free, with an input delay
+     - free (partitions: with an input delay; top: bounded to 1 ns from the pin)
      - held at 1
    * - ``test_mode`` (top)
      - held at 0
@@ -200,6 +200,12 @@ Constraints are in picoseconds and femtofarads.
 Leaving ``scan_en`` free in the functional mode lets the flow time and repair the shift paths as well.
 Every input, the clock included, is driven by ``BUFx4_ASAP7_75t_R``, and every output carries 5 fF.
 The session that writes a partition's timing views must leave the clock's driving cell out, or it is counted into every arc (about 25 ps).
+
+Each partition input also has a transition budget of 100 ps (``set_max_transition`` on every input but the clock), which the top must meet at the partition's pins.
+A partition is closed with the strong driver above, but the top may reach a pin over a long wire.
+Left to itself, the top fed some bank inputs with up to 612 ps at the hold buffers behind the pins, against the cells' limit of 320 ps (``snoop_filter_route_12``, flat timing).
+The budget is what the top's repair can hold with a buffer every few tens of micrometres, and a slower input costs the first cells inside about a quarter of its transition: at 100 ps the bank's inputs lost 24.7 ps of setup slack on average and 28.8 ps at most against the strong driver (the bank of ``tag_bank_route_5``, slow corner, extracted parasitics).
+The views therefore carry the budget as each input pin's limit and give each check arc at three transitions up to it (see Partition views below).
 Clock gating checks are on.
 
 At the top, ``core_clk`` and ``reg_clk`` are asynchronous.
@@ -422,13 +428,18 @@ Partition views
 
 ``abstracts-LEVEL`` writes ``build/LEVEL/views/LEVEL.lef`` and ``LEVEL_slow.lib``, ``LEVEL_fast.lib`` and ``LEVEL_typical.lib`` from ``build/LEVEL/final.odb`` and its SPEF with ``flow/snoop_filter/views.tcl``.
 Each Liberty file is written in an openroad session of its own with one corner loaded (SS, FF or TT cells, with the SRAM views), because a session with several corners gives every view the slow clock to output.
-The partition's SDC is read with its driving cell kept off the clock port, so that the cell is not counted into every arc.
+The partition's SDC is read without its driving cells, so that the clock port's cell is not counted into every arc, and the data inputs are timed at set transitions instead.
+The clock port gets the transition that the top's last clock repeater gives it: 30 ps at the slow corner, 22 ps at the typical and 18 ps at the fast one (25 to 29, 19 to 22 and 15 to 18 ps at the five pins of ``snoop_filter_route_12``), so that the clock-to-output arcs hold for the clock that the partition really sees.
+Every data input of the view carries the 100 ps transition budget as its ``max_transition``, which the top's repair then meets.
+The session also writes the mean clock arrival at the partition's registers (``LEVEL_CORNER.latency``), from which the top sets the partition's clock pin.
+The three corners run side by side, each in a session of its own.
 The LEF abstract is written in the slow session, with every occupied layer blocked over the whole block.
 
 ``write_timing_model`` leaves the SDC's derates out of the view.
 The top derates a view's clock-to-output arcs itself, but not its setup and hold arcs, so these came out short by 5% of the path inside the partition and of its clock latency: 43.6 ps for the tracker's ``result_victim_address[0]`` at the slow corner (``runs/snoop_filter_route_10.rst``).
 After the model is written, the view session therefore times each input again with the derates, the input delay at zero and no uncertainty, and writes the period less the worst setup slack from it as its setup arc and the worst hold slack, negated, as its hold arc.
-It stops if the model has a check arc for which the timer finds no path.
+It does so at input transitions of 10, 50 and 100 ps and writes each arc as a table over the input's transition, so that the top reads the arc at the slew it delivers.
+It stops if the model has a check arc for which the timer finds no path at each of the three.
 The clock-to-output arcs stay single tables, which the top uses for setup and for hold alike, so hold from a partition output can read up to about 25 ps better at the top than in flat timing.
 
 A view's clock-to-output, setup and hold values are indexed by output load alone, and hold for the slew at the clock pin at which they were written, which is none.
@@ -437,9 +448,9 @@ In run ``snoop_filter_route_7`` the bank pins saw up to 344 ps, and the top's ti
 Views written with the top's slews set on the clock port (70 ps at the bank, 100 ps at the tracker, slow corner) matched the bank's results to 6 ps, but the top built on them missed port skew and more clock slew, and flat timing stayed at -44.5 ps (``snoop_filter_route_9``), so they were not kept.
 With the bank's second clock repeater next to its pin, flat timing reads the worst path from a bank into the tracker 6.6 ps worse than the views (``snoop_filter_route_12``).
 
-The views carry no slew limit on their inputs either, and a partition is signed off with a strong driver on each input.
-Where the top drives a partition input over a long wire, the hold buffers behind the pin see up to 612 ps of slew in flat timing, against the cells' limit of 320 ps, which neither level's sign-off sees; flat timing therefore also fails on pins over their slew limit.
-A scratch top on views with a 100 ps limit on every input had no such pin, but its clock root came out slower and it missed setup (``runs/snoop_filter_slewtrial_1.rst``).
+Until ``snoop_filter_route_12`` the views carried no slew limit on their inputs, and a partition is signed off with a strong driver on each input.
+Where the top drove a partition input over a long wire, the hold buffers behind the pin saw up to 612 ps of slew in flat timing, against the cells' limit of 320 ps, which neither level's sign-off saw; flat timing therefore also fails on pins over their slew limit.
+A scratch top on views with a 100 ps limit on every input had no such pin, but its clock root came out slower and it missed setup (``runs/snoop_filter_slewtrial_1.rst``), which the clock pin arrivals below now take out of the tree builder's hands.
 
 Synthesis
 ~~~~~~~~~
@@ -636,17 +647,12 @@ Constraints
 ``test_mode`` is held at 0 in the functional mode and at 1 in the shift mode.
 Left free, it carried each reset pin through the synchronizer bypass to the outputs that the reset gates, where ``set_max_delay`` of 1 ns less the output budget left a negative requirement (``csr_ack`` required at -3000 ps).
 In the shift mode, where ``test_mode`` is 1, the same bypass carries the reset pins to those outputs (``reg_rst_n`` to ``csr_ack`` at -3.2348 ns in run ``snoop_filter_route_3``), so that mode also holds both resets at 1, released, as the tester keeps them while it shifts.
-``scan_en`` stays free in the functional mode, as in the partitions.
-At the top it has 8 ``core_clk`` periods for setup in that mode (``set_multicycle_path``), and its hold check stays at one cycle.
-The tester changes it only between shift clock pulses, which are 10 ns apart, and the functional clock is stopped while it does, so 8 periods (9.4 ns) is the shorter of the two.
-With one period, the 470 ps budget, the top's buffer tree and each partition's own tree could not meet at ``u_bank1/scan_en`` (-438 ps after the tree in run ``snoop_filter_cts_1``).
-The interface note states the tester's side as a requirement.
-This is the proof that the multicycle path needs: ``scan_en`` is held at 0 throughout the functional mode, so its only transitions are the entries into and exits from shift, and the interface note allows those only while ``core_clk`` is stopped for at least 10 ns, which is longer than the 9.4 ns that the constraint allows.
-The testbench ties ``scan_en`` to 0, so no assertion there could exercise it.
-Its paths to the 66 ``reg_clk`` flops of the register port cross to an asynchronous clock, so like the register port's own crossings they keep a bound, ``set_max_delay -ignore_clock_latency`` of the same 9.4 ns from the pin, and no hold check.
-They were a false path until run ``snoop_filter_route_4``, whose constrained check found them unbounded.
-The specification limits ``set_max_delay`` to 1 ns, which this bound exceeds. A 1 ns bound cannot hold here, because the path starts from the 470 ps port budget counted from the mean ``core_clk`` arrival (883.6 ps), which ``-ignore_clock_latency`` keeps, and reaches the flops at 1683.4 ps on the routed top. The item stays open in ``signoff/pending`` with that reason.
-That path appears only once the chains are stitched, so the SDC sets it only when the lockup latch of chain 7 exists.
+``scan_en`` stays free in the functional mode, as in the partitions, so that the flow sees the shift paths.
+The tester changes it only while the functional clocks are stopped, so in that mode it is a static input like the resets: it has no input delay, its paths are held to 1 ns from the pin with ``set_max_delay -ignore_clock_latency``, the specification's limit, and it has no hold check.
+The bound covers every scan flop and clock gate, the register port's 66 ``reg_clk`` flops included, and each partition's ``scan_en`` pin against the setup arc of its view.
+Until ``snoop_filter_route_12`` it had eight ``core_clk`` periods from the 470 ps port budget instead (a multicycle path), and the paths to the ``reg_clk`` flops a bound of 9.4 ns, over the specification's limit.
+Counted from the pin rather than from the mean clock arrival, the top's buffer tree reaches the banks' ``scan_en`` pins in about 400 ps and the top's scan flops in under 800 ps at the slow corner (placement estimates on the placed database of ``snoop_filter_route_12``).
+In the shift mode it is held at 1.
 ``scan_en`` gets its port buffer before the repair of the placement step (``flow/snoop_filter/scan_enable_buffer.tcl``): the flow's ``buffer_ports`` runs while the placer holds the net under case analysis, and skips it.
 
 Placement
@@ -690,9 +696,14 @@ The first repeater therefore stands halfway and the second 6 um before the pin.
 The tracker's root gate is 10 um from its pin.
 The rest of the tree is built as in the partitions.
 
-After the tree, ``flow/snoop_filter/post_cts.tcl`` puts four BUFx12f on the tracker's clock wire as a delay (late arrival at the slow corner on sign-off's parasitics: the tracker's pin at 468.9 ps against the banks' 440.4 to 454.3 ps in ``snoop_filter_route_11``, and at 390.9 ps against 429.7 to 441.4 ps without the delay in ``snoop_filter_route_10``): on derated views the bank results reached the tracker 33.0 ps late, while paths out of the tracker had 155.3 ps of setup and paths into it 93.6 ps of hold to spare (``snoop_filter_route_10``).
-Four are used: two left -17.4 ps after the tree's repair, and the same two put in before the tree were mostly balanced away by the tree builder (the tracker's pin at 342 ps against 378 ps with them after it; ``runs/snoop_filter_route_11.rst``).
+After the tree, ``flow/snoop_filter/post_cts.tcl`` sets each partition's clock pin by design rather than leaving it to the shape that the tree builder gives the root.
+The target is the mean clock arrival at the top's own ``core_clk`` registers, less the partition's internal latency from its slow view (``LEVEL_slow.latency``), plus its skew budget (banks -35 ps, tracker +35 ps, Snoop filter specification, Clock skew budgets).
+A pin that arrives more than 10 ps late has its root gate driven from one level higher in the tree, as often as needed, and one that arrives more than 10 ps early gets BUFx12f delay buffers next to its gate, one at a time, with the arrival found again after each (slow corner, placement parasitics, clock wires on M5).
+Until ``snoop_filter_route_12`` the tracker got a fixed four delay buffers instead, and the banks whatever the tree gave them. A scratch top whose tree builder shaped the root differently put the banks' clock 71.5 ps later and missed setup by 30.1 ps (``runs/snoop_filter_slewtrial_1.rst``).
 
+The mean insertion delay at the top's registers is about 836 ps at the slow corner (placement estimates).
+It is set by the banks: about 262 ps from the clock pin to the root gates through the west channel and the tree's top levels, about 165 ps of repeated wire from a bank's gate to its pin, and the bank's own 370 ps.
+The tree builder matches the top's own registers to that with delay buffers ahead of the top's root gate, so a shorter top would need a shorter bank branch first.
 After the tree, ``flow/clock_leaves.tcl`` mends leaves whose buffer the tree builder left far from its registers (up to 67 um in ``snoop_filter_route_8``, with 81.0 ps of slew at the west ports' registers).
 It groups a leaf's registers (a register joins a group within 20 um of a member); when a register lies more than 25 um from the buffer, the buffer moves towards the centre of its largest group until all of that group lies within 25 um, its dummy loads with it, and each other group gets a copy of the buffer at its centre on the buffer's input net.
 Detailed placement after the timing repair legalizes them.

@@ -128,6 +128,7 @@ final-$(1): repair-$(1)
 	$$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/place_report.tcl RUN_LOG_NAME_STEM=final_report \
 	  REPORT_STAGE=6_final PLACE_REPORTS=$(FLOW_BUILD)/$(1)/final > $(FLOW_BUILD)/$(1)/final_report.log 2>&1
 	cp $(FLOW_BUILD)/$(1)/final/layout.png $(PROJECT_DIR)/runs/images/$(1)_final.png
+	$$(if $$(filter $$(FLOW_TOP),$(1)),cp $(FLOW_BUILD)/$(1)/final/layout.png $(PROJECT_DIR)/runs/images/$(1)_top.png)
 	@cat $(FLOW_BUILD)/$(1)/final/summary.txt
 endef
 
@@ -139,7 +140,7 @@ flow_repair_needs_conflict_tracker = $(FLOW_DIR)/route_clock_eco.tcl $(FLOW_DIR)
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # PARTITION VIEWS
-# LEF and Liberty of a routed partition for the top, one openroad session a corner.
+# LEF and Liberty of a routed partition for the top, one openroad session a corner, the three side by side.
 # ORFS run pipes through tee, so each view is removed first and must exist afterwards.
 flow_views = $(FLOW_BUILD)/$(1)/views
 
@@ -154,8 +155,10 @@ define flow_abstracts
 .PHONY: abstracts-$(1)
 abstracts-$(1): final-$(1)
 	$$(call flow_stage,$(1),abstracts,$(FLOW_BUILD)/$(1)/final.stamp $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/snoop_filter/views.tcl,\
-	  rm -f $$(call flow_views,$(1))/$(1).lef && $$(call flow_view,$(1),slow) && test -s $$(call flow_views,$(1))/$(1).lef \
-	  && $$(call flow_view,$(1),fast) && $$(call flow_view,$(1),typical),\
+	  rm -f $$(call flow_views,$(1))/$(1).lef && status=0 \
+	  && { ( $$(call flow_view,$(1),slow) ) & slow=$$$$!; ( $$(call flow_view,$(1),fast) ) & fast=$$$$!; \
+	  ( $$(call flow_view,$(1),typical) ) & typical=$$$$!; wait $$$$slow || status=1; wait $$$$fast || status=1; \
+	  wait $$$$typical || status=1; test $$$$status = 0; } && test -s $$(call flow_views,$(1))/$(1).lef,\
 	  $$(call flow_settings,$(1)))
 endef
 

@@ -10,7 +10,7 @@ export ASAP7_USE_VT = RVT LVT
 # Synthesis takes only the partitions' ports from their RTL and needs only the views of the memories inside them.
 export SYNTH_BLACKBOXES = tag_bank conflict_tracker
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/snoop_filter/blackboxes.tcl
-PARTITION_VIEWS = $(PROJECT_DIR)/build/tag_bank/views/tag_bank $(PROJECT_DIR)/build/conflict_tracker/views/conflict_tracker
+export PARTITION_VIEWS = $(PROJECT_DIR)/build/tag_bank/views/tag_bank $(PROJECT_DIR)/build/conflict_tracker/views/conflict_tracker
 ifeq ($(FLOW_STAGE),synth)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 else

@@ -79,9 +79,27 @@ set hold [worst_slack -min]
 verdict $check [expr {$setup >= 0}] [format "worst setup slack %+.1f ps ($out/setup.rpt)" $setup]
 verdict $check [expr {$hold >= 0}] [format "worst hold slack %+.1f ps ($out/hold.rpt)" $hold]
 
+# BOUNDARY SLACKS
+# Worst setup and hold through each partition's inputs and outputs, for comparison with the top's timing on the
+# views. A report only.
+set boundary [open $out/boundary.txt w]
+foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_tracker} {
+    foreach direction {input output} {
+        set pins [get_pins $partition/* -filter "direction == $direction && name != core_clk"]
+        foreach {type delay} {setup max hold min} {
+            set path_end [lindex [find_timing_paths -sort_by_slack -path_delay $delay -through $pins] 0]
+            if {$path_end ne ""} {
+                puts $boundary [format "%s %s %s %.1f %s %s" $partition $direction $type [get_property $path_end slack] \
+                    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+            }
+        }
+    }
+}
+close $boundary
+
 # SLEW
-# A partition is signed off with a strong driver on each input, and its views carry no slew limit, so only the
-# flat design shows the slew that the top's wire and driver leave on a partition's internal nets.
+# A partition is signed off with a strong driver on each input, so only the flat design shows the slew that the
+# top's wire and driver leave on a partition's internal nets. The views carry an input transition limit for it.
 report_check_types -max_slew -violators -digits 1 > $out/max_slew.rpt
 set slew_violations [sta::max_slew_violation_count]
 verdict $check [expr {$slew_violations == 0}] "$slew_violations pins over their slew limit ($out/max_slew.rpt)"
