@@ -115,23 +115,23 @@ Scan flops add 0.073 um2 to each flop, and placement with its buffers added anot
      - Utilization at placement
      - Target
    * - ``tag_bank``
-     - 122.04 x 89.1
-     - 10,647
+     - 123.12 x 89.1
+     - 10,742
      - 2,809
-     - 2,128
-     - 46.4%
+     - 2,126
+     - 45.9%
      - 52%
    * - ``conflict_tracker``
-     - 149.58 x 89.1
-     - 13,071
+     - 146.934 x 89.1
+     - 12,838
      - 562
-     - 4,777
-     - 40.8%
+     - 4,702
+     - 41.0%
      - 50%
 
 Both partitions stand well under their targets at placement, because the tree, hold buffers and timing repair still come.
 The first routed runs showed how much: 25 to 30% of cell area (runs ``tag_bank_route_1`` and ``conflict_tracker_route_1``), which put the bank at 56.4% and the tracker at 59.3% on their first dies (122.04 x 83.16 and 108.05 x 103.95 um).
-The dies above were sized from those runs (Snoop filter specification, Floorplan).
+The dies above were sized from the signed-off runs ``tag_bank_route_5`` and ``conflict_tracker_route_5``, which routed at 52.5% and 49.1%, and route at 51.7% and 50.2% (``tag_bank_route_6``, ``conflict_tracker_route_6``; Snoop filter specification, Floorplan).
 
 Power grid
 ----------
@@ -482,7 +482,7 @@ Floorplan
 ~~~~~~~~~
 
 The die size follows from the macros and the channels.
-Across the die there are two bank columns (122.04 um each) and a centre column as wide as the tracker (149.58 um) plus two gaps of about 9.7 um, which gives a core of 413.1 um (7,650 sites).
+Across the die there are two bank columns (123.12 um each) and a centre column as wide as the tracker (146.934 um) plus two gaps of about 10 um, which gives a core of 413.1 um (7,650 sites).
 Up the die there are two banks (89.1 um each) and the channel between them (11.88 um), which gives a core of 190.08 um (704 rows).
 With the inset of 0.54 um on every side the die is 414.18 x 191.16 um, a ratio of 2.17.
 
@@ -491,7 +491,7 @@ The gaps beside the tracker carry the pins of ``u_bank1`` and ``u_bank3``, which
 A first square tracker (116.1 um) stood 27 um above the channels, so the south banks' pins and the port wires from the channels shared the gaps, and the top's global route overflowed there (run record ``snoop_filter_trial_1``).
 
 The top's own cells do not set the size.
-The region north of the tracker (149.58 x 100.9 um) holds them with room to spare.
+The region north of the tracker (146.934 x 100.9 um) holds them with room to spare.
 
 .. list-table:: Macro placement (lower-left corner, um)
    :header-rows: 1
@@ -513,17 +513,17 @@ The region north of the tracker (149.58 x 100.9 um) holds them with room to spar
      - north-east
    * - ``u_bank2``
      - MY
-     - 291.600
+     - 290.520
      - 101.520
      - south-west
    * - ``u_bank3``
      - R180
-     - 291.600
+     - 290.520
      - 0.588
      - north-west
    * - ``u_tracker``
      - R0
-     - 132.288
+     - 133.632
      - 0.576
      - north edge, centred
 

@@ -462,7 +462,7 @@ The bank of ``tag_bank_route_5`` covered 5,586 um2 (2,809 of them SRAMs) in a co
 The tracker of ``conflict_tracker_route_5`` covered 6,420 um2 in a core of 148.5 x 88.02 um, 49.1%. A core of 145.854 x 88.02 um (12,838 um2) brings it to 50.0%.
 Both keep the bank's height, and the gaps beside the tracker grow from 9.72 to 9.96 um.
 The square tracker of the same area (116.1 um) that came first stood 27 um above the channels and blocked their mouths, so the top's global route overflowed there.
-With gaps of 8.1 um beside the tracker, the east gap still overflowed where the pins of ``u_bank3`` turn north, so the gaps are 9.7 um.
+With gaps of 8.1 um beside the tracker, the east gap still overflowed where the pins of ``u_bank3`` turn north, so the gaps are kept near 10 um.
 
 RTL freeze
 ----------

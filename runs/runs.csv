@@ -75,3 +75,6 @@ snoop_filter_route_12,snoop_filter,6_final,7.1,0.0,9.3,0,0,3895,26676,2b31153,"t
 snoop_filter_slewtrial_1,snoop_filter,6_final,-30.1,-50.7,10.1,,,3910,26950,2b31153,"scratch top on views with max_transition 100 ps on every partition input (views script copy not in the flow): flat timing 0 pins over their slew limit (174 in snoop_filter_route_12) but setup -22.2 ps flat, -30.1 ps flow, from u_bank1/result_valid into the tracker; bank clock 71.5 ps later than in snoop_filter_route_12"
 ci_dry_19,all,3_3_place_gp,,,,,,,,4d4ef03,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 36 min 16 s"
 ci_dry_20,all,3_3_place_gp,,,,,,,,2778f55,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 43 min 11 s"
+tag_bank_route_6,tag_bank,6_final,15.4,0.0,10.9,0,0,5557,18671,d19a269,"core 122.04 x 88.02 um, 100 ps input transition budget, slew-indexed views; detailed routing 2 h 27 min (7 iterations); whole sign-off SIGNOFF PASS, 27 passed; utilization 51.7%"
+snoop_filter_ctsbalance_1,snoop_filter,4_cts,-73.2,,13.7,,,,,,"scratch tree step on the placed database of snoop_filter_route_12 with partition pins set from view latency: balanced -80.6 ps bank result into the tracker, with skew budgets -35/+35 ps -73.2 ps (placement estimates, old placement); top registers at 836.0 ps"
+ci_dry_21,all,3_3_place_gp,,,,,,,,d19a269,".ci/run on a fresh clone with an empty HOME, steps side by side: 10 passed, 0 failed in 24 min 35 s (load about 25 from the tracker's build and sign-off runs beside it)"

@@ -34,15 +34,15 @@ snoop_filter,wire_length_um,256342
 tag_bank,bench_evict_req_per_kcycle,1000
 tag_bank,bench_hit_latency_cycles,9
 tag_bank,bench_req_per_kcycle,1000
-tag_bank,cell_area_um2,2727.54
-tag_bank,core_area_um2,10646.9
-tag_bank,die_area_um2,10873.8
+tag_bank,cell_area_um2,2698.63
+tag_bank,core_area_um2,10742
+tag_bank,die_area_um2,10970
 tag_bank,excepted_endpoints,0
 tag_bank,exceptions,1
-tag_bank,hold_slack_ns,0.010472
+tag_bank,hold_slack_ns,0.010922
 tag_bank,period_ns,1.176
-tag_bank,power_mw,14.9
-tag_bank,setup_slack_ns,0.007679
+tag_bank,power_mw,14.9741
+tag_bank,setup_slack_ns,0.015428
 tag_bank,synth_cells,13067
 tag_bank,timed_endpoints,15022
-tag_bank,wire_length_um,125570
+tag_bank,wire_length_um,121569

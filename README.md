@@ -10,45 +10,45 @@ It is implemented in ASAP7 at 850 MHz as a top level with two hardened partition
 ## Status
 
 The design is **not signed off**.
-RTL freeze is declared at commit `e54f0d2` (Snoop filter specification, RTL freeze), with the outline 414.18 x 191.16 um (ratio 2.17).
-The outline follows from the partitions, which were sized for their utilization targets after routing, and from gaps of 9.7 um and channels of 11.8 um between them (`runs/snoop_filter_trial_1.rst`, Snoop filter specification, Floorplan).
-Five RTL changes came after the freeze, each with its reason from a report or a failing check (Snoop filter specification, RTL freeze).
+RTL freeze is declared at commit `e54f0d2` (Snoop filter specification, RTL freeze), with the outline 414.18 x 191.16 um (ratio 2.17), which the top's limits now hold as a goal.
+The outline follows from the partitions, sized for their utilization targets after routing, and from gaps of about 10 um and channels of 11.8 um between them (Snoop filter specification, Floorplan).
+Six RTL changes came after the freeze, each with its reason from a report, a review finding or a failing check (Snoop filter specification, RTL freeze). The last one closes Design review finding 14: a BIConflict in the skid register now passes a new request that waits in the input register, and the transaction layer keeps at most 54 new requests outstanding, a limit derived in the specification and held by the testbench (`runs/snoop_filter_biconflict_1.rst`).
 
-Every level has a routed database and a GDS, and a whole `signoff run` is on record at every level:
+This session rebuilt the partitions at their utilization targets, with a 100 ps transition budget on every partition input, views whose check arcs are tables over the input transition and whose clock-to-output arcs hold for the clock pin's real slew, and the view's internal latency for the top:
 
-- `tag_bank` is signed off (`SIGNOFF PASS`, run `tag_bank_route_5`, `runs/tag_bank_route_4.rst`).
-- `conflict_tracker` is signed off (`SIGNOFF PASS conflict_tracker: 27 passed`, run `conflict_tracker_route_5`, `runs/conflict_tracker_route_5.rst`). Its routed database now gets two rounds of a clock ECO before the hold repair (`flow/route_clock_eco.tcl`): clock gates whose registers arrive over 40 ps after the mean move a level up unless their enable would then miss, and far registers of slow leaves go on repeaters fed one level higher. Port register skew is 50.3 ps (was 64.4 ps, limit 58.8 ps), clock slew 49.9 ps (was 106.1 ps, limit 60 ps), setup +7.5 ps and hold +8.5 ps.
-- `snoop_filter` is built by `make final-snoop_filter`, from synthesis to the GDS merged with both partitions' GDS, on the routed partitions' views (`runs/snoop_filter_route_5.rst`), in about 55 to 75 minutes with 8 threads. The views carry the SDC's derates in their check arcs (`runs/snoop_filter_route_10.rst`), far clock leaves are mended after the tree, the tracker's clock gets four delay buffers after the tree (`runs/snoop_filter_route_11.rst`), and each bank's clock wire has a repeater halfway and one 6 um before the bank's pin (`runs/snoop_filter_route_12.rst`). Its whole run `snoop_filter_route_12` (commit `2b31153`) gives `SIGNOFF OPEN snoop_filter: 28 passed; open: sdc`: setup +7.1 ps at the slow corner, hold +9.3 ps at the fast corner, clock slew 43.2 ps, port register skew 43.4 ps, IR drop 1.22% and 1.41%, DRC (3,170 s), LVS, equivalence, gate-level simulation (24 of 24), coverage (100% of lines and branches), mutants (29 of 30) and `levels` pass. The open item is the `set_max_delay` of 9.408 ns on `scan_en` into the register port, where the specification's limit is 1 ns (the pending row gives why that limit does not fit a static signal).
-- The ECO what-if (`make whatif-snoop_filter`, `runs/snoop_filter_ecowhatif_5.rst`) moves the memory-controller pins south, sets the 590 ps budgets, removes the delay cell that hold repair put behind `mc_req_ready`, and repairs the top's own cells with the tree and partitions untouched. On `snoop_filter_route_12` every request path then meets: setup +2.7 ps at `mc_req_data[55]`, hold +8.5 ps (placement estimates; before repair -263.5 ps at `mc_req_ready`).
+- `tag_bank` is signed off at 51.7% (`SIGNOFF PASS tag_bank: 27 passed`, run `tag_bank_route_6`, commit `d19a269`, `runs/tag_bank_route_6.rst`): setup +15.4 ps, hold +10.9 ps, port register skew 33.2 ps, clock slew 20.0 ps, IR drop 0.27%, mutants 29 of 30.
+- `conflict_tracker` was rebuilt at 50.2% (run `conflict_tracker_route_6`, commit `d19a269`, `runs/conflict_tracker_route_6.rst`) and is **not signed off**: its whole run fails the port register skew (110.7 ps against 58.8 ps at `entries[40].u_entry.key[10]`, registers that the two clock ECO rounds left late) and output setup at `bisnp_data[27]` (-1.3 ps). Both stand in `signoff/pending`. At 49.1% (`conflict_tracker_route_5`) the same flow had passed. Its detailed routing after each ECO round stopped once with DRT-1231 at a pin of an untouched net; the ECO now releases the named net and routes again (`flow/route_eco.tcl`).
+- `snoop_filter` has not been rebuilt on these partitions yet. Its last whole run, `snoop_filter_route_12` (commit `2b31153`, on the previous partitions and constraints), gave `SIGNOFF OPEN snoop_filter: 28 passed; open: sdc` with setup +7.1 ps, hold +9.3 ps, clock slew 43.2 ps, port register skew 43.4 ps and IR drop 1.22% and 1.41%. The constraints now bound `scan_en` to 1 ns from the pin like the resets, in place of the 9.4 ns that broke the specification's limit; `signoff run --early` on the new synthesized top passes the sdc check (23 of 23). The flow now splits the `scan_en` loads into groups before repair (the old flow had chained 22 buffers, 3.1 ns flat) and sets each partition's clock pin after the tree from the top registers' mean arrival, the view's latency and a skew budget (banks -35 ps, tracker +35 ps, Snoop filter specification, Clock skew budgets), in place of the tracker's fixed delay buffers (`runs/snoop_filter_ctsbalance_1.rst`). None of this has run through a whole top yet.
+- The ECO what-if (`make whatif-snoop_filter`, `runs/snoop_filter_ecowhatif_5.rst`) on `snoop_filter_route_12` meets every request path after repair of the top's cells: setup +2.7 ps at `mc_req_data[55]`, hold +8.5 ps (placement estimates). Scripts for the ECO revision on the routed base are being written under `eco/` and are not in this commit.
 
-Own checks (`make check-...`) on `snoop_filter_route_7` (commit `a4791b7`): the four-state simulation, the floorplan (utilization, channels, aspect), SLVT share, scan shift at every level, idle power (3.6%), gating share, the IR share (VSS 1.50%, VDD 0.98%, against 3%) and the bench figures (hit latency 9 cycles) pass. Flat timing across the hierarchy on `snoop_filter_route_12` (`make check-flat-timing`, which now also fails on pins over their slew limit): setup and hold pass in every mode and corner (functional mode: setup +7.5 ps at the slow corner, was -13.8 ps on `snoop_filter_route_11`; hold +8.7 ps at the fast corner), but 174 pins inside the partitions are over their 320 ps slew limit at the slow corner and 51 at the fast corner (`runs/snoop_filter_flatgap_1.rst`, `runs/snoop_filter_route_12.rst`).
-CI dry runs on clean clones with an empty HOME: `c6baa39`, 10 passed, 0 failed in 44 min 13 s (`ci_dry_12`); `a4791b7`, 10 passed, 0 failed in 72 min 59 s (`ci_dry_13`, slowed by the mistaken sign-off runs beside it). `f67e8c9` (the testbench fix and the records), 10 passed, 0 failed in 41 min 29 s (`ci_dry_14`); `5dcbb1f` (the repeaters and their records), 10 passed, 0 failed in 36 min 56 s (`ci_dry_15`). `dc29a73` (the sign-off recipe fix), 10 passed, 0 failed in 42 min 14 s (`ci_dry_16`); `31dea53` (derated views, clock leaves), 10 passed, 0 failed in 35 min 7 s (`ci_dry_17`). `cab1834` (the tracker's clock delay and the records), 10 passed, 0 failed in 35 min 41 s (`ci_dry_18`). `4d4ef03` (the tracker's clock ECO, the bank repeaters, the what-if repair and the flat slew check), 10 passed, 0 failed in 36 min 16 s (`ci_dry_19`). `2778f55` (the records after it), 10 passed, 0 failed in 43 min 11 s (`ci_dry_20`).
-`make signoff` ran once from a clean checkout of commit `253a9f1`, in 5 h 3 min (`runs/make_signoff_1.rst`): `SIGNOFF PASS tag_bank`, `SIGNOFF OPEN conflict_tracker` (clocks) and `SIGNOFF OPEN snoop_filter` (clocks, sdc, levels), each level with the same results as its last recorded run, gate-level simulation of the top now passing; the own checks passed 8 and failed 2 (flat timing, and the bench figures, which looked for a folder that only `make bench` writes; the recipe now points them at the top's sign-off folder).
-Figures come from commits `e49bed1` (bank), `e1b76e4` (tracker) and `2b31153` (top) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
+Own checks: the floorplan check now reads the routed utilization to the nearest percent, and passes for the bank (51.7%) and the tracker (50.2%) on their new databases. Flat timing on `snoop_filter_route_12` with the committed constraints fails setup by 2,139.1 ps on the old `scan_en` chain and has 174 pins over the slew limit at the slow corner; it was not run on a rebuilt top. The other own checks ran on `snoop_filter_route_7` (commit `a4791b7`) and passed: four-state simulation, SLVT share, scan shift at every level, idle power (3.6%), gating share, IR share (VSS 1.50%, VDD 0.98%) and the bench figures.
+CI dry run on a clean clone with an empty HOME: `d19a269`, 10 passed, 0 failed in 24 min 35 s with the three levels' function runs and the flow chains side by side, on a machine loaded with the tracker's sign-off and build (`ci_dry_21`; the last one before, `2778f55`, took 43 min 11 s).
+`make signoff` ran once from a clean checkout, of commit `253a9f1` (`runs/make_signoff_1.rst`), and not since.
+Figures come from commits `d19a269` (bank, tracker, CI) and `2b31153` (top) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000 | `tag_bank_route_4` (bench in sign-off) |
-| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 9 cycles from idle, 8 while busy | `tag_bank_route_4` |
-| Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_4` |
-| `tag_bank` setup slack, routed, slow corner | at least 0 | +7.7 ps | `runs/tag_bank_route_4.rst` |
-| `tag_bank` hold slack, routed, fast corner | at least 0 | +10.5 ps | `runs/tag_bank_route_4.rst` |
-| `conflict_tracker` setup slack, routed, slow corner | at least 0 | +7.5 ps | `conflict_tracker_route_5`, `runs/conflict_tracker_route_5.rst` |
+| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000, with at most 54 new requests outstanding | `tag_bank_route_6` (bench in sign-off) |
+| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 9 cycles from idle, 8 while busy | `tag_bank_route_6` |
+| Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_6` |
+| `tag_bank` setup slack, routed, slow corner | at least 0 | +15.4 ps | `tag_bank_route_6`, `runs/tag_bank_route_6.rst` |
+| `tag_bank` hold slack, routed, fast corner | at least 0 | +10.9 ps | `tag_bank_route_6` |
+| `conflict_tracker` setup slack, routed, slow corner | at least 0 | -1.3 ps at `bisnp_data[27]` (output) at 50.2%; +7.5 ps at 49.1% (`conflict_tracker_route_5`) | `conflict_tracker_route_6`, `runs/conflict_tracker_route_6.rst` |
 | `conflict_tracker` hold slack, routed, fast corner | at least 0 | +8.5 ps | `conflict_tracker_route_5` |
-| `conflict_tracker` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 50.3 ps; clock slew 49.9 ps (typical corner) | `conflict_tracker_route_5` |
+| `conflict_tracker` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 110.7 ps (slow corner) at 50.2%; 50.3 ps at 49.1% (`conflict_tracker_route_5`) | `conflict_tracker_route_6` |
 | `snoop_filter` setup and hold slack, routed | at least 0 | setup +7.1 ps (slow corner, `m2s_birsp_valid` into `birsp_arrived`, on views with derated check arcs), hold +9.3 ps (fast corner); no data slew miss | `snoop_filter_route_12`, `runs/snoop_filter_route_12.rst` |
 | `snoop_filter` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 43.4 ps; clock slew 43.2 ps (typical corner) | `snoop_filter_route_12` |
 | `snoop_filter` global route overflow, detailed route violations | 0 | 0 and 0 (also after the hold buffers) | `runs/snoop_filter_route_5.rst` |
 | ECO what-if, 590 ps and south pins, after the tree | at least 0 | after repair of the top's cells setup +2.7 ps at `mc_req_data[55]`, hold +8.5 ps; before repair -263.5 ps at `mc_req_ready` (estimates) | `snoop_filter_ecowhatif_6`, `runs/snoop_filter_ecowhatif_5.rst` |
-| Bank utilization after routing | 52% | 52.5% | `tag_bank_route_4` |
-| Tracker utilization after routing | 50% | 49.1% | `conflict_tracker_route_5` |
+| Bank utilization after routing (to the nearest percent) | 52% | 51.7% | `tag_bank_route_6` |
+| Tracker utilization after routing (to the nearest percent) | 50% | 50.2% | `conflict_tracker_route_6` (flow) |
 | Flops behind clock gates | at least 90% | bank 97.2%, tracker 96.1%, top 98.4%, on the final netlists of `tag_bank_route_5`, `conflict_tracker_route_4` and `snoop_filter_route_7` | `make check-gating` |
 | SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | `make check-slvt` |
-| Plain channels between partitions | at most 12 um | 11.8 um channels, 9.7 um gaps | floorplan log of the top |
+| Plain channels between partitions | at most 12 um | 11.8 um channels, 9.96 um gaps (by the partitions' new widths; the top's floorplan has not run on them yet) | floorplan log of the top |
 | Die aspect | about 2:1 | 414.18 x 191.16 um (2.17:1) | floorplan log of the top |
-| Static IR drop | partitions 1%, top 2% | bank 0.26%, tracker 0.50% and 0.46% (`conflict_tracker_route_5`), top 1.22% on VSS and 1.41% on VDD (`snoop_filter_route_12`); `make check-ir`: VSS 1.50% and VDD 0.98% against 3% (`snoop_filter_route_7`) | `tag_bank_route_3`, `conflict_tracker_route_5`, `snoop_filter_route_12` |
+| Static IR drop | partitions 1%, top 2% | bank 0.27% (`tag_bank_route_6`), tracker 0.50% and 0.46% (`conflict_tracker_route_5`), top 1.22% on VSS and 1.41% on VDD (`snoop_filter_route_12`); `make check-ir`: VSS 1.50% and VDD 0.98% against 3% (`snoop_filter_route_7`) | `tag_bank_route_6`, `conflict_tracker_route_5`, `snoop_filter_route_12` |
 | Idle standard-cell power | at most 15% of full load | 1.19 mW idle against 33.39 mW under the workload, 3.6% (the top's final netlist with the partitions', activity from the RTL) | `make check-power` on `snoop_filter_route_7` |
-| Flat timing across the hierarchy | slack at least 0, slew within the cells' limits | setup +7.5 ps (func, slow corner, `u_bank1/result_valid` into the tracker), hold +8.7 ps (fast corner); 174 pins over their 320 ps slew limit at the slow corner, 51 at the fast corner, inside the partitions | `make check-flat-timing` on `snoop_filter_route_12` |
+| Flat timing across the hierarchy | slack at least 0, slew within the cells' limits | on `snoop_filter_route_12` with the committed constraints: setup -2,139.1 ps from `scan_en` (its old buffer chain against the new 1 ns bound), hold +30.2 ps (slow corner); 174 pins over their 320 ps slew limit at the slow corner. With the old constraints setup was +7.5 ps and hold +8.7 ps | `make check-flat-timing` on `snoop_filter_route_12` |
 | Scan chains | balanced, every flop | bank 1337 and 1336, tracker 8 x 732/733, top 8 x 2717/2718 through the partitions with one lockup latch, `reg_clk` flops at the head of chain 7; the shift simulation passes on every final netlist | `make check-scan-shift` on the final netlists of `tag_bank_route_5`, `conflict_tracker_route_4` and `snoop_filter_route_7` |
 
 ## Using the repository
@@ -86,17 +86,17 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table (35 findings), protocol models, RTL of every unit (frozen, with five later changes and their reasons), the testbench against it (coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation on every final netlist, the port changes that the ECO what-if asked for (finding 33), every level placed at 850 MHz with positive slack at the slow corner, the bank signed off (`runs/tag_bank_route_4.rst`), the tracker signed off with its clock ECO (`runs/conflict_tracker_route_5.rst`), the top built by make to GDS with every sign-off check but the `scan_en` limit met, `levels` included (`runs/snoop_filter_route_12.rst`), the ECO what-if met after repair of the top's cells (`runs/snoop_filter_ecowhatif_5.rst`), flat setup and hold met (`runs/snoop_filter_flatgap_1.rst`), a whole sign-off run at every level, and one `make signoff` from a clean checkout (`runs/make_signoff_1.rst`).
+Closed: specification, interface note, review table (35 findings, finding 14 now fixed with its model, limit and test), protocol models (with the input stage), RTL of every unit (frozen, with six later changes and their reasons), the testbench against it (coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation on every final netlist, every level placed at 850 MHz with positive slack at the slow corner, the bank signed off at 51.7% (`runs/tag_bank_route_6.rst`), the `scan_en` constraint within the specification's 1 ns limit (early sign-off of the top), a whole sign-off run at every level, CI with its steps side by side (24 min 35 s), and one `make signoff` from a clean checkout of an earlier commit (`runs/make_signoff_1.rst`).
 
 Open:
 
-- `tag_bank`: signed off: `SIGNOFF PASS tag_bank: 27 passed` (run `tag_bank_route_5`). Utilization is 52.5% against 52%.
-- The top (run `snoop_filter_route_12`): `set_max_delay` of 9.408 ns on `scan_en` into the register port's 66 `reg_clk` flops, against the specification's 1 ns limit, which is listed as misstated for that static signal (`signoff/pending`, `runs/snoop_filter_route_5.rst`).
-- Flat timing across the hierarchy: 174 pins inside the partitions over their 320 ps slew limit at the slow corner (up to 612.0 ps), hold buffers behind partition inputs that a top driver feeds over a long wire. The partitions' views carry no slew limit on their inputs, so neither the top's repair nor its sign-off sees them. A scratch top built on views with a 100 ps limit on every partition input left no pin over its limit, but missed setup by 30.1 ps from `u_bank1` into the tracker, with the bank's clock 71.5 ps later than in `snoop_filter_route_12`; that balance must be looked at before the limit goes into the flow (`runs/snoop_filter_flatgap_1.rst`, `runs/snoop_filter_slewtrial_1.rst`).
-- The views' clock-to-output arcs are written at no clock-pin slew and serve setup and hold with one table; with the bank clock repeaters next to the pins, the worst path from `u_bank1/result_valid` into the tracker reads +14.1 ps on the views and +7.5 ps flat (21.2 ps apart on `snoop_filter_route_11`), and hold from a partition output can read up to about 25 ps better at the top than flat.
-- `make signoff` from a clean checkout is on record for commit `253a9f1` only (`runs/make_signoff_1.rst`), not for this session's tracker clock ECO, views and top clock changes.
-- The ECO what-if meets by 2.7 ps on placement estimates after repair (`snoop_filter_ecowhatif_6`); the ECO itself must time and repair on the routed database.
-- A BIConflict behind a new request in the input or skid register whose bank queue is full still waits (Design review, finding 14).
-- Mutants that survive the default draw, all at levels that pass the bar (tracker 30 of 30 caught, bank 29 of 30 with one set aside, top 29 of 30 in `ci_dry_10`): a SECDED decoder column compare with one syndrome bit stuck at 1 (bank and top), and at the bank `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`. A Yosys SAT proof shows that each SECDED mutant changes the decoded data only when the error is uncorrectable, and the bank gates every use of that data then. The lost reset cannot reach the tracker, because the top masks every bank result with its `result_valid`, which rises only after a load of that register. These are arguments, and the mutant check did not prove them. The second draw at the tracker (`--seed 2`) still catches 24 of 30, under the bar of 85%. A test added this session (a request to the line at each offset from 0 to 16 cycles after its entry's last BIRsp) catches none of the six survivors. For each, the reading of the RTL finds no sequence of legal inputs on which it changes a port: for three of them Yosys runs in a scratch folder (not committed) proved it (`tm_class[0]` stuck at 1 changes no register, `result_victim && result_ecc_uncorrectable` is never 1 at the bank, and `wr_match` is 0 whenever `wr_valid` is), and for the others (the upper replay register file's write clock inverted, a write-data bit flipped while idle, `replay_entry` reloaded every cycle) these are arguments only. Reaching the bar on this draw needs a decision by the block owner.
-- `duplicates` lists one repeated fill loop in the testbench tasks; it is left as it is.
+- `conflict_tracker` at its 50% target: port register skew 110.7 ps (limit 58.8 ps) and output setup -1.3 ps at `bisnp_data[27]` (`conflict_tracker_route_6`). The clock ECO needs a third look at the late registers of entry 40, and the threshold swaps must run again after the hold buffers.
+- The top has not been rebuilt on the new partitions, constraints, `scan_en` groups and clock pin arrivals; its last whole run (`snoop_filter_route_12`) predates them. The skew budgets of the clock pins (banks -35 ps, tracker +35 ps) are the arrivals that closed `snoop_filter_route_12`; in a scratch tree step on that run's placement the bank results still read -73.2 ps into the tracker (`runs/snoop_filter_ctsbalance_1.rst`), so a rebuilt top may not close them.
+- Flat timing and the gap between the views and flat timing, path by path, have not been measured on a top built with the input transition limit; the flat check now writes the boundary slacks for it (`boundary.txt`).
+- The mean insertion delay at the top's registers is about 836 ps (placement estimates). It follows the banks' branch (about 262 ps to the root gates, 165 ps of repeated wire, 370 ps inside the bank), and was not cut.
+- `make signoff` from a clean checkout is on record for commit `253a9f1` only.
+- The ECO revision (pin move, 590 ps budgets, repair on the routed base, its own sign-off), the hand-off views and the release are not done; the what-if meets by 2.7 ps on placement estimates.
+- Mutants. Default draw: tracker 26 of 30 (the bar, no margin), bank 29 of 30 (`tag_bank_route_6`), top 29 of 30. The survivors at the bank and top are a SECDED decoder column compare with one syndrome bit stuck at 1 and, at the bank, `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`, both argued to be unreachable. The tracker lost mutants in replay-slot logic when the testbench took on the limit of 54 outstanding requests, because slots above 53 are then never used. The second draw at the tracker (`--seed 2`) catches 23 of 30, under the bar of 26. For its seven survivors `runs/conflict_tracker_mutant_proof_1.rst` gives Yosys proofs for three, proofs in part with an argument for three more, and an argument only for the inverted write clock of the upper replay register file (a read of a slot in the cycle after its write sees the new data with either clock). Reaching the bar on that draw needs a decision by the block owner.
+- The traffic limit leaves the replay slots above 54 unused, so the 128 slots are larger than the limit can fill.
+- The protocol model's passing run of the input stage has one host and no host writes; the two-host run with the fix did not finish in 300 s (Protocol models). `make model-faults` reported a different first error once in seven runs of `pipeline_issue_gap`.
 - The two partition configurations repeat most of their settings, which a shared file could hold.
