@@ -48,11 +48,18 @@ Whole sign-off run ``conflict_tracker_route_6`` (``signoff run signoff/conflict_
    * - Port register skew, slow corner
      - 50.3 ps
      - 110.7 ps
+   * - Hold slack, fast corner
+     - +8.5 ps
+     - +4.1 ps
+   * - Clock slew (typical corner)
+     - 49.9 ps
+     - 55.1 ps
    * - Cells (flow summary)
      - 34,435
      - 34,625
 
 The late registers belong to entry 40. The second ECO round found one leaf 124.8 ps after the mean and split it in two; whether that leaf feeds entry 40 was not checked.
 The output path lost its last 1.3 ps to the clock ECO and the hold buffers, which come after the repair's threshold swaps.
-Both misses stand in ``signoff/pending``.
+The verdict was ``SIGNOFF FAIL conflict_tracker (not signed off): 25 passed; failed: slack, clocks``, since the pending rows for both misses were written after the run had started. IR drop (0.53%), DRC, LVS, equivalence, gate-level simulation (24 of 24), coverage and mutants (27 of 30, 90%) pass.
+Both misses now stand in ``signoff/pending``.
 The next steps are a clock ECO round that also moves the leaf's buffer towards its registers, and the threshold swaps once more after the hold buffers.

@@ -78,3 +78,4 @@ ci_dry_20,all,3_3_place_gp,,,,,,,,2778f55,".ci/run on a fresh clone with an empt
 tag_bank_route_6,tag_bank,6_final,15.4,0.0,10.9,0,0,5557,18671,d19a269,"core 122.04 x 88.02 um, 100 ps input transition budget, slew-indexed views; detailed routing 2 h 27 min (7 iterations); whole sign-off SIGNOFF PASS, 27 passed; utilization 51.7%"
 snoop_filter_ctsbalance_1,snoop_filter,4_cts,-73.2,,13.7,,,,,,"scratch tree step on the placed database of snoop_filter_route_12 with partition pins set from view latency: balanced -80.6 ps bank result into the tracker, with skew budgets -35/+35 ps -73.2 ps (placement estimates, old placement); top registers at 836.0 ps"
 ci_dry_21,all,3_3_place_gp,,,,,,,,d19a269,".ci/run on a fresh clone with an empty HOME, steps side by side: 10 passed, 0 failed in 24 min 35 s (load about 25 from the tracker's build and sign-off runs beside it)"
+conflict_tracker_route_6,conflict_tracker,6_final,-1.3,-1.8,4.1,0,0,6392,34625,d19a269,"core 145.854 x 88.02 um, utilization 50.2%, input transition budget; whole sign-off SIGNOFF FAIL: output setup -1.3 ps at bisnp_data[27], port register skew 110.7 ps (limit 58.8) at entries[40]; ECO routing stopped with DRT-1231 until the ECO released the named net"

@@ -17,7 +17,7 @@ Six RTL changes came after the freeze, each with its reason from a report, a rev
 This session rebuilt the partitions at their utilization targets, with a 100 ps transition budget on every partition input, views whose check arcs are tables over the input transition and whose clock-to-output arcs hold for the clock pin's real slew, and the view's internal latency for the top:
 
 - `tag_bank` is signed off at 51.7% (`SIGNOFF PASS tag_bank: 27 passed`, run `tag_bank_route_6`, commit `d19a269`, `runs/tag_bank_route_6.rst`): setup +15.4 ps, hold +10.9 ps, port register skew 33.2 ps, clock slew 20.0 ps, IR drop 0.27%, mutants 29 of 30.
-- `conflict_tracker` was rebuilt at 50.2% (run `conflict_tracker_route_6`, commit `d19a269`, `runs/conflict_tracker_route_6.rst`) and is **not signed off**: its whole run fails the port register skew (110.7 ps against 58.8 ps at `entries[40].u_entry.key[10]`, registers that the two clock ECO rounds left late) and output setup at `bisnp_data[27]` (-1.3 ps). Both stand in `signoff/pending`. At 49.1% (`conflict_tracker_route_5`) the same flow had passed. Its detailed routing after each ECO round stopped once with DRT-1231 at a pin of an untouched net; the ECO now releases the named net and routes again (`flow/route_eco.tcl`).
+- `conflict_tracker` was rebuilt at 50.2% (run `conflict_tracker_route_6`, commit `d19a269`, `runs/conflict_tracker_route_6.rst`) and is **not signed off**: its whole run fails the port register skew (110.7 ps against 58.8 ps at `entries[40].u_entry.key[10]`, registers that the two clock ECO rounds left late) and output setup at `bisnp_data[27]` (-1.3 ps). Both stand in `signoff/pending`. At 49.1% (`conflict_tracker_route_5`) the same flow had passed. Hold is +4.1 ps, IR drop 0.53%, and DRC, LVS, gate-level simulation and mutants pass. Its detailed routing after the first ECO round stopped with DRT-1231 at a pin of an untouched net; the ECO now releases the named net and routes again (`flow/route_eco.tcl`).
 - `snoop_filter` has not been rebuilt on these partitions yet. Its last whole run, `snoop_filter_route_12` (commit `2b31153`, on the previous partitions and constraints), gave `SIGNOFF OPEN snoop_filter: 28 passed; open: sdc` with setup +7.1 ps, hold +9.3 ps, clock slew 43.2 ps, port register skew 43.4 ps and IR drop 1.22% and 1.41%. The constraints now bound `scan_en` to 1 ns from the pin like the resets, in place of the 9.4 ns that broke the specification's limit; `signoff run --early` on the new synthesized top passes the sdc check (23 of 23). The flow now splits the `scan_en` loads into groups before repair (the old flow had chained 22 buffers, 3.1 ns flat) and sets each partition's clock pin after the tree from the top registers' mean arrival, the view's latency and a skew budget (banks -35 ps, tracker +35 ps, Snoop filter specification, Clock skew budgets), in place of the tracker's fixed delay buffers (`runs/snoop_filter_ctsbalance_1.rst`). None of this has run through a whole top yet.
 - The ECO what-if (`make whatif-snoop_filter`, `runs/snoop_filter_ecowhatif_5.rst`) on `snoop_filter_route_12` meets every request path after repair of the top's cells: setup +2.7 ps at `mc_req_data[55]`, hold +8.5 ps (placement estimates). Scripts for the ECO revision on the routed base are being written under `eco/` and are not in this commit.
 
@@ -34,7 +34,7 @@ Figures come from commits `d19a269` (bank, tracker, CI) and `2b31153` (top) and 
 | `tag_bank` setup slack, routed, slow corner | at least 0 | +15.4 ps | `tag_bank_route_6`, `runs/tag_bank_route_6.rst` |
 | `tag_bank` hold slack, routed, fast corner | at least 0 | +10.9 ps | `tag_bank_route_6` |
 | `conflict_tracker` setup slack, routed, slow corner | at least 0 | -1.3 ps at `bisnp_data[27]` (output) at 50.2%; +7.5 ps at 49.1% (`conflict_tracker_route_5`) | `conflict_tracker_route_6`, `runs/conflict_tracker_route_6.rst` |
-| `conflict_tracker` hold slack, routed, fast corner | at least 0 | +8.5 ps | `conflict_tracker_route_5` |
+| `conflict_tracker` hold slack, routed, fast corner | at least 0 | +4.1 ps | `conflict_tracker_route_6` |
 | `conflict_tracker` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 110.7 ps (slow corner) at 50.2%; 50.3 ps at 49.1% (`conflict_tracker_route_5`) | `conflict_tracker_route_6` |
 | `snoop_filter` setup and hold slack, routed | at least 0 | setup +7.1 ps (slow corner, `m2s_birsp_valid` into `birsp_arrived`, on views with derated check arcs), hold +9.3 ps (fast corner); no data slew miss | `snoop_filter_route_12`, `runs/snoop_filter_route_12.rst` |
 | `snoop_filter` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 43.4 ps; clock slew 43.2 ps (typical corner) | `snoop_filter_route_12` |
