@@ -61,7 +61,11 @@ export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/snoop_filter/regions.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# The chains are stitched after the main global placement, in the order of its flop locations
+# (post_global_place.tcl). Stitched in the order of the stitcher's own placement before it, 201 scan nets
+# crossed the west channel at x = 87 um after the main placement had moved the flops, of 628 nets there, and
+# global routing overflowed by 266 in and beside that channel (placement of the top on the
+# conflict_tracker_route_6 and tag_bank_route_6 views; 139 scan nets of 500 in snoop_filter_route_12).
 # The constraints time scan_in[7] against reg_clk, so the register port's reg_clk flops lead chain 7 wherever
 # they are placed. Chosen by nearness, they led chain 4 after the placement of this session, whose scan_in is
 # timed against core_clk, and the crossing bound of 1 ns failed at their first flop (-345.5 ps after the tree).
@@ -69,7 +73,7 @@ export SCAN_HEAD_CHAINS = reg_clk 7
 export SCAN_PARTITION_MAPS = tag_bank $(PROJECT_DIR)/build/tag_bank/results/asap7/tag_bank/base/scan_chains.txt \
   conflict_tracker $(PROJECT_DIR)/build/conflict_tracker/results/asap7/conflict_tracker/base/scan_chains.txt
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/scan_enable_hold.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/release_fences.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/post_global_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/snoop_filter/scan_enable_buffer.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/snoop_filter/detail_place.tcl
