@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 all: ci
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 -include protocol/models.mk
 
