@@ -2,8 +2,9 @@
 # The tracker's gated trees span the whole match array, and after routing some of their registers come late and
 # their clock edges slow (conflict_tracker_route_4: port registers up to 64.4 ps after the mean, clock slew up
 # to 106.1 ps). Timed with the extracted parasitics named by ROUTE_SPEF, a clock gate whose registers come too
-# late takes its clock from the input of the buffer that drove it, and a leaf with too slow an edge splits its
-# far registers onto new buffers fed one level higher. Only the nets whose pins change are routed again, and
+# late takes its clock from the input of the buffer that drove it, a leaf with too slow an edge splits its
+# far registers onto new buffers fed one level higher, and a long net above the leaves gives its far half to a
+# copy of its buffer. Only the nets whose pins change are routed again, and
 # the block is extracted afresh for the next step.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/route_eco.tcl
@@ -55,6 +56,23 @@ proc eco_registers_below {net} {
         }
     }
     return $found
+}
+
+# A new clock buffer of the given master, fed from feed, that takes the given register or buffer inputs onto a
+# net of its own, centred at x, y.
+proc eco_clock_buffer {master name feed members x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+        $member disconnect
+        $member connect $net
+    }
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
 }
 
 # MEAN ARRIVAL
@@ -124,6 +142,7 @@ foreach inst [$block getInsts] {
 
 # SLOW LEAVES
 set repeaters 0
+set fed [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -185,26 +204,97 @@ foreach net [$block getNets] {
             incr suffix
         }
         set name "[$net getName]_repeater$suffix"
-        set repeater [odb::dbInst_create $block $repeater_master $name]
-        set repeater_net [odb::dbNet_create $block "${name}_net"]
-        $repeater_net setSigType CLOCK
-        [$repeater findITerm A] connect $feed
-        [$repeater findITerm Y] connect $repeater_net
-        foreach member $group {
-            $member disconnect
-            $member connect $repeater_net
-        }
         lassign [clock_centre $group] x y
-        $repeater setLocation [expr {$x - [$repeater_master getWidth] / 2}] [expr {$y - [$repeater_master getHeight] / 2}]
-        $repeater setPlacementStatus PLACED
+        eco_clock_buffer $repeater_master $name $feed $group $x $y
         incr repeaters
     }
     if {$index > 0} {
+        dict set fed [$feed getName] 1
         utl::info FLW 990 [format "Clock net %s: %.1f ps at the slow corner; %d of %d groups moved to repeaters." \
             [$net getName] $worst $index [llength $groups]]
     }
 }
-utl::info FLW 991 "$gates clock gates moved up a level, $repeaters clock repeaters added."
+
+# SLOW BRANCHES
+# A repeater fed one level higher lengthens the net above the leaf, and a gated tree's first net can then span
+# the match array. In conflict_tracker_route_6 the net below clock gate _47597_ reached six buffers over 155 um
+# of wire, its far inputs saw edges of 298.6 ps at the slow corner, and the port registers below them came up to
+# 110.7 ps after the mean. A clock net that drives clock cells only, whose inputs see edges slower than
+# branch_slew_limit or that took a repeater in this round, and whose pins span more than branch_span, gives the
+# far half of its inputs to a copy of its buffer. The copy takes the buffer's input and stands beside the
+# buffer, so that the net above gains one input and no wire: placed halfway to the far half, three copies on
+# the net of clock gate _47513_ (ICGx1) loaded it with 15.4 fF, its edge slowed to 237.1 ps and the registers
+# below came 153 ps after the mean (conflict_tracker_route_7, the first build with these copies).
+set branch_slew_limit 100.0
+set branch_span [expr {40 * $micron}]
+set clones 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    set registers 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[eco_register $iterm]} {
+            incr registers
+        } else {
+            lappend sinks $iterm
+            set worst [expr {max($worst, [eco_value $iterm slew_max_rise])}]
+        }
+    }
+    if {$driver eq "" || $registers > 0 || [llength $sinks] < 2} {
+        continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        continue
+    }
+    if {$worst <= $branch_slew_limit && ![dict exists $fed [$net getName]]} {
+        continue
+    }
+    set points [concat [list [clock_point $buffer]] [lmap iterm $sinks {clock_point [$iterm getInst]}]]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $branch_span} {
+        continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [clock_point [$a getInst]] $axis] - [lindex [clock_point [$b getInst]] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    set origin [clock_point $buffer]
+    set nearest 0
+    set best ""
+    foreach index {0 1} {
+        foreach member [lindex $halves $index] {
+            set distance [clock_distance $origin [clock_point [$member getInst]]]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $index
+            }
+        }
+    }
+    set far [lindex $halves [expr {1 - $nearest}]]
+    set master [$buffer getMaster]
+    set suffix 1
+    while {[$block findInst "[$buffer getName]_copy$suffix"] ne "NULL"} {
+        incr suffix
+    }
+    set name "[$buffer getName]_copy$suffix"
+    eco_clock_buffer $master $name [[$buffer findITerm A] getNet] $far {*}$origin
+    incr clones
+    utl::info FLW 1001 [format "Clock net %s: inputs up to %.1f ps at the slow corner over %.1f um; %d of %d inputs moved to %s." \
+        [$net getName] $worst [expr {($width + $height) / double($micron)}] [llength $far] [llength $sinks] $name]
+}
+utl::info FLW 991 "$gates clock gates moved up a level, $repeaters clock repeaters added, $clones clock buffers copied."
 
 eco_finish "clock ECO" $::env(REPORTS_DIR)/5_2_route_clock_eco_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -37,7 +37,10 @@ proc eco_finish {change drc_report} {
     utl::info FLW 977 "$changed nets changed by the $change."
 
     global_connect
-    global_route -end_incremental
+    # The incremental routing after the tracker's hold buffers ended with congestion once the clock ECO had
+    # copied buffers (GRT-0116). It goes on then, as the main routing does, and the detailed router clears
+    # the overflow or reports it.
+    global_route -end_incremental -allow_congestion
 
     # Detailed routing of a changed database can stop with DRT-1231 at a pin of a net that kept its wires
     # (conflict_tracker_route_6, the first clock ECO). The router's log names the pin; that net then loses

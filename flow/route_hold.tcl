@@ -20,5 +20,10 @@ eco_begin
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_size_down -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 50 -verbose
+# The hold buffers and the clock ECO before them can take the last picoseconds from a path that the swaps had
+# met: bisnp_data[27] of the tracker missed its output budget by 1.3 ps at sign-off (conflict_tracker_route_6).
+# The swaps therefore run once more after the hold buffers.
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_size_down -skip_last_gasp -verbose
 eco_finish "hold repair" $::env(REPORTS_DIR)/5_2_route_hold_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
