@@ -282,9 +282,14 @@ The test enable of every clock gate that synthesis inferred is moved from its ti
 Chains
 ~~~~~~
 
-``flow/scan_stitch.tcl`` stitches the scan flops into chains at every level, as the hook after the first global placement (``POST_GLOBAL_PLACE_SKIP_IO_TCL``).
+``flow/scan_stitch.tcl`` stitches the scan flops into chains at every level.
+In the partitions it runs as the hook after the first global placement (``POST_GLOBAL_PLACE_SKIP_IO_TCL``).
 The floorplan places every pin, so ORFS skips that placement and no cell has a location yet.
 The script therefore runs a global placement of its own and orders the chains by it, and the next step places the design again from the centre with the chains in the netlist.
+
+At the top it runs after the main global placement (``flow/snoop_filter/post_global_place.tcl``), in the order of the placed flops.
+Ordered by the stitcher's own placement, the chains crossed the west channel wherever the main placement had moved their flops, and global routing overflowed there (``runs/snoop_filter_route_13.rst``).
+Global placement has by then buffered the ports and, in its timing mode, some long nets, among them those between the partitions' scan pins; those buffers on the scan paths are taken out first, since the stitcher follows the scan ports' nets through the partitions.
 
 A partition has one chain for each ``scan_in`` bit:
 
@@ -358,6 +363,9 @@ The top skipped it from run ``snoop_filter_route_1``, where global routing overf
 On the tracker's tree with the double-spacing rule the repair had spent over 40 minutes on one net and did not finish (a stack sample showed each new repeater sending the incremental global router into its search for congested nets). On the tree without the rule it takes 4 minutes, and the tracker's routed timing before the swaps goes from -173.5 ps of setup and -18.4 ps of hold to -67.4 ps and -0.3 ps (``runs/conflict_tracker_route_3.rst``).
 The top holds back 15% of each routing layer for pin access, where the platform holds back 25% (``flow/snoop_filter/global_route.tcl``). With 25% it left 232 overflow in the channel beside the west port fences after 80 extra iterations, and with 15% it ends at 0 overflow in 12 min.
 The same hook gives the flow's incremental routing call ``-allow_congestion``. Without it, an overflow that the main routing was allowed to end with stops the stage there (GRT-0116).
+It also closes the strips between the partitions and the die edge (0.54 um, one routing cell and a little of the partition) to global routing on every layer, and before each detailed placement of the stage it moves a cell whose centre lies over a partition, or in such a strip, to the nearest place beside that partition in the core.
+The repair buffers long wires along their global routes, and routes that cross a partition on M7, or that global routing had taken round ``u_bank0`` through the strips, put buffers where there is no row (``runs/snoop_filter_route_13.rst``).
+The ECOs on routed databases end their incremental routing with ``-allow_congestion`` too (``flow/route_eco.tcl``): after the tracker's hold buffers it had stopped with GRT-0116, and detailed routing then had no violation.
 The bank's detailed routing took seven iterations (6,158, 907, 796, 13, 2, 2 and 0 violations) and 1 h 30 min with 4 threads, and the tracker's took eight (20,237, 4,577, 3,786, 232, 29, 10, 10 and 0) and 2 h 39 min with 8 threads.
 On the tracker's tree without the double-spacing rule, detailed routing of the die of 149.58 x 89.1 um takes 27 to 41 minutes (``runs/conflict_tracker_route_3.rst``).
 ``flow/route_repair.tcl`` then times the routed block with extracted parasitics, before fill, and repairs its last setup and slew misses by threshold swaps alone.
@@ -370,7 +378,7 @@ It therefore writes the swaps as a list, and ``flow/route_swap.tcl`` applies the
 The resizer was not used for this: its threshold swaps inside an incremental global route left the nets of the swapped cells open, and swaps without it stopped it with signal 11 (``runs/tag_bank_route_1.rst``), while a repair that moves or adds cells sent detailed routing over the whole bank (``runs/tag_bank_eco_1.rst``).
 At the top, ``flow/route_hold.tcl`` then repairs the routed database once more.
 Routing cost the top about 35 ps of hold at the bank result registers after the repair at global routing, which had left +13.8 ps: the first routed top missed hold by 19.9 ps at 199 endpoints at the slow corner and by 19.5 ps at 228 at the fast corner, and setup by 0.3 ps at one endpoint (``runs/snoop_filter_route_5.rst``).
-The script reads the extracted parasitics of ``flow/route_repair.tcl``, swaps thresholds on setup paths within 15 ps, and inserts hold buffers to a margin of 12 ps. With 5 ps, sign-off still read hold misses of 2.7 ps at the typical corner (``snoop_filter_route_6``).
+The script reads the extracted parasitics of ``flow/route_repair.tcl``, swaps thresholds on setup paths within 15 ps, inserts hold buffers to a margin of 12 ps, and swaps thresholds once more after them, since the buffers had cost the tracker's ``bisnp_data[27]`` its last 1.3 ps (``conflict_tracker_route_6``). With 5 ps, sign-off still read hold misses of 2.7 ps at the typical corner (``snoop_filter_route_6``).
 Every cell already placed is locked while the new buffers are legalized, the nets whose pins changed lose their wires, and detailed routing joins them again.
 In a trial on the first routed top (hold only, 4 threads) it inserted 90 hold buffers and split 180 nets, and detailed routing ended at 0 violations after six iterations and 13 minutes.
 
@@ -380,6 +388,7 @@ Timed with the extracted parasitics of the step before (``ROUTE_SPEF``), the scr
 
 * A clock gate whose registers arrive more than 40 ps after the mean at the slow corner takes its clock from the input net of the buffer that drove it. A gate stays where its enable's setup slack would drop below 10 ps, since the enable check comes earlier by the delay that the move skips. In the first build with the script, ``_47507_`` was moved and its enable then missed by 6.2 ps.
 * On a clock net whose registers see more than 60 ps of slew at the slow corner, the registers are grouped (a register joins a group within 20 um of one of its members), the group nearest the buffer stays, and each other group gets a BUFx12f at its centre, fed from the net above the buffer. A net with a single group is halved along its longer side.
+* A clock net that drives clock cells only, whose inputs see more than 100 ps of slew or that took a repeater in the same round, and whose pins span more than 40 um, gives the far half of its inputs to a copy of its buffer, fed from the buffer's input and placed beside it. In ``conflict_tracker_route_6`` such a net below a clock gate reached six buffers over 155 um of wire, its far inputs saw 298.6 ps, and the registers below came 110.7 ps after the mean. Placed halfway to the far half, the copies loaded an ``ICGx1`` with 15.4 fF (``conflict_tracker_route_7``); placed beside the buffer, the registers below the worst gate still came 131 ps after the mean by the flow's timer, because one buffer still drives the whole distance to them (``conflict_tracker_route_8``, ``runs/conflict_tracker_route_7.rst``).
 
 Cells already placed are locked while the new ones are legalized, and only the changed nets are routed again (``flow/route_eco.tcl``, shared with the hold repair).
 The database is written before the block is extracted again, for the second round and then for the hold repair.

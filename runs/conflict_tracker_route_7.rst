@@ -63,5 +63,22 @@ The copy now stands beside the buffer, so that the gate's net gains one input an
   Its path now runs through the second copy, which drives 25.0 fF of wire to buffers far from the gate (72.3 ps, then 97.2 ps in the next buffer).
   A copy beside the buffer shortens the net but not the distance from the gate to the far registers.
 
-Its whole sign-off run is recorded below when it has ended.
+Whole sign-off run ``conflict_tracker_route_8`` (``signoff run signoff/conflict_tracker.toml -j 4 --record``, 41 min, beside the top's build):
+
+::
+
+    FAIL  slack        47 of 49 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row conflict_tracker:slack:setup/func/SS: remove the row
+            fail output_setup/func/SS: -0.005746 ns (at least 0), bisnp_data[24]$_DFF_P_/QN to bisnp_data[24]; 8 of 180 endpoints miss, by 0.02742 ns in all
+    OPEN  clocks       7 of 10 items passed
+            fail port_skew/func/SS/core_clk: 0.10893 ns (at most 0.0588), entries[31].u_entry.key[2]$_DFF_P_/CLK at 0.5053, mean 0.3963; 190 of 5859 port registers over
+            fail port_skew/func/TT/core_clk: 0.085134 ns (at most 0.0588), ...; 41 of 5859 port registers over
+            fail port_skew/func/FF/core_clk: 0.070141 ns (at most 0.0588), ...; 15 of 5859 port registers over
+    SIGNOFF FAIL conflict_tracker (not signed off): 25 passed; failed: slack; open: clocks; ...
+
+- Internal setup passes; the pending row written for the flow's -0.9 ps at ``_47543_/ENA`` named nothing that failed, and is removed.
+- The outputs are worse than in ``conflict_tracker_route_6``: 8 miss, the worst by 5.7 ps at ``bisnp_data[24]``. The swaps after the hold buffers, at the flow's 15 ps margin, read them as met.
+- Port skew 108.9 ps against 110.7 ps, with 190 registers over the limit against 66.
+- DRC, LVS, equivalence (with 18 buffer copies), gate-level simulation (24 of 24), IR drop, coverage and mutants pass.
+
 The next attempt, tried in a scratch folder, copies the clock gate itself for the far half, fed by the tree's leaf and placed halfway, so that a strong buffer drives each half of the distance.

@@ -79,3 +79,8 @@ tag_bank_route_6,tag_bank,6_final,15.4,0.0,10.9,0,0,5557,18671,d19a269,"core 122
 snoop_filter_ctsbalance_1,snoop_filter,4_cts,-73.2,,13.7,,,,,,"scratch tree step on the placed database of snoop_filter_route_12 with partition pins set from view latency: balanced -80.6 ps bank result into the tracker, with skew budgets -35/+35 ps -73.2 ps (placement estimates, old placement); top registers at 836.0 ps"
 ci_dry_21,all,3_3_place_gp,,,,,,,,d19a269,".ci/run on a fresh clone with an empty HOME, steps side by side: 10 passed, 0 failed in 24 min 35 s (load about 25 from the tracker's build and sign-off runs beside it)"
 conflict_tracker_route_6,conflict_tracker,6_final,-1.3,-1.8,4.1,0,0,6392,34625,d19a269,"core 145.854 x 88.02 um, utilization 50.2%, input transition budget; whole sign-off SIGNOFF FAIL: output setup -1.3 ps at bisnp_data[27], port register skew 110.7 ps (limit 58.8) at entries[40]; ECO routing stopped with DRT-1231 until the ECO released the named net"
+snoop_filter_route_13,snoop_filter,5_1_grt,,,,266,,,,d19a269,"first top on the tag_bank_route_6 and conflict_tracker_route_6 views: global route overflow 266 in and beside the west channel (628 nets across it), 606 repair buffers, 18 unplaced (DPL-0036); stopped in the route stage"
+snoop_filter_grttrial_1,snoop_filter,5_1_grt,20.1,,3.1,0,,,,7a8e238,"scratch placement, tree and global route on the same views with the chains stitched after the main placement: 508 nets across the west channel, overflow 0, 172 repair buffers, 6 unplaced in the edge strips until the move covered them; setup and hold after the repair at global route (estimates); strip closure not yet in"
+conflict_tracker_route_7,conflict_tracker,6_final,0.9,0.0,8.3,,0,,,,"flow of 618a45b but with the buffer copies halfway to the far half: gate ICGx1 _47513_ loaded with 15.4 fF, registers 153 ps after the mean (flow STA); hold stage stopped with GRT-0116 until the incremental routing could end congested; not signed off"
+ci_dry_22,all,3_3_place_gp,,,,,,,,18ab5d9,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 20 min 57 s, beside the tracker build"
+conflict_tracker_route_8,conflict_tracker,6_final,-5.7,-27.4,5.3,,0,5836,34619,618a45b,"repair stage with the buffer copies beside their buffers (18 copies): whole sign-off SIGNOFF FAIL, 25 passed: output setup -5.7 ps at bisnp_data[24] (8 of 180 outputs), port register skew 108.9 ps (190 registers over, open); internal setup passes; utilization 50.2%"
