@@ -144,3 +144,24 @@ proc ::detailed_placement {args} {
     utl::info FLW 1002 "$moved cells moved off the partitions before detailed placement."
     ::detailed_placement_stock {*}$args
 }
+
+# PARASITICS AFTER A CONGESTED INCREMENTAL ROUTE
+# In snoop_filter_route_14 the incremental routing after the repair at global route ended with an overflow of 1
+# in two routing cells of the west channel, and the stage's last estimate_parasitics -global_routing then
+# stopped with EST-0005 (no global routes). The design is then routed again whole, allowing the overflow, and the
+# estimate repeated.
+rename ::estimate_parasitics ::estimate_parasitics_stock
+proc ::estimate_parasitics {args} {
+    if {"-global_routing" ni $args} {
+        return [::estimate_parasitics_stock {*}$args]
+    }
+    if {![catch {::estimate_parasitics_stock {*}$args} message]} {
+        return
+    }
+    if {![string match *EST-0005* $message]} {
+        error $message
+    }
+    utl::warn FLW 1005 "No global routes to estimate from after incremental routing; the design is routed again."
+    ::global_route_stock {*}$::env(GLOBAL_ROUTE_ARGS)
+    ::estimate_parasitics_stock {*}$args
+}
