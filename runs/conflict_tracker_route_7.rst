@@ -81,4 +81,15 @@ Whole sign-off run ``conflict_tracker_route_8`` (``signoff run signoff/conflict_
 - Port skew 108.9 ps against 110.7 ps, with 190 registers over the limit against 66.
 - DRC, LVS, equivalence (with 18 buffer copies), gate-level simulation (24 of 24), IR drop, coverage and mutants pass.
 
-The next attempt, tried in a scratch folder, copies the clock gate itself for the far half, fed by the tree's leaf and placed halfway, so that a strong buffer drives each half of the distance.
+A fourth attempt ran in a scratch folder on a copy of the routed database, with 3 threads: the far half got a copy of the clock gate itself, fed by the tree's leaf and sharing the gate's enables, with its buffer, both halfway to the far half, so that a strong buffer drives each half of the distance.
+
+::
+
+    [INFO FLW-0991] 13 clock gates moved up a level, 19 clock repeaters added, 13 clock buffers copied, 13 of them with their clock gate.
+    [INFO FLW-0994] Routed, before the clock ECO: setup -140.2 ps, hold -123.1 ps.
+    [INFO FLW-0991] 1 clock gates moved up a level, 5 clock repeaters added, 9 clock buffers copied, 9 of them with their clock gate.
+    [INFO FLW-0976] Routed, before hold repair: setup -176.9 ps, hold -181.0 ps.
+        final |       0 |      41 |        0 |      0 |     0 |    +0.0% | -177.024 |   -11985.2 |    -3302.8 |     94 | _47787_/SE
+
+The copied gates' enables and scan enables now reach them over the distance the copies were meant to save, and 94 endpoints missed setup, the worst by 177.0 ps at a copy's ``SE``, after the swaps; hold ended at -72.8 ps after its buffers.
+The run was stopped there and the script is not in the flow.

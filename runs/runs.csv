@@ -86,3 +86,4 @@ ci_dry_22,all,3_3_place_gp,,,,,,,,18ab5d9,".ci/run on a fresh clone with an empt
 conflict_tracker_route_8,conflict_tracker,6_final,-5.7,-27.4,5.3,,0,5836,34619,618a45b,"repair stage with the buffer copies beside their buffers (18 copies): whole sign-off SIGNOFF FAIL, 25 passed: output setup -5.7 ps at bisnp_data[24] (8 of 180 outputs), port register skew 108.9 ps (190 registers over, open); internal setup passes; utilization 50.2%"
 snoop_filter_grttrial_2,snoop_filter,5_1_grt,8.7,,,0,,,,7a8e238,"top on the conflict_tracker_route_7 views with the edge strips closed, stopped by hand after global route: overflow 0 (12.25%), 8 cells moved off the partitions, detailed placement legal, setup after the repair at global route (estimate)"
 snoop_filter_route_14,snoop_filter,5_1_grt,-105.5,-52485.8,-118.5,0,,,,7a8e238,"top on the conflict_tracker_route_8 views: overflow 0 (12.47%), repair at global route ended at setup -105.5 ps (_28487_/ENA, 917 endpoints) and hold -118.5 ps (u_ingress.birsp_port_data[2]), estimates; stopped with EST-0005 after a congested incremental route; running again"
+ci_dry_23,all,3_3_place_gp,,,,,,,,ce6b856,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 23 min 28 s, beside the top build and a scratch tracker repair"

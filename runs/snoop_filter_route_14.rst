@@ -40,6 +40,6 @@ The strip closure took 13,840 routing resources out (3,797,312 to 3,783,472), gl
     estimate_parasitics -global_routing
     [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-- After the tree the flow read setup +20.1 ps and hold +15.0 ps (placement estimates). At global route, before its repair, 1,646 endpoints missed setup, the worst by 394.6 ps at a pass queue entry, and the repair ended at -105.5 ps at the enable of clock gate ``_28487_``, with hold at -118.5 ps at a west BIRsp input register. In the trial before it the same stage had ended at +8.7 ps. The cause has not been found yet: the tracker's views differ little (slow latency 401.5 against 403.3 ps), but the placement and the tree came out differently (868.2 ps of mean insertion against 832.3 ps).
+- After the tree the flow read setup +20.1 ps and hold +15.0 ps (placement estimates). At global route, before its repair, 1,646 endpoints missed setup, the worst by 394.6 ps at a pass queue entry, and the repair ended at -105.5 ps at the enable of clock gate ``_28487_``, with hold at -118.5 ps at a west BIRsp input register. In the trial before it the same stage had ended at +8.7 ps. The cause has not been found yet: the tracker's views differ little (slow latency 401.5 against 403.3 ps), but the placement and the tree came out differently (868.2 ps of mean insertion against 832.3 ps). Timed on the stage's database with placement parasitics instead, the same three paths meet (hold +151.1 ps at the BIRsp register, +41.8 ps at the gate enable, +73.2 ps at the pass queue entry), so the misses come from the global routes' parasitics; which nets carry them, the clock nets or the data nets, was not examined.
 - The incremental routing after the repair left an overflow of 1 in two routing cells of the west channel, and the stage's last parasitic estimate then stopped with EST-0005. ``flow/snoop_filter/global_route.tcl`` now routes the design again whole in that case and repeats the estimate.
-- The build runs again from the tree with that change. It had not reached detailed routing at this record.
+- The build ran again from the tree with that change. The same repair came out to the picosecond, the estimate stopped again, and the fallback worked: ``[WARNING FLW-1005] No global routes to estimate from after incremental routing; the design is routed again.``, ``Global routing runtime = 00:02:21``, and the stage ended (48 min 51 s). Detailed routing had started at this record.

@@ -18,14 +18,14 @@ The partitions were rebuilt at their utilization targets, with a 100 ps transiti
 
 - `tag_bank` is signed off at 51.7% (`SIGNOFF PASS tag_bank: 27 passed`, run `tag_bank_route_6`, commit `d19a269`, `runs/tag_bank_route_6.rst`): setup +15.4 ps, hold +10.9 ps, port register skew 33.2 ps, clock slew 20.0 ps, IR drop 0.27%, mutants 29 of 30.
 - `conflict_tracker` at 50.2% is **not signed off**. Its latest whole run, `conflict_tracker_route_8` (commit `618a45b`, `runs/conflict_tracker_route_7.rst`), gives `SIGNOFF FAIL conflict_tracker: 25 passed; failed: slack; open: clocks`: 8 of 180 outputs miss their budget, the worst by 5.7 ps at `bisnp_data[24]`, and the port register skew is 108.9 ps against 58.8 ps (190 registers over), both in `signoff/pending`. Internal setup, hold (+5.3 ps), DRC, LVS, equivalence, gate-level simulation, IR drop, coverage and mutants pass. The late registers hang below clock gates that sit far from them; three clock ECOs have not closed it (`conflict_tracker_route_6`: 110.7 ps; buffer copies halfway, `conflict_tracker_route_7`: 153 ps by the flow's timer; copies beside the buffer, `conflict_tracker_route_8`: 108.9 ps). At 49.1% (`conflict_tracker_route_5`) the same flow had passed.
-- `snoop_filter` is **not signed off**, and no top has been routed on the rebuilt partitions. The first build (`runs/snoop_filter_route_13.rst`) overflowed in the west channel by 266 and stopped with 18 unplaceable repair buffers. The fix of Design review finding 14 puts a second 96-bit bus out of the input stage, and the scan chains, stitched in the order of an earlier placement, crossed that channel wherever the main placement had moved their flops. The top now stitches its chains after the main placement, moves cells off the partitions before legalizing and closes the strips along the die edge to global routing (commit `7a8e238`). A scratch trial then reached global routing without overflow (508 nets across the channel, against 628). The build on the views of `conflict_tracker_route_8` (`snoop_filter_route_14`, `runs/snoop_filter_route_14.rst`) routed globally without overflow, but its repair at global route ended at setup -105.5 ps and hold -118.5 ps (estimates), where a trial on the previous tracker views had ended at +8.7 ps; the cause is not found. The stage then stopped at its last parasitic estimate (EST-0005) after an incremental route had left an overflow of 1 in two routing cells; the stage now routes the design again in that case (not yet seen to work), and the build runs again. The last whole top run remains `snoop_filter_route_12` (commit `2b31153`, previous partitions and constraints, `SIGNOFF OPEN`, setup +7.1 ps, hold +9.3 ps).
+- `snoop_filter` is **not signed off**, and no top has been routed on the rebuilt partitions. The first build (`runs/snoop_filter_route_13.rst`) overflowed in the west channel by 266 and stopped with 18 unplaceable repair buffers. The fix of Design review finding 14 puts a second 96-bit bus out of the input stage, and the scan chains, stitched in the order of an earlier placement, crossed that channel wherever the main placement had moved their flops. The top now stitches its chains after the main placement, moves cells off the partitions before legalizing and closes the strips along the die edge to global routing (commit `7a8e238`). A scratch trial then reached global routing without overflow (508 nets across the channel, against 628). The build on the views of `conflict_tracker_route_8` (`snoop_filter_route_14`, `runs/snoop_filter_route_14.rst`) routed globally without overflow, but its repair at global route ended at setup -105.5 ps and hold -118.5 ps (estimates), where a trial on the previous tracker views had ended at +8.7 ps; the cause is not found. The stage then stopped at its last parasitic estimate (EST-0005) after an incremental route had left an overflow of 1 in two routing cells; the stage now routes the design again in that case, which worked in the rerun, and the build was in detailed routing at this commit. The last whole top run remains `snoop_filter_route_12` (commit `2b31153`, previous partitions and constraints, `SIGNOFF OPEN`, setup +7.1 ps, hold +9.3 ps).
 - The constraints bound `scan_en` to 1 ns from the pin like the resets; `signoff run --early` on the synthesized top passes the sdc check (23 of 23). Each partition's clock pin is set after the tree from the top registers' mean arrival, the view's latency and a skew budget (banks -35 ps, tracker +35 ps, Snoop filter specification, Clock skew budgets); in `snoop_filter_route_14` the tree step set them with 0 to 8 delay buffers, and the top's registers arrive at 868.2 ps on average (placement estimates).
 - The ECO revision's scripts are in `eco/` (`make eco-snoop_filter`, `signoff/snoop_filter_eco.toml`). They ran once, in a scratch folder on a copy of `snoop_filter_route_12`'s database: 0 routing violations, 1.45% of the top's cells added or moved, request paths met at 590 ps after repair. They have not run on a base built by the present flow, and the ECO's sign-off has not run whole.
 
 Own checks: the floorplan check reads the routed utilization to the nearest percent and passes for the bank (51.7%) and the tracker (50.2%). Flat timing has not run on a top built with the input transition limit; on `snoop_filter_route_12` with the committed constraints it fails setup by 2,139.1 ps on the old `scan_en` chain and has 174 pins over the slew limit at the slow corner. The other own checks ran on `snoop_filter_route_7` (commit `a4791b7`) and passed: four-state simulation, SLVT share, scan shift at every level, idle power (3.6%), gating share, IR share (VSS 1.50%, VDD 0.98%) and the bench figures.
-CI dry run on a clean clone with an empty HOME: commit `18ab5d9`, 10 passed, 0 failed in 20 min 57 s beside the tracker's build (`ci_dry_22`).
+CI dry run on a clean clone with an empty HOME: commit `ce6b856`, 10 passed, 0 failed in 23 min 28 s beside the top's build and a scratch tracker repair (`ci_dry_23`; `ci_dry_22` on `18ab5d9`: 20 min 57 s).
 `make signoff` ran once from a clean checkout, of commit `253a9f1` (`runs/make_signoff_1.rst`), and not since.
-Figures come from commits `d19a269` (bank), `618a45b` (tracker), `7a8e238` (top builds and trials of this session), `18ab5d9` (CI) and `2b31153` (last whole top run) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
+Figures come from commits `d19a269` (bank), `618a45b` (tracker), `7a8e238` (top builds and trials of this session), `ce6b856` (CI) and `2b31153` (last whole top run) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,7 +92,7 @@ Closed: specification, interface note, review table (35 findings, finding 14 now
 
 Open:
 
-- `conflict_tracker` at its 50% target (`conflict_tracker_route_8`): port register skew 108.9 ps (limit 58.8 ps) and 8 outputs short by up to 5.7 ps at `bisnp_data[24]`. The port skew has had three attempts (two clock ECO rounds alone; buffer copies halfway; buffer copies beside the buffer, `runs/conflict_tracker_route_7.rst`): the registers left late hang below clock gates far from them, where one buffer still drives the whole distance. A fourth, copying the clock gate for the far half, was started in a scratch folder and had no result at this commit. The outputs got worse after the swaps were repeated after the hold buffers, whose 15 ps margin in the flow read them as met.
+- `conflict_tracker` at its 50% target (`conflict_tracker_route_8`): port register skew 108.9 ps (limit 58.8 ps) and 8 outputs short by up to 5.7 ps at `bisnp_data[24]`. The port skew has had three attempts (two clock ECO rounds alone; buffer copies halfway; buffer copies beside the buffer, `runs/conflict_tracker_route_7.rst`): the registers left late hang below clock gates far from them, where one buffer still drives the whole distance. A fourth, in a scratch folder, copied the clock gate itself for the far half; the copies' enables then missed setup by up to 177.0 ps, and it was dropped (`runs/conflict_tracker_route_7.rst`). The outputs got worse after the swaps were repeated after the hold buffers, whose 15 ps margin in the flow read them as met.
 - The top is not routed on the rebuilt partitions (`snoop_filter_route_14` runs again after EST-0005 at the end of global routing). Its sign-off, flat timing, the gap between the views and flat timing path by path (the flat check writes `boundary.txt` for it) and whether the skew budgets of the clock pins (banks -35 ps, tracker +35 ps) close on it are all open. A scratch tree step on `snoop_filter_route_12`'s placement read the bank results at -73.2 ps into the tracker with those budgets (`runs/snoop_filter_ctsbalance_1.rst`).
 - The mean insertion delay at the top's registers is 868.2 ps after the tree of `snoop_filter_route_14` (placement estimates). It follows the banks' branch (about 262 ps to the root gates, 165 ps of repeated wire, 370 ps inside the bank), and was not cut.
 - `make signoff` from a clean checkout is on record for commit `253a9f1` only.
