@@ -5,7 +5,7 @@ It sits between the CXL.mem transaction layer and the DDR5 memory controllers, r
 It holds 4 tag banks of 256 sets x 8 ways (16 `fakeram_256x64`), and a conflict tracker of 56 entries with 128 replay slots (2 `fakeregfile_128x64`).
 It is implemented in ASAP7 at 850 MHz as a top level with two hardened partitions, `tag_bank` (placed four times) and `conflict_tracker` (placed once).
 
-![snoop_filter top level after routing: partitions u_bank0 to u_bank3 and u_tracker, the top's cells, routing by layer and pins by bus](runs/images/snoop_filter_top.png)
+![snoop_filter top level after routing (snoop_filter_route_12, on the previous partitions): partitions u_bank0 to u_bank3 and u_tracker, the top's cells, routing by layer and pins by bus](runs/images/snoop_filter_top.png)
 
 ## Status
 
@@ -17,7 +17,7 @@ Six RTL changes came after the freeze, each with its reason from a report, a rev
 The partitions were rebuilt at their utilization targets, with a 100 ps transition budget on every partition input, views whose check arcs are tables over the input transition and whose clock-to-output arcs hold for the clock pin's real slew, and the view's internal latency for the top:
 
 - `tag_bank` is signed off at 51.7% (`SIGNOFF PASS tag_bank: 27 passed`, run `tag_bank_route_6`, commit `d19a269`, `runs/tag_bank_route_6.rst`): setup +15.4 ps, hold +10.9 ps, port register skew 33.2 ps, clock slew 20.0 ps, IR drop 0.27%, mutants 29 of 30.
-- `conflict_tracker` at 50.2% is **not signed off**. Its latest whole run, `conflict_tracker_route_8` (commit `618a45b`, `runs/conflict_tracker_route_7.rst`), gives `SIGNOFF FAIL conflict_tracker: 25 passed; failed: slack; open: clocks`: 8 of 180 outputs miss their budget, the worst by 5.7 ps at `bisnp_data[24]`, and the port register skew is 108.9 ps against 58.8 ps (190 registers over), both in `signoff/pending`. Internal setup, hold (+5.3 ps), DRC, LVS, equivalence, gate-level simulation, IR drop, coverage and mutants pass. The late registers hang below clock gates that sit far from them; three clock ECOs have not closed it (`conflict_tracker_route_6`: 110.7 ps; buffer copies halfway, `conflict_tracker_route_7`: 153 ps by the flow's timer; copies beside the buffer, `conflict_tracker_route_8`: 108.9 ps). At 49.1% (`conflict_tracker_route_5`) the same flow had passed.
+- `conflict_tracker` at 50.2% is **not signed off**. Its latest whole run, `conflict_tracker_route_8` (commit `618a45b`, `runs/conflict_tracker_route_7.rst`), gives `SIGNOFF FAIL conflict_tracker: 25 passed; failed: slack; open: clocks`: 8 of 180 outputs miss their budget, the worst by 5.7 ps at `bisnp_data[24]`, and the port register skew is 108.9 ps against 58.8 ps (190 registers over), both in `signoff/pending`. Internal setup, hold (+5.3 ps), DRC, LVS, equivalence, gate-level simulation, IR drop, coverage and mutants pass. The late registers hang below clock gates that sit far from them; four clock ECOs have not closed it (`conflict_tracker_route_6`: 110.7 ps; buffer copies halfway, `conflict_tracker_route_7`: 153 ps by the flow's timer; copies beside the buffer, `conflict_tracker_route_8`: 108.9 ps; clock gate copies in a scratch repair, dropped when their enables missed setup by 177.0 ps). At 49.1% (`conflict_tracker_route_5`) the same flow had passed.
 - `snoop_filter` is **not signed off**, and no top has been routed on the rebuilt partitions. The first build (`runs/snoop_filter_route_13.rst`) overflowed in the west channel by 266 and stopped with 18 unplaceable repair buffers. The fix of Design review finding 14 puts a second 96-bit bus out of the input stage, and the scan chains, stitched in the order of an earlier placement, crossed that channel wherever the main placement had moved their flops. The top now stitches its chains after the main placement, moves cells off the partitions before legalizing and closes the strips along the die edge to global routing (commit `7a8e238`). A scratch trial then reached global routing without overflow (508 nets across the channel, against 628). The build on the views of `conflict_tracker_route_8` (`snoop_filter_route_14`, `runs/snoop_filter_route_14.rst`) routed globally without overflow, but its repair at global route ended at setup -105.5 ps and hold -118.5 ps (estimates), where a trial on the previous tracker views had ended at +8.7 ps; the cause is not found. The stage then stopped at its last parasitic estimate (EST-0005) after an incremental route had left an overflow of 1 in two routing cells; the stage now routes the design again in that case, which worked in the rerun, and the build was in detailed routing at this commit. The last whole top run remains `snoop_filter_route_12` (commit `2b31153`, previous partitions and constraints, `SIGNOFF OPEN`, setup +7.1 ps, hold +9.3 ps).
 - The constraints bound `scan_en` to 1 ns from the pin like the resets; `signoff run --early` on the synthesized top passes the sdc check (23 of 23). Each partition's clock pin is set after the tree from the top registers' mean arrival, the view's latency and a skew budget (banks -35 ps, tracker +35 ps, Snoop filter specification, Clock skew budgets); in `snoop_filter_route_14` the tree step set them with 0 to 8 delay buffers, and the top's registers arrive at 868.2 ps on average (placement estimates).
 - The ECO revision's scripts are in `eco/` (`make eco-snoop_filter`, `signoff/snoop_filter_eco.toml`). They ran once, in a scratch folder on a copy of `snoop_filter_route_12`'s database: 0 routing violations, 1.45% of the top's cells added or moved, request paths met at 590 ps after repair. They have not run on a base built by the present flow, and the ECO's sign-off has not run whole.
