@@ -222,7 +222,7 @@ A request whose address bits [45:34] are not all zero is out of range, whatever 
 
 Error-class and out-of-range requests are counted as request errors and forwarded with the poison bit set.
 They change no tag, PLRU bit or tracker entry, are never blocked, and never wait for a tracker entry or replay slot.
-Pass requests (BIConflict) behave the same way but keep their poison bit as received and are not counted as errors.
+Pass requests (BIConflict) behave the same way but keep their poison bit as received, unless their lookup finds a double-bit error, and are not counted as errors.
 A request that arrives with poison set is handled by its class and keeps the bit.
 
 Filter state
@@ -340,6 +340,8 @@ When every awaited host has answered, the entry replays its list in order, one r
 Each replay is looked up again as a new request would be, but it is not linked into its own entry.
 A replay that needs another snoop re-arms the entry (a new generation, new BISnpInv) and stays at the head of the list.
 When the list is empty, a release lookup turns the line from Pending into the state it stands for (one host Exclusive, several Shared, none Invalid), and the entry is freed.
+A release needs no free entry and no result slot, so it goes even while every entry is in use.
+A replay may evict a victim, so an entry's replay starts only while some entry is free, and it never holds back a release.
 An entry whose list was never used is freed when its last host answers, without a release.
 
 Blocking on a full set: a miss that must insert into a set whose eight ways are all Pending takes a tracker entry for its own address with no snoop, and waits at the head of its list until a release in that set.
@@ -393,7 +395,7 @@ Cases where requests meet on one address or resource
    * - A request to the victim of an earlier miss, before the victim's snoops are answered
      - Linked into the victim's entry, replays after the answers and misses.
    * - All tracker entries or replay slots in use
-     - ``m2s_req_ready`` stays high while the queues have room. New requests wait in their bank queue until an entry and a slot are free. One entry is kept for replays. Pass and Error requests need neither and leave past the waiting requests of their bank. A new request whose bank queue is full stays in the input register, and a Pass or Error request right behind it, in the skid register, goes past it to its pass queue. Integration requirement: the transaction layer keeps at most 54 new requests (Exclusive, Shared, Uncached read and Evict) outstanding, from acceptance until completion, and a host withholds a BIRsp only until the BIConflictAck of a BIConflict that it sent for the same line. Within this limit every BIConflict reaches its bank.
+     - ``m2s_req_ready`` stays high while the queues have room. New requests wait in their bank queue until an entry and a slot are free. One entry is kept for replays. Pass and Error requests need neither and leave past the waiting requests of their bank. A new request whose bank queue is full stays in the input register, and a Pass or Error request right behind it, in the skid register, goes past it to its pass queue. Integration requirement: the transaction layer keeps at most 54 new requests (Exclusive, Shared, Uncached read and Evict) outstanding, from acceptance until completion, and a host withholds a BIRsp only until the BIConflictAck of a BIConflict that it sent for the same line. Within this limit every entry whose hosts have all answered is freed again, and every BIConflict reaches its bank.
    * - No BISnp credits
      - BISnp messages wait in the tracker. Requests that need them wait in their lists. Others go on.
    * - ``mc_req_ready`` low
@@ -429,7 +431,7 @@ After it ends, each bank writes its 256 sets (about 260 cycles) and only then do
 While the core is in reset or clearing, ``m2s_req_ready``, ``m2s_birsp_ready``, ``mc_req_valid`` and ``s2m_bisnp_valid`` are low.
 The filter then holds no BISnp credits.
 Credits are counted from the first cycle in which ``m2s_req_ready`` is high, so the hosts grant them again from then on.
-The credit count saturates at 255.
+The credit count saturates at 255. A credit counted in the cycle in which a BISnp is sent cancels it, also at 255.
 
 No BISnp can be outstanding before the first credit after ``core_rst_n``.
 So every BIRsp that the filter takes before the edge at which it takes that credit, or at the same edge, answers a BISnp sent before the reset.
@@ -442,10 +444,14 @@ The register port keeps running through a core reset:
 * an access that the core performed before the reset began is acknowledged with the data it read, even when ``csr_ack`` rises after the reset has begun, because the acknowledge crosses a two-flop synchronizer (up to three ``reg_clk`` cycles); a write so performed is then cleared by the reset like every register,
 * an access that the core had not performed when the reset began is performed once the core leaves reset (a write may then take effect twice, which leaves the same value).
 
+A core reset does not reset the core's side of the handshake, so an access is performed at most once for each rise of ``csr_req``.
+The data of an acknowledged read stays unchanged until ``csr_ack`` has risen and a new request has begun, a core reset included.
 So a read cut by a core reset returns either the value before the reset or the value after it, and a write cut by it leaves either the written value or the reset value.
 
-``reg_rst_n`` resets only the register port's handshake.
+``reg_rst_n`` resets only the register port's handshake, on both sides.
 ``csr_ack`` stays low during it, and the core keeps running.
+The core sees ``reg_rst_n`` through a synchronizer of its own, which asserts without a clock edge, and performs no access from power-up until the ``reg_clk`` side has been reset.
+So an access never comes from the state in which the flops power up, whichever reset ends first and even when ``reg_clk`` starts late.
 A write cut off by ``reg_rst_n`` may or may not have taken effect.
 The read data register is not reset.
 
@@ -456,6 +462,7 @@ Four-phase handshake on ``reg_clk``: the requester raises ``csr_req`` with ``csr
 The inputs must stay stable while ``csr_req`` is high.
 ``csr_rdata`` and ``csr_error`` stay valid while ``csr_ack`` is high.
 An access takes about 8 ``reg_clk`` cycles.
+A write takes effect in the core before ``csr_ack`` rises.
 
 Addresses are byte addresses of 32-bit registers.
 An address that is not listed or not a multiple of 4, and a write to a read-only register, set ``csr_error`` and have no effect; a read then returns zero.
@@ -478,11 +485,11 @@ An address that is not listed or not a multiple of 4, and a write to a read-only
    * - ``0x08``
      - OCCUPANCY
      - RO
-     - [5:0] tracker entries in use, [13:8] highest entries in use since core reset, [23:16] replay slots in use.
+     - [5:0] tracker entries in use, [13:8] highest entries in use since core reset, the present count included, [23:16] replay slots in use.
    * - ``0x0C``
      - ECC_INJECT
      - RW
-     - [0] armed, [2:1] bank, [3] two bits, [11:4] first bit, [19:12] second bit.
+     - [0] armed, [2:1] bank, [3] two bits, [11:4] first bit, [19:12] second bit. Other bits read zero and ignore writes. Bits [19:1] keep their value when armed clears.
    * - ``0x10``
      - CONFIG
      - RO
@@ -490,7 +497,7 @@ An address that is not listed or not a multiple of 4, and a write to a read-only
    * - ``0x20``
      - REQUESTS
      - RO
-     - Requests accepted on ``m2s_req``.
+     - Requests accepted on ``m2s_req``, counted when they leave the input and skid registers for a bank or pass queue.
    * - ``0x24``
      - HITS
      - RO
@@ -529,8 +536,8 @@ An address that is not listed or not a multiple of 4, and a write to a read-only
      - Out-of-range and Error-class requests.
 
 Counters are 32 bits, wrap, and are cleared only by ``core_rst_n``.
-Hits and misses count every new lookup and replay that is not linked, not Pass or Error, and has no uncorrectable error, so a request that waits for a snoop counts once for its first lookup and once for each replay.
-BLOCKED counts requests linked into another request's entry, not requests that take an entry of their own.
+Hits and misses count every new lookup and replay that is not linked, not Pass or Error, and has no uncorrectable error, so a request that waits for a snoop counts once for its first lookup and once for each replay. Release lookups are not counted.
+BLOCKED counts every request linked into an entry that it did not allocate, a victim's entry included.
 EVICTIONS counts every victim that takes an entry, even when none of its hosts is marked present.
 
 A lookup writes its set when the new set differs from the one it read, or when it corrected an error.

@@ -121,9 +121,13 @@ Instead the transaction layer keeps at most 54 new requests (classes Exclusive, 
 The limit follows from the tracker:
 
 * A host sends BIConflict for a line only while its own request to that line is outstanding, and it withholds its BIRsp for that line only until the BIConflictAck.
-* New requests wait only for tracker entries, since 54 outstanding requests cannot fill the 128 replay slots and result slots drain through egress. An entry whose hosts all answer is freed, so the filter can hang only when each of the 55 entries that new requests may use waits for a withheld BIRsp.
-* Entries hold distinct lines, so such a hang needs at least 55 outstanding requests of the hosts. The requests that wait at the input may be among them.
-* With at most 54 outstanding, some usable entry is always freed again, the bank-queue heads issue in turn, and every request ahead of a BIConflict moves on. The BIConflict then reaches its pass queue and leaves.
+* New requests wait only for tracker entries, since 54 outstanding requests cannot fill the 128 replay slots and result slots drain through egress. A new request issues while two entries are free.
+* An entry whose hosts all answer is freed at once when its list was never used, and otherwise by its release lookup after its list has replayed. A release needs only its bank, and a replay needs one free entry, in case it evicts a victim. The tracker offers a replay only while an entry is free, so a replay that waits never holds back a release.
+* So an entry that is never freed again either waits for a withheld BIRsp, or has all its hosts answered and a replay to make while no entry is free. The first kind needs the withholding host's own request to its line, and the second a request in its list, and both are outstanding requests.
+* Entries hold distinct lines, so these requests are distinct. A hang needs at least 55 of them: either one entry stays free and each of the other 55 waits for a withheld BIRsp, or all 56 are in use and each is of one of the two kinds. The requests that wait at the input may be among them.
+* With at most 54 outstanding, some entry is always freed again, the bank-queue heads issue in turn, and every request ahead of a BIConflict moves on. The BIConflict then reaches its pass queue and leaves.
+
+The kept entry does not help here. A replay whose victim takes it can leave every entry in use, with the victim's entry waiting for a BIRsp that its host withholds. The other entries then drain only because releases need no entry and are offered past replays that would need one.
 
 In general, with ``E`` entries usable by new requests and a bank queue depth of ``Q``, a hang needs ``max(E, Q + 2)`` outstanding new requests, since the input and skid registers must both hold a waiting request, and ``max(E, Q + 1)`` without the pass past the input register.
 The limit is one less.
@@ -133,13 +137,13 @@ The protocol model shows the hang and the fix at its smallest size, where the qu
 The limit costs throughput only when the round trip from acceptance to completion is longer than 54 cycles (63.5 ns) at one request per cycle. The sustained rate is then 54 requests per round trip.
 The testbench counts a request as complete when it leaves on ``mc_req``, the earliest completion possible, and holds the limit in every test.
 
-Each issue of a bank-queue head or a replay must be covered by credits, counted from the latest values the partitions report and less the lookups still between issue and WR:
+Each issue of a bank-queue head or a replay must be covered by credits, counted from the latest values the partitions report and less the lookups still between issue and WR. A release sends no result and allocates no entry, so it needs none of them:
 
 * a free slot in its bank's result buffer (4 per bank, one kept for replays), which a pass-queue head needs too,
 * a free tracker entry (one of the 56 kept for replays, so new requests can use 55),
 * a free replay slot (new requests only, since a replay never takes a new slot).
 
-At most one replay or release is in flight at a time, so the kept entry and the kept result slot are always enough for it.
+At most one replay or release is in flight at a time, so the kept entry and the kept result slot are always enough for a replay.
 Some list can then always drain, and a tracker or egress stall never deadlocks.
 
 Pass queue depth
@@ -425,11 +429,12 @@ Replays
 
 An entry may replay when no host is awaited and it is not waiting on a full set.
 The tracker picks such entries in round-robin order, reads the head slot, and offers it as a replay, or offers a release when the list is empty and was used.
+An entry with a list takes part in the pick only while a tracker entry is free, since its replay may evict a victim. With none free, only releases are offered, and they free entries for the replays.
 Only one replay or release is in flight, from the offer until its WR.
 
 A replay never takes a new replay slot.
 Its request stays in its own slot from the offer until its WR, and stays there after WR when the replay re-arms the entry for a new snoop or a wait on a full set.
-A replay is linked into no list, and the scheduler checks only the kept entry (for a victim) and the kept result slot for it.
+A replay is linked into no list, and the scheduler checks only the kept entry (for a victim) and the kept result slot for it. A release needs only its bank.
 So with all 128 slots in use and every list ready, the lists still drain.
 
 Top level
@@ -441,7 +446,7 @@ Top level
 * Scheduler: issue rules and credits above, count of bank-queue pops per bank, replay holding register, issue register (one-hot bank valid, shared request bus to the four banks and the tracker).
 * Egress: four result buffers of depth 4, round-robin arbiter, two output slots at the east edge with a head pointer, so ``mc_req_data`` is a two-way multiplexer of the slots. Eight copies of the head pointer select the multiplexer, each for 12 data bits. A request leaves a result buffer only while a slot is free before the edge, so ``mc_req_ready`` reaches only the slot valid and head flops.
 * BIRsp port register at the west edge, which takes the port every cycle, and a second BIRsp register behind it, so that the tracker's clock gate has one edge to open. The credit pulse passes a port register before the credit counter (8 bits), so a credit counts one cycle after it arrives and the first-credit flag stays aligned with the BIRsp for the stale check. BISnp output register.
-* Register block: the reg_clk half (handshake, holding registers, read data register) and the core half (request synchronizer, access, registers and counters).
+* Register block: the reg_clk half (handshake, holding registers, read data register) and the core half (request synchronizer, a synchronizer of the reg_clk half's reset, access, registers and counters). The core half's acknowledge level is reset with the reg_clk half and not by ``core_rst_n``, and the core makes no access until that synchronizer shows the reg_clk half out of reset. So no access comes from power-up state, and after a core reset no access starts while the acknowledge of the one before is still crossing, which keeps the read data stable from the acknowledge until the reg_clk half has taken it.
 * Root clock gates and their enable registers.
 
 Floorplan
@@ -489,6 +494,12 @@ Changes after the freeze:
      - With the asynchronous reset register alone, the bank's gate-level runs from a random start state still failed at time 0 (gate-level runs of the bank's synthesized netlist on 2026-12-24): the simulator can see a clock edge at time 0, before any reset has acted, and the tracker's list assertions judged that edge.
    * - A Pass or Error request in the skid register goes to its pass queue past a new request that waits in the input register for room in its bank queue.
      - Design review, finding 14: a BIConflict behind such a request waited for a tracker entry. The stall test's input-register case and the message model's input stage show it.
+   * - A release lookup issues without a tracker entry or result slot credit, and the tracker offers a replay only while an entry is free, so a replay that waits never holds back a release.
+     - The filter hung within the 54-request limit once a replay's victim had taken the kept entry and its host withheld the BIRsp: no replay or release could issue, and no entry was freed (test ``hang_limit``).
+   * - The core half of the register port makes no access until a synchronizer of the reg_clk half's reset shows that half out of reset, and its acknowledge level is reset with that half instead of by ``core_rst_n``.
+     - At power-up with a high request level from the reg_clk half's power-up state, the core performed an access with the holding registers' power-up contents (test ``register_power_up``). After a core reset the core performed a read again while its earlier acknowledge was still being taken, so the read data changed under the crossing (test ``read_core_reset``).
+   * - OCCUPANCY returns the larger of the present count and the recorded highest count in its highest field.
+     - A read in the cycle in which the count rose returned a highest field below the in-use field (test ``occupancy_peak``).
 
 Clocks and resets
 -----------------

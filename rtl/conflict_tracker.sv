@@ -368,6 +368,7 @@ module conflict_tracker
     .entry_occupied (entry_occupied),
     .entry_head     (entry_head),
     .entry_key      (entry_key),
+    .entry_free     (free_entries != '0),
     .done           (wr_valid && wr_kind != KIND_NEW),
     .read_enable    (read_enable),
     .read_slot      (read_slot),

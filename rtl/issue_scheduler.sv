@@ -139,7 +139,12 @@ module issue_scheduler
       else if (queue_pop[bank])
         bank_pops[bank] <= bank_pops[bank] + 3'd1;
 
-  assign replay_issue = holding_valid && bank_open[holding_bank] && results_replay[holding_bank] && entries_replay;
+  // A release changes only its set's Pending way and frees its entry. It sends no result and allocates no
+  // entry, so it needs neither credit, and it must go while every entry is in use.
+  logic holding_release;
+
+  assign holding_release = holding_kind == KIND_RELEASE;
+  assign replay_issue = holding_valid && bank_open[holding_bank] && (holding_release || (results_replay[holding_bank] && entries_replay));
   assign queue_ready = queue_valid & bank_open & results_new & {4{entries_new && slots_new && !replay_issue}};
   assign pass_ready = pass_valid & bank_open & results_new & {4{!replay_issue}};
 

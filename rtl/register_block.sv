@@ -5,6 +5,7 @@ module register_block
   input  logic                  clk,
   input  logic                  rst_n,
 
+  input  logic                  port_ready,            // the reg_clk half has left its reset
   input  logic                  request_seen,          // synchronized request level
   input  logic                  request_write,
   input  logic [7:0]            request_address,
@@ -49,13 +50,14 @@ module register_block
   logic access;
   logic access_done;
 
-  // No access is made during a core reset, so the read data register keeps the result of an
-  // access whose acknowledge is still crossing to reg_clk.
-  assign access = rst_n && request_seen && !ack_level;
+  // The acknowledge level is reset with the reg_clk half and not by a core reset, so an access acknowledged
+  // before a core reset completes its handshake and is not performed again. A request level seen before the
+  // reg_clk half has been reset is a power-up value and starts no access.
+  assign access = rst_n && port_ready && request_seen && !ack_level;
   assign access_done = !request_seen && ack_level;
 
   always_ff @(posedge clk)
-    if (!rst_n)
+    if (!port_ready)
       ack_level <= 1'b0;
     else if (access || access_done)
       ack_level <= access;
@@ -117,10 +119,12 @@ module register_block
 
   // OCCUPANCY
   logic [ENTRY_BITS-1:0] entries_used;
-  logic [ENTRY_BITS-1:0] entries_peak;
+  logic [ENTRY_BITS-1:0] entries_peak;     // highest count before this cycle
+  logic [ENTRY_BITS-1:0] entries_highest;
   logic [7:0]            slots_used;
 
   assign entries_used = ENTRY_BITS'(TRACKER_ENTRIES) - free_entries;
+  assign entries_highest = entries_used > entries_peak ? entries_used : entries_peak;
   assign slots_used = 8'(REPLAY_SLOTS) - free_slots;
 
   always_ff @(posedge clk)
@@ -155,7 +159,7 @@ module register_block
       end
       WORD_OCCUPANCY: begin
         selected[ENTRY_BITS-1:0] = entries_used;
-        selected[8+:ENTRY_BITS] = entries_peak;
+        selected[8+:ENTRY_BITS] = entries_highest;
         selected[23:16] = slots_used;
       end
       WORD_ECC_INJECT: selected[19:0] = {ecc_inject_second, ecc_inject_first, ecc_inject_double, ecc_bank, ecc_armed};

@@ -52,6 +52,17 @@ module snoop_filter
     .reset_out_n (reg_reset_n)
   );
 
+  // The reg_clk half's reset, as seen by the core half of the register port. It asserts without a clock
+  // edge, so the core half waits for a reset of the reg_clk half even when reg_clk has not started.
+  logic port_ready;
+
+  sync_reset u_port_ready (
+    .clk         (core_clk),
+    .reset_in_n  (reg_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (port_ready)
+  );
+
   // ROOT CLOCK GATES
   logic [3:0] bank_enable;
   logic       tracker_enable;
@@ -403,6 +414,7 @@ module snoop_filter
   register_block u_registers (
     .clk                      (top_clk),
     .rst_n                    (core_reset_n),
+    .port_ready               (port_ready),
     .request_seen             (request_seen),
     .request_write            (request_write),
     .request_address          (request_address),

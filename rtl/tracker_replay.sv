@@ -9,6 +9,7 @@ module tracker_replay
   input  logic [TRACKER_ENTRIES-1:0]                     entry_occupied,
   input  logic [TRACKER_ENTRIES-1:0][SLOT_BITS-1:0]      entry_head,
   input  logic [TRACKER_ENTRIES-1:0][ADDRESS_BITS-1:0]   entry_key,
+  input  logic                                           entry_free,      // a victim of a replay could be tracked
   input  logic                                           done,            // the replay or release is in WR
 
   output logic                                           read_enable,
@@ -29,6 +30,8 @@ module tracker_replay
   logic                           reading;
   logic                           flight;
   logic                           start;
+  logic [TRACKER_ENTRIES-1:0]     pick_ready;
+  logic                           pick_free;
   logic [TRACKER_ENTRIES-1:0]     above_pick;
   logic [TRACKER_ENTRIES-1:0]     after_last;      // entries above the last pick
   logic [2*TRACKER_ENTRIES-1:0]   turn_request;
@@ -40,13 +43,17 @@ module tracker_replay
   logic [ADDRESS_BITS-1:0]        release_key;
   logic [95:0]                    release_request;
 
+  // A replay can evict a victim, which needs a free entry, so an entry with a list is picked only while one
+  // is free. A release needs no entry and must not wait behind such a replay: with every entry in use,
+  // releases are the only way entries become free again.
+  assign pick_ready = entry_ready & (entry_free ? '1 : ~entry_occupied);
   assign active = choosing || reading || replay_valid || flight;
-  assign start = !active && entry_ready != '0;
+  assign start = !active && pick_ready != '0;
 
   // PICK
   // Entries take turns: the search starts above the last pick and wraps to the lowest ready entry.
   // One pick serves both, over the ready entries above the last pick followed by all ready entries.
-  assign turn_request = {entry_ready, entry_ready & after_last};
+  assign turn_request = {pick_ready, pick_ready & after_last};
 
   tracker_lowest #(
     .WIDTH (2 * TRACKER_ENTRIES)
@@ -62,6 +69,10 @@ module tracker_replay
   always_ff @(posedge core_clk)
     if (!core_rst_n || start)
       replay_select <= core_rst_n ? turn_first : '0;
+
+  always_ff @(posedge core_clk)
+    if (start)
+      pick_free <= entry_free;
 
   // The mask above the last pick is loaded in the cycle after the pick, which keeps it out of the pick
   // path. No pick starts in that cycle.
@@ -137,5 +148,14 @@ module tracker_replay
   always_ff @(posedge core_clk)
     if (reading)
       replay_request <= replay_kind == KIND_REPLAY ? read_data : release_request;
+
+  // ASSERTIONS
+  // An entry picked for a release can gain a list only from a new lookup, and new lookups leave the last
+  // free entry to replays, so with no entry free none is in flight. Synthesis does not read them.
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk)
+    if (core_rst_n && $time > 0)
+      assert (!(choosing && chosen_occupied && !pick_free));
+`endif
 
 endmodule

@@ -53,7 +53,7 @@ reason = "register request fields, loaded in the reg_clk half before request_lev
 [[crossing]]
 scheme = "qualified"
 from = ["read_data", "read_error"]
-reason = "read data and error, held by the core half from its acknowledge until the next request; the reg_clk half takes them on its synchronized ack_level"
+reason = "read data and error, written by the core half only when it performs an access, which needs a new request after the reg_clk half has taken and dropped the acknowledge of the one before, a core reset included; the reg_clk half takes them on its synchronized ack_level"
 
 [[allow]]
 what = "latch"

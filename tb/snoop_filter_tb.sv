@@ -20,6 +20,7 @@ module snoop_filter_tb;
   localparam int GENERATOR_WORKLOAD = 1;
   localparam int GENERATOR_EVICT = 2;
   localparam int GENERATOR_MIXED = 3;
+  localparam int GENERATOR_HOT = 4;
 
   // The ports open no earlier than two synchronizer edges, 256 set writes and the ready flop after reset.
   localparam int CLEAR_MINIMUM = 259;
@@ -134,6 +135,7 @@ module snoop_filter_tb;
   bit [3:0] answer_enable;
   bit answer_guard;
   bit credit_return;
+  int credits_owed;                 // BISnp credits that the hosts hold back
   int ready_pattern;
   int ready_percent;
 
@@ -171,6 +173,21 @@ module snoop_filter_tb;
   int evict_index;
   int mixed_sets;
   int mixed_tags;
+  int hot_sets;
+  int hot_tags;
+
+  // Hosts that answer a BISnp for a line of their own outstanding requests with BIConflict, and
+  // withhold the BIRsp until that BIConflict has left on mc_req
+  bit conflict_hosts;
+  response_item_t conflict_answers[bit [95:0]];
+  bit [63:0] conflict_snoops[$];    // BISnp answered with BIConflict
+
+  // Checks while the model is off: each request leaves once, and new requests to a line in order
+  bit model_on;
+  int unmodelled_waiting[bit [95:0]];
+  bit [95:0] unmodelled_lines[bit [33:0]][$];
+  longint progress_cycle;           // last cycle with a request accepted or sent, or a BISnp
+  longint snoops_seen;
 
   string access_timing;
 
@@ -366,12 +383,39 @@ module snoop_filter_tb;
         end
         return 0;
       end
+      GENERATOR_HOT: begin
+        int kind;
+        host = random_range(0, 3);
+        line = line_at(random_range(0, 3), 140 + random_range(0, hot_sets - 1), 24'h600 + random_range(0, hot_tags - 1));
+        kind = random_kind();
+        if (kind == CONFLICT)
+          kind = READ_EXCLUSIVE;
+        data = request_of({12'b0, line}, host, kind);
+        return 1;
+      end
       default: return 0;
     endcase
   endfunction
 
+  function automatic void release_conflict_answer(bit [95:0] conflict);
+    response_item_t item;
+    if (!conflict_answers.exists(conflict))
+      return;
+    item = conflict_answers[conflict];
+    item.due = cycle + random_range(answer_minimum, answer_maximum);
+    responses.push_back(item);
+    conflict_answers.delete(conflict);
+  endfunction
+
+  // A BIConflict whose host no longer has a request of its own to the line is not sent, and the
+  // host answers instead.
   function automatic void drive_request();
     bit [95:0] data;
+    if (request_queue.size() > 0 && conflict_answers.exists(request_queue[0].data)
+        && !has_own_request(request_queue[0].data)) begin
+      release_conflict_answer(request_queue[0].data);
+      void'(request_queue.pop_front());
+    end
     if (request_queue.size() > 0) begin
       if (request_queue[0].not_before <= cycle
           && (request_queue[0].ignore_guard || model.may_present(request_queue[0].data))
@@ -421,6 +465,18 @@ module snoop_filter_tb;
     item.due = cycle + random_range(answer_minimum, answer_maximum);
     item.ignore_guard = 0;
     item.line = snoop[33:0];
+    if (conflict_hosts) begin
+      request_item_t conflict;
+      conflict.data = request_of({12'b0, snoop[33:0]}, host, CONFLICT);
+      conflict.not_before = 0;
+      conflict.ignore_guard = 1;
+      if (has_own_request(conflict.data)) begin
+        request_queue.push_front(conflict);
+        conflict_answers[conflict.data] = item;
+        conflict_snoops.push_back(snoop);
+        return;
+      end
+    end
     if (hold_answers[host])
       held_responses.push_back(item);
     else
@@ -434,6 +490,44 @@ module snoop_filter_tb;
         return 1;
       end
     return 0;
+  endfunction
+
+  // UNMODELLED TRAFFIC
+  function automatic void unmodelled_accept(bit [95:0] data);
+    if (unmodelled_waiting.exists(data))
+      unmodelled_waiting[data]++;
+    else
+      unmodelled_waiting[data] = 1;
+    if (is_new_request(data))
+      unmodelled_lines[data[33:0]].push_back(data);
+  endfunction
+
+  function automatic void unmodelled_output(bit [95:0] data);
+    bit [33:0] line;
+    line = data[33:0];
+    if (!unmodelled_waiting.exists(data)) begin
+      model.fail($sformatf("mc_req %h was not accepted, or left twice", data));
+      return;
+    end
+    unmodelled_waiting[data]--;
+    if (unmodelled_waiting[data] == 0)
+      unmodelled_waiting.delete(data);
+    if (!is_new_request(data))
+      return;
+    if (unmodelled_lines[line][0] != data)
+      model.fail($sformatf("mc_req %h left ahead of earlier request %h to its line", data, unmodelled_lines[line][0]));
+    for (int index = 0; index < unmodelled_lines[line].size(); index++)
+      if (unmodelled_lines[line][index] == data) begin
+        unmodelled_lines[line].delete(index);
+        break;
+      end
+    if (unmodelled_lines[line].size() == 0)
+      unmodelled_lines.delete(line);
+  endfunction
+
+  function automatic void unmodelled_bisnp(bit [63:0] data);
+    if (data[49:46] != OP_BISNP_INV || data[45:34] != 0 || data[55:50] >= TRACKER_ENTRIES)
+      model.fail($sformatf("BISnp %h has a wrong opcode, address or entry", data));
   endfunction
 
   // All port traffic is sampled and driven here, so the model sees one order per edge.
@@ -492,8 +586,13 @@ module snoop_filter_tb;
       if (checks_on && mc_req_valid && mc_req_ready) begin
         if (!core_running)
           model.fail("mc_req taken before the tag clear finished");
-        model.observe_output(mc_req_data);
+        if (model_on)
+          model.observe_output(mc_req_data);
+        else
+          unmodelled_output(mc_req_data);
         count_left(mc_req_data);
+        release_conflict_answer(mc_req_data);
+        progress_cycle = cycle;
         delivered++;
         left_at[mc_req_data] = cycle;
         if (probe_armed && mc_req_data == probe_data) begin
@@ -510,18 +609,25 @@ module snoop_filter_tb;
           model.fail($sformatf("BISnp %h sent without a credit", s2m_bisnp_data));
         else
           credits_expected--;
-        model.observe_bisnp(s2m_bisnp_data);
+        if (model_on)
+          model.observe_bisnp(s2m_bisnp_data);
+        else
+          unmodelled_bisnp(s2m_bisnp_data);
         last_bisnp = s2m_bisnp_data;
+        progress_cycle = cycle;
+        snoops_seen++;
         host_answer(s2m_bisnp_data);
         if (credit_return)
           credit_due.push_back(cycle + random_range(2, 6));
+        else
+          credits_owed++;
       end
 
       // BIRSP
       // A credit seen at this edge counts before a BIRsp taken at the same edge.
       if (credit_driven && core_running)
         model.note_credit();
-      if (checks_on && m2s_birsp_valid && m2s_birsp_ready)
+      if (checks_on && m2s_birsp_valid && m2s_birsp_ready && model_on)
         model.observe_birsp(m2s_birsp_data);
       if (!m2s_birsp_valid || m2s_birsp_ready)
         drive_response();
@@ -530,9 +636,12 @@ module snoop_filter_tb;
       if (checks_on && m2s_req_valid && m2s_req_ready) begin
         if (take_deferred(m2s_req_data))
           deferred_accepts.push_back(m2s_req_data);
-        else
+        else if (model_on)
           model.accept(m2s_req_data);
+        else
+          unmodelled_accept(m2s_req_data);
         count_accepted(m2s_req_data);
+        progress_cycle = cycle;
         accepted++;
         if (probe_armed && m2s_req_data == probe_data)
           probe_accept_cycle = cycle;
@@ -716,6 +825,9 @@ module snoop_filter_tb;
     end
     read_data = csr_rdata;
     error = csr_error;
+    if (!write && address == REG_OCCUPANCY && !error && read_data[13:8] < read_data[5:0])
+      model.fail($sformatf("OCCUPANCY reads %h, highest %0d below %0d entries in use", read_data, read_data[13:8],
+                           read_data[5:0]));
 
     // The requester may keep csr_req high for a while, and csr_ack must wait for it.
     repeat (random_range(0, 2)) begin
@@ -818,11 +930,18 @@ module snoop_filter_tb;
     probe_armed = 0;
     outstanding_new = 0;
     own_requests.delete();
+    conflict_answers.delete();
+    unmodelled_waiting.delete();
+    unmodelled_lines.delete();
   endfunction
 
   task automatic assert_core_reset();
     @(negedge core_clk);
     #0.1;
+    enter_core_reset();
+  endtask
+
+  function automatic void enter_core_reset();
     core_rst_n = 1'b0;
     core_reset_time = $realtime;
     reset_edges = 0;
@@ -831,10 +950,10 @@ module snoop_filter_tb;
     flush_agents();
     model.reset();
     core_resets++;
-  endtask
+  endfunction
 
   // Leaves reset after exactly the given number of core_clk periods.
-  task automatic release_core_reset(int periods);
+  task automatic release_core_reset(real periods);
     #(core_period_ns * periods - ($realtime - core_reset_time));
     core_rst_n = 1'b1;
     released_cycle = cycle;
@@ -940,6 +1059,17 @@ module snoop_filter_tb;
     evict_index = 0;
     mixed_sets = 2;
     mixed_tags = 12;
+    hot_sets = 3;
+    hot_tags = 14;
+    conflict_hosts = 0;
+    conflict_answers.delete();
+    conflict_snoops.delete();
+    model_on = 1;
+    unmodelled_waiting.delete();
+    unmodelled_lines.delete();
+    progress_cycle = 0;
+    snoops_seen = 0;
+    credits_owed = 0;
     probe_data = '0;
     probe_armed = 0;
     probe_accept_cycle = 0;
@@ -989,6 +1119,10 @@ module snoop_filter_tb;
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "reset_min": test_reset_min();
+      "hang_limit": test_hang_limit();
+      "register_power_up": test_register_power_up();
+      "read_core_reset": test_read_core_reset();
+      "occupancy_peak": test_occupancy_peak();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2598,6 +2732,241 @@ module snoop_filter_tb;
     stall_biconflict_input();
     $display("NOTE replay_slots from cycle %0d", cycle);
     stall_replay_slots();
+    $display("NOTE hang_limit from cycle %0d", cycle);
+    test_hang_limit();
+  endtask
+
+  // HANG WITHIN THE TRAFFIC LIMIT
+  // Hosts snooped for a line of their own outstanding requests send BIConflict and withhold that
+  // BIRsp until the BIConflict has left. The model cannot follow requests that wait long for a
+  // tracker entry, so it is off while they do. The bench then checks that every request leaves
+  // once, that new requests to a line keep their order and that the filter keeps moving, and a
+  // core reset after each part puts the model and the filter in step again.
+  localparam int STALL_LIMIT = 4000;
+
+  function automatic bit hang_stalled(longint since);
+    return cycle - (progress_cycle > since ? progress_cycle : since) > STALL_LIMIT;
+  endfunction
+
+  task automatic hang_drain(string part, longint accepted_before, longint snoops_before, bit stopped);
+    bit [31:0] occupancy;
+    bit [31:0] status;
+    bit error;
+    longint start;
+    generator = GENERATOR_OFF;
+    credit_return = 1;
+    grant_credits(credits_owed);
+    credits_owed = 0;
+    start = cycle;
+    while (!stopped && (outstanding_new != 0 || unmodelled_waiting.size() != 0 || request_queue.size() != 0
+                        || m2s_req_valid || responses.size() != 0 || m2s_birsp_valid
+                        || conflict_answers.size() != 0 || credit_due.size() != 0)) begin
+      @(posedge core_clk);
+      stopped = hang_stalled(start);
+    end
+    if (stopped) begin
+      csr_read(REG_OCCUPANCY, occupancy, error);
+      csr_read(REG_STATUS, status, error);
+      model.fail($sformatf("%s: filter stopped at cycle %0d, nothing accepted, forwarded or snooped for %0d cycles with %0d new requests outstanding, %0d BIConflicts withholding a BIRsp and %0d requests not yet left; OCCUPANCY %h, STATUS %h",
+                           part, progress_cycle, STALL_LIMIT, outstanding_new, conflict_answers.size(),
+                           unmodelled_waiting.size(), occupancy, status));
+      return;
+    end
+    for (int poll = 0; poll < 20; poll++) begin
+      csr_read(REG_OCCUPANCY, occupancy, error);
+      if (occupancy[5:0] == 0 && occupancy[23:16] == 0)
+        break;
+    end
+    if (error || occupancy[5:0] != 0 || occupancy[23:16] != 0)
+      model.fail($sformatf("%s: OCCUPANCY reads %h after the traffic has drained", part, occupancy));
+    csr_expect(REG_REQUESTS, 32'(accepted - accepted_before));
+    csr_expect(REG_BISNP, 32'(snoops_seen - snoops_before));
+    csr_expect(REG_BIRSP_UNEXPECTED, 32'h0);
+    csr_expect(REG_STATUS, {16'b0, 8'(credits_expected), 8'h01});
+  endtask
+
+  task automatic hang_model_on();
+    conflict_hosts = 0;
+    assert_core_reset();
+    release_core_reset(4);
+    model_on = 1;
+    answer_guard = 1;
+    wait_core_ready();
+  endtask
+
+  // The hang, built directly. Host 2 asks for 53 lines that host 1 holds, with host 1's answers
+  // held, and a miss of host 2 evicts a line that hosts 0 and 3 share from a full set of bank 0.
+  // The victim's entry takes number 10, with a read of host 1 linked behind it. The answers then
+  // come in entry order, so the entries replay in turn and those replayed wait for their releases.
+  // As requests leave, a read takes entry 54 and six requests to bank 0 wait for an entry in the
+  // bank queue and in the input and skid registers, the first from a holder of the line that the
+  // victim's replay will evict. That line takes entry 55, the kept one, and its holder sends
+  // BIConflict and withholds the BIRsp. Only releases can then free an entry.
+  task automatic hang_kept_entry();
+    localparam int LISTED = 53;
+    localparam int BEFORE = 10;
+    localparam int BANK = 0;
+    localparam int SET = 143;
+    bit [33:0] lines[LISTED];
+    bit [33:0] victim;
+    bit [33:0] evicted;
+    bit [33:0] extra_line;
+    longint accepted_before;
+    longint snoops_before;
+    int way;
+    int holder;
+    int answers;
+    bit reached;
+    string outcome;
+    accepted_before = accepted;
+    snoops_before = snoops_seen;
+    open_credits(64);
+
+    // Lines of host 1, and a full set that hosts 0 and 3 share
+    for (int index = 0; index < LISTED; index++) begin
+      lines[index] = line_at(1 + index % 3, 10 + index / 3, 24'h700);
+      send_line(lines[index], 1, READ_EXCLUSIVE);
+    end
+    extra_line = line_at(1, 40, 24'h700);
+    send_line(extra_line, 1, READ_EXCLUSIVE);
+    for (int index = 0; index < WAYS; index++) begin
+      send_line(line_at(BANK, SET, 24'h710 + 24'(index)), 0, READ_DATA);
+      send_line(line_at(BANK, SET, 24'h710 + 24'(index)), 3, READ_DATA);
+    end
+    settle();
+
+    // Entries 0 to 9, the victim's entry with a request linked, entries 11 to 53
+    hold_answers = 4'b1011;
+    for (int index = 0; index < BEFORE; index++)
+      send(request_of({12'b0, lines[index]}, 2, READ_EXCLUSIVE));
+    wait_until_held(BEFORE);
+    way = model.plru_victim(BANK, SET);
+    victim = line_at(BANK, SET, model.ways[BANK][SET][way].tag);
+    send_line(line_at(BANK, SET, 24'h718), 2, READ_EXCLUSIVE);
+    wait_until_held(BEFORE + 2);
+    send_line(victim, 1, READ_EXCLUSIVE);
+    wait_cycles(40);
+    for (int index = BEFORE; index < LISTED; index++)
+      send(request_of({12'b0, lines[index]}, 2, READ_EXCLUSIVE));
+    wait_until_held(LISTED + 2);
+    wait_quiet(LISTED + 1, LISTED + 1);
+    way = model.plru_victim(BANK, SET);
+    evicted = line_at(BANK, SET, model.ways[BANK][SET][way].tag);
+    holder = -1;
+    for (int host = HOSTS - 1; host >= 0; host--)
+      if (model.ways[BANK][SET][way].presence[host])
+        holder = host;
+
+    // Model off, with what is outstanding handed over
+    model_on = 0;
+    answer_guard = 0;
+    conflict_hosts = 1;
+    conflict_snoops.delete();
+    foreach (model.outputs[line])
+      for (int index = 0; index < model.outputs[line].items.size(); index++)
+        unmodelled_accept(model.outputs[line].items[index].data);
+
+    // Requests that go in as the replays leave
+    send(request_of({12'b0, extra_line}, 2, READ_EXCLUSIVE), 0, 1);
+    send(request_of({12'b0, evicted}, holder, READ_EXCLUSIVE), 0, 1);
+    for (int index = 0; index < 5; index++)
+      send(request_of({12'b0, line_at(BANK, 150 + index, 24'h720)}, 2, READ_DATA), 0, 1);
+
+    // Answers in entry order, one a cycle
+    hold_answers = '0;
+    answers = 0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      foreach (held_responses[index])
+        if (int'(held_responses[index].data[9:4]) == entry) begin
+          answer(held_responses[index].data, cycle + 2 + answers);
+          answers++;
+        end
+    held_responses.delete();
+
+    hang_drain("kept entry", accepted_before, snoops_before, 0);
+    reached = 0;
+    foreach (conflict_snoops[index])
+      if (conflict_snoops[index][33:0] == evicted && conflict_snoops[index][55:50] == 6'(TRACKER_ENTRIES - 1)
+          && int'(conflict_snoops[index][63:62]) == holder)
+        reached = 1;
+    outcome = reached ? "sent" : "not sent";
+    $display("NOTE hang_limit kept entry: victim %h, evicted %h, BIConflict of host %0d for entry %0d %s", victim,
+             evicted, holder, TRACKER_ENTRIES - 1, outcome);
+    if (!reached)
+      model.fail($sformatf("the replay of %h did not give entry %0d to %h with a BIConflict of host %0d", victim,
+                           TRACKER_ENTRIES - 1, evicted, holder));
+    hang_model_on();
+  endtask
+
+  // Four hosts send requests to a few hot sets in every bank, within the limit on outstanding
+  // requests, and BIRsp come back after up to 220 cycles. In phases of 1,500 to 3,000 cycles the
+  // hosts return no BISnp credits, which fills the tracker with victims.
+  task automatic hang_credit_phases();
+    localparam int TRAFFIC_CYCLES = 30000;
+    localparam int CREDIT_POOL = 32;
+    longint start;
+    longint phase_end;
+    longint opened;
+    longint accepted_before;
+    longint snoops_before;
+    bit closed;
+    bit stopped;
+    int usual_minimum;
+    int usual_maximum;
+    int phases;
+    model_on = 0;
+    answer_guard = 0;
+    conflict_hosts = 1;
+    usual_minimum = answer_minimum;
+    usual_maximum = answer_maximum;
+    answer_minimum = 1;
+    answer_maximum = 220;
+    credit_return = 1;
+    credits_owed = 0;
+    accepted_before = accepted;
+    snoops_before = snoops_seen;
+    open_credits(CREDIT_POOL);
+
+    hot_sets = 3;
+    hot_tags = 14;
+    generator = GENERATOR_HOT;
+    generated = 0;
+    generator_limit = 64'd1 << 40;
+    start = cycle;
+    opened = cycle;
+    closed = 0;
+    stopped = 0;
+    phases = 0;
+    phase_end = cycle + random_range(1000, 3000);
+    while (cycle - start < TRAFFIC_CYCLES && !stopped) begin
+      @(posedge core_clk);
+      if (cycle >= phase_end) begin
+        closed = !closed;
+        credit_return = !closed;
+        if (!closed) begin
+          grant_credits(credits_owed);
+          credits_owed = 0;
+          opened = cycle;
+          phases++;
+        end
+        phase_end = cycle + (closed ? random_range(1500, 3000) : random_range(1000, 3000));
+      end
+      if (!closed)
+        stopped = hang_stalled(opened);
+    end
+    hang_drain("credit phases", accepted_before, snoops_before, stopped);
+    $display("NOTE hang_limit credit phases: %0d requests and %0d BISnp in %0d cycles, %0d phases with credits, %0d requests outstanding at most",
+             accepted - accepted_before, snoops_seen - snoops_before, cycle - start, phases, outstanding_high);
+    answer_minimum = usual_minimum;
+    answer_maximum = usual_maximum;
+    hang_model_on();
+  endtask
+
+  task automatic test_hang_limit();
+    hang_model_on();
+    hang_kept_entry();
+    hang_credit_phases();
+    open_credits(16);
   endtask
 
   // BIRSP
@@ -3198,6 +3567,59 @@ module snoop_filter_tb;
     grant_credits(260);
     drain();
     csr_expect(REG_STATUS, 32'h0000_FF01);
+
+    $display("NOTE occupancy_peak from cycle %0d", cycle);
+    test_occupancy_peak();
+  endtask
+
+  // OCCUPANCY PEAK
+  // Host 0 holds 44 lines Exclusive in distinct sets, and host 1 then asks for all of them, one per
+  // cycle, with host 0's answers held, so the entries in use climb by one a cycle while OCCUPANCY is
+  // read back to back. A core reset before each round clears the highest field, and the requests
+  // start at a later point of the read in each round. Every read checks the fields in csr_access.
+  task automatic test_occupancy_peak();
+    localparam int LINES = 44;
+    localparam int ROUNDS = 8;
+    bit [31:0] occupancy;
+    bit error;
+    int climbing;
+    climbing = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      bit snooped;
+      assert_core_reset();
+      release_core_reset(4);
+      wait_core_ready();
+      open_credits(LINES + 8);
+      for (int index = 0; index < LINES; index++)
+        send_line(line_at(index % 4, 20 + index, 24'h1200), 0, READ_EXCLUSIVE);
+      settle();
+
+      hold_answers[0] = 1;
+      snooped = 0;
+      fork
+        begin
+          longint first;
+          wait (csr_req === 1'b1);
+          repeat (9 * round) @(posedge core_clk);
+          first = cycle + 1;
+          for (int index = 0; index < LINES; index++)
+            send(request_of({12'b0, line_at(index % 4, 20 + index, 24'h1200)}, 1, READ_EXCLUSIVE), first + index, 1);
+          wait_until_held(LINES);
+          snooped = 1;
+        end
+        while (!snooped) begin
+          csr_read(REG_OCCUPANCY, occupancy, error);
+          if (!error && occupancy[5:0] > 0 && occupancy[5:0] < LINES)
+            climbing++;
+        end
+      join
+      hold_answers[0] = 0;
+      release_answers(0);
+      settle();
+    end
+    $display("NOTE occupancy_peak %0d reads while the entries climbed", climbing);
+    if (climbing == 0)
+      model.fail("no OCCUPANCY read landed while the entries climbed");
   endtask
 
   // CORE RESET
@@ -3355,6 +3777,82 @@ module snoop_filter_tb;
       model.fail("core resets did not cut register accesses on both sides of the access");
     open_credits(8);
     run_generator(GENERATOR_MIXED, 200);
+    settle();
+
+    $display("NOTE read_core_reset from cycle %0d", cycle);
+    test_read_core_reset();
+    open_credits(8);
+  endtask
+
+  // READ CUT BY A CORE RESET
+  // CONTROL holds 3 and a read of it is cut by a core reset that falls at a swept offset from the
+  // rise of csr_req, with lengths of 4 to 11 core_clk cycles. A read starts at one of four reg_clk
+  // edges whose core_clk phases are 0.30 to 0.44 ns apart, and the phases repeat exactly, so the core
+  // acts the same up to the reset in every read of one phase and offset. Only whether it had
+  // performed the read when the reset fell may then decide the result: 3 if it had, 0xF if not. A
+  // result that changes with the length shows read data that changed while the reg_clk half took it.
+  // csr_ack rises two reg_clk edges after the core's acknowledge at the earliest, so a reset that
+  // falls less than a reg_clk period before csr_ack rises comes after the core's read.
+  task automatic test_read_core_reset();
+    localparam real PHASE_NS = 1470.0;   // 147 reg_clk and 1250 core_clk periods
+    localparam int FIRST_OFFSET = 8;
+    localparam int LAST_OFFSET = 38;
+    real lengths[5];
+    real slots[4];
+    real phase_edge;
+    int results[4][5];
+    int returned[2];
+    lengths = '{4.704, 10.584, 11.4, 11.76, 12.8};
+    slots = '{0.0, 370.0, 740.0, 1110.0};
+    returned = '{0, 0};
+    @(posedge reg_clk);
+    phase_edge = $realtime;
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      for (int index = 0; index < 5; index++)
+        for (int slot = 0; slot < 4; slot++) begin
+          bit [31:0] read_data;
+          bit error;
+          bit done;
+          real request_time;
+          real target;
+          bit before_ack;
+          csr_write_checked(REG_CONTROL, 32'h3);
+          target = phase_edge + slots[slot]
+                   + PHASE_NS * $ceil(($realtime - phase_edge - slots[slot] + 10.0) / PHASE_NS);
+          #(target - 2.0 - $realtime);
+          request_time = 0.0;
+          fork
+            csr_access(0, REG_CONTROL, 32'h0, read_data, error, done);
+            begin
+              wait (csr_req === 1'b1);
+              request_time = $realtime;
+              #(real'(offset));
+              enter_core_reset();
+              release_core_reset(lengths[index] / core_period_ns);
+            end
+          join
+          before_ack = ack_rise_time > request_time && ack_rise_time < core_reset_time;
+          access_timing = $sformatf("offset %0d ns, %0.3f ns reset: csr_req at %0.3f ns, core_rst_n low at %0.3f ns, csr_ack at %0.3f ns",
+                                    offset, lengths[index], request_time, core_reset_time, ack_rise_time);
+          if (!done || error || (read_data != 32'h3 && read_data != 32'hF))
+            model.fail($sformatf("read of CONTROL = 3 cut by a core reset returns %h error %b done %b, expected 3 or f (%s)",
+                                 read_data, error, done, access_timing));
+          else if ((before_ack || core_reset_time > ack_rise_time - 9.9) && read_data != 32'h3)
+            model.fail($sformatf("read of CONTROL = 3 performed before the core reset returns %h (%s)", read_data,
+                                 access_timing));
+          results[slot][index] = int'(read_data);
+          returned[read_data == 32'h3 ? 0 : 1]++;
+        end
+      for (int slot = 0; slot < 4; slot++)
+        if (results[slot].or() != results[slot].and())
+          model.fail($sformatf("read cut by a core reset %0d ns after csr_req at phase %0d returns %h, %h, %h, %h and %h with resets of %0.3f, %0.3f, %0.3f, %0.3f and %0.3f ns",
+                               offset, slot, results[slot][0], results[slot][1], results[slot][2], results[slot][3],
+                               results[slot][4], lengths[0], lengths[1], lengths[2], lengths[3], lengths[4]));
+    end
+    wait_core_ready();
+    $display("NOTE read_core_reset %0d reads returned 3 and %0d returned f", returned[0], returned[1]);
+    if (returned[0] == 0 || returned[1] == 0)
+      model.fail("core resets did not cut reads on both sides of the core's read");
   endtask
 
   // REG RESET
@@ -3513,6 +4011,92 @@ module snoop_filter_tb;
     core_clock_on = 1;
     csr_expect(REG_CONFIG, CONFIG_VALUE);
     short_traffic(40);
+
+    $display("NOTE register_power_up from cycle %0d", cycle);
+    test_register_power_up();
+  endtask
+
+  // REGISTER PORT AT POWER-UP
+  // A write to CONTROL or ECC_INJECT is stopped part way, which leaves the reg_clk half in a state
+  // that power-up can leave it in: reg_clk stops, both resets fall, and core_rst_n leaves after its
+  // minimum while reg_clk is still stopped. reg_clk starts again up to 15 ns later, or up to 3 us
+  // later with traffic meanwhile, and reg_rst_n is held for 4 reg_clk cycles once it runs. The core
+  // may perform no access before the reg_clk half has been reset, so both registers keep their reset
+  // values.
+  task automatic test_register_power_up();
+    localparam int STARTS = 24;
+    for (int start = 0; start < STARTS; start++) begin
+      bit [7:0] address;
+      bit [31:0] value;
+      bit [31:0] read_data;
+      bit error;
+      bit done;
+      real stop_ns;
+      real restart_ns;
+      address = start % 2 ? REG_ECC_INJECT : REG_CONTROL;
+      value = random_word();
+      if (address == REG_CONTROL)
+        value[3:0] = 4'(random_range(0, 14));
+      else
+        value[4] = 1'b1;
+      stop_ns = real'(random_range(0, 80));
+      restart_ns = start % 4 < 2 ? real'(random_range(0, 15)) : real'(random_range(15, 3000));
+      random_start(random_range(100, 300));
+      generator = GENERATOR_OFF;
+      settle();
+      model.note($sformatf("power-up start %0d: write of %h to %h stopped %0.0f ns in, reg_clk back %0.0f ns later",
+                           start, value, address, stop_ns, restart_ns));
+      fork
+        csr_access(1, address, value, read_data, error, done);
+        begin
+          wait (csr_req === 1'b1);
+          #(stop_ns);
+          reg_clock_on = 0;
+          reg_rst_n = 1'b0;
+          reg_resets++;
+          enter_core_reset();
+          fork
+            release_core_reset(4);
+            begin
+              #(restart_ns);
+              reg_clock_on = 1;
+              repeat (4) @(posedge reg_clk);
+              @(negedge reg_clk);
+              reg_rst_n = 1'b1;
+            end
+            begin
+              wait_core_ready();
+              if (!reg_rst_n) begin
+                open_credits(16);
+                mixed_sets = 4;
+                mixed_tags = 12;
+                generator = GENERATOR_MIXED;
+                generated = 0;
+                generator_limit = 64'd1 << 40;
+                wait (reg_rst_n === 1'b1);
+                generator = GENERATOR_OFF;
+              end
+            end
+          join
+        end
+      join
+      settle();
+      csr_read(REG_CONTROL, read_data, error);
+      if (error || read_data != 32'hF)
+        model.fail($sformatf("CONTROL reads %h after both resets, from a write of %h to %h stopped %0.0f ns in with reg_clk back %0.0f ns after the resets fell",
+                             read_data, value, address, stop_ns, restart_ns));
+      model.host_present = read_data[3:0];
+      csr_read(REG_ECC_INJECT, read_data, error);
+      if (error || read_data != 32'h0)
+        model.fail($sformatf("ECC_INJECT reads %h after both resets, from a write of %h to %h stopped %0.0f ns in with reg_clk back %0.0f ns after the resets fell",
+                             read_data, value, address, stop_ns, restart_ns));
+      model.ecc_inject = read_data[19:0];
+      if (model.host_present != 4'hF)
+        csr_write_checked(REG_CONTROL, 32'hF);
+      if (model.ecc_inject != 0)
+        csr_write_checked(REG_ECC_INJECT, 32'h0);
+      short_traffic(24);
+    end
   endtask
 
 endmodule
