@@ -58,16 +58,21 @@ Pipeline model
 The model contains one bank with the RD, TC/TM, DE and WR registers, the set read from the SRAM at RD, one set of two ways with its PLRU bit, the tracker entries with their lists, the replay offer and the scheduler's issue rule and credits.
 In each cycle the scheduler issues a new request, the offered replay or release, or nothing (the issue went to another bank), and at most one BIRsp lands for any awaited host.
 Only the stalls and bypasses of the Snoop filter specification (Pipeline, Conflict tracker) are modelled: set and PLRU forwarding at a gap of 2, the TM compare against the allocation that WR writes in the same cycle, the entry-free rule, the release grant rule and one replay or release in flight.
+The offer and its credits follow the release rule of the message model (see Releases).
+With three lines and four entries one entry is always free, so that rule only acts at the three-entry size, where every entry can be in use.
 
 .. list-table::
    :header-rows: 1
 
    * - Size
      - ``pipeline``
+     - ``pipeline_three_entries``
    * - Hosts, lines in the set, ways
+     - 2, 3, 2
      - 2, 3, 2
    * - Tracker entries, replay slots
      - 4, 2
+     - 3, 2
 
 It checks same-line order at WR, one CAM entry per line, one way per line, a line Pending exactly while its entry lives, that no entry is freed and no link is written into a free entry while a lookup that matched it is between TM and WR, that the SRAM is never read and written in one cycle, that a Pending way is never the victim (against the set as it stands at WR), that a new request never leaves while its line has a live entry, deadlock, and that from every state every request can leave.
 
@@ -147,6 +152,72 @@ With one more request allowed the fix is no longer enough, because new requests 
 The host writes are off in the input-stage runs because the version bits multiplied the states about thirty-fold and the liveness proof did not finish.
 The trace and what the fix changes are in ``tests/cases/model_biconflict_input.txt``.
 
+Releases
+--------
+
+A replay can evict a victim, which takes a free entry, but a release sends no result and allocates no entry.
+``RELEASE_UNCOVERED`` selects the offer and its credits.
+With it, as in the RTL, an entry with a list is offered only while an entry is free, an entry whose release is due is offered otherwise, and a release issues with no credits.
+Without it, the lowest ready entry is offered whatever its kind, and a replay or a release issues only with a free entry and a free result slot.
+
+With the old rule the filter can hang within the traffic limit.
+A replay evicts a victim into the kept entry, so no entry is free.
+The entries whose lists are done wait for releases that have no entry credit, and the victim's entry waits for a BIRsp that its host withholds.
+The host's BIConflict cannot get past the new requests that fill the bank queue and both input registers, and these wait for entries.
+
+The hang needs ``Q + 2`` new requests at the input, so the entries must set the limit (``E >= Q + 3``).
+We take a bank queue of 1 and 5 entries, which gives a limit of 3.
+In the hang every outstanding request waits at the input, so no entry holds a list.
+At most 3 entries wait for a withheld BIRsp (one per waiting request), so at least 2 wait for a release.
+No new request issues while an entry is ready to replay or release, because its credits include theirs.
+Both of these entries therefore held a list when the last new request issued, and that request, which takes the fourth entry as a victim, needed a replay slot of its own.
+So with one host the hang needs 3 replay slots.
+The runs below use 1 host with 3 requests, 5 lines, 5 entries, 3 replay slots, a bank queue of 1, a pass queue of 1 and 5 BISnp credits, without host writes (``HOST_COUNT=1 LINE_COUNT=5 HOST_REQUESTS=3 ENTRY_COUNT=5 SLOT_COUNT=3 QUEUE_DEPTH=1 PASS_DEPTH=1 CREDIT_COUNT=5 HOST_WRITES=false``).
+``HOST_READS=false`` also turns off shared and uncached reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``RELEASE_UNCOVERED=false``
+     - as above, ``HOST_READS=false``
+     - 26,518,142
+     - 494 s
+     - deadlock
+   * - ``RELEASE_UNCOVERED=false``
+     - as above
+     - more than 45 million
+     - stopped at 900 s
+     - none found
+   * - ``RELEASE_UNCOVERED=false``
+     - 2 replay slots, pass queue of 2
+     - more than 20 million
+     - stopped at 400 s
+     - none found
+   * - ``RELEASE_UNCOVERED=false``
+     - 2 replay slots, pass queue of 2, 1 BISnp credit
+     - 3,965,496
+     - 69 s
+     - deadlock before any replay
+   * - mended rule
+     - as above, ``HOST_READS=false``
+     - about 83.4 million
+     - search 1,773 s, stopped at 1,900 s
+     - no error in the search, liveness unproven
+
+The deadlock trace has 53 steps.
+The host leaves victim entries for two lines with a linked Exclusive and a linked MemClnEvct, and two more victim entries, the last taken by the last new request.
+The MemClnEvct replays and leaves, and the Exclusive replay then inserts its line and evicts the line of that last request into the fifth entry.
+The host sends a MemClnEvct for each of the three victims' lines, which fill the bank queue, the input and the skid register, so it cannot take their BISnps.
+The two replayed entries wait for their releases.
+
+None of these runs is in ``make model`` or ``make model-faults``, because even the run that finds the fault takes 8 minutes.
+The pipeline model has no host that withholds a BIRsp, so it shows no hang with the switch off either (225,218 states at three entries, no error).
+
 Results
 -------
 
@@ -161,29 +232,36 @@ Figures are from one run of each target on the shared machine.
      - Time
      - Result
    * - ``messages``
-     - 2,153,739
-     - 7,861,084
-     - 125 s
+     - 2,168,163
+     - 7,910,572
+     - 106 s
      - no error
    * - ``messages_two_entries``
      - 676,864
      - 2,234,476
-     - 80 s
+     - 67 s
      - no error
    * - ``messages_input_bypass``
      - 741,105
      - 1,680,096
-     - 122 s
+     - 99 s
      - no error
    * - ``pipeline``
      - 1,124,026
      - 3,303,564
-     - 216 s
+     - 175 s
+     - no error
+   * - ``pipeline_three_entries``
+     - 321,012
+     - 720,752
+     - 37 s
      - no error
 
-Most of the time goes to rumur's liveness proof after the search (the search itself took 27 s, 11 s, 14 s and 41 s).
-``make model`` took 10 min 1 s and ``make model-faults`` 3 min 43 s on 4 threads, with the machine's load average near 17.
+Most of the time goes to rumur's liveness proof after the search (the search itself took about 23 s, 9 s, 10 s, 33 s and 7 s).
+``make model`` took 9 min 12 s and ``make model-faults`` 2 min 37 s on 4 threads, with the machine's load average between 7 and 15.
 The input stage leaves the state counts of ``messages`` and ``messages_two_entries`` as they were, because two hosts with one request each never fill the queues.
+The release rule adds 14,424 states to ``messages``, where a release may now issue while the result buffer is full, and leaves the other runs of the message model as they were.
+The counts of ``pipeline`` are unchanged, since at that size no release ever waited for the entry credit.
 
 Each fix under test has a switch at the top of its model.
 With the switch off, rumur reports the error below and prints a counterexample, which the named test case replays.
@@ -234,6 +312,7 @@ With the switch off, rumur reports the error below and prints a counterexample, 
      - set read and written in one cycle
      - ``tests/cases/model_issue_gap3.txt``
 
+``RELEASE_UNCOVERED`` has no run in this table, because the smallest size that shows its fault takes 8 minutes (see Releases).
 The threads of rumur race, so a later run can print a different counterexample of the same error.
 In one of seven runs ``pipeline_issue_gap`` reported first that a request passed a live entry for its line, and the target then fails.
 
@@ -244,7 +323,7 @@ The fixes of the Design review (findings 1 to 5) hold in both models, and each f
 With two entries and no reservation the replay deadlock of finding 3 appears within 15 steps.
 One entry holds a replay that would hit, the other waits on the full set, and the replay cannot get an entry credit.
 
-Two faults in the specification were found, and one in the input stage.
+Two faults in the specification were found, as well as one in the input stage and one in the replay and release rule.
 
 * A BIConflict is a new request, so the issue credits make it wait for a free replay slot and an entry beyond the kept one, in order behind its bank queue.
   Its host answers the BISnp only after the BIConflictAck, so when every usable entry or slot is held by requests that wait for such a host, nothing drains.
@@ -254,10 +333,18 @@ Two faults in the specification were found, and one in the input stage.
 * The input register still held a BIConflict behind a new request that waited for room in a full bank queue (Design review, finding 14).
   With two entries and one host the message model deadlocks within 16 steps when the skid register cannot pass the input register.
   With the pass and at most five new requests outstanding it finds no error, and with six it deadlocks again.
+* A replay or a release needed a free entry, so after a replay's victim took the kept entry no release could free one, and the filter hung within the traffic limit once a host withheld the victim's BIRsp.
+  The message model shows it with 5 entries, 3 replay slots and a bank queue of 1 (see Releases).
+  The model now has the rule of the RTL, in which a release needs no credits and an entry with a list is offered only while an entry is free.
 * Neither document says what state a replay writes when it inserts its own line (a set-wait entry, or a victim entry whose list was used).
   If it writes the class state, the line is not Pending while its entry lives until the release.
   A new request issued 4 cycles after the replay then evicts it and a second entry for the line is allocated (pipeline model with 5 entries and the Pending check removed).
   The models write Pending, which the bank can do because a replay always has a live entry.
+
+One deadlock is still open.
+With one BISnp credit, 5 entries and 2 replay slots (Releases), the host keeps the BISnp for a line to which it has a request outstanding while ``m2s_req_ready`` is low, and the BISnps of three other victim entries wait for that credit.
+New requests wait for entries, and the model deadlocks within the limit before any replay (26 steps).
+The derivation of the traffic limit (Snoop filter specification, BIConflict and the traffic limit) does not cover an entry whose BISnp waits for a credit.
 
 What we had to decide
 ---------------------
@@ -265,13 +352,16 @@ What we had to decide
 * A host that takes a BISnpInv while its own request to the line is outstanding sends BIConflict at once and answers only after the BIConflictAck.
 * A host with a BISnp held for its BIConflictAck sends no new request.
 * A host with its own request to the line outstanding takes a BISnp only while ``m2s_req_ready`` is high, so that its BIConflict is accepted in the same step.
-* In the input-stage runs a host keeps several requests outstanding, at most one per line.
+* In the input-stage and release runs a host keeps several requests outstanding, at most one per line.
 * The BIConflictAck is the completion of the BIConflict at the memory controller, in order with the other results of the bank.
 * Read data reaches the host in the step in which the memory controller takes the request, and dirty data is written back in the step of the BIRsp or the silent drop.
 * A host writes only a clean Exclusive copy, so one version bit per line shows every stale read.
 * The message model takes TM in the issue step and keeps one lookup in flight, so a BIRsp can land only between TM and WR.
 * Victim choice in the message model is free among the ways that are not Pending, which covers every PLRU state.
-* A replay or release needs one free entry and one free result slot, and a new request needs two of each and a free replay slot, as the credits are written.
+* A replay needs one free entry and one free result slot, a release needs neither, and a new request needs two of each and a free replay slot.
+* The message model offers the lowest entry that may be offered, at the step in which the lookup issues, where the RTL picks in turn and holds its pick until it issues.
+  Only a replay's victim takes the kept entry, so a replay offered while an entry is free keeps its entry credit until it issues.
+* In the release runs the hosts grant one BISnp credit per entry, so no BISnp waits for a credit.
 * A replay that is not covered by credits holds back only the requests that need the same credits.
 * An entry freed without a release is freed at the end of the first cycle in which no host is awaited, its list is unused and no lookup that matched it is in DE or WR, and it stops matching in that cycle.
 * The release grant counts the lookups in DE and WR that matched the entry, because a link in WR is written at the end of that cycle.
@@ -285,9 +375,10 @@ What the models leave out
 -------------------------
 
 * A third host in the message model (more than 21 million states after 3 minutes, unfinished) and a third line with three entries (more than 56 million states after 10 minutes, unfinished).
-* More than one outstanding request per host, except in the input-stage runs.
+* More than one outstanding request per host, except in the input-stage and release runs.
 * Eight ways, PLRU trees, other sets and other banks, and so the round-robin egress and the bank hash.
 * In the input-stage runs, a second host (so every BISnp comes from a victim entry and no BIConflicts of two hosts meet), and the host writes with the data check.
+* In the release runs, a second host, the host writes, a finished search with shared and uncached reads, and the liveness proof with the mended rule.
 * The top clock gate, which can hold a request in the input register, and a Pass request in the skid register that passes towards another bank.
 * ECC correction and injection, core reset, generations of the BI tag and changes of CONTROL.
 * Error-class and out-of-range requests, which the tracker treats as Pass, and uncached reads in the pipeline model.

@@ -10,6 +10,7 @@ const
   CREDIT_COUNT : 1;     -- BISnp credits
   HOST_REQUESTS : 1;    -- outstanding per host, one per line
   HOST_WRITES : true;   -- hosts write Exclusive copies
+  HOST_READS : true;    -- hosts send shared and uncached reads
 
   -- FIXES UNDER TEST
   RESERVE : true;       -- one entry and one result slot kept for replays
@@ -19,6 +20,7 @@ const
   PASS_AHEAD : true;    -- BIConflict needs only a result slot and may pass queued requests
   REPLAY_PENDING : true; -- a replay that inserts its line writes it Pending
   INPUT_BYPASS : true;  -- a Pass request in the skid register passes a blocked new request
+  RELEASE_UNCOVERED : true; -- a release needs no credits, a list waits for a free entry
 
   -- TRAFFIC BOUND
   USABLE_ENTRIES : (RESERVE ? ENTRY_COUNT - 1 : ENTRY_COUNT);
@@ -217,6 +219,13 @@ begin
   return RESULT_COUNT - result_count >= 1 & FreeEntries() >= 1;
 end;
 
+-- A release sends no result and allocates no entry.
+function OfferCovered(e : EntryIndex) : boolean;
+begin
+  if RELEASE_UNCOVERED & tracker[e].count = 0 then return true; endif;
+  return ReplayCovered();
+end;
+
 -- TRACKER
 
 function MatchOf(x : Line) : boolean;
@@ -232,14 +241,21 @@ begin
        & (tracker[e].count > 0 | tracker[e].used);
 end;
 
-function Offered(e : EntryIndex) : boolean;
+-- A replay can evict a victim into the last free entry, so a list waits for a free entry before it is
+-- offered. Releases are offered meanwhile, because with every entry in use only they free entries.
+function Offerable(e : EntryIndex) : boolean;
 begin
-  return MayReplay(e) & !exists f : EntryIndex do f < e & MayReplay(f) end;
+  return MayReplay(e) & (!RELEASE_UNCOVERED | tracker[e].count = 0 | FreeEntries() >= 1);
 end;
 
-function AnyOffered() : boolean;
+function Offered(e : EntryIndex) : boolean;
 begin
-  return exists e : EntryIndex do MayReplay(e) end;
+  return Offerable(e) & !exists f : EntryIndex do f < e & Offerable(f) end;
+end;
+
+function OfferIssues() : boolean;
+begin
+  return exists e : EntryIndex do Offered(e) & OfferCovered(e) end;
 end;
 
 procedure ClearEntry(e : EntryIndex);
@@ -647,14 +663,14 @@ ruleset h : Host; x : Line do
   end;
 
   rule "host reads shared"
-    MaySend(h, x) & hosts[h].cache[x] = CACHE_INVALID
+    HOST_READS & MaySend(h, x) & hosts[h].cache[x] = CACHE_INVALID
   ==>
   begin
     Send(h, x, CLASS_SHARED);
   end;
 
   rule "host reads uncached"
-    MaySend(h, x) & hosts[h].cache[x] = CACHE_INVALID
+    HOST_READS & MaySend(h, x) & hosts[h].cache[x] = CACHE_INVALID
   ==>
   begin
     Send(h, x, CLASS_UNCACHED);
@@ -854,7 +870,7 @@ end;
 ruleset e : EntryIndex do
 
   rule "issue replay or release"
-    !lookup.valid & Offered(e) & ReplayCovered()
+    !lookup.valid & Offered(e) & OfferCovered(e)
   ==>
   var r : Request;
   begin
@@ -871,7 +887,7 @@ endruleset;
 
 -- A replay that is not covered holds back only the requests that need the same credits.
 rule "issue queue head"
-  !lookup.valid & !(AnyOffered() & ReplayCovered()) & queue_count > 0 & NewCovered(queue[0].class)
+  !lookup.valid & !OfferIssues() & queue_count > 0 & NewCovered(queue[0].class)
 ==>
 begin
   Start(LOOKUP_NEW, queue[0], 0);
@@ -882,7 +898,7 @@ end;
 ruleset p : 1..QUEUE_DEPTH+PASS_DEPTH-1 do
 
   rule "issue BIConflict ahead of blocked head"
-    PASS_AHEAD & !lookup.valid & !(AnyOffered() & ReplayCovered()) & p < queue_count
+    PASS_AHEAD & !lookup.valid & !OfferIssues() & p < queue_count
     & !NewCovered(queue[0].class)
     & queue[p].class = CLASS_PASS & NewCovered(CLASS_PASS)
     & !exists i : 1..QUEUE_DEPTH+PASS_DEPTH-1 do i < p & queue[i].class = CLASS_PASS end

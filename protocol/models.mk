@@ -38,6 +38,7 @@ model:
 	@$(call model_pass,messages,messages_two_entries,ENTRY_COUNT=2 LINE_COUNT=3)
 	@$(call model_pass,messages,messages_input_bypass,$(INPUT_SIZE))
 	@$(call model_pass,pipeline,pipeline,)
+	@$(call model_pass,pipeline,pipeline_three_entries,ENTRY_COUNT=3)
 
 model-faults:
 	@$(call model_fault,messages,messages_no_reserve,ENTRY_COUNT=2 LINE_COUNT=3 RESERVE=false,deadlock)

@@ -10,6 +10,7 @@ const
   ISSUE_GAPS : true;     -- no issue 1 or 3 cycles after an issue to the bank
   KEEP_MATCHED : true;   -- no entry freed while a lookup that matched it is in flight
   REPLAY_PENDING : true; -- a replay that inserts its line writes it Pending
+  RELEASE_UNCOVERED : true; -- a release needs no entry credit, a list waits for a free entry
 
 type
   Host : scalarset(HOST_COUNT);
@@ -217,6 +218,13 @@ function MayReplay(e : EntryIndex) : boolean;
 begin
   return tracker[e].valid & !Any(tracker[e].awaited) & !tracker[e].setwait
        & (tracker[e].count > 0 | tracker[e].used);
+end;
+
+-- A replay can evict a victim into the last free entry, so a list waits for a free entry before it is
+-- offered. Releases are offered meanwhile, because with every entry in use only they free entries.
+function Offerable(e : EntryIndex) : boolean;
+begin
+  return MayReplay(e) & (!RELEASE_UNCOVERED | tracker[e].count = 0 | FreeEntries() >= 1);
 end;
 
 -- Entry that the allocation in WR takes this cycle
@@ -681,7 +689,7 @@ begin
   -- Replay offer for the next cycle
   if !offer.valid & (choice != ISSUE_REPLAY) then
     for i : EntryIndex do
-      if !offer.valid & MayReplay(i) then
+      if !offer.valid & Offerable(i) then
         offer.valid := true;
         offer.entry := i;
         if tracker[i].count > 0 then
@@ -715,6 +723,12 @@ begin
   return FreeEntries() >= InFlight() + 1;
 end;
 
+-- A release allocates no entry.
+function OfferCovered() : boolean;
+begin
+  return (RELEASE_UNCOVERED & offer.kind = LOOKUP_RELEASE) | ReplayCovered();
+end;
+
 function NewCovered(c : Class) : boolean;
 begin
   return FreeEntries() >= InFlight() + 2 & FreeSlots() >= NewInFlight() + 1;
@@ -740,7 +754,7 @@ begin
 end;
 
 rule "replay or release issued"
-  Waiting() & BankFree() & ReplayCovered()
+  Waiting() & BankFree() & OfferCovered()
 ==>
 var
   r : Request;
@@ -755,7 +769,7 @@ end;
 
 ruleset rh : Host; x : Line; c : Class do
   rule "new request issued"
-    !(Waiting() & ReplayCovered()) & BankFree() & NewCovered(c) & (c = CLASS_PASS | !busy[rh])
+    !(Waiting() & OfferCovered()) & BankFree() & NewCovered(c) & (c = CLASS_PASS | !busy[rh])
   ==>
   var
     r : Request;
@@ -784,7 +798,7 @@ ruleset e : EntryIndex; h : Host do
   end;
 
   rule "replay or release issued with BIRsp"
-    Awaits(e, h) & Waiting() & BankFree() & ReplayCovered()
+    Awaits(e, h) & Waiting() & BankFree() & OfferCovered()
   ==>
   var r : Request;
   begin
@@ -794,7 +808,7 @@ ruleset e : EntryIndex; h : Host do
 
   ruleset rh : Host; x : Line; c : Class do
     rule "new request issued with BIRsp"
-      Awaits(e, h) & !(Waiting() & ReplayCovered()) & BankFree() & NewCovered(c)
+      Awaits(e, h) & !(Waiting() & OfferCovered()) & BankFree() & NewCovered(c)
       & (c = CLASS_PASS | !busy[rh])
     ==>
     var r : Request;
