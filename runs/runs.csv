@@ -87,3 +87,6 @@ conflict_tracker_route_8,conflict_tracker,6_final,-5.7,-27.4,5.3,,0,5836,34619,6
 snoop_filter_grttrial_2,snoop_filter,5_1_grt,8.7,,,0,,,,7a8e238,"top on the conflict_tracker_route_7 views with the edge strips closed, stopped by hand after global route: overflow 0 (12.25%), 8 cells moved off the partitions, detailed placement legal, setup after the repair at global route (estimate)"
 snoop_filter_route_14,snoop_filter,5_1_grt,-105.5,-52485.8,-118.5,0,,,,7a8e238,"top on the conflict_tracker_route_8 views: overflow 0 (12.47%), repair at global route ended at setup -105.5 ps (_28487_/ENA, 917 endpoints) and hold -118.5 ps (u_ingress.birsp_port_data[2]), estimates; stopped with EST-0005 after a congested incremental route; running again"
 ci_dry_23,all,3_3_place_gp,,,,,,,,ce6b856,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 23 min 28 s, beside the top build and a scratch tracker repair"
+tag_bank_route_7,tag_bank,6_final,15.4,0.0,10.9,0,0,5557,18671,2af3518,"rebuilt on a new machine with the flow of tag_bank_route_6: whole sign-off SIGNOFF PASS, 27 passed; every figure as in tag_bank_route_6; detailed routing 1 h 49 min (4 iterations)"
+conflict_tracker_route_9,conflict_tracker,6_final,-39.9,-94.4,-45.6,0,0,6418,34831,2af3518,"RTL of ecfc152 (releases), flow of 618a45b: met setup +5.3 and hold +8.1 before the clock ECO; after it and the hold repair SIGNOFF FAIL, 24 passed: setup -39.9 ps (hold buffer on result_victim_address[19]), hold -45.6 ps (scan_en to a register 265 ps late), 6 clock buffer inputs over 320 ps, port skew 234.2 ps (201 over); mutants 93.3%"
+ci_dry_24,all,3_3_place_gp,,,,,,,,2af3518,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 18 min 51 s, beside the top build and two sign-off runs"

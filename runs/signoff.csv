@@ -2,18 +2,18 @@ name,figure,value
 conflict_tracker,bench_evict_req_per_kcycle,1000
 conflict_tracker,bench_hit_latency_cycles,9
 conflict_tracker,bench_req_per_kcycle,1000
-conflict_tracker,cell_area_um2,5836.16
+conflict_tracker,cell_area_um2,5856.36
 conflict_tracker,core_area_um2,12838.1
 conflict_tracker,die_area_um2,13091.8
 conflict_tracker,excepted_endpoints,0
 conflict_tracker,exceptions,1
-conflict_tracker,hold_slack_ns,0.005336
+conflict_tracker,hold_slack_ns,-0.045598
 conflict_tracker,period_ns,1.176
-conflict_tracker,power_mw,12.6388
-conflict_tracker,setup_slack_ns,-0.005746
-conflict_tracker,synth_cells,27251
+conflict_tracker,power_mw,12.6215
+conflict_tracker,setup_slack_ns,-0.03988
+conflict_tracker,synth_cells,27209
 conflict_tracker,timed_endpoints,31504
-conflict_tracker,wire_length_um,354655
+conflict_tracker,wire_length_um,368335
 snoop_filter,bench_evict_req_per_kcycle,1000
 snoop_filter,bench_hit_latency_cycles,9
 snoop_filter,bench_req_per_kcycle,1000
