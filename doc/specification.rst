@@ -496,8 +496,10 @@ Changes after the freeze:
      - Design review, finding 14: a BIConflict behind such a request waited for a tracker entry. The stall test's input-register case and the message model's input stage show it.
    * - A release lookup issues without a tracker entry or result slot credit, and the tracker offers a replay only while an entry is free, so a replay that waits never holds back a release.
      - The filter hung within the 54-request limit once a replay's victim had taken the kept entry and its host withheld the BIRsp: no replay or release could issue, and no entry was freed (test ``hang_limit``).
-   * - The core half of the register port makes no access until a synchronizer of the reg_clk half's reset shows that half out of reset, and its acknowledge level is reset with that half instead of by ``core_rst_n``.
-     - At power-up with a high request level from the reg_clk half's power-up state, the core performed an access with the holding registers' power-up contents (test ``register_power_up``). After a core reset the core performed a read again while its earlier acknowledge was still being taken, so the read data changed under the crossing (test ``read_core_reset``).
+   * - The core half of the register port makes no access until a synchronizer of the reg_clk half's reset shows that half out of reset.
+     - At power-up with a high request level from the reg_clk half's power-up state, the core performed an access with the holding registers' power-up contents (test ``register_power_up``).
+   * - The core half's acknowledge level is reset with the reg_clk half instead of by ``core_rst_n``.
+     - After a core reset the core performed a read again while its earlier acknowledge was still being taken, so the read data changed under the crossing (test ``read_core_reset``).
    * - OCCUPANCY returns the larger of the present count and the recorded highest count in its highest field.
      - A read in the cycle in which the count rose returned a highest field below the in-use field (test ``occupancy_peak``).
 
