@@ -67,3 +67,44 @@ Causes
 
 The output miss of ``conflict_tracker_route_8`` is gone, so its row left ``signoff/pending``; the new misses have rows there with these figures.
 The clock ECO was built for ``conflict_tracker_route_6``, where it halved the late branches. Here the block met timing without it, and whether its port skew before the ECO was lower was not measured (the stage keeps no database between the swaps and the first ECO round).
+
+``conflict_tracker_route_10``: the same repair stage without the clock ECO (scratch)
+-------------------------------------------------------------------------------------
+
+The repair stage ran again in a scratch folder on the routed database of ``conflict_tracker_route_9``, as the flow runs it for a level that does not list ``flow/route_clock_eco.tcl``: the swaps, then the hold repair on the extracted parasitics of the swap step, fill and finish.
+The sign-off command ran on it with a copy of ``signoff/conflict_tracker.toml`` whose ``[files]`` name the scratch database and GDS (its ``record`` check fails, since that configuration has no row in ``runs/signoff.csv``).
+
+::
+
+    [INFO FLW-0971] Routed, after 127 swaps: setup 5.3 ps, hold 8.1 ps, 2 slew pins over.
+    [INFO FLW-0976] Routed, before hold repair: setup 5.3 ps, hold 8.1 ps.
+    [INFO FLW-0977] 28 nets changed by the hold repair.
+    SIGNOFF FAIL ct10_signoff (not signed off): 24 passed; failed: slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``conflict_tracker_route_9`` (clock ECO)
+     - ``conflict_tracker_route_10`` (no clock ECO)
+   * - Setup, slow corner
+     - -39.9 ps, 9 endpoints
+     - -2.1 ps, 1 endpoint (``result_arm`` to the enable of clock gate ``_47453_``)
+   * - Hold
+     - -45.6 ps, 1 endpoint
+     - +10.5 ps
+   * - Port register skew, slow corner
+     - 234.2 ps, 201 registers over
+     - 97.9 ps, 54 registers over (``entries[36].u_entry.key[10]`` at 466.5 ps against a mean of 368.6 ps)
+   * - Clock slew at registers, typical corner
+     - 58.1 ps
+     - 73.9 ps, 10 pins over 60 ps
+   * - Pins over the 320 ps slew limit
+     - 6 clock buffer inputs, up to 369.5 ps
+     - 2 data pins, up to 328.3 ps (``place6471/A``)
+   * - IR drop, mutants, DRC, LVS, gate-level simulation
+     - pass
+     - pass
+
+By the flow's timer the worst register stood 103.2 ps from the mean before the clock ECO and 248.6 ps after its two rounds, with 77 and 222 registers beyond 58.8 ps.
+The clock ECO therefore costs this block more than it gains: its gate moves and branch copies make the late registers later, while its leaf splits keep the register clock slew within 60 ps.

@@ -17,20 +17,19 @@ conflict_tracker,wire_length_um,368335
 snoop_filter,bench_evict_req_per_kcycle,1000
 snoop_filter,bench_hit_latency_cycles,9
 snoop_filter,bench_req_per_kcycle,1000
-snoop_filter,cell_area_um2,3796.78
+snoop_filter,cell_area_um2,3988.45
 snoop_filter,core_area_um2,78522
 snoop_filter,die_area_um2,79174.6
-snoop_filter,excepted_endpoints,11178
-snoop_filter,exceptions,13
-snoop_filter,hold_slack_ns,0.009268
-snoop_filter,max_delays_ns,10.408
-snoop_filter,multicycles,15
+snoop_filter,excepted_endpoints,10912
+snoop_filter,exceptions,11
+snoop_filter,hold_slack_ns,0.007533
+snoop_filter,max_delays_ns,1
 snoop_filter,period_ns,1.176
-snoop_filter,power_mw,76.7283
-snoop_filter,setup_slack_ns,0.007135
-snoop_filter,synth_cells,17049
-snoop_filter,timed_endpoints,27872
-snoop_filter,wire_length_um,256342
+snoop_filter,power_mw,77.4968
+snoop_filter,setup_slack_ns,-0.254645
+snoop_filter,synth_cells,17292
+snoop_filter,timed_endpoints,27877
+snoop_filter,wire_length_um,283648
 tag_bank,bench_evict_req_per_kcycle,1000
 tag_bank,bench_hit_latency_cycles,9
 tag_bank,bench_req_per_kcycle,1000

@@ -41,6 +41,11 @@ modes = ["func"]
 reason = "asynchronous resets from outside, released through two-flop synchronizers"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reg_reset.second"]
+reason = "the reg_clk half's synchronized reset into the core half's own reset synchronizer (u_port_ready), which asserts without a core_clk edge and leaves after two, so the core half makes no register access until the reg_clk half is out of reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["request_level*", "ack_level*"]
 reason = "four-phase register handshake levels between reg_clk and core_clk"
