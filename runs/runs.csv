@@ -90,3 +90,7 @@ ci_dry_23,all,3_3_place_gp,,,,,,,,ce6b856,".ci/run on a fresh clone with an empt
 tag_bank_route_7,tag_bank,6_final,15.4,0.0,10.9,0,0,5557,18671,2af3518,"rebuilt on a new machine with the flow of tag_bank_route_6: whole sign-off SIGNOFF PASS, 27 passed; every figure as in tag_bank_route_6; detailed routing 1 h 49 min (4 iterations)"
 conflict_tracker_route_9,conflict_tracker,6_final,-39.9,-94.4,-45.6,0,0,6418,34831,2af3518,"RTL of ecfc152 (releases), flow of 618a45b: met setup +5.3 and hold +8.1 before the clock ECO; after it and the hold repair SIGNOFF FAIL, 24 passed: setup -39.9 ps (hold buffer on result_victim_address[19]), hold -45.6 ps (scan_en to a register 265 ps late), 6 clock buffer inputs over 320 ps, port skew 234.2 ps (201 over); mutants 93.3%"
 ci_dry_24,all,3_3_place_gp,,,,,,,,2af3518,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 18 min 51 s, beside the top build and two sign-off runs"
+snoop_filter_route_15,snoop_filter,6_final,-254.7,-138.3,7.5,0,0,61060,28315,2af3518,"top on the tag_bank_route_7 and conflict_tracker_route_9 views: SIGNOFF FAIL, 25 passed (slack, clocks, electrical, levels): setup -254.7 ps at 900 endpoints from the skid register to the queue clock gate enables; 42 slew pins; port skew 103.2 ps; scan_out without port buffers; crossings pass after the u_port_ready entry; flat timing -254.6 ps"
+conflict_tracker_route_10,conflict_tracker,6_final,-2.1,-2.1,10.5,0,0,6363,,2af3518,"scratch: repair stage of conflict_tracker_route_9 without the clock ECO; sign-off with a scratch configuration: 24 passed, failed slack (-2.1 ps at one gate enable), clocks (port skew 97.9 ps, register clock slew 73.9 ps), electrical (2 data pins up to 328.3 ps)"
+snoop_filter_eco_1,snoop_filter,6_final,-71.7,,-35.0,,,,,2af3518,"make eco-snoop_filter on snoop_filter_route_15: south pins pass, 408 of 24,930 cells added or moved (1.64%), mc_req out +89.5 ps and mc_req_ready in +63.1 ps at 590 ps, m2s_req in -71.7 ps (base at 470 ps: -137.3 ps), hold -35.0 ps at the fast corner"
+snoop_filter_ecowhatif_7,snoop_filter,4_cts,-20.2,,8.8,,,,,2af3518,"make whatif-snoop_filter on snoop_filter_route_15 after the tree: after repair of the top cells mc_req out -20.2 ps, m2s_req in +2.1 ps, hold +8.8 ps; before repair -270.3 ps at mc_req_ready (estimates)"

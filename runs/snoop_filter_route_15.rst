@@ -26,7 +26,7 @@ Sign-off
 --------
 
 ``signoff run signoff/snoop_filter.toml -j 8 --record``: ``SIGNOFF FAIL snoop_filter (not signed off): 25 passed; failed: slack, clocks, electrical, levels``.
-The first run stopped its crossings check on the new reset synchronizer of the register port (``u_reg_reset.second`` to ``u_port_ready``), which had no ``[[crossing]]`` entry; it was stopped, the entry was added with its reason, and the run above started again.
+The first run failed its crossings check on the new reset synchronizer of the register port (``u_reg_reset.second`` to ``u_port_ready``), which had no ``[[crossing]]`` entry; it was stopped, the entry was added with its reason, and the run above started again.
 
 .. list-table::
    :header-rows: 1
