@@ -382,8 +382,9 @@ The script reads the extracted parasitics of ``flow/route_repair.tcl``, swaps th
 Every cell already placed is locked while the new buffers are legalized, the nets whose pins changed lose their wires, and detailed routing joins them again.
 In a trial on the first routed top (hold only, 4 threads) it inserted 90 hold buffers and split 180 nets, and detailed routing ended at 0 violations after six iterations and 13 minutes.
 
-``flow/route_clock_eco.tcl`` mends the clock tree on the routed database, twice, before that hold repair, for a level that lists it in ``flow_repair_needs_LEVEL``. No level lists it now.
-The tracker ran it up to ``conflict_tracker_route_9``. There the routed block met setup and hold before it, with the worst register 103.2 ps from the mean at the slow corner (flow STA), and after its two rounds the worst register was 248.6 ps off the mean, setup -22.1 ps and hold -57.1 ps; the same repair stage without it met setup and hold (``runs/conflict_tracker_route_9.rst``).
+At the tracker, ``flow/route_clock_eco.tcl`` mends the clock tree on the routed database, twice, before that hold repair.
+Its leaf splits always run, and ``CLOCK_ECO_RULES`` names which of its other two rules run; the tracker runs none of them.
+On ``conflict_tracker_route_9`` the routed block met setup and hold before the ECO, with the worst register 103.2 ps from the mean at the slow corner (flow STA), and the gate moves and branch copies of the two rounds left it 248.6 ps off the mean with setup at -22.1 ps and hold at -57.1 ps. With the leaf splits alone, sign-off read 99.0 ps of port skew and no register clock slew over 60 ps (``runs/conflict_tracker_route_9.rst``).
 The script was written for these cases:
 The tracker's gated trees span the whole match array, and after routing some leaves drove registers up to 62 um apart partly on M2 and M3, so that clock pins saw up to 106.1 ps of slew at the typical corner and the key registers of ``entries[4]`` arrived 64.4 ps after the mean (``conflict_tracker_route_4``, limits 60 and 58.8 ps).
 Timed with the extracted parasitics of the step before (``ROUTE_SPEF``), the script makes two kinds of change:

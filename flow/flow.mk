@@ -132,11 +132,11 @@ final-$(1): repair-$(1)
 	@cat $(FLOW_BUILD)/$(1)/final/summary.txt
 endef
 
-# The tracker's routed database gets hold buffers, without the clock ECO. On conflict_tracker_route_9 the block
-# met setup and hold before the ECO, and its two rounds took the worst register from 103.2 to 248.6 ps off the mean
-# and setup and hold to -22.1 and -57.1 ps (flow STA); the same stage without them met both
-# (conflict_tracker_route_10).
-flow_repair_needs_conflict_tracker = $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/route_eco.tcl
+# The tracker's gated trees leave slow clock edges at some registers after routing (conflict_tracker_route_4),
+# so its routed database gets the clock ECO's leaf splits (CLOCK_ECO_RULES in its backend.mk), and hold
+# buffers after them.
+flow_repair_needs_conflict_tracker = $(FLOW_DIR)/route_clock_eco.tcl $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/route_eco.tcl \
+  $(FLOW_DIR)/clock_groups.tcl
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 

@@ -23,6 +23,12 @@ set slew_limit 60.0
 set link [expr {20 * $micron}]
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 
+# The leaf splits always run. CLOCK_ECO_RULES names the other rules that run (gates, branches), both when it is unset.
+set rules {gates branches}
+if {[info exists ::env(CLOCK_ECO_RULES)]} {
+    set rules $::env(CLOCK_ECO_RULES)
+}
+
 proc eco_register {iterm} {
     set name [[[$iterm getInst] getMaster] getName]
     return [expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match *DFF* $name] || [string match SDF* $name])}]
@@ -96,48 +102,50 @@ eco_begin
 
 # LATE CLOCK GATES
 set gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set clock [$inst findITerm CLK]
-    set gated [$inst findITerm GCLK]
-    if {[$gated getNet] eq "NULL"} {
-        continue
-    }
-    set latest 0.0
-    foreach iterm [eco_registers_below [$gated getNet]] {
-        set latest [expr {max($latest, [eco_value $iterm arrival_max_rise])}]
-    }
-    if {$latest - $mean <= $late_limit} {
-        continue
-    }
-    set driver ""
-    foreach iterm [[$clock getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+if {"gates" in $rules} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
         }
-    }
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-        continue
-    }
-    set higher [[$buffer findITerm A] getNet]
+        set clock [$inst findITerm CLK]
+        set gated [$inst findITerm GCLK]
+        if {[$gated getNet] eq "NULL"} {
+            continue
+        }
+        set latest 0.0
+        foreach iterm [eco_registers_below [$gated getNet]] {
+            set latest [expr {max($latest, [eco_value $iterm arrival_max_rise])}]
+        }
+        if {$latest - $mean <= $late_limit} {
+            continue
+        }
+        set driver ""
+        foreach iterm [[$clock getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set higher [[$buffer findITerm A] getNet]
 
-    # The gate's enable checks come earlier by the delay that the move skips, so a gate whose enable would
-    # then miss stays (conflict_tracker_route_5: _47507_ moved and its enable missed by 6.2 ps).
-    set skipped [expr {[eco_value $clock arrival_max_rise] - [eco_value [$buffer findITerm A] arrival_max_rise]}]
-    set enable_slack [expr {min([eco_value [$inst findITerm ENA] slack_max], [eco_value [$inst findITerm SE] slack_max])}]
-    if {$enable_slack - $skipped < $enable_margin} {
-        utl::info FLW 995 [format "Clock gate %s: registers up to %.1f ps after the mean, kept, since its enable slack is %.1f ps against %.1f ps earlier." \
-            [$inst getName] [expr {$latest - $mean}] $enable_slack $skipped]
-        continue
+        # The gate's enable checks come earlier by the delay that the move skips, so a gate whose enable would
+        # then miss stays (conflict_tracker_route_5: _47507_ moved and its enable missed by 6.2 ps).
+        set skipped [expr {[eco_value $clock arrival_max_rise] - [eco_value [$buffer findITerm A] arrival_max_rise]}]
+        set enable_slack [expr {min([eco_value [$inst findITerm ENA] slack_max], [eco_value [$inst findITerm SE] slack_max])}]
+        if {$enable_slack - $skipped < $enable_margin} {
+            utl::info FLW 995 [format "Clock gate %s: registers up to %.1f ps after the mean, kept, since its enable slack is %.1f ps against %.1f ps earlier." \
+                [$inst getName] [expr {$latest - $mean}] $enable_slack $skipped]
+            continue
+        }
+        utl::info FLW 989 [format "Clock gate %s: registers up to %.1f ps after the mean; clock taken from %s." \
+            [$inst getName] [expr {$latest - $mean}] [$higher getName]]
+        $clock disconnect
+        $clock connect $higher
+        incr gates
     }
-    utl::info FLW 989 [format "Clock gate %s: registers up to %.1f ps after the mean; clock taken from %s." \
-        [$inst getName] [expr {$latest - $mean}] [$higher getName]]
-    $clock disconnect
-    $clock connect $higher
-    incr gates
 }
 
 # SLOW LEAVES
@@ -228,71 +236,73 @@ foreach net [$block getNets] {
 set branch_slew_limit 100.0
 set branch_span [expr {40 * $micron}]
 set clones 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    set sinks {}
-    set registers 0
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[eco_register $iterm]} {
-            incr registers
-        } else {
-            lappend sinks $iterm
-            set worst [expr {max($worst, [eco_value $iterm slew_max_rise])}]
+if {"branches" in $rules} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
         }
-    }
-    if {$driver eq "" || $registers > 0 || [llength $sinks] < 2} {
-        continue
-    }
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-        continue
-    }
-    if {$worst <= $branch_slew_limit && ![dict exists $fed [$net getName]]} {
-        continue
-    }
-    set points [concat [list [clock_point $buffer]] [lmap iterm $sinks {clock_point [$iterm getInst]}]]
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $branch_span} {
-        continue
-    }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -command [list apply {{axis a b} {
-        expr {[lindex [clock_point [$a getInst]] $axis] - [lindex [clock_point [$b getInst]] $axis]}
-    }} $axis] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-    set origin [clock_point $buffer]
-    set nearest 0
-    set best ""
-    foreach index {0 1} {
-        foreach member [lindex $halves $index] {
-            set distance [clock_distance $origin [clock_point [$member getInst]]]
-            if {$best eq "" || $distance < $best} {
-                set best $distance
-                set nearest $index
+        set driver ""
+        set sinks {}
+        set registers 0
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[eco_register $iterm]} {
+                incr registers
+            } else {
+                lappend sinks $iterm
+                set worst [expr {max($worst, [eco_value $iterm slew_max_rise])}]
             }
         }
+        if {$driver eq "" || $registers > 0 || [llength $sinks] < 2} {
+            continue
+        }
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        if {$worst <= $branch_slew_limit && ![dict exists $fed [$net getName]]} {
+            continue
+        }
+        set points [concat [list [clock_point $buffer]] [lmap iterm $sinks {clock_point [$iterm getInst]}]]
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$width + $height <= $branch_span} {
+            continue
+        }
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [clock_point [$a getInst]] $axis] - [lindex [clock_point [$b getInst]] $axis]}
+        }} $axis] $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+        set origin [clock_point $buffer]
+        set nearest 0
+        set best ""
+        foreach index {0 1} {
+            foreach member [lindex $halves $index] {
+                set distance [clock_distance $origin [clock_point [$member getInst]]]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $index
+                }
+            }
+        }
+        set far [lindex $halves [expr {1 - $nearest}]]
+        set master [$buffer getMaster]
+        set suffix 1
+        while {[$block findInst "[$buffer getName]_copy$suffix"] ne "NULL"} {
+            incr suffix
+        }
+        set name "[$buffer getName]_copy$suffix"
+        eco_clock_buffer $master $name [[$buffer findITerm A] getNet] $far {*}$origin
+        incr clones
+        utl::info FLW 1001 [format "Clock net %s: inputs up to %.1f ps at the slow corner over %.1f um; %d of %d inputs moved to %s." \
+            [$net getName] $worst [expr {($width + $height) / double($micron)}] [llength $far] [llength $sinks] $name]
     }
-    set far [lindex $halves [expr {1 - $nearest}]]
-    set master [$buffer getMaster]
-    set suffix 1
-    while {[$block findInst "[$buffer getName]_copy$suffix"] ne "NULL"} {
-        incr suffix
-    }
-    set name "[$buffer getName]_copy$suffix"
-    eco_clock_buffer $master $name [[$buffer findITerm A] getNet] $far {*}$origin
-    incr clones
-    utl::info FLW 1001 [format "Clock net %s: inputs up to %.1f ps at the slow corner over %.1f um; %d of %d inputs moved to %s." \
-        [$net getName] $worst [expr {($width + $height) / double($micron)}] [llength $far] [llength $sinks] $name]
 }
 utl::info FLW 991 "$gates clock gates moved up a level, $repeaters clock repeaters added, $clones clock buffers copied."
 

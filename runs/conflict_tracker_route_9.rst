@@ -107,4 +107,41 @@ The sign-off command ran on it with a copy of ``signoff/conflict_tracker.toml`` 
      - pass
 
 By the flow's timer the worst register stood 103.2 ps from the mean before the clock ECO and 248.6 ps after its two rounds, with 77 and 222 registers beyond 58.8 ps.
-The clock ECO therefore costs this block more than it gains: its gate moves and branch copies make the late registers later, while its leaf splits keep the register clock slew within 60 ps.
+``conflict_tracker_route_11``: the leaf splits alone (scratch)
+--------------------------------------------------------------
+
+The same repair stage with the two clock ECO rounds, but with the gate moves and branch copies switched off in a scratch copy of ``flow/route_clock_eco.tcl`` (their thresholds set out of reach), so that only the leaf splits act:
+
+::
+
+    [INFO FLW-0991] 0 clock gates moved up a level, 4 clock repeaters added, 0 clock buffers copied.
+    [INFO FLW-0991] 0 clock gates moved up a level, 0 clock repeaters added, 0 clock buffers copied.
+    [INFO FLW-0976] Routed, before hold repair: setup 5.1 ps, hold -54.5 ps.
+    [INFO FLW-0977] 153 nets changed by the hold repair.
+
+CT11_VERDICT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``conflict_tracker_route_10`` (no clock ECO)
+     - ``conflict_tracker_route_11`` (leaf splits only)
+   * - Setup, slow corner
+     - -2.1 ps at ``_47453_/ENA``
+     - -2.6 ps at ``_47453_/ENA``
+   * - Hold
+     - +10.5 ps
+     - met
+   * - Port register skew, slow corner
+     - 97.9 ps, 54 registers over
+     - 99.0 ps, 68 registers over
+   * - Clock slew at registers, typical corner
+     - 73.9 ps, 10 pins over 60 ps
+     - within 60 ps
+   * - Pins over 320 ps
+     - 2 data pins, up to 328.3 ps
+     - 2 data pins, up to 327.5 ps
+
+The gate moves and branch copies are what cost this block its skew, setup and hold; the leaf splits keep the register clock slew within 60 ps at almost no cost in skew.
+The flow now runs the clock ECO with the leaf splits alone at the tracker (``CLOCK_ECO_RULES = none`` in ``flow/conflict_tracker/backend.mk``), as ``conflict_tracker_route_11`` did. The port skew, one gate enable short by 2.6 ps and two data pins over 320 ps then remain. No tracker has been built from synthesis with that flow yet.

@@ -75,6 +75,11 @@ modes = ["func"]
 reason = "asynchronous resets from outside, released through two-flop synchronizers"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reg_reset.second"]
+reason = "the reg_clk half's synchronized reset into the core half's own reset synchronizer (u_port_ready), which asserts without a core_clk edge and leaves after two, so the core half makes no register access until the reg_clk half is out of reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["request_level*", "ack_level*"]
 reason = "four-phase register handshake levels between reg_clk and core_clk"
@@ -87,7 +92,7 @@ reason = "register request fields, loaded in the reg_clk half before request_lev
 [[crossing]]
 scheme = "qualified"
 from = ["read_data", "read_error"]
-reason = "read data and error, held by the core half from its acknowledge until the next request; the reg_clk half takes them on its synchronized ack_level"
+reason = "read data and error, written by the core half only when it performs an access, which needs a new request after the reg_clk half has taken and dropped the acknowledge of the one before, a core reset included; the reg_clk half takes them on its synchronized ack_level"
 
 [[allow]]
 what = "latch"

@@ -14,6 +14,14 @@ export SKIP_REPORT_METRICS = 1
 # 124 of it in that band.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
+# CLOCK ECO AFTER ROUTING
+# Only the leaf splits run. On conflict_tracker_route_9 the block met setup and hold before the ECO, and the
+# gate moves and branch copies of its two rounds took the worst register from 103.2 to 248.6 ps off the mean
+# and setup and hold to -22.1 and -57.1 ps (flow STA). The same repair stage with the leaf splits alone gave a
+# port skew of 99.0 ps and register clock slew within 60 ps at sign-off, and without the ECO 97.9 ps and 73.9 ps
+# (conflict_tracker_route_10 and _11).
+export CLOCK_ECO_RULES = none
+
 # ROUTING AND FINISH
 # The repair after global routing runs again. On the tree with the double-spacing rule it had spent over 40
 # minutes on one net inside incremental rerouting; on the tree without it, it took 4 minutes, and routed
