@@ -119,7 +119,7 @@ The same repair stage with the two clock ECO rounds, but with the gate moves and
     [INFO FLW-0976] Routed, before hold repair: setup 5.1 ps, hold -54.5 ps.
     [INFO FLW-0977] 153 nets changed by the hold repair.
 
-CT11_VERDICT
+Sign-off with a scratch configuration, as for ``conflict_tracker_route_10``: ``SIGNOFF FAIL ct11_signoff (not signed off): 24 passed; failed: slack, clocks, electrical, record``, with clocks failing on the port skew alone.
 
 .. list-table::
    :header-rows: 1
@@ -132,13 +132,13 @@ CT11_VERDICT
      - -2.6 ps at ``_47453_/ENA``
    * - Hold
      - +10.5 ps
-     - met
+     - +9.9 ps
    * - Port register skew, slow corner
      - 97.9 ps, 54 registers over
      - 99.0 ps, 68 registers over
    * - Clock slew at registers, typical corner
      - 73.9 ps, 10 pins over 60 ps
-     - within 60 ps
+     - 55.6 ps
    * - Pins over 320 ps
      - 2 data pins, up to 328.3 ps
      - 2 data pins, up to 327.5 ps

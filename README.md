@@ -5,52 +5,52 @@ It sits between the CXL.mem transaction layer and the DDR5 memory controllers, r
 It holds 4 tag banks of 256 sets x 8 ways (16 `fakeram_256x64`), and a conflict tracker of 56 entries with 128 replay slots (2 `fakeregfile_128x64`).
 It is implemented in ASAP7 at 850 MHz as a top level with two hardened partitions, `tag_bank` (placed four times) and `conflict_tracker` (placed once).
 
-![snoop_filter top level after routing (snoop_filter_route_12, on the previous partitions): partitions u_bank0 to u_bank3 and u_tracker, the top's cells, routing by layer and pins by bus](runs/images/snoop_filter_top.png)
+![snoop_filter top level after routing (snoop_filter_route_15, on the mended RTL): partitions u_bank0 to u_bank3 and u_tracker, the top's cells, routing by layer and pins by bus](runs/images/snoop_filter_top.png)
 
 ## Status
 
 The design is **not signed off**.
 RTL freeze is declared at commit `e54f0d2` (Snoop filter specification, RTL freeze), with the outline 414.18 x 191.16 um (ratio 2.17), which the top's limits now hold as a goal.
 The outline follows from the partitions, sized for their utilization targets after routing, and from gaps of about 10 um and channels of 11.8 um between them (Snoop filter specification, Floorplan).
-Six RTL changes came after the freeze, each with its reason from a report, a review finding or a failing check (Snoop filter specification, RTL freeze). The last one closes Design review finding 14: a BIConflict in the skid register now passes a new request that waits in the input register, and the transaction layer keeps at most 54 new requests outstanding, a limit derived in the specification and held by the testbench (`runs/snoop_filter_biconflict_1.rst`).
+Ten RTL changes came after the freeze, each with its reason from a report, a review finding or a failing test (Snoop filter specification, RTL freeze).
+The last four (commit `ecfc152`, `runs/snoop_filter_faults_1.rst`) mend a hang within the 54-request limit (a release now needs no credit, and the tracker offers a replay only while an entry is free), a register access from the unreset register port at power-up, read data changing under its crossing after a core reset, and an OCCUPANCY highest field below the in-use field. Each has a test in the testbench that fails on the RTL before the change and passes after it. The protocol models carry the release rule (Protocol models, Releases).
 
-The partitions were rebuilt at their utilization targets, with a 100 ps transition budget on every partition input, views whose check arcs are tables over the input transition and whose clock-to-output arcs hold for the clock pin's real slew, and the view's internal latency for the top:
+Every level was then built again from synthesis on a new machine (RTL and flow of commit `2af3518`, `runs/tag_bank_route_7.rst`, `runs/conflict_tracker_route_9.rst`, `runs/snoop_filter_route_15.rst`), and the sign-off command ran whole on each:
 
-- `tag_bank` is signed off at 51.7% (`SIGNOFF PASS tag_bank: 27 passed`, run `tag_bank_route_6`, commit `d19a269`, `runs/tag_bank_route_6.rst`): setup +15.4 ps, hold +10.9 ps, port register skew 33.2 ps, clock slew 20.0 ps, IR drop 0.27%, mutants 29 of 30.
-- `conflict_tracker` at 50.2% is **not signed off**. Its latest whole run, `conflict_tracker_route_8` (commit `618a45b`, `runs/conflict_tracker_route_7.rst`), gives `SIGNOFF FAIL conflict_tracker: 25 passed; failed: slack; open: clocks`: 8 of 180 outputs miss their budget, the worst by 5.7 ps at `bisnp_data[24]`, and the port register skew is 108.9 ps against 58.8 ps (190 registers over), both in `signoff/pending`. Internal setup, hold (+5.3 ps), DRC, LVS, equivalence, gate-level simulation, IR drop, coverage and mutants pass. The late registers hang below clock gates that sit far from them; four clock ECOs have not closed it (`conflict_tracker_route_6`: 110.7 ps; buffer copies halfway, `conflict_tracker_route_7`: 153 ps by the flow's timer; copies beside the buffer, `conflict_tracker_route_8`: 108.9 ps; clock gate copies in a scratch repair, dropped when their enables missed setup by 177.0 ps). At 49.1% (`conflict_tracker_route_5`) the same flow had passed.
-- `snoop_filter` is **not signed off**, and no top has been routed on the rebuilt partitions. The first build (`runs/snoop_filter_route_13.rst`) overflowed in the west channel by 266 and stopped with 18 unplaceable repair buffers. The fix of Design review finding 14 puts a second 96-bit bus out of the input stage, and the scan chains, stitched in the order of an earlier placement, crossed that channel wherever the main placement had moved their flops. The top now stitches its chains after the main placement, moves cells off the partitions before legalizing and closes the strips along the die edge to global routing (commit `7a8e238`). A scratch trial then reached global routing without overflow (508 nets across the channel, against 628). The build on the views of `conflict_tracker_route_8` (`snoop_filter_route_14`, `runs/snoop_filter_route_14.rst`) routed globally without overflow, but its repair at global route ended at setup -105.5 ps and hold -118.5 ps (estimates), where a trial on the previous tracker views had ended at +8.7 ps; the cause is not found. The stage then stopped at its last parasitic estimate (EST-0005) after an incremental route had left an overflow of 1 in two routing cells; the stage now routes the design again in that case, which worked in the rerun, and the build was in detailed routing at this commit. The last whole top run remains `snoop_filter_route_12` (commit `2b31153`, previous partitions and constraints, `SIGNOFF OPEN`, setup +7.1 ps, hold +9.3 ps).
-- The constraints bound `scan_en` to 1 ns from the pin like the resets; `signoff run --early` on the synthesized top passes the sdc check (23 of 23). Each partition's clock pin is set after the tree from the top registers' mean arrival, the view's latency and a skew budget (banks -35 ps, tracker +35 ps, Snoop filter specification, Clock skew budgets); in `snoop_filter_route_14` the tree step set them with 0 to 8 delay buffers, and the top's registers arrive at 868.2 ps on average (placement estimates).
-- The ECO revision's scripts are in `eco/` (`make eco-snoop_filter`, `signoff/snoop_filter_eco.toml`). They ran once, in a scratch folder on a copy of `snoop_filter_route_12`'s database: 0 routing violations, 1.45% of the top's cells added or moved, request paths met at 590 ps after repair. They have not run on a base built by the present flow, and the ECO's sign-off has not run whole.
+- `tag_bank` is signed off (`SIGNOFF PASS tag_bank: 27 passed`, `tag_bank_route_7`): setup +15.4 ps, hold +10.9 ps, port register skew 33.2 ps, clock slew 20.0 ps, IR drop 0.27%, mutants 29 of 30, utilization 51.7%, every figure as in `tag_bank_route_6`.
+- `conflict_tracker` is **not signed off** (`SIGNOFF FAIL conflict_tracker: 24 passed; failed: slack, electrical; open: clocks`, `conflict_tracker_route_9`, utilization 50.4%): setup -39.9 ps at 9 endpoints behind a hold buffer, hold -45.6 ps at one scan enable pin, 6 clock buffer inputs over the 320 ps slew limit, and port register skew 234.2 ps against 58.8 ps (201 registers over). The routed block met setup and hold before the flow's clock ECO, and the gate moves and branch copies of the ECO's two rounds left its worst register 248.6 ps from the mean, against 103.2 ps before them. Two scratch repairs of the same routed block show which rules cost it (`runs/conflict_tracker_route_9.rst`): without the clock ECO (`conflict_tracker_route_10`) setup misses by 2.1 ps at one clock gate enable, the port skew is 97.9 ps and the register clock slew 73.9 ps (10 pins over 60 ps); with the leaf splits alone (`conflict_tracker_route_11`) setup misses by 2.6 ps at the same enable, hold is +9.9 ps, the port skew is 99.0 ps, the register clock slew is 55.6 ps, and 2 data pins stay over 320 ps. The flow from commit `c423002` on runs the leaf splits alone at the tracker; no tracker has been built from synthesis with it yet, and no top on such a tracker.
+- `snoop_filter` is **not signed off** (`SIGNOFF FAIL snoop_filter: 25 passed; failed: slack, clocks, electrical, levels`, `snoop_filter_route_15`, on the views of `tag_bank_route_7` and `conflict_tracker_route_9`). Global routing had no overflow and detailed routing no violation, hold is met, and crossings, LVS, equivalence, gate-level simulation, IR drop, coverage and mutants pass. Setup misses by 254.7 ps at 900 endpoints: the skid register of the input stage, on a branch whose clock passes 16 delay buffers, feeds through the bank hash the enables of the queue registers' clock gates at the die centre, which see the clock 354 ps earlier. 42 pins exceed the 320 ps slew limit (up to 808.5 ps on long-wire buffers of the route stage's repair), the port register skew is 103.2 ps (250 of 481 over), and the 8 `scan_out` ports meet their chains' last flops without a buffer, since the scan stitch after the main placement removes the port buffers.
+- The ECO revision ran on this base for the first time (`make eco-snoop_filter`, `runs/snoop_filter_eco_1.rst`): the 98 memory-controller pins are on the south edge (its pin check passes), 408 of the top's 24,930 cells were added or moved (1.64%), and the memory-controller paths meet at 590 ps (+89.5 ps out, +63.1 ps in). The `m2s_req` inputs miss setup by 71.7 ps at 590 ps, as they miss in the base at 470 ps (-137.3 ps) on the same queue clock gates, and their hold misses by 35.0 ps after the repair, so the ECO's own timing check fails. ECO_SIGNOFF_LINE
 
-Own checks: the floorplan check reads the routed utilization to the nearest percent and passes for the bank (51.7%) and the tracker (50.2%). Flat timing has not run on a top built with the input transition limit; on `snoop_filter_route_12` with the committed constraints it fails setup by 2,139.1 ps on the old `scan_en` chain and has 174 pins over the slew limit at the slow corner. The other own checks ran on `snoop_filter_route_7` (commit `a4791b7`) and passed: four-state simulation, SLVT share, scan shift at every level, idle power (3.6%), gating share, IR share (VSS 1.50%, VDD 0.98%) and the bench figures.
-CI dry run on a clean clone with an empty HOME: commit `ce6b856`, 10 passed, 0 failed in 23 min 28 s beside the top's build and a scratch tracker repair (`ci_dry_23`; `ci_dry_22` on `18ab5d9`: 20 min 57 s).
-`make signoff` ran once from a clean checkout, of commit `253a9f1` (`runs/make_signoff_1.rst`), and not since.
-Figures come from commits `d19a269` (bank), `618a45b` (tracker), `7a8e238` (top builds and trials of this session), `ce6b856` (CI) and `2b31153` (last whole top run) and the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
+Own checks on these builds: the four-state simulation passes (14 outputs known from cycle 1), and the floorplan check passes for the bank (51.7%) and the tracker (50.4%). `make checks` on these builds: 9 passed and flat timing failed (setup -254.6 ps, the slew pins); SLVT share 0%, idle power 4.2%, gating share 98.3% at the top, IR share 2.275% on VSS against 3%, scan shift at every level and the bench figures pass.
+CI dry run on a clean clone with an empty HOME: commit `2af3518`, 10 passed, 0 failed in 18 min 51 s beside the top's build and two sign-off runs (`ci_dry_24`).
+`make signoff` ran once from a clean checkout, of commit `253a9f1` (`runs/make_signoff_1.rst`), and not since; the builds above ran the same stages through `make abstracts-LEVEL` and `make final-snoop_filter` in one checkout.
+Figures come from commit `2af3518` (RTL and flow of every build above), from scratch repairs on its tracker for `conflict_tracker_route_10` and `_11`, and from the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000, with at most 54 new requests outstanding | `tag_bank_route_6` (bench in sign-off) |
-| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 9 cycles from idle, 8 while busy | `tag_bank_route_6` |
-| Requests per 1000 cycles, eviction workload | recorded | 1000 | `tag_bank_route_6` |
-| `tag_bank` setup slack, routed, slow corner | at least 0 | +15.4 ps | `tag_bank_route_6`, `runs/tag_bank_route_6.rst` |
-| `tag_bank` hold slack, routed, fast corner | at least 0 | +10.9 ps | `tag_bank_route_6` |
-| `conflict_tracker` setup slack, routed, slow corner | at least 0 | -5.7 ps at `bisnp_data[24]` (8 of 180 outputs); internal +19.1 ps; -1.3 ps in `conflict_tracker_route_6`, +7.5 ps at 49.1% (`conflict_tracker_route_5`) | `conflict_tracker_route_8`, `runs/conflict_tracker_route_7.rst` |
-| `conflict_tracker` hold slack, routed, fast corner | at least 0 | +5.3 ps | `conflict_tracker_route_8` |
-| `conflict_tracker` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 108.9 ps (slow corner, 190 registers over), clock slew 53.1 ps (typical corner); 110.7 ps in `conflict_tracker_route_6`, 50.3 ps at 49.1% (`conflict_tracker_route_5`) | `conflict_tracker_route_8` |
-| `snoop_filter` setup and hold slack, routed | at least 0 | setup +7.1 ps (slow corner, `m2s_birsp_valid` into `birsp_arrived`, on views with derated check arcs), hold +9.3 ps (fast corner); no data slew miss | `snoop_filter_route_12`, `runs/snoop_filter_route_12.rst` |
-| `snoop_filter` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 43.4 ps; clock slew 43.2 ps (typical corner) | `snoop_filter_route_12` |
-| `snoop_filter` global route overflow, detailed route violations | 0 | 0 and 0 (also after the hold buffers) | `runs/snoop_filter_route_5.rst` |
-| ECO what-if, 590 ps and south pins, after the tree | at least 0 | after repair of the top's cells setup +2.7 ps at `mc_req_data[55]`, hold +8.5 ps; before repair -263.5 ps at `mc_req_ready` (estimates) | `snoop_filter_ecowhatif_6`, `runs/snoop_filter_ecowhatif_5.rst` |
-| Bank utilization after routing (to the nearest percent) | 52% | 51.7% | `tag_bank_route_6` |
-| Tracker utilization after routing (to the nearest percent) | 50% | 50.2% | `conflict_tracker_route_8` |
-| Flops behind clock gates | at least 90% | bank 97.2%, tracker 96.1%, top 98.4%, on the final netlists of `tag_bank_route_5`, `conflict_tracker_route_4` and `snoop_filter_route_7` | `make check-gating` |
+| Requests accepted per 1000 cycles (sustained workload) | at least 995 | 1000, with at most 54 new requests outstanding | `snoop_filter_route_15` (bench in sign-off) |
+| Hit latency, M2S Req in to memory-controller request out | at most 10 cycles | 9 cycles from idle, 8 while busy | `snoop_filter_route_15` |
+| Requests per 1000 cycles, eviction workload | recorded | 1000 | `snoop_filter_route_15` |
+| `tag_bank` setup slack, routed, slow corner | at least 0 | +15.4 ps | `tag_bank_route_7`, `runs/tag_bank_route_7.rst` |
+| `tag_bank` hold slack, routed, fast corner | at least 0 | +10.9 ps | `tag_bank_route_7` |
+| `conflict_tracker` setup slack, routed, slow corner | at least 0 | -39.9 ps at 9 endpoints behind a hold buffer; -2.6 ps at one clock gate enable with the leaf splits alone (`conflict_tracker_route_11`, scratch) | `conflict_tracker_route_9`, `runs/conflict_tracker_route_9.rst` |
+| `conflict_tracker` hold slack, routed, fast corner | at least 0 | -45.6 ps at one scan enable pin; met with the leaf splits alone | `conflict_tracker_route_9` |
+| `conflict_tracker` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 234.2 ps (slow corner, 201 registers over), clock slew 58.1 ps (typical corner); with the leaf splits alone 99.0 ps (68 over) and within 60 ps | `conflict_tracker_route_9` |
+| `snoop_filter` setup and hold slack, routed | at least 0 | setup -254.7 ps at 900 endpoints (slow corner, skid register to the queue clock gate enables), hold +7.5 ps (fast corner); 42 pins over the 320 ps slew limit | `snoop_filter_route_15`, `runs/snoop_filter_route_15.rst` |
+| `snoop_filter` clock tree | port skew at most 58.8 ps, clock slew at most 60 ps | port skew 103.2 ps (250 of 481 over); clock slew 43.5 ps (typical corner) | `snoop_filter_route_15` |
+| `snoop_filter` global route overflow, detailed route violations | 0 | 0 and 0 (also after the hold buffers) | `snoop_filter_route_15` |
+| ECO what-if, 590 ps and south pins, after the tree | at least 0 | after repair of the top's cells setup -20.2 ps at `mc_req` out, +2.1 ps at `m2s_req` in, hold +8.8 ps; before repair -270.3 ps at `mc_req_ready` (estimates) | `make whatif-snoop_filter` on `snoop_filter_route_15` (`snoop_filter_ecowhatif_7`) |
+| Bank utilization after routing (to the nearest percent) | 52% | 51.7% | `tag_bank_route_7` |
+| Tracker utilization after routing (to the nearest percent) | 50% | 50.4% | `conflict_tracker_route_9` |
+| Flops behind clock gates | at least 90% | bank 97.2%, tracker 96.1%, top 98.3% | `make check-gating` on the final netlists of `tag_bank_route_7`, `conflict_tracker_route_9` and `snoop_filter_route_15` |
 | SLVT share of cells | at most 35% | 0% (the flow uses RVT and LVT only) | `make check-slvt` |
-| Plain channels between partitions | at most 12 um | 11.83 um channels, gaps of 9.97 um (bank to tracker) and 9.95 um (tracker to bank) | floorplan of `snoop_filter_route_14` |
+| Plain channels between partitions | at most 12 um | 11.83 um channels, gaps of 9.97 um (bank to tracker) and 9.95 um (tracker to bank) | floorplan of `snoop_filter_route_15` |
 | Die aspect | about 2:1 | 414.18 x 191.16 um (2.17:1) | floorplan log of the top |
-| Static IR drop | partitions 1%, top 2% | bank 0.27% (`tag_bank_route_6`), tracker 0.53% and 0.53% (`conflict_tracker_route_8`), top 1.22% on VSS and 1.41% on VDD (`snoop_filter_route_12`); `make check-ir`: VSS 1.50% and VDD 0.98% against 3% (`snoop_filter_route_7`) | `tag_bank_route_6`, `conflict_tracker_route_8`, `snoop_filter_route_12` |
-| Idle standard-cell power | at most 15% of full load | 1.19 mW idle against 33.39 mW under the workload, 3.6% (the top's final netlist with the partitions', activity from the RTL) | `make check-power` on `snoop_filter_route_7` |
-| Flat timing across the hierarchy | slack at least 0, slew within the cells' limits | on `snoop_filter_route_12` with the committed constraints: setup -2,139.1 ps from `scan_en` (its old buffer chain against the new 1 ns bound), hold +30.2 ps (slow corner); 174 pins over their 320 ps slew limit at the slow corner. With the old constraints setup was +7.5 ps and hold +8.7 ps | `make check-flat-timing` on `snoop_filter_route_12` |
-| Scan chains | balanced, every flop | bank 1337 and 1336, tracker 8 x 732/733, top 8 x 2717/2718 through the partitions with one lockup latch, `reg_clk` flops at the head of chain 7; the shift simulation passes on every final netlist | `make check-scan-shift` on the final netlists of `tag_bank_route_5`, `conflict_tracker_route_4` and `snoop_filter_route_7` |
+| Static IR drop | partitions 1%, top 2% | bank 0.27% (`tag_bank_route_7`), tracker 0.53% (`conflict_tracker_route_9`), top 1.75% (`snoop_filter_route_15`); `make check-ir`: VSS 1.749% + 0.526% = 2.275% and VDD 1.396% + 0.504% = 1.900% against 3% | sign-off of each level |
+| Idle standard-cell power | at most 15% of full load | 1.43 mW idle against 34.02 mW under the workload, 4.2% (the top's final netlist with the partitions', activity from the RTL) | `make check-power` on `snoop_filter_route_15` |
+| Flat timing across the hierarchy | slack at least 0, slew within the cells' limits | setup -254.6 ps (slow corner, the views read -254.7 ps), hold +10.8 ps (slow) and +5.3 ps (fast); 48 pins over their slew limit at the slow corner and 32 at the fast one | `make check-flat-timing` on `snoop_filter_route_15` |
+| Scan chains | balanced, every flop | bank 1337 and 1336, tracker 8 x 732/733, top 8 x 2717/2718 through the partitions with one lockup latch, `reg_clk` flops at the head of chain 7; the shift simulation passes on every final netlist | `make check-scan-shift` on the final netlists of `tag_bank_route_7`, `conflict_tracker_route_9` and `snoop_filter_route_15` |
 
 ## Using the repository
 
@@ -88,16 +88,18 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table (35 findings, finding 14 now fixed with its model, limit and test), protocol models (with the input stage), RTL of every unit (frozen, with six later changes and their reasons), the testbench against it (coverage and mutants pass at every level and run in CI), scan chains at every level with their shift simulation on every final netlist, every level placed at 850 MHz with positive slack at the slow corner, the bank signed off at 51.7% (`runs/tag_bank_route_6.rst`), the `scan_en` constraint within the specification's 1 ns limit (early sign-off of the top), a whole sign-off run at every level, CI with its steps side by side (20 min 57 s in `ci_dry_22`), and one `make signoff` from a clean checkout of an earlier commit (`runs/make_signoff_1.rst`).
+Closed: specification, interface note, review table (35 findings), protocol models (with the input stage and the release rule), RTL of every unit (frozen, with ten later changes and their reasons, the last four mending the faults of `runs/snoop_filter_faults_1.rst`), the testbench against it (coverage and mutants pass at every level and run in CI, and each of the four faults has a test that fails without its mend), scan chains at every level with their shift simulation on every final netlist, the bank signed off at 51.7% (`runs/tag_bank_route_7.rst`), a whole sign-off run at every level on the mended RTL, the first ECO run on a base of the present flow (`runs/snoop_filter_eco_1.rst`), CI with its steps side by side (18 min 51 s in `ci_dry_24`), and one `make signoff` from a clean checkout of an earlier commit (`runs/make_signoff_1.rst`).
 
 Open:
 
-- `conflict_tracker` at its 50% target (`conflict_tracker_route_8`): port register skew 108.9 ps (limit 58.8 ps) and 8 outputs short by up to 5.7 ps at `bisnp_data[24]`. The port skew has had three attempts (two clock ECO rounds alone; buffer copies halfway; buffer copies beside the buffer, `runs/conflict_tracker_route_7.rst`): the registers left late hang below clock gates far from them, where one buffer still drives the whole distance. A fourth, in a scratch folder, copied the clock gate itself for the far half; the copies' enables then missed setup by up to 177.0 ps, and it was dropped (`runs/conflict_tracker_route_7.rst`). The outputs got worse after the swaps were repeated after the hold buffers, whose 15 ps margin in the flow read them as met.
-- The top is not routed on the rebuilt partitions (`snoop_filter_route_14` runs again after EST-0005 at the end of global routing). Its sign-off, flat timing, the gap between the views and flat timing path by path (the flat check writes `boundary.txt` for it) and whether the skew budgets of the clock pins (banks -35 ps, tracker +35 ps) close on it are all open. A scratch tree step on `snoop_filter_route_12`'s placement read the bank results at -73.2 ps into the tracker with those budgets (`runs/snoop_filter_ctsbalance_1.rst`).
-- The mean insertion delay at the top's registers is 868.2 ps after the tree of `snoop_filter_route_14` (placement estimates). It follows the banks' branch (about 262 ps to the root gates, 165 ps of repeated wire, 370 ps inside the bank), and was not cut.
-- `make signoff` from a clean checkout is on record for commit `253a9f1` only.
-- The ECO revision has its scripts (`eco/`) but no run on a base of the present flow, no whole sign-off and no before-and-after record; the hand-off views target and release 1.0 are not done. `doc/integration.rst` is written for the chip team from the constraints and scripts, without signed-off figures.
-- Mutants. Default draw: tracker 26 of 30 (the bar, no margin), bank 29 of 30 (`tag_bank_route_6`), top 29 of 30. The survivors at the bank and top are a SECDED decoder column compare with one syndrome bit stuck at 1 and, at the bank, `core_rst_n` stuck at 1 on the reset of `result_victim_hosts`, both argued to be unreachable. The tracker lost mutants in replay-slot logic when the testbench took on the limit of 54 outstanding requests, because slots above 53 are then never used. The second draw at the tracker (`--seed 2`) catches 23 of 30, under the bar of 26. For its seven survivors `runs/conflict_tracker_mutant_proof_1.rst` gives Yosys proofs for three, proofs in part with an argument for three more, and an argument only for the inverted write clock of the upper replay register file (a read of a slot in the cycle after its write sees the new data with either clock). Reaching the bar on that draw needs a decision by the block owner.
+- `conflict_tracker` (`conflict_tracker_route_9`): setup -39.9 ps, hold -45.6 ps, 6 clock buffer inputs over 320 ps and port register skew 234.2 ps, all after the clock ECO's gate moves and branch copies, which the flow no longer runs at the tracker. With the leaf splits alone (`conflict_tracker_route_11`, scratch) the port skew (99.0 ps), one clock gate enable short by 2.6 ps and two data pins over 320 ps remain. The port skew has had four attempts (`runs/conflict_tracker_route_7.rst`): the late registers hang below clock gates far from them.
+- `snoop_filter` (`snoop_filter_route_15`): setup -254.7 ps at the queue clock gate enables fed from the skid register, 42 pins over the slew limit, port register skew 103.2 ps, and the `scan_out` ports without buffers (`runs/snoop_filter_route_15.rst`). After the tree the same paths met within 0.2 ps with placement estimates; the route stage's placement and long-wire buffering lost about 250 ps there. A fix needs the queue write enables from registers beside their gates (the bank and class computed at the input register, an RTL change) or those gates clocked later; neither was tried.
+- The ECO revision on that base: the `m2s_req` inputs miss by 71.7 ps at 590 ps and their hold by 35.0 ps, so its own timing check fails. ECO_OPEN_LINE
+- Flat timing fails with the views' setup miss (-254.6 ps flat against -254.7 ps in the views) and 48 slew pins. The gap between the views and flat timing path by path, the hand-off views target and release 1.0 are not done.
+- `make signoff` from a clean checkout is on record for commit `253a9f1` only, and it does not yet run the ECO revision.
+- The mean insertion delay at the top's registers is 891.5 ps after the tree of `snoop_filter_route_15` (placement estimates), and was not cut.
+- The reference model of the testbench forwards a BIConflict whose lookup finds a double-bit error without poison, where the interface note says that the filter sets it; no test reaches that case.
+- The message model shows the old release rule's hang only at a size that takes 494 s, past the five-minute bound of `make model`, so it is not in `make model-faults`, and the mended rule's liveness proof at that size did not finish (Protocol models, Releases). With one BISnp credit the model deadlocks with no replay at all while a host holds the only credit on a BISnp that it cannot act on; the specification's derivation of the traffic limit assumes that the hosts return credits, and whether the interface note must require it is open.
+- Mutants. Default draw: tracker 28 of 30, bank 29 of 30, top 29 of 30. The second draw at the tracker (`--seed 2`) caught 23 of 30 before this change and was not run again; `runs/conflict_tracker_mutant_proof_1.rst` argues its survivors.
 - The traffic limit leaves the replay slots above 54 unused, so the 128 slots are larger than the limit can fill.
-- The protocol model's passing run of the input stage has one host and no host writes; the two-host run with the fix did not finish in 300 s (Protocol models). `make model-faults` reported a different first error once in seven runs of `pipeline_issue_gap`.
-- The two partition configurations repeat most of their settings, which a shared file could hold.
+- FLW message numbers repeat between some scripts, and the two partition configurations repeat most of their settings, which a shared file could hold.
