@@ -94,3 +94,6 @@ snoop_filter_route_15,snoop_filter,6_final,-254.7,-138.3,7.5,0,0,61060,28315,2af
 conflict_tracker_route_10,conflict_tracker,6_final,-2.1,-2.1,10.5,0,0,6363,,2af3518,"scratch: repair stage of conflict_tracker_route_9 without the clock ECO; sign-off with a scratch configuration: 24 passed, failed slack (-2.1 ps at one gate enable), clocks (port skew 97.9 ps, register clock slew 73.9 ps), electrical (2 data pins up to 328.3 ps)"
 snoop_filter_eco_1,snoop_filter,6_final,-71.7,,-35.0,,,,,2af3518,"make eco-snoop_filter on snoop_filter_route_15: south pins pass, 408 of 24,930 cells added or moved (1.64%), mc_req out +89.5 ps and mc_req_ready in +63.1 ps at 590 ps, m2s_req in -71.7 ps (base at 470 ps: -137.3 ps), hold -35.0 ps at the fast corner"
 snoop_filter_ecowhatif_7,snoop_filter,4_cts,-20.2,,8.8,,,,,2af3518,"make whatif-snoop_filter on snoop_filter_route_15 after the tree: after repair of the top cells mc_req out -20.2 ps, m2s_req in +2.1 ps, hold +8.8 ps; before repair -270.3 ps at mc_req_ready (estimates)"
+snoop_filter_eco_1_signoff,snoop_filter,6_final,-262.5,-144.5,-28.6,0,0,,,2af3518,"signoff run signoff/snoop_filter_eco.toml on the ECO of snoop_filter_route_15: SIGNOFF FAIL, 26 passed (crossings, slack, clocks, electrical, levels); frozen, LVS, DRC, equivalence pass; crossings failed for the then missing u_port_ready entry, which passes alone after it was added"
+conflict_tracker_route_11,conflict_tracker,6_final,-2.6,-2.6,9.9,0,0,,,2af3518,"scratch: repair stage of conflict_tracker_route_9 with the clock ECO leaf splits alone; sign-off with a scratch configuration: 24 passed, failed slack (-2.6 ps at one gate enable), clocks (port skew 99.0 ps only; clock slew 55.6 ps), electrical (2 data pins up to 327.5 ps)"
+ci_dry_25,all,3_3_place_gp,,,,,,,,1f08921,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 23 min 41 s, beside three sign-off runs

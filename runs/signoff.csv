@@ -30,6 +30,23 @@ snoop_filter,setup_slack_ns,-0.254645
 snoop_filter,synth_cells,17292
 snoop_filter,timed_endpoints,27877
 snoop_filter,wire_length_um,283648
+snoop_filter_eco,bench_evict_req_per_kcycle,1000
+snoop_filter_eco,bench_hit_latency_cycles,9
+snoop_filter_eco,bench_req_per_kcycle,1000
+snoop_filter_eco,cell_area_um2,4019.17
+snoop_filter_eco,core_area_um2,78522
+snoop_filter_eco,die_area_um2,79174.6
+snoop_filter_eco,eco_cells_changed_pct,1.63658
+snoop_filter_eco,excepted_endpoints,10912
+snoop_filter_eco,exceptions,11
+snoop_filter_eco,hold_slack_ns,-0.0286
+snoop_filter_eco,max_delays_ns,1
+snoop_filter_eco,period_ns,1.176
+snoop_filter_eco,power_mw,77.6946
+snoop_filter_eco,setup_slack_ns,-0.262457
+snoop_filter_eco,synth_cells,17292
+snoop_filter_eco,timed_endpoints,27877
+snoop_filter_eco,wire_length_um,298278
 tag_bank,bench_evict_req_per_kcycle,1000
 tag_bank,bench_hit_latency_cycles,9
 tag_bank,bench_req_per_kcycle,1000

@@ -60,4 +60,9 @@ Request paths, worst slack in ps, extracted parasitics (``build/snoop_filter_eco
 The memory-controller paths that the ECO moves meet at 590 ps.
 The ``m2s_req`` inputs miss in the base already (-137.3 ps at 470 ps): they end at the queue clock gates of the base's setup miss (``runs/snoop_filter_route_15.rst``), which the ECO may not change, since the registers and the clock tree are frozen. Their hold at the fast corner went from +7.0 ps before the repair to -35.0 ps after it; which change of the repair did that was not examined.
 
-SIGNOFF_ECO_LINE
+``signoff run signoff/snoop_filter_eco.toml -j 6 --record``: ``SIGNOFF FAIL snoop_filter_eco (not signed off): 26 passed; failed: crossings, slack, clocks, electrical, levels``.
+
+- The frozen check, LVS, DRC, equivalence, gate-level simulation, coverage and mutants pass.
+- Setup misses by 262.5 ps at 902 endpoints (``u_ingress.skid_request[8]`` to ``_28434_/ENA``, as in the base), and hold by 28.6 ps at 52 ``m2s_req`` inputs at the fast corner.
+- 35 pins exceed the 320 ps slew limit, and the port register skew is 106.8 ps.
+- Crossings failed because this configuration did not yet list the register port's new reset synchronizer; the entry was added after the run, and ``signoff run signoff/snoop_filter_eco.toml --only crossings`` then passed (7 of 7). The whole run was not repeated.

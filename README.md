@@ -20,10 +20,10 @@ Every level was then built again from synthesis on a new machine (RTL and flow o
 - `tag_bank` is signed off (`SIGNOFF PASS tag_bank: 27 passed`, `tag_bank_route_7`): setup +15.4 ps, hold +10.9 ps, port register skew 33.2 ps, clock slew 20.0 ps, IR drop 0.27%, mutants 29 of 30, utilization 51.7%, every figure as in `tag_bank_route_6`.
 - `conflict_tracker` is **not signed off** (`SIGNOFF FAIL conflict_tracker: 24 passed; failed: slack, electrical; open: clocks`, `conflict_tracker_route_9`, utilization 50.4%): setup -39.9 ps at 9 endpoints behind a hold buffer, hold -45.6 ps at one scan enable pin, 6 clock buffer inputs over the 320 ps slew limit, and port register skew 234.2 ps against 58.8 ps (201 registers over). The routed block met setup and hold before the flow's clock ECO, and the gate moves and branch copies of the ECO's two rounds left its worst register 248.6 ps from the mean, against 103.2 ps before them. Two scratch repairs of the same routed block show which rules cost it (`runs/conflict_tracker_route_9.rst`): without the clock ECO (`conflict_tracker_route_10`) setup misses by 2.1 ps at one clock gate enable, the port skew is 97.9 ps and the register clock slew 73.9 ps (10 pins over 60 ps); with the leaf splits alone (`conflict_tracker_route_11`) setup misses by 2.6 ps at the same enable, hold is +9.9 ps, the port skew is 99.0 ps, the register clock slew is 55.6 ps, and 2 data pins stay over 320 ps. The flow from commit `c423002` on runs the leaf splits alone at the tracker; no tracker has been built from synthesis with it yet, and no top on such a tracker.
 - `snoop_filter` is **not signed off** (`SIGNOFF FAIL snoop_filter: 25 passed; failed: slack, clocks, electrical, levels`, `snoop_filter_route_15`, on the views of `tag_bank_route_7` and `conflict_tracker_route_9`). Global routing had no overflow and detailed routing no violation, hold is met, and crossings, LVS, equivalence, gate-level simulation, IR drop, coverage and mutants pass. Setup misses by 254.7 ps at 900 endpoints: the skid register of the input stage, on a branch whose clock passes 16 delay buffers, feeds through the bank hash the enables of the queue registers' clock gates at the die centre, which see the clock 354 ps earlier. 42 pins exceed the 320 ps slew limit (up to 808.5 ps on long-wire buffers of the route stage's repair), the port register skew is 103.2 ps (250 of 481 over), and the 8 `scan_out` ports meet their chains' last flops without a buffer, since the scan stitch after the main placement removes the port buffers.
-- The ECO revision ran on this base for the first time (`make eco-snoop_filter`, `runs/snoop_filter_eco_1.rst`): the 98 memory-controller pins are on the south edge (its pin check passes), 408 of the top's 24,930 cells were added or moved (1.64%), and the memory-controller paths meet at 590 ps (+89.5 ps out, +63.1 ps in). The `m2s_req` inputs miss setup by 71.7 ps at 590 ps, as they miss in the base at 470 ps (-137.3 ps) on the same queue clock gates, and their hold misses by 35.0 ps after the repair, so the ECO's own timing check fails. ECO_SIGNOFF_LINE
+- The ECO revision ran on this base for the first time (`make eco-snoop_filter`, `runs/snoop_filter_eco_1.rst`): the 98 memory-controller pins are on the south edge (its pin check passes), 408 of the top's 24,930 cells were added or moved (1.64%), and the memory-controller paths meet at 590 ps (+89.5 ps out, +63.1 ps in). The `m2s_req` inputs miss setup by 71.7 ps at 590 ps, as they miss in the base at 470 ps (-137.3 ps) on the same queue clock gates, and their hold misses by 35.0 ps after the repair, so the ECO's own timing check fails. The ECO's whole sign-off (`signoff run signoff/snoop_filter_eco.toml`) gives `SIGNOFF FAIL snoop_filter_eco: 26 passed; failed: crossings, slack, clocks, electrical, levels`: the frozen check, LVS, DRC, equivalence and gate-level simulation pass, setup misses by 262.5 ps as in the base, hold by 28.6 ps at 52 `m2s_req` inputs (fast corner), 35 pins exceed the slew limit and the port skew is 106.8 ps. Its crossings failed only because its configuration lacked the new reset crossing, which was then added; the crossings check alone passes with it (7 of 7).
 
 Own checks on these builds: the four-state simulation passes (14 outputs known from cycle 1), and the floorplan check passes for the bank (51.7%) and the tracker (50.4%). `make checks` on these builds: 9 passed and flat timing failed (setup -254.6 ps, the slew pins); SLVT share 0%, idle power 4.2%, gating share 98.3% at the top, IR share 2.275% on VSS against 3%, scan shift at every level and the bench figures pass.
-CI dry run on a clean clone with an empty HOME: commit `2af3518`, 10 passed, 0 failed in 18 min 51 s beside the top's build and two sign-off runs (`ci_dry_24`).
+CI dry run on a clean clone with an empty HOME: commit `1f08921`, 10 passed, 0 failed in 23 min 41 s beside three sign-off runs (`ci_dry_25`; `ci_dry_24` on `2af3518`: 18 min 51 s). After `1f08921` only the tracker's repair-stage settings, the ECO's sign-off configuration, records and documents changed, none of which CI reads.
 `make signoff` ran once from a clean checkout, of commit `253a9f1` (`runs/make_signoff_1.rst`), and not since; the builds above ran the same stages through `make abstracts-LEVEL` and `make final-snoop_filter` in one checkout.
 Figures come from commit `2af3518` (RTL and flow of every build above), from scratch repairs on its tracker for `conflict_tracker_route_10` and `_11`, and from the runs named beside them. Figures marked (estimate) rest on placement parasitics, abstract views or typical-only SRAM views.
 
@@ -88,13 +88,13 @@ Every result is rebuilt from the committed files.
 
 ## Closed and open
 
-Closed: specification, interface note, review table (35 findings), protocol models (with the input stage and the release rule), RTL of every unit (frozen, with ten later changes and their reasons, the last four mending the faults of `runs/snoop_filter_faults_1.rst`), the testbench against it (coverage and mutants pass at every level and run in CI, and each of the four faults has a test that fails without its mend), scan chains at every level with their shift simulation on every final netlist, the bank signed off at 51.7% (`runs/tag_bank_route_7.rst`), a whole sign-off run at every level on the mended RTL, the first ECO run on a base of the present flow (`runs/snoop_filter_eco_1.rst`), CI with its steps side by side (18 min 51 s in `ci_dry_24`), and one `make signoff` from a clean checkout of an earlier commit (`runs/make_signoff_1.rst`).
+Closed: specification, interface note, review table (35 findings), protocol models (with the input stage and the release rule), RTL of every unit (frozen, with ten later changes and their reasons, the last four mending the faults of `runs/snoop_filter_faults_1.rst`), the testbench against it (coverage and mutants pass at every level and run in CI, and each of the four faults has a test that fails without its mend), scan chains at every level with their shift simulation on every final netlist, the bank signed off at 51.7% (`runs/tag_bank_route_7.rst`), a whole sign-off run at every level on the mended RTL, the first ECO run on a base of the present flow (`runs/snoop_filter_eco_1.rst`), CI with its steps side by side (18 min 51 s in `ci_dry_24`, 23 min 41 s under load in `ci_dry_25`), and one `make signoff` from a clean checkout of an earlier commit (`runs/make_signoff_1.rst`).
 
 Open:
 
 - `conflict_tracker` (`conflict_tracker_route_9`): setup -39.9 ps, hold -45.6 ps, 6 clock buffer inputs over 320 ps and port register skew 234.2 ps, all after the clock ECO's gate moves and branch copies, which the flow no longer runs at the tracker. With the leaf splits alone (`conflict_tracker_route_11`, scratch) the port skew (99.0 ps), one clock gate enable short by 2.6 ps and two data pins over 320 ps remain. The port skew has had four attempts (`runs/conflict_tracker_route_7.rst`): the late registers hang below clock gates far from them.
 - `snoop_filter` (`snoop_filter_route_15`): setup -254.7 ps at the queue clock gate enables fed from the skid register, 42 pins over the slew limit, port register skew 103.2 ps, and the `scan_out` ports without buffers (`runs/snoop_filter_route_15.rst`). After the tree the same paths met within 0.2 ps with placement estimates; the route stage's placement and long-wire buffering lost about 250 ps there. A fix needs the queue write enables from registers beside their gates (the bank and class computed at the input register, an RTL change) or those gates clocked later; neither was tried.
-- The ECO revision on that base: the `m2s_req` inputs miss by 71.7 ps at 590 ps and their hold by 35.0 ps, so its own timing check fails. ECO_OPEN_LINE
+- The ECO revision on that base: the `m2s_req` inputs miss by 71.7 ps at 590 ps and their hold by 35.0 ps, so its own timing check fails. Its whole sign-off ran once, before its configuration had the new reset crossing.
 - Flat timing fails with the views' setup miss (-254.6 ps flat against -254.7 ps in the views) and 48 slew pins. The gap between the views and flat timing path by path, the hand-off views target and release 1.0 are not done.
 - `make signoff` from a clean checkout is on record for commit `253a9f1` only, and it does not yet run the ECO revision.
 - The mean insertion delay at the top's registers is 891.5 ps after the tree of `snoop_filter_route_15` (placement estimates), and was not cut.
