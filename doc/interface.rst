@@ -444,7 +444,7 @@ The register port keeps running through a core reset:
 * an access that the core performed before the reset began is acknowledged with the data it read, even when ``csr_ack`` rises after the reset has begun, because the acknowledge crosses a two-flop synchronizer (up to three ``reg_clk`` cycles); a write so performed is then cleared by the reset like every register,
 * an access that the core had not performed when the reset began is performed once the core leaves reset (a write may then take effect twice, which leaves the same value).
 
-A core reset does not reset the core's side of the handshake, so an access is performed at most once for each rise of ``csr_req``.
+A core reset does not reset the core's side of the handshake, so an access that the core has acknowledged is not performed again after the reset.
 The data of an acknowledged read stays unchanged until ``csr_ack`` has risen and a new request has begun, a core reset included.
 So a read cut by a core reset returns either the value before the reset or the value after it, and a write cut by it leaves either the written value or the reset value.
 

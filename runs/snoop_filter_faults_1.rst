@@ -19,7 +19,7 @@ Register port
 -------------
 
 - Power-up: with ``reg_clk`` not yet running and ``request_level`` powered up high, the core half took the level as a request after its own reset and performed an access with the holding registers' power-up contents (a power-up write of 1 to address ``0x00`` left CONTROL at ``4'h1`` after both resets). The core half now sees the reg_clk half's reset through a reset synchronizer of its own (``u_port_ready``), which asserts without a clock edge, and makes no access until that half is out of reset.
-- Core reset during a read: the reset cleared ``ack_level`` while the reg_clk half was still taking the acknowledge, the core performed the read again after the reset, and ``read_data`` changed 0.104 ns before the ``reg_clk`` edge that took it. ``ack_level`` is now reset with the reg_clk half and not by ``core_rst_n``, so an access is performed once per request and ``read_data`` stays until the next request.
+- Core reset during a read: the reset cleared ``ack_level`` while the reg_clk half was still taking the acknowledge, the core performed the read again after the reset, and ``read_data`` changed 0.104 ns before the ``reg_clk`` edge that took it. ``ack_level`` is now reset with the reg_clk half and not by ``core_rst_n``, so an access that the core has acknowledged is not performed again after the reset, and ``read_data`` stays until the next request.
 - OCCUPANCY: the highest field was loaded a cycle after the count rose. The read now returns the larger of the present count and the recorded highest.
 
 Tests
