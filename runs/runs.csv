@@ -97,3 +97,4 @@ snoop_filter_ecowhatif_7,snoop_filter,4_cts,-20.2,,8.8,,,,,2af3518,"make whatif-
 snoop_filter_eco_1_signoff,snoop_filter,6_final,-262.5,-144.5,-28.6,0,0,,,2af3518,"signoff run signoff/snoop_filter_eco.toml on the ECO of snoop_filter_route_15: SIGNOFF FAIL, 26 passed (crossings, slack, clocks, electrical, levels); frozen, LVS, DRC, equivalence pass; crossings failed for the then missing u_port_ready entry, which passes alone after it was added"
 conflict_tracker_route_11,conflict_tracker,6_final,-2.6,-2.6,9.9,0,0,,,2af3518,"scratch: repair stage of conflict_tracker_route_9 with the clock ECO leaf splits alone; sign-off with a scratch configuration: 24 passed, failed slack (-2.6 ps at one gate enable), clocks (port skew 99.0 ps only; clock slew 55.6 ps), electrical (2 data pins up to 327.5 ps)"
 ci_dry_25,all,3_3_place_gp,,,,,,,,1f08921,.ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 23 min 41 s, beside three sign-off runs
+ci_dry_26,all,3_3_place_gp,,,,,,,,e9e15e8,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 11 min 56 s, machine otherwise idle"
