@@ -363,8 +363,15 @@ The top skipped it from run ``snoop_filter_route_1``, where global routing overf
 On the tracker's tree with the double-spacing rule the repair had spent over 40 minutes on one net and did not finish (a stack sample showed each new repeater sending the incremental global router into its search for congested nets). On the tree without the rule it takes 4 minutes, and the tracker's routed timing before the swaps goes from -173.5 ps of setup and -18.4 ps of hold to -67.4 ps and -0.3 ps (``runs/conflict_tracker_route_3.rst``).
 The top holds back 15% of each routing layer for pin access, where the platform holds back 25% (``flow/snoop_filter/global_route.tcl``). With 25% it left 232 overflow in the channel beside the west port fences after 80 extra iterations, and with 15% it ends at 0 overflow in 12 min.
 The same hook gives the flow's incremental routing call ``-allow_congestion``. Without it, an overflow that the main routing was allowed to end with stops the stage there (GRT-0116).
-It also closes the strips between the partitions and the die edge (0.54 um, one routing cell and a little of the partition) to global routing on every layer, and before each detailed placement of the stage it moves a cell whose centre lies over a partition, or in such a strip, to the nearest place beside that partition in the core.
+It also closes the strips between the partitions and the die edge (0.54 um and 1.2 um of the partition) to routing on every layer, and before each detailed placement of the stage it moves a cell whose centre lies over a partition, or in such a strip, to the nearest place beside that partition in the core.
 The repair buffers long wires along their global routes, and routes that cross a partition on M7, or that global routing had taken round ``u_bank0`` through the strips, put buffers where there is no row (``runs/snoop_filter_route_13.rst``).
+The strips are closed by routing obstructions, which detailed routing keeps too.
+Closed by a capacity adjustment of 1.0 instead, they stayed open: on the tree of the first top built on the present views, global routing took the level-1 clock net to the west port registers north round ``u_bank0`` and down the west edge, about 500 um of wire, and those registers' clock arrived 425 ps later than with placement parasitics (``runs/snoop_filter_route_16.rst``).
+With the obstructions, global routing ends with an overflow of 58 (after 40 extra iterations), which detailed routing clears.
+
+The port registers still spread after routing: the level-1 clock net to the west port registers runs along the crowded west channel, partly on M4, and the request input registers hang below clock gates in the west channel that a leaf of the ungated branch reaches over about 170 um.
+After detailed routing of ``snoop_filter_route_16`` the west port registers came 76.0 ps after the port registers' mean at the slow corner, and the memory-controller output registers 44.8 ps before it, against the 58.8 ps that port skew allows.
+A round of leaf changes on that routed database (a leaf whose port registers came more than 25 ps late fed one level higher, one more than 25 ps early given a BUFx12f in front) raised 9 leaves and delayed 16, and detailed routing of the changed nets ended with 6 violations. Its timer read the farthest port register 124.0 ps from the mean afterwards, but that figure is not sound, since the new buffers and their nets shared names and the extracted parasitics of those nets were not read (STA-1652). The round is not part of the flow (``runs/snoop_filter_route_16.rst``).
 The ECOs on routed databases end their incremental routing with ``-allow_congestion`` too (``flow/route_eco.tcl``): after the tracker's hold buffers it had stopped with GRT-0116, and detailed routing then had no violation.
 The bank's detailed routing took seven iterations (6,158, 907, 796, 13, 2, 2 and 0 violations) and 1 h 30 min with 4 threads, and the tracker's took eight (20,237, 4,577, 3,786, 232, 29, 10, 10 and 0) and 2 h 39 min with 8 threads.
 On the tracker's tree without the double-spacing rule, detailed routing of the die of 149.58 x 89.1 um takes 27 to 41 minutes (``runs/conflict_tracker_route_3.rst``).

@@ -12,8 +12,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # On a trial top on the tag_bank_route_6 and conflict_tracker_route_6 views, global routing sent nets from the
 # west channel to the centre round u_bank0 through the strips along the west and north edges, and the repair
 # put their buffers in the strips, where there is no row: 6 of them found no site (DPL-0036). No signal pin
-# stands in these strips, so they are closed to global routing wherever a partition edge lies within 1 um of
-# the die's edge.
+# stands in these strips, so they are closed to routing wherever a partition edge lies within 1 um of the
+# die's edge. They are closed by routing obstructions, which detailed routing also keeps. A capacity adjustment
+# of 1.0 over the same boxes left the strips open: on the tree of the first top built on the present partition
+# views, the top's level-1 clock net to the west port registers went north round u_bank0 and down the west
+# edge (about 500 um of wire), and those registers' clock arrived 425 ps later than with placement
+# parasitics (snoop_filter_route_16).
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -44,21 +48,32 @@ foreach inst [$block getInsts] {
     set dy0 [expr {[$die yMin] / $micron}]
     set dx1 [expr {[$die xMax] / $micron}]
     set dy1 [expr {[$die yMax] / $micron}]
-    # Global routing adjusts only whole routing cells (0.57 um here), so each strip reaches 1.2 um into the
-    # partition, where M2 to M6 are blocked already and M7 meets no pin.
+    # Each strip reaches 1.2 um into the partition, where M2 to M6 are blocked already and M7 meets no pin.
     set boxes {}
     if {$x0 - $dx0 < 1.0} { lappend boxes [list $dx0 $y0 [expr {$x0 + 1.2}] $y1] }
     if {$dx1 - $x1 < 1.0} { lappend boxes [list [expr {$x1 - 1.2}] $y0 $dx1 $y1] }
     if {$y0 - $dy0 < 1.0} { lappend boxes [list $x0 $dy0 $x1 [expr {$y0 + 1.2}]] }
     if {$dy1 - $y1 < 1.0} { lappend boxes [list $x0 [expr {$y1 - 1.2}] $x1 $dy1] }
+    # The ECO sources this script on the routed base, which has the obstructions already.
     foreach strip $boxes {
+        set box [lmap value $strip {expr {round($value * $micron)}}]
         foreach layer $strip_layers {
-            set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
+            set layer [[[ord::get_db] getTech] findLayer $layer]
+            set present 0
+            foreach obstruction [$block getObstructions] {
+                set shape [$obstruction getBBox]
+                if {[$shape getTechLayer] eq $layer && [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] eq $box} {
+                    set present 1
+                }
+            }
+            if {!$present} {
+                odb::dbObstruction_create $block $layer {*}$box
+            }
         }
         incr strips
     }
 }
-utl::info FLW 1004 "$strips edge strips beside the partitions closed to global routing on [join $strip_layers {, }]."
+utl::info FLW 1004 "$strips edge strips beside the partitions closed to routing on [join $strip_layers {, }]."
 
 # CONGESTION AFTER INCREMENTAL ROUTING
 # The flow's script allows the main routing to end with overflow (GLOBAL_ROUTE_ARGS), but calls
