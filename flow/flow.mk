@@ -107,7 +107,8 @@ route-$(1): cts-$(1)
 
 # The repair reads the router's database (5_2_route_drt.odb) and writes 5_2_route.odb for the fill step.
 # A level that lists route_clock_eco.tcl in flow_repair_needs_LEVEL gets two rounds of clock ECO, and one that
-# lists route_hold.tcl gets hold buffers, on its routed database.
+# lists route_hold.tcl gets hold buffers, on its routed database. One that lists route_reroute.tcl then has the
+# nets around any routing violation of the hold repair routed again.
 repair-$(1): route-$(1)
 	$$(call flow_stage,$(1),repair,$$(call flow_repair_inputs,$(1)),\
 	  $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
@@ -116,6 +117,8 @@ repair-$(1): route-$(1)
 	    $$(call flow_clock_eco,$(1),2,5_2_route_clock_eco.spef)) \
 	  $$(if $$(filter %/route_hold.tcl,$$(flow_repair_needs_$(1))),&& $$(call flow_orfs,$(1),backend) run RUN_SCRIPT=$(FLOW_DIR)/route_hold.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_hold ROUTE_SPEF=$$(call flow_eco_spef,$(1))) \
+	  $$(if $$(filter %/route_reroute.tcl,$$(flow_repair_needs_$(1))),&& $$(call flow_orfs,$(1),backend) run \
+	    RUN_SCRIPT=$(FLOW_DIR)/route_reroute.tcl RUN_LOG_NAME_STEM=5_2_route_reroute) \
 	  && $$(call flow_orfs,$(1),backend) do-5_3_fillcell do-5_route do-5_route.sdc \
 	  && cp $$(call flow_results,$(1))/5_route.odb $(FLOW_BUILD)/$(1)/routed.odb,\
 	  $$(call flow_settings,$(1)))
@@ -179,8 +182,9 @@ flow_cts_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/post_cts.tcl $(FLOW_DIR)/$(
   $(FLOW_DIR)/clock_groups.tcl
 flow_route_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/global_route.tcl
 # Routing costs the top's hold about 35 ps at the bank results after the repair at global routing (run
-# snoop_filter_route_5), so its routed database gets hold buffers.
-flow_repair_needs_$(FLOW_TOP) = $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/route_eco.tcl
+# snoop_filter_route_5), so its routed database gets hold buffers. Their routing in the crowded west channel
+# left 471 violations in snoop_filter_route_16, so the nets around them are routed again.
+flow_repair_needs_$(FLOW_TOP) = $(FLOW_DIR)/route_hold.tcl $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_reroute.tcl
 flow_place_needs_$(FLOW_TOP) = $(FLOW_DIR)/$(FLOW_TOP)/regions.tcl $(FLOW_DIR)/$(FLOW_TOP)/release_fences.tcl $(FLOW_DIR)/$(FLOW_TOP)/scan_enable_hold.tcl \
   $(FLOW_DIR)/$(FLOW_TOP)/detail_place.tcl \
   $(foreach level,$(FLOW_LEVELS),$(call flow_results,$(level))/scan_chains.txt)
