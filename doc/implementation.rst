@@ -388,6 +388,8 @@ Routing cost the top about 35 ps of hold at the bank result registers after the 
 The script reads the extracted parasitics of ``flow/route_repair.tcl``, swaps thresholds on setup paths within 15 ps, inserts hold buffers to a margin of 12 ps, and swaps thresholds once more after them, since the buffers had cost the tracker's ``bisnp_data[27]`` its last 1.3 ps (``conflict_tracker_route_6``). With 5 ps, sign-off still read hold misses of 2.7 ps at the typical corner (``snoop_filter_route_6``).
 Every cell already placed is locked while the new buffers are legalized, the nets whose pins changed lose their wires, and detailed routing joins them again.
 In a trial on the first routed top (hold only, 4 threads) it inserted 90 hold buffers and split 180 nets, and detailed routing ended at 0 violations after six iterations and 13 minutes.
+With the edge strips closed, the west channel has less room: in ``snoop_filter_route_16`` the routing of the 186 changed nets stayed at 471 violations, mostly M2 shorts in the channel, from its fourth iteration on.
+``flow/route_reroute.tcl`` therefore follows at the top: every signal net with a pin within 3 um of the box round the listed violations loses its wires, and detailed routing joins them again from their guides, for up to three rounds. There one round released 9,679 nets and ended at 0 violations in 11 minutes.
 
 At the tracker, ``flow/route_clock_eco.tcl`` mends the clock tree on the routed database, twice, before that hold repair.
 Its leaf splits always run, and ``CLOCK_ECO_RULES`` names which of its other two rules run; the tracker runs none of them.

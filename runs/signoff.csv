@@ -2,34 +2,34 @@ name,figure,value
 conflict_tracker,bench_evict_req_per_kcycle,1000
 conflict_tracker,bench_hit_latency_cycles,9
 conflict_tracker,bench_req_per_kcycle,1000
-conflict_tracker,cell_area_um2,5856.36
+conflict_tracker,cell_area_um2,5808.85
 conflict_tracker,core_area_um2,12838.1
 conflict_tracker,die_area_um2,13091.8
 conflict_tracker,excepted_endpoints,0
 conflict_tracker,exceptions,1
-conflict_tracker,hold_slack_ns,-0.045598
+conflict_tracker,hold_slack_ns,0.009853
 conflict_tracker,period_ns,1.176
-conflict_tracker,power_mw,12.6215
-conflict_tracker,setup_slack_ns,-0.03988
+conflict_tracker,power_mw,12.6148
+conflict_tracker,setup_slack_ns,-0.002561
 conflict_tracker,synth_cells,27209
 conflict_tracker,timed_endpoints,31504
-conflict_tracker,wire_length_um,368335
+conflict_tracker,wire_length_um,364795
 snoop_filter,bench_evict_req_per_kcycle,1000
 snoop_filter,bench_hit_latency_cycles,9
 snoop_filter,bench_req_per_kcycle,1000
-snoop_filter,cell_area_um2,3988.45
+snoop_filter,cell_area_um2,3938.86
 snoop_filter,core_area_um2,78522
 snoop_filter,die_area_um2,79174.6
 snoop_filter,excepted_endpoints,10912
 snoop_filter,exceptions,11
-snoop_filter,hold_slack_ns,0.007533
+snoop_filter,hold_slack_ns,-0.008519
 snoop_filter,max_delays_ns,1
 snoop_filter,period_ns,1.176
-snoop_filter,power_mw,77.4968
-snoop_filter,setup_slack_ns,-0.254645
+snoop_filter,power_mw,77.2753
+snoop_filter,setup_slack_ns,-0.048362
 snoop_filter,synth_cells,17292
 snoop_filter,timed_endpoints,27877
-snoop_filter,wire_length_um,283648
+snoop_filter,wire_length_um,274049
 snoop_filter_eco,bench_evict_req_per_kcycle,1000
 snoop_filter_eco,bench_hit_latency_cycles,9
 snoop_filter_eco,bench_req_per_kcycle,1000
