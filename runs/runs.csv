@@ -101,3 +101,4 @@ ci_dry_26,all,3_3_place_gp,,,,,,,,e9e15e8,".ci/run on a fresh clone with an empt
 tag_bank_route_8,tag_bank,6_final,15.4,0.0,10.9,0,0,5557,18671,a9dcf70,"rebuilt on a new machine with the flow of tag_bank_route_7: whole sign-off SIGNOFF PASS, 27 passed; every figure as in tag_bank_route_7; detailed routing 1 h 15 min with 4 threads"
 conflict_tracker_route_12,conflict_tracker,6_final,-2.6,-2.6,9.9,0,0,6419,34425,a9dcf70,"first tracker built from synthesis with the leaf splits alone (flow of c423002): whole sign-off SIGNOFF OPEN, 24 passed (slack, clocks, electrical open): setup -2.6 ps at the enable of clock gate _47453_, hold +9.9 ps, port skew 99.0 ps, 2 pins over the slew limit (327.5 ps); utilization 50.0%; the first run failed slack on the pending hold row, which this build no longer needs"
 snoop_filter_route_16,snoop_filter,6_final,-48.4,-149.3,-8.5,58,0,61010,27915,6b594ea,"top on the tag_bank_route_8 and conflict_tracker_route_12 views, edge strips closed by obstructions, hold repair's nets routed again (471 violations, then 0): SIGNOFF FAIL 25 passed, every failing item listed in signoff/pending (slack, clocks, electrical open with it); setup -48.4 ps bank result to tracker, hold -8.5 ps at one request input, 8 slew pins, port skew 66.1 ps at the slow corner; flat timing -46.5 ps"
+ci_dry_27,all,3_3_place_gp,,,,,,,,6754306,".ci/run on a fresh clone with an empty HOME: 10 passed, 0 failed in 13 min 24 s, machine otherwise idle"
